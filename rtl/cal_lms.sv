@@ -437,7 +437,7 @@ module cal_lms #(
       automatic logic move = 1'b0;
       count_next[phase] = 2'd0;
       if (acquire) begin
-        move = win[phase];
+        move = track_en & win[phase];
       end else if (track_en) begin
         if (win[phase])
           run = (run_count[phase] != 2'd0 && run_plus[phase] == plus[phase]) ? 3'(run_count[phase]) + 3'd1 : 3'd1;
@@ -625,6 +625,15 @@ module cal_lms #(
     end
   end
 
+  // taps keep their place on the bus whatever TAPS is
+  function automatic logic [5:0] broadcast_index(input logic [5:0] index);
+    int offset;
+    if (index < 6'd8)
+      return index;
+    offset = int'(index) - 8;
+    return 6'(8 + 6 * (offset / TAPS) + offset % TAPS);
+  endfunction
+
   // broadcast and register reads
   logic [COUNT-1:0] dirty;
   logic [COUNT-1:0] dirty_set;
@@ -677,7 +686,7 @@ module cal_lms #(
       bc_strobe <= pick;
       bc_commit <= ~any_dirty & sent;
       if (pick) begin
-        bc_index <= next_index;
+        bc_index <= broadcast_index(next_index);
         bc_value <= read_value[13:0];
         sent <= 1'b1;
       end else if (!any_dirty) begin
