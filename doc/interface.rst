@@ -10,12 +10,15 @@ stream that never stalls. Calibration runs in the background and is controlled o
 The number of equalizer taps per corrected phase is the parameter ``TAPS`` (default 4, legal 3 to 6). The centre tap
 index is ``C = (TAPS - 1) >> 1``. Numbers are two's complement unless stated otherwise.
 
-Cycles and edges
-----------------
+Cycles
+------
 
-A core cycle is the interval between two rising edges of ``core_clk``. A register loaded at edge *k* holds its value
-during cycle *k*. A value "at the pins in cycle *k*" is the value of an output register during cycle *k*. A one-cycle
-pulse is high for exactly one cycle.
+A core cycle is the interval between two rising edges of ``core_clk``. A register loaded at an edge holds its value
+during the cycle that the edge begins. Cycle 0 is the cycle in which the core domain leaves reset. With ``test_mode``
+at 0 it begins at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, and the edge that ends it is the
+first at which the core logic acts. Cycle numbers count from there without wrapping. The analysis period of the
+calibration is 256 x ``TAPS`` cycles long and starts in cycle 0, so the period cycle of cycle *c* is *c* mod
+(256 x ``TAPS``).
 
 Ports
 -----
@@ -133,7 +136,7 @@ Ports
      - out
      - 8
      - test
-     - Scan chain outputs, low in the RTL until scan insertion
+     - Scan chain outputs, tied low in the RTL until scan insertion
 
 Input and output timing budgets are given in the integration document. ``scan_en`` and ``test_mode`` must be 0 for every
 function described below.
@@ -141,9 +144,9 @@ function described below.
 Lane input
 ----------
 
-Lane N carries the conversions of sub-converter N in order, one 12-bit two's complement word per rising edge of
-``laneN_clk``. The data and frame bit are centre aligned and valid from 1.2 ns before to 1.2 ns after each rising edge
-at the pins. Every lane word is captured, so a source must drive a word on every edge while it is out of reset.
+Lane N carries the conversions of sub-converter N in order, one 12-bit word per rising edge of ``laneN_clk``. The
+data and frame bit are centre aligned and valid from 1.2 ns before to 1.2 ns after each rising edge at the pins. Every
+lane word is captured, so a source must drive a word on every edge while it is out of reset.
 
 The lanes are joined into full-rate words. Word *m* is ``{lane3 word m, lane2 word m, lane1 word m, lane0 word m}``,
 phase p in bits 12p+11:12p, and the full-rate sample index of phase p in word *m* is *n = 4m + p*. The sources set the
@@ -153,45 +156,80 @@ frequency, about 90 degrees apart, and may drift in phase against ``core_clk`` a
 Alignment
 ~~~~~~~~~
 
-Each lane feeds an 8-entry asynchronous FIFO that is read in the core domain. An alignment starts after core reset,
-after every lane reset, after every error and on a write of 1 to ``CTRL.realign``. It first empties all four FIFOs
-(both pointers to zero, no writes) and waits until all four lanes are out of reset, then lets all four writers start
-at the same entry. It then discards words of each lane until that lane's oldest word carries the frame bit and holds
-it there. Reading starts in the first cycle in which all four lanes hold a frame word and each FIFO has between 3 and 5
-words (real occupancy). If a holding lane reaches 6 words first, the alignment restarts from the flush without an error.
-The first word read is a frame word, so the first word with ``sample_valid`` high after an alignment is word 0 of a
-frame.
+Each lane feeds an 8-entry asynchronous FIFO that is read in the core domain. The core sees the level of each FIFO,
+which is its synchronized write count minus its read count. While a lane writes every cycle the synchronized count
+lags by exactly one word, so the real occupancy is the level plus one.
 
-While streaming, every lane word is written and one word of every lane is read in every core cycle, whatever the fill
-of the FIFOs. The core judges each FIFO's occupancy from its synchronized write pointer, which lags the real one by one
-word. The following conditions drop ``sample_valid``, pulse the error into ``STATUS`` and restart alignment:
+An alignment runs after core reset, after a lane reset, after every error, after a failed search and after a write of
+1 to ``CTRL.realign``. It has four steps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 14 46 40
 
-   * - Error
-     - Condition
-   * - Drift (lane N)
-     - The real occupancy of FIFO N has reached 0 (lane late) or 7 (lane early). From a start at 3 or 4 words this
-       leaves more than two words of drift each way. Both limits act before a word is overwritten or read twice, and
-       the word concerned is not marked valid.
-   * - Frame mismatch
-     - The four frame bits of a word read while streaming are not equal. The word is not marked valid.
+   * - Step
+     - Action
+     - Ends when
+   * - Flush
+     - Both counts of all four FIFOs are held at zero and no word is written.
+     - Every lane is out of reset and every writer has stopped (4 to 5 cycles without a lane reset).
+   * - Wake
+     - All four writers start at entry 0.
+     - Every writer reports that it runs (4 to 5 cycles).
+   * - Search
+     - Each lane is popped while its level is at least 1 and its oldest word has frame bit 0. A lane whose oldest word
+       has frame bit 1 is held.
+     - All four lanes are held and every level is at least 2 (start). A held lane whose level exceeds 4 first ends
+       the search as failed, and alignment restarts at the flush without an error bit.
+   * - Stream
+     - All four FIFOs are read every cycle.
+     - An error, a lane reset or a realign.
 
-A realign or a lane reset restarts alignment without an error bit. The number of completed alignments is counted in
-``ALIGNS``. With all four sources streaming, ``sample_valid`` is high again within 91 core cycles (a 64-word frame plus
-27) after the last lane or core reset is released at its pin, after ``CTRL.realign`` is written, or after an error.
-From a start the latency from the lane edge that captures a word to edge 1 is 4 to 5 core cycles, and it then moves
-only with the drift of the lane clock.
+In the start cycle the held frame words are selected, and at the next edge (edge 1) they are registered with
+``rx_valid`` high. The first word with ``sample_valid`` high after an alignment is therefore word 0 of a frame. The
+ALIGNS register counts every start. With all four sources streaming, ``sample_valid`` is high again within 84 core
+cycles (one 64-word frame plus 20) after the last lane or core reset is released at its pin, after the realign write
+reaches the core domain, or after an error. A lane skew of more than two words never passes the start rule.
+
+While streaming, every lane word is written and one word of every lane is read in every core cycle whatever the
+levels. A word selected in the cycle before edge *e* is registered at edge *e* with ``rx_valid`` high unless one of
+these holds in that cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Condition
+     - STATUS bit
+     - Meaning
+   * - Level of lane N above 5 or below 0 (real occupancy 7 or more, or 0)
+     - N (drift)
+     - Lane N is early or late. Both limits act while the words are intact, about one cycle of lane phase before a
+       word could be lost.
+   * - Frame bits of the four selected words differ
+     - 4 (frame mismatch)
+     -
+   * - ``CTRL.realign`` written with 1
+     - none
+     -
+   * - Lane N in reset
+     - 5 + N (lane reset seen)
+     -
+
+Every one of them restarts alignment at the flush, and the word concerned is never marked valid. No error bit is set in
+a cycle in which a realign or a lane reset is seen. A lane that starts at real occupancy 3 or 4 has more than two
+words of drift in each direction before an error, and a lane that starts at 5 has more than one word towards the early
+side and four towards the late side. Lanes whose capture edges lie within one core cycle of each other start at 3
+or 4. From a start, the latency from the lane edge that captures a word to edge 1 is 4 to 5 core cycles, and it
+then moves only with the drift of the lane clock.
 
 Dither and replica
 ------------------
 
 Each phase p owns a 23-bit linear feedback shift register ``s`` with the polynomial x^23 + x^18 + 1. One step computes
 ``f = s[22] ^ s[17]`` and sets ``s = {s[21:0], f}``. The register makes two steps in every core cycle, and the code of
-phase p is ``c_p = s[1:0]`` after the two steps. The dither level is ``L = 2c - 3``, so codes 0 to 3 give -3, -1, +1 and
-+3 steps of the dither DAC.
+phase p at the pins is ``c_p = s[1:0]``. The dither level is ``L = 2c - 3``, so codes 0 to 3 give -3, -1, +1 and +3
+steps of the dither DAC.
 
 .. list-table::
    :header-rows: 1
@@ -208,35 +246,33 @@ phase p is ``c_p = s[1:0]`` after the two steps. The dither level is ``L = 2c - 
    * - 3
      - 23'h0F0F0F
 
-The seeds are loaded while the core domain is in reset, and ``dither_code`` shows their low bits (8'hE7) then. Cycle 0
-of the dither sequence is the first core cycle after the first core edge at which the core domain is out of reset. In
-cycle *i* the code at the pins is taken from the register state after 2(*i* + 1) steps from the seed, and
-``dither_code`` changes in every core cycle from then on.
+The seeds are loaded during core reset. During reset and in cycle 0 ``dither_code`` shows their low bits (8'hC7), and
+in cycle *k* it shows the registers after 2\ *k* steps from the seeds. The code changes in every cycle from cycle 1 on.
 
-The correction subtracts a replica of this code. The replica subtracted from phase p of the word at the pins
-(``sample_data``) in cycle *k* is the level of the code of phase p that was at the ``dither_code`` pins in cycle
-*k* - 7 - D - t_p, where D is the register ``DELAY`` and t_p the trim of phase p in ``TRIM``. D therefore counts the
-core cycles from the dither pins to the core edge at which the affected lane word is registered after the FIFO read
-(edge 1 of the sample path). D is 4 to 255 and the trims are -2 to +2.
+The correction subtracts a replica of this code. Let D be the register ``DELAY`` and t_p the trim of phase p. While
+the replica is ready, the level subtracted from phase p of the word held at edge 1 in cycle *c* is the level of the
+code of phase p at the ``dither_code`` pins in cycle *c* - D - t_p, with D and t_p as they stand in cycle *c*. Since
+that word is at the output pins in cycle *c* + 7, the word at ``sample_data`` in cycle *k* was corrected with the code
+of cycle *k* - 7 - D - t_p. A trim change acts in the cycle in which the trim changes.
 
-The replica is ready once D + 2 cycles have been written since core reset or since the last write of ``DELAY``. Until
-then the replica levels are 0, so no dither is subtracted and no block is captured. After a core reset this holds for
-the words shown at the pins in cycles up to D + 8, and after a write of ``DELAY`` for about D + 3 cycles of words from
-the cycle in which the new value takes effect.
+While the replica is not ready its levels are 0, so no dither is subtracted and no block is captured. After core
+reset the replica is ready from cycle D + 3 on. A write of ``DELAY`` that takes effect in cycle *w* makes the replica
+not ready for the words held at edge 1 in cycles *w* + 1 to *w* + D + 3, and the word of cycle *w* is still corrected
+with the previous D. From cycle *w* + D + 4 on the new D applies.
 
 Sample output
 -------------
 
 ``sample_data`` carries phase p of the corrected word in bits 12p+11:12p as a 12-bit two's complement sample. While
-``sample_valid`` is 0, ``sample_data`` is all zero. While streaming, ``sample_valid`` is high in every cycle.
+``sample_valid`` is 0, ``sample_data`` is all zero, also during core reset.
 
 Latency
 ~~~~~~~
 
-The sample path is exactly 8 core cycles long. Edge 0 is the core edge that reads a word from the lane FIFOs, and the
-output register loads that word's corrected samples at edge 8, so the word is at the pins in cycle *r* + 8 when it was
-read at edge *r*. The word is registered at edge 1, which is the reference for D, so the pins show it 7 cycles after
-that edge.
+The sample path is exactly 8 core cycles long. Edge 0 is the core edge that selects a word in the lane FIFOs (the
+FIFO read), edge 1 registers it, and the output register loads that word's corrected samples at edge 8. A word held
+at edge 1 in cycle *c* is therefore at the pins in cycle *c* + 7, and ``sample_valid`` in cycle *c* + 7 equals the
+valid bit of edge 1 in cycle *c*. The latency does not depend on ``TAPS``.
 
 Correction
 ~~~~~~~~~~
@@ -247,8 +283,9 @@ For phase p with lane sample ``x`` (12 bit), offset ``offset_p`` (12 bit signed,
    acc = (x << 6) - (offset_p << 4) - gain_p * L
    y   = sat13((acc + 32) >>> 6)
 
-``sat13`` saturates to -4096 to 4095. A word that is not valid is corrected to ``y = 0`` in every phase, so the
-equalizer sees zeros before the first and after the last word of a stream.
+``sat13`` saturates to -4096 to 4095. The result always lies within -2752 to +2751, so the saturation never acts. A
+word that is not valid is corrected to ``y = 0`` in every phase, so the equalizer sees zeros before the first and
+after the last word of a stream.
 
 Equalizer
 ~~~~~~~~~
@@ -259,17 +296,37 @@ of word *m* is::
    z_0[m] = sat12(y[4m])
    z_p[m] = sat12((sum over k = 0 .. TAPS-1 of h_p[k] * y[4m + p + k - C] + 2048) >>> 12)     p = 1, 2, 3
 
-``sat12`` saturates to -2048 to 2047. The window of word *m* never reaches beyond words *m* - 1 and *m* + 1. Phase 0
-is not filtered.
+``sat12`` saturates to -2048 to 2047. The window of word *m* spans words *m* and *m* + 1 for ``TAPS`` 3 and 4, and
+words *m* - 1 to *m* + 1 for ``TAPS`` 5 and 6. Phase 0 is not filtered.
 
 Coefficient changes
 ~~~~~~~~~~~~~~~~~~~
 
-The offsets, gains and taps change together as one set, once per analysed block and after every write of a
-coefficient register. Let *w* be the first word corrected with the new offsets and gains. Output words up to *w* apply
-the old taps, and words from *w* + 1 on apply the new taps. The first word captured for calibration after a change is
-word *w* + 1 or later. Note that the window of output word *w* - 1 (and of word *w*) reaches into words that were
-corrected with the new offsets and gains.
+The offsets, gains and taps change together as one set at a commit. A commit follows every coefficient update of the
+calibration loop and every coefficient write over the ring. Let *w* be the word held at edge 1 in the commit cycle
+(the cycle in which ``u_lms`` raises ``bc_commit``). Words *w* and later are corrected with the new offsets and gains.
+The taps switch for the first output word whose window holds only words corrected with the new set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``TAPS``
+     - First word with new taps
+     - Its cycle at ``sample_data``
+     - Old taps on new-corrected words
+   * - 3, 4
+     - *w*
+     - commit cycle + 7
+     - word *w* - 1
+   * - 5, 6
+     - *w* + 1
+     - commit cycle + 8
+     - words *w* - 1 and *w*
+
+A window that straddles the commit is filtered with the old taps. No output word applies new taps to a word corrected
+with the old offsets and gains. A calibration update is committed in period cycle 12 x ``TAPS`` + 44, and a commit in
+period cycles 224 to 751 drops the block being captured.
 
 Register ring
 -------------
@@ -302,18 +359,34 @@ packet, and a packet of any other length is dropped.
      - 7:0
      - data bits 7:0
 
-The node stores every packet before it sends it on. It holds one packet in service and one more that has arrived
-complete, and a packet that ends while both are taken is dropped. A request with hop 0 is executed here, and the node
-sends a response with hop 0 in its place: op 10 with the register value read, or op 11 with the data bytes of the
-request unchanged. The data of a read request is ignored. A request with another hop count is sent on with the hop
-count decreased by one, and a response is sent on unchanged. Packets leave on ``ring_out_data`` as four bytes on
-consecutive cycles with ``ring_out_valid`` high, with at least one idle cycle between packets, and in the order in
-which they were received.
+The node stores every packet before it sends it on. A complete packet is copied from the receive buffer to the service
+register at the first idle input cycle. One further packet can wait complete in the receive buffer while the service
+register is busy, and a packet that completes while both are taken is dropped. A request with hop 0 is executed here,
+and the node sends a response with hop 0 in its place: op 10 with the register value read, or op 11 with the data bytes
+of the request unchanged. The data of a read request is ignored. A request with another hop count is sent on with the
+hop count decreased by one, and a response is sent on unchanged. Packets leave on ``ring_out_data`` as four bytes on
+consecutive cycles with ``ring_out_valid`` high, with at least one idle cycle after each, in the order received.
 
 A write response leaves only after the register has been written in the core domain, so a later read returns the new
-value. A request whose access is under way when the core domain enters reset is dropped without a response. With the
-core domain running, the response to a request leaves within 16 ring cycles of the request's last byte, and a
-forwarded packet within 8 ring cycles.
+value. Latencies count ring cycles from the cycle of the last input byte:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Packet
+     - First output byte
+     - Last output byte
+   * - Read or write with hop 0
+     - 7
+     - 10
+   * - Forwarded request or response
+     - 4
+     - 7
+
+The figures hold with the output idle. The core-domain crossing of a read or write can add one ring cycle at some
+phases of ``core_clk`` against ``ring_clk``. A coefficient read waits in addition until the calibration loop has no
+broadcast pending (at most one set of 8 + 3 x ``TAPS`` strobes).
 
 Register map
 ~~~~~~~~~~~~
@@ -334,23 +407,23 @@ ignored (the write response is still sent). Bits not listed read as 0.
      - ID
      - RO
      - 0xCA10 + TAPS
-     - 15:8 0xCA, 7:4 0x1, 3:0 ``TAPS``
+     - 15:8 0xCA, 7:4 0x1, 3:0 ``TAPS`` (0xCA14 at 4 taps)
    * - 0x01
      - CTRL
      - RW
      - 0x0007
-     - 0 update_en, 1 track_en, 2 capture_en, 4 realign (write 1 to restart alignment, reads 0)
+     - 0 update_en, 1 track_en, 2 capture_en, 4 realign (a write of 1 restarts alignment, reads 0)
    * - 0x02
      - STATUS
      - RO, W1C
      - 0x0000
      - 3:0 drift error of lane 3 to 0, 4 frame mismatch, 8:5 reset seen on lane 3 to 0, 9 block discarded, 15
-       ``sample_valid`` (live, not cleared)
+       ``sample_valid`` (live)
    * - 0x03
      - DELAY
      - RW
      - 0x0010
-     - 7:0 D, a write outside 4 to 255 is clamped to that range
+     - 7:0 D. The 16-bit value written is clamped to 4 to 255, and every write starts a new epoch.
    * - 0x04
      - STEP
      - RW
@@ -360,12 +433,12 @@ ignored (the write response is still sent). Bits not listed read as 0.
      - TRIM
      - RW
      - 0x0000
-     - 4p+2:4p trim t_p (3-bit signed), a write outside -2 to +2 is clamped to that range
+     - 4p+2:4p trim t_p (3-bit signed). Each field is clamped to -2 to +2, and every write starts a new epoch.
    * - 0x06
      - UPDATES
      - RO
      - 0x0000
-     - coefficient updates made by the calibration loop, wraps at 16 bits
+     - coefficient updates applied by the calibration loop, wraps at 16 bits
    * - 0x07
      - ALIGNS
      - RO
@@ -380,57 +453,62 @@ ignored (the write response is still sent). Bits not listed read as 0.
      - GAIN p
      - RW
      - 0x0000
-     - 11:0 gain_p (unsigned, 1/64 LSB per level), a write above 2047 is read back as 2048
+     - 11:0 gain_p (unsigned, 1/64 LSB per level). A write of 2048 to 4095 reads back as 2048.
    * - 0x20 + 8(p-1) + k
      - TAP p k
      - RW
      - 0x1000 at k = C, else 0x0000
      - 13:0 h_p[k] (signed, 4096 = 1.0), read sign-extended, p = 1 to 3, k = 0 to TAPS-1
 
-``STATUS`` bits 9:0 are set by events and cleared by writing 1 to them. A write of 0 leaves a bit unchanged. The
-block-discarded bit is set when a captured block is dropped or its results are not used because ``sample_valid`` fell
-during the capture, the calibration epoch changed, or coefficients changed during the capture.
+``STATUS`` bits 9:0 are set by events and cleared by writing 1 to them. A write of 0 leaves a bit unchanged. Bit 9 is
+set when a block is dropped during capture and when a finished block is discarded because its tag differs from the
+epoch.
 
-``CTRL.update_en`` enables coefficient updates from analysed blocks, ``track_en`` enables trim acquisition and
-tracking, and ``capture_en`` enables the capture of new blocks. Writes of coefficients are applied whatever these bits
-are.
+``CTRL.update_en`` enables coefficient updates from analysed blocks and ``track_en`` enables trim tracking. The first
+block analysed in each epoch acquires the trims when ``track_en`` is 1, and makes no coefficient update either way.
+With ``track_en`` at 0 no trim moves, so trims written over the ring stay as written.
+``capture_en`` enables the capture of new blocks and is sampled in period cycle 224. Coefficient writes are applied
+whatever these bits are.
 
-A coefficient read returns the value of the set in use at the time of the read. A coefficient write loads the
-calibration loop's internal state of that coefficient with the written value, and the new value is in use within 64
-core cycles after the write reaches the core domain. Writes of ``DELAY`` and ``TRIM`` start a new calibration epoch.
-While ``track_en`` is 1, the first block analysed in a new epoch reacquires the trims and makes no coefficient update.
+A coefficient write takes bits 11:0 of the data for offsets and gains and bits 13:0 for taps. It loads the calibration
+loop's internal state of that coefficient (value << 12 for offsets and gains, value << 10 for taps, and the largest
+state for a gain above 2047), and the loop broadcasts and commits it within 64 core cycles of the write reaching the
+core domain. A coefficient read returns the broadcast conversion of the internal state at the time of the read. This
+can differ from the value in use between an update or a write and its commit.
+
+The calibration epoch changes at every completed alignment, every write of ``DELAY`` or ``TRIM`` and every trim change
+made by the loop. The epoch is not readable.
 
 Resets
 ------
 
 Every clock domain has its own reset. Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, so the logic leaves reset at the second rising edge of its clock after the reset pin
-rises and acts first at the third. With ``test_mode`` at 1 the pins drive the resets directly. No port accepts a
-transfer while the logic behind it is in reset.
+synchronizer in its own domain, so the logic acts first at the third rising edge of its clock after the pin rises.
+With ``test_mode`` at 1 the pins drive the resets directly.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Reset
-     - Effect
+     - Effect when asserted alone
    * - ``core_rst_n``
-     - Resets the core domain: every register to its reset value, the coefficients to their reset values, the dither
-       registers to their seeds, the calibration state, and both sides of all four lane FIFOs. No lane reset bit is
-       set. ``sample_valid``, ``sample_data`` and ``dither_code`` are 0. Lane words are not taken. The ring side keeps
-       forwarding packets. A request for this node that arrives while the core domain is in reset is held until the
-       core domain is out of reset and is then executed. Alignment starts when the core domain leaves reset.
+     - Every register of the map returns to its reset value, the calibration state and epoch are cleared and
+       acquisition becomes pending. The dither registers hold their seeds, so ``dither_code`` is 8'hC7.
+       ``sample_valid`` and ``sample_data`` are 0. The write side of every lane FIFO is held in reset as well, so both
+       counts restart together, and no lane-reset bit is set. The ring side keeps receiving and forwarding. A request
+       for this node waits in the service register until the core domain is out of reset and is then executed. A
+       request whose core access was under way when the reset came is dropped without a response.
    * - ``laneN_rst_n``
-     - Resets the write side of FIFO N, so no word of that lane is written. The word read at the first core edge after
-       ``laneN_rst_n`` falls is not marked valid, so ``sample_valid`` is low from at most 8 core cycles after the fall,
-       and every word before it is intact. ``STATUS`` bit 5 + N is set 2 to 3 core cycles after the fall. Nothing else
-       in the core domain is reset, the coefficients and registers keep their values and the dither continues.
-       Alignment waits in the flush until all four lanes are out of reset.
+     - Clears the write count of FIFO N, so no word of that lane is written. The word selected at the first core edge
+       after the pin falls is not marked valid, so ``sample_valid`` falls within 8 core cycles and every word before
+       it is intact. ``STATUS`` bit 5 + N is set 2 to 3 core cycles after the fall. Alignment stays in the flush until
+       all four lanes are out of reset. Registers, coefficients and the dither are not affected.
    * - ``ring_rst_n``
-     - Resets the ring side only. ``ring_out_valid`` is 0 and incoming bytes are ignored. A packet that was being
-       received or sent is lost, so a partly sent packet ends short and is dropped by the next node. A register write
-       whose request had already crossed to the core domain completes with its address and data, but its response is
-       not sent. The core-side registers keep their values.
+     - Clears the receiver, the service register, the output and the ring side of the crossing. ``ring_out_valid``
+       is 0 and incoming bytes are ignored. A packet that was being received or sent is lost, so a partly sent packet
+       ends short and is dropped by the next node. A request that had already crossed to the core domain completes
+       with its address and data, but its response is not sent. Core-side registers keep their values.
 
 The passing bus has no reset, so ``bus_out`` follows ``bus_in`` two cycles later in every state of the resets.
 
@@ -443,24 +521,30 @@ Requests that meet
 
    * - Resource
      - Outcome
-   * - Coefficient register
-     - A ring write and a calibration update of the same coefficient in the same analysis period are both applied, the
-       ring write last. The written value is in use within 64 core cycles.
+   * - Coefficient written over the ring during an update
+     - The written value wins whether the write comes before or after the update of that coefficient would have been
+       applied, and the update of that coefficient is skipped for the block. A write between the start of the
+       update and 15 cycles later is held until then. A write that meets the broadcast of an update is strobed again
+       before the commit, which moves back by one cycle.
    * - ``STATUS``
      - An event that sets a bit in the cycle in which a write of 1 clears it leaves the bit set.
-   * - ``TRIM``
-     - A ring write and a trim step by tracking in the same cycle leave the written value.
-   * - ``DELAY``, ``TRIM``
-     - A write during a capture discards that block (the epoch changes).
+   * - ``TRIM`` write and a trim move by the loop
+     - In the same cycle the written value wins and the epoch changes once.
+   * - ``TRIM`` or ``DELAY`` write during acquisition or tracking
+     - The epoch changes. A block being captured is dropped, and a finished block with the old tag is discarded, both
+       setting ``STATUS`` bit 9. An update in progress that has not reached its trim decision decides and writes
+       nothing. A later one keeps the coefficients already written and commits the set at the normal time. The next
+       block of the new epoch acquires.
    * - ``CTRL.realign``
-     - A write of 1 during an alignment restarts it from the FIFO flush.
-   * - Replica memory
-     - The code at the pins in cycle *k* is written at address *k* mod 256 and read back D - 2 cycles later. Because
-       D is at least 4, a read never meets the write of the same address.
+     - A write of 1 during an alignment restarts it at the flush.
    * - Sums memory
-     - The schedule never requests the single port twice in one cycle. The held sums of a pass are written in cycles
-       2 to 13 of the next pass, and the finished half is read in cycles 16 to 79 of the first pass of the next
-       period.
+     - The single port is never requested twice in one cycle. The held sums of a pass are written in pass cycles 2 to
+       13 of the next pass, and the finished half is read in cycles 16 to 79 of the first pass of a period. Should both
+       ever be requested, the write takes the port.
+   * - Replica memory
+     - In cycle *k* the levels of the code of cycle *k* + 1 are written at address *k* + 1 (mod 256), and the read
+       address is the write address + 3 - D. Read and write addresses differ by D - 3, so they never meet for D of 4
+       or more.
    * - Capture banks
-     - Capture writes the idle bank while analysis reads the other, and the banks swap only at the start of an
-       analysis period.
+     - Bank *k* mod 2 is written in period *k* while the other bank is read, and the banks swap at the end of every
+       period whether or not a block was taken.

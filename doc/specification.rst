@@ -9,73 +9,111 @@ that produced them, correlates the residual dither at eight lags per phase, and 
 and the dither gains once per analysed block. A 144-bit bus of the chip passes through in two register stages.
 
 What is seen at the ports and registers, including the sample and dither formats, the ring protocol, the register map
-and the effect of each reset, is specified in the interface document. This document gives the design behind it. RTL
-freeze has not been declared, so the outline below is the planned one and is fixed from the real netlist at freeze.
+and the effect of each reset, is specified in the interface document. This document gives the design behind it. The
+RTL is written and every unit has run in its own testbench, but RTL freeze has not been declared. The sizes below are
+estimates, and the floorplan is fixed from the real netlist at freeze.
 
-Parameters and size
--------------------
+Units and size
+--------------
 
 ``TAPS`` is the number of equalizer taps per corrected phase, 4 by default and legal from 3 to 6. It is set after the
 first synthesis and placement so that the placed instance count (without fill and decap) is nearest 30,000. The centre
 tap is ``C = (TAPS - 1) >> 1``. Nothing else is a parameter. The analysis of a block takes ``TAPS`` passes of 256
 cycles, so the analysis period is 256 x ``TAPS`` cycles (1,024 for 4 taps).
 
-The cell counts below are estimates for 4 taps from the plan. Each tap adds about 2,800 cells.
+The top module ``tiadc_cal`` contains the units below and no logic of its own beyond their connections. The cell
+counts are quick Yosys counts of each unit at 4 taps, taken unit by unit. They are not all mapped to the same library
+and will be replaced by the synthesis figures of the real flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 12 36
+   :widths: 16 30 10 44
 
    * - Unit
-     - Modules
+     - Modules (instance)
      - Cells
      - Contents
    * - Lane receivers
-     - ``cal_lane_rx`` (4), ``cal_async_fifo``
-     - 1,400
-     - 13 capture flops per lane, 8 x 13 FIFO with Gray pointers
+     - ``cal_lane_rx`` with ``cal_async_fifo`` (``g_lane[N].u_lane``)
+     - 1,192
+     - 13 capture flops per lane, 8 x 13 FIFO with a clock gate per entry, Gray write count
    * - Lane aligner
-     - ``cal_lane_align``
-     - 300
-     - frame search, lockstep read, drift and frame errors
+     - ``cal_lane_align`` (``u_align``)
+     - 166
+     - flush, frame search, lockstep read, drift and frame errors, ``rx_word``
    * - Dither source
-     - ``cal_dither``
-     - 400
-     - four LFSRs, code register, replica delay in the two-port 256x16
+     - ``cal_dither`` (``u_dither``)
+     - 495
+     - four LFSRs, code register, replica memory and trim line
    * - Correction
-     - ``cal_correct``
-     - 1,300
-     - offset and scaled replica subtracted per phase
+     - ``cal_correct`` (``u_correct``)
+     - 1,843
+     - offset and gain shadows, offset and scaled replica subtracted per phase
    * - Equalizer
-     - ``cal_equalizer``, ``cal_tap_mult``
-     - 11,500
-     - 3 x ``TAPS`` products of 13 x 14 bits in carry-save form
-   * - Capture banks
-     - ``cal_capture``
-     - 1,200
-     - two banks of two 256x64, gated clock
-   * - Correlator
-     - ``cal_correlator``
-     - 5,800
-     - eight lags per phase, offset, energy and trim sums, sums memory 256x48, gated clock
-   * - LMS update
-     - ``cal_lms``
-     - 1,500
-     - 24-bit coefficient state, update law, broadcast and commit
-   * - Ring slave
-     - ``cal_ring_slave``
-     - 1,200
-     - byte ring, request and acknowledge crossing, register file
+     - ``cal_equalizer``, ``cal_tap_mult`` (``u_equalizer``)
+     - 12,138
+     - 3 x ``TAPS`` products of 13 x 14 bits in carry-save form, tap shadows
    * - Output
-     - ``cal_output``
-     - 200
+     - ``cal_output`` (``u_output``)
+     - 162
      - transport register east of the bus, output register
    * - Passing bus
-     - ``cal_bus_pipe``
-     - 600
+     - ``cal_bus_pipe`` (``u_bus``)
+     - 288
      - two 144-bit stages
+   * - Capture banks
+     - ``cal_capture`` (``u_capture``)
+     - 649
+     - period counter, two banks of two 256x64, arming and drop rules
+   * - Correlator
+     - ``cal_correlator`` (``u_correlator``)
+     - 7,058
+     - lag, offset, energy and trim sums, sums memory 256x48
+   * - LMS update
+     - ``cal_lms``, ``cal_lms_mult`` (``u_lms``)
+     - 8,282
+     - 24-bit coefficient state, trims and epoch, update law, broadcast and commit
+   * - Ring slave
+     - ``cal_ring_slave``, ``cal_ring_regs`` (``u_ring``)
+     - 769
+     - byte ring, request and acknowledge crossing, register file
 
-The total is about 25,500 synthesized cells with about 3,800 flip-flops, and about 30,000 after placement repair.
+The sum is about 33,000 cells before placement repair, above the planned 25,500. The LMS is the main difference
+(8,282 against 1,500 planned), because the add-back products need a 26 x 14 multiplier at full precision (2,464 cells)
+and the state takes 24 x (8 + 3 x ``TAPS``) flip-flops. Each tap adds about 3,000 cells in the equalizer and 50 to 300
+in the LMS. The correlator needs three lag slots per phase at 3 taps and two from 4 taps on, so it counts 8,753 cells
+at 3 taps and about 7,100 from 4 to 6. The estimate at 3 taps is therefore only about 1,400 cells below that at 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Unit
+     - 3 taps
+     - 4 taps
+     - 5 taps
+     - 6 taps
+   * - ``cal_equalizer``
+     - 9,132
+     - 12,138
+     - 15,347
+     - 18,405
+   * - ``cal_lms``
+     - 8,191
+     - 8,282
+     -
+     - 8,828
+   * - ``cal_correlator``
+     - 8,753
+     - 7,058
+     -
+     - 7,097
+   * - ``cal_capture``
+     - 656
+     - 649
+     -
+     - 653
+
 Clock gates, synchronizers, reset synchronizers and memories are instantiated only through the wrappers
 ``cal_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``), ``cal_sync``, ``cal_reset_sync``,
 ``cal_sram_2p_256x16``, ``cal_sram_1p_256x64`` and ``cal_sram_1p_256x48``.
@@ -115,9 +153,9 @@ clocks and 1.0 ns on ``ring_clk``. Hold uncertainty is 0.05 ns everywhere. Shift
 
 Each domain has its own active-low reset, asserted asynchronously and released through ``cal_reset_sync`` in its own
 domain. With ``test_mode`` at 1 the synchronizer is bypassed so that the tester controls every reset. A reset of one
-domain leaves the others working, as the interface document details. A lane reset reaches the read side of its FIFO
-through a synchronizer into ``core_clk``, and a core reset holds the write side of every FIFO as well, so both pointers
-always restart together. The ring request and its hold register are cleared only by the returning acknowledge, so a
+domain leaves the others working, as the interface document details. A lane reset reaches the aligner through a reset
+synchronizer into ``core_clk`` and holds alignment in the flush, and a core reset holds the write side of every FIFO as
+well, so both counts always restart together. The ring request and its hold register are cleared only by the returning acknowledge, so a
 ring reset cannot corrupt a write that has already crossed.
 
 Number formats
@@ -135,7 +173,7 @@ Number formats
      - LSB
    * - Corrected sample y
      - 13 bit signed
-     - LSB, saturated
+     - LSB, within -2752 to +2751
    * - Output sample z
      - 12 bit signed
      - LSB, saturated
@@ -160,6 +198,9 @@ Number formats
    * - Correlator sums
      - 24 bit signed
      - cannot overflow (largest magnitude 2048 x 3 x 512 = 3,145,728)
+   * - Energy E in the LMS
+     - 13 bit unsigned
+     - 512 to 4,608
 
 A signed 24-bit gain state reaches only half of the 12-bit gain range, so a gain never exceeds 2048 (32 LSB per
 dither level). A ring write of a gain from 2048 to 4095 loads the largest state, which reads back as 2048. The dither
@@ -169,80 +210,180 @@ Sample path
 -----------
 
 The path from the FIFO read to the output pins takes exactly 8 core cycles. The acquisition path downstream aligns its
-triggers to this figure, so it must not change with ``TAPS`` or with any mode.
+triggers to this figure, so it does not change with ``TAPS`` or with any mode. Word m below is the word held in
+``rx_word`` in cycle m.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 8 42 28 22
 
    * - Edge
      - Stage
+     - Registers
+     - Cycle of word m
    * - 0
-     - FIFO read: the read pointers advance and the words of the four lanes are selected
+     - FIFO read, the head words of the four lanes are selected
+     - lane read counts
+     - m - 1
    * - 1
-     - read word registered (``rx_word``, ``rx_valid``), the reference for the dither delay
+     - read word registered, the reference for the dither delay
+     - ``rx_word``, ``rx_valid``, ``replica``
+     - m
    * - 2
      - offset and scaled replica subtracted, 13 bits per phase
+     - ``corr_word``, ``corr_valid``, ``corr_replica``
+     - m + 1
    * - 3
-     - next word corrected, so that the window (one word of look-ahead) is complete
+     - window registers, word m in the middle
+     - window
+     - m + 2
    * - 4
-     - products as carry-save pairs (radix-4 Booth, compressed)
+     - 3 x ``TAPS`` products as carry-save pairs, phase 0 saturated
+     - product pairs
+     - m + 3
    * - 5
-     - carry-save sum of the ``TAPS`` products of each phase
+     - 3:2 tree over the pairs and the rounding constant, one pair per phase
+     - tap-sum pairs
+     - m + 4
    * - 6
-     - final add, round and saturate to 12 bits
+     - final add of 17 bits, saturation to 12 bits
+     - ``eq_word``, ``eq_valid``, ``eq_replica``
+     - m + 5
    * - 7
      - transport register east of the bus column, also the capture tap point
+     - ``cap_word``, ``cap_valid``, ``cap_replica``
+     - m + 6
    * - 8
      - output register at the east pins
+     - ``sample_data``, ``sample_valid``
+     - m + 7
 
-Phase 0 is corrected but not filtered and is delayed to the same edge. The window of phase p in word m covers
-full-rate indices 4m + p - C to 4m + p - C + ``TAPS`` - 1, which stays within words m - 1 to m + 1 for every ``TAPS``
-up to 6. A 13 x 14 product is never formed and added in one cycle. The arithmetic of the correction and the
-equalizer, and the rule by which a new coefficient set takes effect, are given in the interface document and are exact.
+The replica travels with its word from edge 1 to the transport register, so the capture sees the replica as applied.
+The correction result lies within -2752 to +2751, so the 13-bit saturation is not built. ``cal_tap_mult`` forms a
+13 x 14 product with seven radix-4 Booth rows of the tap, one constant row in place of the sign extension and four
+levels of 3:2 adders, and returns a sum and carry pair modulo 2^29, which holds any sum of six products. Edge 5 also
+adds the twelve bits below the rounding point and keeps only their carry, so that edge 6 adds 17 bits. A 13 x 14
+product is never formed and added in one cycle.
 
 Coefficients reach the sample path over a broadcast bus from the LMS (``bc_strobe``, ``bc_index[5:0]``,
 ``bc_value[13:0]`` and the one-cycle ``bc_commit``) into shadow registers beside their users. Index 0 to 3 carries the
-offsets, 4 to 7 the gains and 8 + 6(p - 1) + k tap k of phase p. The commit travels down the pipeline with a set tag.
-The offsets and gains switch for the word held in ``rx_word`` during the commit cycle (word w), and the taps switch for
-output word w + 1. Capture never takes a word before w + 1.
+offsets, 4 to 7 the gains and 8 + 6(p - 1) + k tap k of phase p. Offsets and taps travel sign-extended and gains
+zero-extended. A strobe loads a shadow, and a commit in cycle c copies the shadows to the active set at the end of
+cycle c. The correction applies the shadows to word c already, so word c is the first word corrected with the new
+offsets and gains, and a value strobed in the commit cycle belongs to the next set. The equalizer takes the broadcast
+through its own delay of 1 cycle (3 and 4 taps) or 2 cycles (5 and 6 taps), which is exactly when the first window of
+new words reaches the multipliers. The delay also keeps a set that follows right after a commit from overwriting the
+tap shadows before they are copied. The resulting rule at the pins is given in the interface document.
+
+Lane receivers and aligner
+--------------------------
+
+Each ``cal_lane_rx`` captures its 12 data bits and frame bit in 13 flops (``capture_word``) on the lane clock with no
+logic in front of them, and writes the word into an 8-entry FIFO at the next lane edge. Every entry has its own clock
+gate, so the entries carry no load multiplexer. The write count is kept in binary and in Gray code, and the Gray value
+crosses into ``core_clk`` through a 4-bit ``cal_sync``. No read pointer is carried into the lane domain, because the
+FIFO is not flow-controlled while streaming. The read side keeps its own count and presents the head word and the
+level (synchronized write count minus read count, modulo 16) to the aligner.
+
+``cal_lane_align`` runs all four writers from one ``lane_run`` flop and steps through flush, wake, search and stream as
+the interface document describes. Its start level ``START_LEVEL`` is 2, which is a real occupancy of 3. The writer of
+a lane is reset by ``cal_reset_sync`` in the lane clock with ``laneN_rst_n`` AND ``core_rst_n`` as input, so a core
+reset restarts both counts together.
+
+The aligner samples each lane's reset (through ``cal_reset_sync`` in ``core_clk``) as data, so a lane reset can reach
+one of its flops at any time. Every flop that can then settle late sees a word that was written before the reset, and
+the next cycle restarts alignment, so no sampled value can mark a wrong word valid. The path from ``laneN_rst_n``
+through the synchronizer's clear pin is not timed. The capture flops and the FIFO entries have no reset.
 
 Dither source
 -------------
 
 Each phase has a 23-bit Fibonacci register with the polynomial x^23 + x^18 + 1 (feedback ``s[22] ^ s[17]`` shifted
-in at bit 0), which is maximal, so its period is 2^23 - 1 steps. It makes two steps per core cycle, and the code of
-the phase is the two low bits after them. The seeds are 23'h7FFFFF, 23'h555555, 23'h3C3C3C and 23'h0F0F0F for phases 0
-to 3. The code register drives ``dither_code`` directly.
+in at bit 0), which is maximal, so its period is 2^23 - 1 steps. It makes two steps per core cycle, and its two low
+bits drive ``dither_code`` directly. The seeds are 23'h7FFFFF, 23'h555555, 23'h3C3C3C and 23'h0F0F0F for phases 0
+to 3.
 
-The replica memory (two-port 256x16) is written in every core cycle on port A with the four levels of the code at the
-pins, at address k mod 256 in cycle k. Port B reads D - 2 cycles back, and a five-deep register line after the read
-gives delays D - 2 to D + 2, from which each phase picks D + t_p. The replica then lines up with ``rx_word`` at edge 1.
-Because D is at least 4 the two ports never meet on one address. After a core reset or a write of ``DELAY`` the replica
-is ready once D + 2 cycles have been written.
+The replica memory (two-port 256x16) is written in every cycle on port A. In cycle k it takes the levels of the code
+of cycle k + 1 at address k + 1 (mod 256), one cycle ahead of the pins, so that trim -2 at D = 4 takes its value from a
+register and not from the macro output. Port B reads at the write address + 3 - D, and the read data enters a
+five-stage register line in which stage s holds the levels of the code of cycle c - D + 2 - s in cycle c. Phase p
+takes stage t_p + 2, selected after the registers, so a trim change acts at once. Trim codes outside -2 to +2 act as
+the nearest limit, although a TRIM write clamps them and the loop never leaves that range.
+
+``replica_ready`` comes from a 9-bit count that restarts in cycle 0 and in the cycle after each write of ``DELAY``.
+Ready rises D + 3 cycles after the restart, and while it is low the replica is zero, so memory words never written
+since power-up cannot reach the correction.
 
 Calibration loop
 ----------------
+
+Analysis period
+~~~~~~~~~~~~~~~
+
+The period counter in ``cal_capture`` is cleared by core reset and runs freely, so cycle 0 after reset is period
+cycle 0. Pass q covers period cycles 256q to 256q + 255, and a pass cycle is the cycle within its pass. A block
+captured in period k is analysed in period k + 1 and applied in period k + 2. The schedule is the same for every
+``TAPS`` except where a formula is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Period cycle
+     - Event
+   * - 0, 1
+     - The last two pairs of the previous pass are accumulated.
+   * - end of 1
+     - Lag accumulators are copied to the holding registers and cleared.
+   * - 2 to 13
+     - Held sums are written, item i in cycle 2 + i (at most 12 words, 10 from 4 taps on).
+   * - end of 13
+     - After the last pass of a block the sums halves swap.
+   * - 16
+     - ``fin_start`` with ``fin_tag``, and ``fin_ok`` when the tag equals the epoch of cycle 15. Otherwise
+       ``block_discarded``.
+   * - 16 to 79
+     - LMS read window of the finished half (last read in cycle 9 x ``TAPS`` + 25).
+   * - 35
+     - Trim decision, epoch, tracking counts and update decision.
+   * - 12 x ``TAPS`` + 44
+     - ``bc_commit`` of an update (80, 92, 104 and 116 for 3 to 6 taps).
+   * - 224
+     - A block is armed.
+   * - 225 to 751
+     - Drop conditions are watched.
+   * - 240 to 751
+     - Word k is taken in cycle 240 + k and written in cycle 241 + k.
+   * - 752 to the end
+     - ``block_ready`` with bank and tag.
+   * - pass ``TAPS`` - 1, pass cycle 254
+     - The correlator takes ``block_ready``, bank and tag for the next period.
+   * - last cycle
+     - The first analysis read of the next period (address 0).
+
+The same pass-boundary steps (accumulation in pass cycles 0 and 1, writes from pass cycle 2) happen at the start of
+every pass. The last write of a block (cycle 752) comes at least 15 cycles before its first analysis read, at 3 taps.
 
 Capture
 ~~~~~~~
 
 A block is 512 consecutive words taken from the transport register, each stored as 64 bits: the four 12-bit output
-samples in bits 47:0 and the four replica nibbles as applied at the correction in bits 63:48. Word 2a of a block is
-stored at address a of SRAM 0 of the bank and word 2a + 1 at address a of SRAM 1.
+samples in bits 47:0 and the four replica nibbles as applied at the correction in bits 63:48 (phase p in bits
+48 + 4p + 3 to 48 + 4p). Word 2a of a block is stored at address a of SRAM 0 of the bank and word 2a + 1 at address a of
+SRAM 1. Bank k mod 2 fills in period k whether or not a block is taken, so the bank being filled is never the one
+being analysed.
 
-The analysis period counter is cleared by core reset, so the first cycle after the reset release is cycle 0 of a
-period, and it runs freely from then on. Bank k mod 2 fills in period k, whether or not a block is taken, so the bank
-being filled is never the one being analysed. A block is armed in cycle 224 of a period when the transport register
-holds a valid word, the replica is ready, ``CTRL.capture_en`` is 1 and no commit occurs in that cycle. The epoch of
-cycle 224 becomes the block's tag. Word k of the block is taken in cycle 240 + k (k = 0 to 511) and written one cycle
-later. The block is dropped, and ``STATUS`` bit 9 set, when in any cycle from 225 to 751 the transport register holds
-no valid word, the epoch differs from the tag or a commit occurs.
+A block is armed in period cycle 224 when ``cap_valid``, ``replica_ready`` and ``CTRL.capture_en`` are high and
+``bc_commit`` is low. The epoch of that cycle becomes the block's tag. The block is dropped when in any cycle from 225
+to 751 ``cap_valid`` is low, the epoch differs from the tag or ``bc_commit`` is high. Every drop raises
+``capture_dropped`` in the next cycle and ``block_discarded`` (``STATUS`` bit 9) one cycle after that.
 
 Arming 16 cycles ahead of the first word is a guard. At cycle 240 the words between the correction (edge 2) and the
 transport register (edge 7) were corrected up to six cycles earlier, and their windows reach one word further, so an
 epoch change or commit shortly before cycle 240 would leave old trims or coefficients in the first words. The LMS
-commit limit of cycle 224 matches this guard. A complete block is analysed in the next period.
+commit falls well before cycle 224 for every ``TAPS``, which the LMS testbench checks. ``capture_en`` and
+``replica_ready`` are sampled only in cycle 224. Once a block is armed, ``replica_ready`` can fall only through a
+write of ``DELAY``, which changes the epoch and drops the block.
 
 Correlator
 ~~~~~~~~~~
@@ -255,44 +396,61 @@ For phase p and lag index j = 0 to 7 (lag l = j - 4), with D[n] the replica leve
    E_p    = sum of L_p[m]^2
    M_p    = sum of z_p[m] * L_p[m - 1]       (L_p[-1] = 0)
 
-Lag j is formed in pass j mod ``TAPS``, and pass 0 also forms O, E and M, so every phase gets all eight lags for any
-``TAPS``. Each pass reads one address of both memories of the bank per cycle. The last read of a pass is accumulated
-two cycles into the next pass, so at the end of each pass the accumulators are copied into holding registers and
-cleared, and the held sums are written in cycles 2 to 13 of the next pass (at most 12 words).
+Pass q reads address a of both memories of the bank in pass cycle a - 1, so address 0 is read in the last cycle of
+the pass before. The read data is registered beside each memory, registered again in the correlator and accumulated
+in the cycle after that, so pair a is accumulated at the end of pass cycle a + 2. Slot k of pass q forms lag
+j = q + k x ``TAPS`` (skipped from 8 on), which gives three lag slots per phase at 3 taps and two from 4 taps on.
+Pass 0 also forms O, E and M in their own accumulators. E_p is counted rather than summed. Every level squared is 1
+or 9, so E_p is 512 plus 8 times the number of levels of size 3, which relies on every captured nibble being one of
+the four levels.
 
 The sums memory (single-port 256x48) holds two halves. Half h occupies addresses 128h + w, with two 24-bit sums per
 word (even phase in bits 23:0, odd phase in bits 47:24). Word w = 2j + q holds C of phases 2q and 2q + 1 at lag j
-(words 0 to 15), words 16 and 17 hold O, 18 and 19 hold E, and 20 and 21 hold M. The held sums go to the half of the
-block that produced them, item i of a pass in pass cycle 2 + i, lags first and then O, E and M after pass 0. The
-halves swap at the end of cycle 13 of the first pass after the block's last pass. In cycle 16 of that pass the
-correlator raises ``fin_start`` with the block's tag and ``fin_ok``, which is high when the tag equals the epoch of
-cycle 15 (otherwise ``STATUS`` bit 9 is set). The LMS reads the finished half in cycles 16 to 79 of that pass, and the
-data is valid two cycles after each read request. A block captured in period k is therefore finished in cycle 16 of
-period k + 2. Should a write and a read ever be requested together, the write takes the port, but the schedule never
-requests both for any ``TAPS`` from 3 to 6.
+(words 0 to 15), words 16 and 17 hold O, 18 and 19 hold E, and 20 and 21 hold M. Items 2k and 2k + 1 of a pass are
+the two words of slot k, and after pass 0 the six words of O, E and M follow. The LMS reads with ``sums_rd_en`` and
+the word number on ``sums_rd_addr``, and the data is valid two cycles later. The finished half stays unchanged until
+the next swap, at least one period later.
 
 Epochs and trims
 ~~~~~~~~~~~~~~~~
 
-A 4-bit epoch counter is incremented at every completed alignment, every write of ``DELAY`` and every change of a trim
-(by the ring or by tracking). Results of a block whose tag differs from the current epoch are discarded. The first
-valid block of an epoch is an acquisition block when ``CTRL.track_en`` is 1, and every later one is a tracking block.
+A 4-bit epoch counter in the LMS increments in any cycle with a completed alignment, a write of ``DELAY``, a write of
+``TRIM`` or a trim change decided by the loop. Every increment makes acquisition pending and clears the tracking
+counts, and acquisition is also pending after core reset. A finished block is processed when ``fin_start`` comes with
+``fin_ok``, its tag equals the epoch and no epoch event falls in the same cycle. Other blocks change nothing.
 
 The trim decision compares, per phase, the correlation with the replica at the trim used at capture and at one cycle
 either side. The dither already subtracted at capture is added back first, because a converged loop leaves almost no
 dither at the trim in use::
 
-   A_0   = (gain_0 * E_0) >>> 6
-   A_p   = (h_p[C] * gain_p * E_p) >>> 18                 p = 1, 2, 3
-   R0    = C_p[4] + A_p
-   Rplus = M_p           (trim + 1, one more cycle of delay)
-   Rminus = C_p[0]       (trim - 1)
+   A_0    = (gain_0 * E_0) >>> 6
+   A_p    = (h_p[C] * gain_p * E_p) >>> 18                 p = 1, 2, 3
+   R0     = C_p[4] + A_p
+   Rplus  = M_p           (trim + 1, one more cycle of delay)
+   Rminus = C_p[0]        (trim - 1)
 
-A neighbour wins when it is larger than both others, and ties keep the trim. An acquisition block moves each trim one
-step towards its winner. In tracking, the same neighbour must win in four consecutive tracking blocks before the trim
-moves one step, and a block that it does not win restarts the count. Trims saturate at -2 and +2, which covers the two
-words of permitted FIFO drift plus one cycle of alignment uncertainty. A trim change starts a new epoch, so the next
-valid block acquires again. Neither an acquisition block nor a block that moves a trim updates the coefficients.
+A neighbour wins only when it is strictly larger than R0 and than the other neighbour, so every tie keeps the trim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Block
+     - Rule
+   * - Acquisition (pending)
+     - With ``track_en`` at 1 each winning neighbour moves its trim one step, and with ``track_en`` at 0 no trim
+       moves. Acquisition is no longer pending, and the block makes no coefficient update.
+   * - Tracking, ``track_en`` = 1
+     - The same neighbour must win in 4 processed blocks in a row to move the trim one step. A block without a win
+       clears the count, and a win of the other neighbour restarts it at 1.
+   * - Tracking, ``track_en`` = 0
+     - No move, and the counts are cleared.
+
+Trims saturate at -2 and +2, which covers the two words of permitted FIFO drift plus one cycle of alignment
+uncertainty. A move beyond the limit is no change. It does not start an epoch or stop the update, and a tracking
+count that reaches 4 is cleared. Any trim change starts a new epoch, so the next processed block acquires again and no
+coefficient of the current block is updated. The coefficients are updated when the block is not an acquisition block,
+no trim changed and ``update_en`` is 1, both sampled in the decision cycle.
 
 Update law
 ~~~~~~~~~~
@@ -319,32 +477,75 @@ response of phase p with that of phase 0 at the same lag, each normalized by the
 
    e = (F_p[l] * E_a - F_0[l] * E_b) >>> 12          a = (-l) mod 4,  b = (p - l) mod 4
 
-With ``mu_o``, ``mu_g`` and ``mu_t`` from ``STEP``, each valid tracking block with ``CTRL.update_en`` at 1 updates the
-state as follows::
+With ``mu_o``, ``mu_g`` and ``mu_t`` from ``STEP``, an update changes the state as follows::
 
    o_int[p]    += (O_p * 32) >>> mu_o                     p = 0 .. 3
    g_int[p]    += (C_p[4] * 64) >>> mu_g                  p = 0 .. 3
    h_int[p][k] -= (e * 64) >>> mu_t                       p = 1 .. 3, k = 0 .. TAPS-1
 
 Every intermediate is computed at full precision, and the only rounding is the written arithmetic shift (floor).
-Every state saturates to 24-bit signed after each addition. The values
-in use are the broadcast conversions of the state::
+Every state saturates to 24-bit signed after each addition. The values in use are the broadcast conversions of the
+state::
 
    offset = sat12((o_int + 2^11) >>> 12)
    gain   = clamp((g_int + 2^11) >>> 12, 0, 4095)
    tap    = sat14((h_int + 2^9) >>> 10)
 
-The largest intermediates fix the datapath widths of the LMS: the add-back products are at most 38 bits, the sums
-with add-back 25 bits, the error products 36 bits, the error 24 bits and the shifted error 30 bits. A ring write of a
-coefficient loads the state with the written value shifted left by 12 (offset, gain) or 10 (tap), and a gain above
-2047 loads the largest state. The
-LMS then broadcasts and commits the set within 64 cycles, and a write that meets an update of the same coefficient is
-applied after it.
+The formulas leave a few choices, which are settled as follows:
 
-The LMS starts at cycle 16 of the first pass of the period after analysis, reads the sums in cycles 16 to 79, and must
-commit before cycle 224, which an assertion checks. The next block starts at cycle 240, so it is captured entirely with
-the new set. A block captured in period P is therefore applied in period P + 2, and the update uses the values in
-use at that time, which already include the update from block P - 1.
+* E_p is taken as bits 12:0 of its field, unsigned. A block gives 512 to 4,608, so this is exact.
+* gain_p and h_p[k] in A_p and in the add-back are the broadcast conversions of the state at ``fin_start``, which are
+  the committed values unless a ring write still waits for its commit.
+* ``STEP`` is used as it stands when each coefficient is computed, so a write of ``STEP`` during an update can reach
+  part of the coefficients.
+* The largest intermediates are 38 bits for the add-back products, 25 bits for the sums with add-back, 36 bits for
+  the error products, 24 bits for the error and 30 bits for the shifted error.
+
+The LMS computes every product in ``cal_lms_mult``, a 26 x 14 multiplier of three stages, so a product issued in cycle
+n is used in cycle n + 3. Taps are processed in the order k = C, C + 1, ..., ``TAPS`` - 1, 0, ..., C - 1, and within
+each k for p = 1, 2, 3, so the first three add-backs are the centre-tap terms of the trim decision. Cycles below count
+from ``fin_start`` (period cycle 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Cycle after ``fin_start``
+     - Action
+   * - 1 to 8
+     - Reads of words 18, 19 (E), 20 (M), 0 (C lag 0), 8 (C lag 4), 21, 1 and 9
+   * - 4 to 7
+     - Products gain_p x E_p
+   * - 11, 12, 15, 18
+     - Trim comparison for phases 0 to 3
+   * - 19
+     - Trims, epoch, tracking counts and update decision applied
+   * - 11 + 3u, 12 + 3u
+     - Read of the own sums word and of the phase 0 word of tap u of the processing order
+   * - 20 + 3u
+     - Tap u written (u = 0 to 3 x ``TAPS`` - 1)
+   * - 17 onwards
+     - Offset and gain words read in free cycles and written 3 cycles after each read
+   * - 9 x ``TAPS`` + 18
+     - Last cycle of the sequence
+   * - 9 x ``TAPS`` + 20 to 12 x ``TAPS`` + 27
+     - ``bc_strobe`` for every index in order
+   * - 12 x ``TAPS`` + 28
+     - ``bc_commit`` (64, 76, 88 and 100 for 3 to 6 taps)
+
+The last sums read falls in cycle 9 x ``TAPS`` + 9 (63 at 6 taps), inside the window. An epoch event during the
+sequence stops it. Before cycle 19 nothing is decided and nothing is written. Later, the coefficients written before it
+keep their new state, the rest keep the old one, and the set is broadcast and committed at the normal time.
+
+A ring write of a coefficient loads the state with the written value shifted left by 12 (offset, gain) or 10 (tap),
+and a gain above 2047 loads the largest state, 2^23 - 1, which broadcasts as 2048. The write marks the coefficient for
+broadcast, and the broadcast logic strobes every marked coefficient and commits after the last. A write between
+``fin_start`` and cycle 15 is held until cycle 16, because the gains and centre taps of the block are read up to cycle
+15. A write in a cycle in which the sequence writes an update waits one cycle. A write received during a sequence
+blocks the update of that coefficient for the rest of the sequence, so the written value wins. A write that meets the
+broadcast of an update marks its coefficient again, so it is strobed again before the commit and the commit moves one
+cycle later. In the LMS testbench the commit came at most 20, 22 and 30 cycles after a ring write for 3, 4 and 6 taps
+(limit 64).
 
 Step sizes
 ~~~~~~~~~~
@@ -387,12 +588,11 @@ The reference model shows three limits of this law with the present formats, whi
 * The correction subtracts the dither in whole LSB, so the residual correlation is a staircase in the gain. A gain can
   rest anywhere on a step, and since the add-back uses the gain and not the subtracted integer, the taps move with it
   by up to the relative width of a step.
-* The seeds of phases 1 and 2 are one register step apart, so the level of phase 2 in a cycle shares one bit with
-  that of phase 1 and the two are correlated by 0.4. This biases the gain of phase 2 and drives the taps of phases 1
-  and 2 that see the other's dither away from 0. In the closed-loop vectors (``tests/gen_vectors.py``) tap 2 of phase 1
-  and tap 0 of phase 2 settle between about -400 and -340.
-* A settled dither carries no information about timing skew. Where the dither is not settled at the sampling instant,
-  the taps match the responses to dither steps, which is not the same as matching the responses to the input signal.
+* A settled dither carries no information about timing skew. Where the dither is not settled at the sampling
+  instant, the taps match the responses to dither steps, which is not the same as matching the responses to the input
+  signal. With skew and bandwidth mismatch the off-centre taps settle away from 0 and the gain and timing spur rises
+  after calibration (see Verification).
+* Trim acquisition decides from one block, so it is unreliable with inputs above about 100 LSB at the reset steps.
 
 Memories
 --------
@@ -433,8 +633,9 @@ The core is a 3:2 rectangle at 52% starting utilization::
    width  = sqrt(1.5 x area)
    height = width / 1.5
 
-With the estimated standard-cell area of about 471,000 um2 (30,000 cells at an average of 15.7 um2) this gives
-1.869 mm2, or 1,674 x 1,116 um. The figure is fixed at RTL freeze from the scanned netlist.
+With the target standard-cell area of about 471,000 um2 (30,000 cells at an average of 15.7 um2) this gives
+1.869 mm2, or 1,674 x 1,116 um. The figure is fixed at RTL freeze from the scanned netlist, and the unit counts above
+suggest that it will be larger.
 
 The capture memories form two rows of strips. Bank 0 lies along the north edge (R0, pins facing south) and bank 1 along
 the south edge (MX, pins facing north). In each row SRAM 0 sits against the west core edge and SRAM 1 against the east
@@ -530,14 +731,46 @@ the memories disabled.
 Verification
 ------------
 
-The reference model (``model/tiadc_model.py``) is bit-exact for the sample path, capture, correlator sums, trim
-decision and update law, and contains a converter with gain, offset, timing-skew and bandwidth mismatch per
-sub-converter after the thesis's model, with a common full-rate dither. ``model/converge.py`` runs the closed loop.
-``tests/gen_vectors.py`` writes the vectors in ``tests/cases`` that the testbenches read. The top-level testbench is
-written from this document and the interface document, checks every output word against its own scoreboard, and
-prints the workload figures ``samples_per_cycle``, ``cycles_per_block`` and ``bus_latency_cycles``. Behaviour that
-depends on ``TAPS`` is tested in unit testbenches at 3, 4 and 6 taps, because the sign-off testbench cannot override
-parameters.
+The reference model (``model/tiadc_model.py``) is bit-exact for the dither, replica timing, sample path with the
+commit rule, capture, correlator sums, trim decision and update law, and contains a converter with gain, offset,
+timing-skew and bandwidth mismatch per sub-converter after the thesis's model, with a common full-rate dither.
+``model/converge.py`` runs the closed loop. ``tests/gen_vectors.py`` writes the vectors in ``tests/cases``. The
+top-level testbench (``tb/tiadc_cal_tb.sv``) is written from this document and the interface document, checks every
+output word against its own scoreboard, and prints the workload figures ``samples_per_cycle``, ``cycles_per_block``
+and ``bus_latency_cycles``. Behaviour that depends on ``TAPS`` is tested in unit testbenches at 3, 4 and 6 taps,
+because the sign-off testbench cannot override parameters. Each unit testbench has a build option that skews one of
+its expectations and must then fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Testbench
+     - Stimulus and checks
+     - Result
+   * - ``tb/unit/lane_tb.sv``
+     - 96 lane resets at spread release times, 64 releases stepped in 1/16 cycle across a frame word, six core
+       resets, realign and frame errors. ``BROKEN_START`` (start level 4) must fail.
+     - passes. Valid back within 74 cycles, 21 failed searches, lane edge to ``rx_word`` 4.3 to 6.1 cycles
+   * - ``tb/unit/datapath_tb.sv``
+     - dither, replica, correction, equalizer, output and bus against a model of the formulas, about 39,500 words with
+       530 to 625 commits per run, DELAY writes and a core reset. ``EXPECT_EARLY_TAPS`` must fail.
+     - passes at 3, 4 and 6 taps. The skewed build failed with 524 mismatches.
+   * - ``tb/unit/calib_tb.sv``
+     - capture and correlator over 18 periods with drops, stale tags and commits in the guard cycles, every sum
+       against its definition, LMS reads at random cycles of the window. Two skewed builds must fail.
+     - passes at 3, 4 and 6 taps (8 blocks finished, 3 of them stale, 6 dropped, 176 sums words each).
+       The skewed builds failed.
+   * - ``tb/unit/lms_tb.sv``
+     - 1,500 blocks per ``TAPS`` (3, 4 and 6) against a model of the formulas, random sums and steps, stale tags,
+       epoch events, TRIM and coefficient writes inside and between blocks, read window and commit deadline.
+     - passes. Each of the 12 checks failed once on a skewed expectation.
+   * - ``tb/unit/ring_tb.sv``
+     - every register, forwarding of every packet kind, malformed packets, a ring reset at 110 core-cycle offsets of a
+       write, a core reset alone.
+     - passes. Each of the 9 checks failed once on a skewed expectation.
+
+No unit testbench reads the vectors in ``tests/cases`` yet, and the top-level testbench has not been run.
 
 The closed loop of the model, with a tone of 200 LSB at 0.0371 fs, a DAC step of 16 LSB, ``STEP`` = 0x0777 and 2,500
 periods, gives these spur levels (``model/converge.py``):
@@ -553,15 +786,16 @@ periods, gives these spur levels (``model/converge.py``):
      - Gain and timing after
    * - Gain and offset mismatch
      - -34.6 dBc
-     - -79.7 dBc
-     - -39.3 dBc
-     - -50.8 dBc
+     - -78.9 dBc
+     - -40.0 dBc
+     - -50.4 dBc
    * - Gain, offset, skew and bandwidth mismatch
      - -34.8 dBc
-     - -56.2 dBc
-     - -38.9 dBc
-     - -36.5 dBc
+     - -56.3 dBc
+     - -39.0 dBc
+     - -34.6 dBc
 
-Offset spurs fall in both cases, and the gain spur falls by 11.5 dB, limited by the tap jitter of this step. With
-skew and bandwidth mismatch and an unsettled dither the gain and timing spur rises by 2.4 dB, as the known limits above
+Offset spurs fall in both cases, and with gain and offset mismatch the gain spur falls by 10.4 dB, limited by the tap
+jitter of this step. With skew and bandwidth mismatch the gain and timing spur rises by 4.4 dB, because the taps match
+the dither response and not the signal response (phase 1 settles at [-324, 4276, -72, -2]), as the known limits
 explain.

@@ -6,6 +6,9 @@ SEEDS = (0x7FFFFF, 0x555555, 0x3C3C3C, 0x0F0F0F)
 BLOCK_WORDS = 512
 CAPTURE_ARM = 224
 CAPTURE_START = 240
+CAPTURE_END = 751
+SUMS_READ_FIRST = 16
+SUMS_READ_LAST = 79
 STATE_MIN = -(1 << 23)
 STATE_MAX = (1 << 23) - 1
 TRANSPORT_EDGE = 7
@@ -53,12 +56,16 @@ def lfsr_bits(seed, count):
 
 
 def dither_codes(cycles):
-    """Code of every phase at the pins in cycles 0 .. cycles-1 after reset, shape (cycles, 4)."""
+    """Code of every phase at the pins in cycles 0 .. cycles-1, shape (cycles, 4).
+
+    Cycle 0 is the cycle in which the synchronized core reset is released. The pins then still show the low bits
+    of the seeds (8'hE7), as they do during reset, and cycle k shows the registers after 2k steps.
+    """
     codes = np.zeros((cycles, 4), dtype=np.int64)
     for phase, seed in enumerate(SEEDS):
-        bits = lfsr_bits(seed, 2 * cycles + 2).astype(np.int64)
+        bits = lfsr_bits(seed, 2 * cycles).astype(np.int64)
         index = np.arange(cycles)
-        codes[:, phase] = 2 * bits[23 + 2 * index] + bits[24 + 2 * index]
+        codes[:, phase] = 2 * bits[21 + 2 * index] + bits[22 + 2 * index]
     return codes
 
 
@@ -66,16 +73,25 @@ def pin_word(codes):
     return sum(int(codes[p]) << (2 * p) for p in range(4))
 
 
-def replica_levels(codes, edge1_cycles, delay, trims):
-    """Replica levels applied to the words registered at edge 1 in edge1_cycles (cycle 0 follows core reset).
+def replica_ready_cycle(delay, written=None):
+    """First cycle with replica_ready high, after reset or after a DELAY write pulse in cycle written."""
+    if written is None:
+        return delay + 3
+    return written + delay + 4
 
-    The replica is zero until D + 2 cycles have been written.
+
+def replica_levels(codes, edge1_cycles, delay, trims, ready_from=None):
+    """Replica levels applied to the words in rx_word in edge1_cycles, zero before replica_ready.
+
+    Trims outside -2..+2 act as the nearest limit.
     """
     edge1_cycles = np.asarray(edge1_cycles)
-    ready = edge1_cycles >= delay + 2
+    if ready_from is None:
+        ready_from = replica_ready_cycle(delay)
+    ready = edge1_cycles >= ready_from
     levels = np.zeros((len(edge1_cycles), 4), dtype=np.int64)
     for p in range(4):
-        source = np.where(ready, edge1_cycles - delay - trims[p], 0)
+        source = np.where(ready, edge1_cycles - delay - clamp(trims[p], -2, 2), 0)
         levels[:, p] = np.where(ready, level(codes[source, p]), 0)
     return levels
 
@@ -133,13 +149,22 @@ def run_datapath(x, valid, levels, sets, correction_set, tap_set):
     return np.where(valid[:, None], z, 0)
 
 
-def commit_sets(words, commits):
-    """Word indices w of successive commits (first word corrected with the new set) -> per-word set indices."""
+def first_new_tap_word(commit_word, taps):
+    """First output word filtered with the new taps after a commit in the cycle of commit_word.
+
+    This is the first word whose window holds only words corrected with the new set. The window of word m starts
+    in word m for TAPS 3 and 4 and in word m - 1 for TAPS 5 and 6.
+    """
+    return commit_word + (1 if centre(taps) >= 2 else 0)
+
+
+def commit_sets(words, commits, taps):
+    """Word indices w of successive commits (word in rx_word in the commit cycle) -> per-word set indices."""
     correction_set = np.zeros(words, dtype=np.int64)
     tap_set = np.zeros(words, dtype=np.int64)
     for number, w in enumerate(commits, start=1):
         correction_set[w:] = number
-        tap_set[w + 1:] = number
+        tap_set[first_new_tap_word(w, taps):] = number
     return correction_set, tap_set
 
 
@@ -247,6 +272,11 @@ def block_sums_fast(z, levels):
     return Sums(c, o, e, m_sum)
 
 
+def energy_field(sums, phase):
+    """The LMS takes E as bits 12:0 of its field, unsigned, which is exact for 512 <= E <= 4608."""
+    return sums.e[phase] & 0x1FFF
+
+
 def state_saturate(value):
     return clamp(value, STATE_MIN, STATE_MAX)
 
@@ -300,12 +330,12 @@ class Lms:
                 back = 0
                 if q == 0:
                     if lag == 0:
-                        back = (int(current.gain[0]) * sums.e[0]) >> 6
+                        back = (int(current.gain[0]) * energy_field(sums, 0)) >> 6
                 else:
                     k = c_tap - lag
                     if 0 <= k < self.taps:
                         r = (q - lag) % 4
-                        back = (int(current.taps[q - 1, k]) * int(current.gain[r]) * sums.e[r]) >> 18
+                        back = (int(current.taps[q - 1, k]) * int(current.gain[r]) * energy_field(sums, r)) >> 18
                 response[q][j] = sums.c[q][j] + back
         return response
 
@@ -320,6 +350,7 @@ class Lms:
             self.g_int[p] = state_saturate(self.g_int[p] + ((sums.c[p][4] * 64) >> mu_g))
 
         response = self.full_response(sums, current)
+        energy = [energy_field(sums, p) for p in range(4)]
         c_tap = centre(self.taps)
         errors = [[0] * self.taps for _ in range(3)]
         for p in range(1, 4):
@@ -327,7 +358,7 @@ class Lms:
                 lag = c_tap - k
                 a = (-lag) % 4
                 b = (p - lag) % 4
-                error = (response[p][lag + 4] * sums.e[a] - response[0][lag + 4] * sums.e[b]) >> 12
+                error = (response[p][lag + 4] * energy[a] - response[0][lag + 4] * energy[b]) >> 12
                 errors[p - 1][k] = error
                 self.h_int[p - 1][k] = state_saturate(self.h_int[p - 1][k] - ((error * 64) >> mu_t))
         return errors
@@ -338,10 +369,10 @@ def trim_scores(sums, current):
     scores = []
     for p in range(4):
         if p == 0:
-            add_back = (int(current.gain[0]) * sums.e[0]) >> 6
+            add_back = (int(current.gain[0]) * energy_field(sums, 0)) >> 6
         else:
             c_tap = centre(current.taps.shape[1])
-            add_back = (int(current.taps[p - 1, c_tap]) * int(current.gain[p]) * sums.e[p]) >> 18
+            add_back = (int(current.taps[p - 1, c_tap]) * int(current.gain[p]) * energy_field(sums, p)) >> 18
         scores.append((sums.c[p][0], sums.c[p][4] + add_back, sums.m[p]))
     return scores
 
@@ -362,7 +393,7 @@ class Control:
         self.taps = taps
         self.trims = [0] * 4
         self.epoch = 0
-        self.acquired_epoch = None
+        self.acquire_pending = True
         self.wins = [0] * 4
         self.direction = [0] * 4
         self.step = 0x0544
@@ -373,55 +404,83 @@ class Control:
 
     def new_epoch(self):
         self.epoch = (self.epoch + 1) & 0xF
+        self.acquire_pending = True
         self.wins = [0] * 4
         self.direction = [0] * 4
 
+    def write_trim(self, value):
+        """TRIM register write: each 3-bit field is clamped to -2..+2, and the epoch changes."""
+        self.trims = [clamp(signed(value >> (4 * p), 3), -2, 2) for p in range(4)]
+        self.new_epoch()
+
+    def write_delay(self):
+        self.new_epoch()
+
     def analyse(self, sums, tag, current):
-        """Decision on one finished block. Returns 'discard', 'acquire', 'trim', 'update' or 'hold'."""
+        """Decision on one finished block. Returns 'discard', 'acquire', 'trim', 'update' or 'hold'.
+
+        With track_en at 0 the acquisition block moves no trim. A move beyond -2 or +2 is no change and does not stop
+        the update.
+        """
         if tag != self.epoch:
             self.discarded += 1
             return "discard"
 
-        if self.track_en:
-            choices = [trim_choice(*score) for score in trim_scores(sums, current)]
-            if self.acquired_epoch != self.epoch:
-                moved = False
-                for p in range(4):
-                    target = clamp(self.trims[p] + choices[p], -2, 2)
-                    if target != self.trims[p]:
-                        self.trims[p] = target
-                        moved = True
-                self.acquired_epoch = self.epoch
-                if moved:
-                    self.new_epoch()
-                return "acquire"
-
+        choices = [trim_choice(*score) for score in trim_scores(sums, current)]
+        if self.acquire_pending:
             moved = False
             for p in range(4):
-                if choices[p] != 0 and choices[p] == self.direction[p]:
-                    self.wins[p] += 1
-                elif choices[p] != 0:
-                    self.direction[p] = choices[p]
-                    self.wins[p] = 1
-                else:
-                    self.direction[p] = 0
-                    self.wins[p] = 0
-                if self.wins[p] >= 4:
-                    target = clamp(self.trims[p] + choices[p], -2, 2)
-                    if target != self.trims[p]:
-                        self.trims[p] = target
-                        moved = True
-                    self.wins[p] = 0
-                    self.direction[p] = 0
+                if not self.track_en:
+                    continue
+                target = clamp(self.trims[p] + choices[p], -2, 2)
+                if target != self.trims[p]:
+                    self.trims[p] = target
+                    moved = True
+            self.acquire_pending = False
             if moved:
                 self.new_epoch()
-                return "trim"
+            return "acquire"
+
+        moved = False
+        for p in range(4):
+            if not self.track_en or choices[p] == 0:
+                self.direction[p] = 0
+                self.wins[p] = 0
+                continue
+            if choices[p] == self.direction[p]:
+                self.wins[p] += 1
+            else:
+                self.direction[p] = choices[p]
+                self.wins[p] = 1
+            if self.wins[p] == 4:
+                target = clamp(self.trims[p] + choices[p], -2, 2)
+                if target != self.trims[p]:
+                    self.trims[p] = target
+                    moved = True
+                self.wins[p] = 0
+                self.direction[p] = 0
+        if moved:
+            self.new_epoch()
+            return "trim"
 
         if not self.update_en:
             return "hold"
         self.lms.update(sums, current, self.step)
         self.updates = (self.updates + 1) & 0xFFFF
         return "update"
+
+
+def register_reset(taps=4):
+    """Reset values of the ring registers."""
+    values = {0x00: 0xCA10 | taps, 0x01: 0x0007, 0x02: 0x0000, 0x03: 16, 0x04: 0x0544, 0x05: 0x0000,
+              0x06: 0x0000, 0x07: 0x0000}
+    values.update(Coefficients(taps).registers())
+    return values
+
+
+def commit_period_cycle(taps):
+    """Period cycle of the commit after an analysed block (fin_start in cycle 16, commit 12 TAPS + 28 later)."""
+    return SUMS_READ_FIRST + 12 * taps + 28
 
 
 # converter
@@ -504,21 +563,21 @@ class IntegerFrontEnd:
 class Loop:
     """Period-by-period model of the calibration loop on a continuous stream.
 
-    Word m of the stream is registered at edge 1 in core cycle start + m. The analysis period is 256 * TAPS
-    cycles from cycle 0, block P is captured from the transport register in cycles 240 .. 751 of period P,
-    analysed in period P + 1, and its update is committed in period P + 2 at cycle commit_cycle. The replica of
-    phase p is the code D + t_p cycles before edge 1, while the converter's dither slot of phase p carries the
-    code D + true_trim[p] cycles before it.
+    Word m of the stream is in rx_word in core cycle start + m, counted like dither_codes. The analysis period is
+    256 * TAPS cycles from cycle 0, block P is captured from the transport register in cycles 240 .. 751 of
+    period P, analysed in period P + 1, and its update is committed in period P + 2 at commit_period_cycle. The
+    replica of phase p is the code D + t_p cycles before edge 1, while the converter's dither slot of phase p
+    carries the code D + true_trim[p] cycles before it.
     """
 
-    def __init__(self, converter, tones, taps=4, delay=16, start=64, commit_cycle=200, step=0x0544,
-                 true_trim=(0, 0, 0, 0)):
+    def __init__(self, converter, tones, taps=4, delay=16, start=64, step=0x0544, true_trim=(0, 0, 0, 0)):
         self.converter = converter
         self.tones = tones
         self.taps = taps
         self.delay = delay
         self.start = start
-        self.commit_cycle = commit_cycle
+        self.commit_cycle = commit_period_cycle(taps)
+        assert self.commit_cycle < CAPTURE_ARM
         self.period = 256 * taps
         self.control = Control(taps)
         self.control.step = step
@@ -530,7 +589,7 @@ class Loop:
     def stream(self, first_word, words):
         """Converter output for words first_word .. first_word+words-1 and the true dither levels."""
         cycles = self.start + first_word + np.arange(words)
-        true_levels = replica_levels(self.codes, cycles, self.delay, self.true_trim)
+        true_levels = replica_levels(self.codes, cycles, self.delay, self.true_trim, ready_from=self.delay + 2)
         self.converter.random = np.random.default_rng(first_word + 7)
         tones = [(a, f, ph + 2 * np.pi * f * 4 * first_word) for a, f, ph in self.tones]
         return self.converter.convert(tones, true_levels), cycles
@@ -563,8 +622,8 @@ class Loop:
 
             # armed in cycle 224 when the replica is ready and the transport register holds a valid word
             arm_cycle = index * self.period + CAPTURE_ARM
-            ready = arm_cycle >= self.delay + 2
-            if ready and arm_cycle - (TRANSPORT_EDGE - 1) >= self.start + 3:
+            ready = arm_cycle >= replica_ready_cycle(self.delay)
+            if ready and arm_cycle - (TRANSPORT_EDGE - 1) >= self.start:
                 z, levels = self.capture(index, self.current, self.control.trims)
                 blocks[index] = (block_sums_fast(z, levels), self.control.epoch)
             history.append((index, outcome, self.current.copy(), list(self.control.trims)))

@@ -17,6 +17,9 @@ DITHER_CYCLES = 4096
 STREAM_WORDS = 600
 FIRST_CYCLE = 300
 
+# line 0 of dither_codes.hex is the cycle after the first core edge out of reset, which is model cycle 1
+FILE_CYCLE = 1
+
 
 def write(name, lines):
     with open(os.path.join(CASES, name), "w") as handle:
@@ -42,8 +45,8 @@ def datapath_case(taps, random):
     """Stream with valid gaps, two coefficient sets and one commit."""
     delay = int(random.integers(4, 60))
     trims = [int(v) for v in random.integers(-2, 3, 4)]
-    codes = model.dither_codes(FIRST_CYCLE + STREAM_WORDS + 8)
-    cycles = FIRST_CYCLE + np.arange(STREAM_WORDS)
+    codes = model.dither_codes(FILE_CYCLE + FIRST_CYCLE + STREAM_WORDS + 8)
+    cycles = FILE_CYCLE + FIRST_CYCLE + np.arange(STREAM_WORDS)
     levels = model.replica_levels(codes, cycles, delay, trims)
 
     x = random.integers(-2048, 2048, (STREAM_WORDS, 4))
@@ -59,7 +62,7 @@ def datapath_case(taps, random):
     second.gain[0] = 4095
     second.offset[1] = -2048
     commit_word = 400
-    correction_set, tap_set = model.commit_sets(STREAM_WORDS, [commit_word])
+    correction_set, tap_set = model.commit_sets(STREAM_WORDS, [commit_word], taps)
     z = model.run_datapath(x, valid, levels, [first, second], correction_set, tap_set)
 
     lines = []
@@ -155,8 +158,8 @@ def signed_register(address, value):
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    codes = model.dither_codes(DITHER_CYCLES)
-    write("dither_codes.hex", [f"{model.pin_word(codes[i]):02X}" for i in range(DITHER_CYCLES)])
+    codes = model.dither_codes(FILE_CYCLE + DITHER_CYCLES)
+    write("dither_codes.hex", [f"{model.pin_word(codes[FILE_CYCLE + i]):02X}" for i in range(DITHER_CYCLES)])
 
     random = np.random.default_rng(2024)
     for taps in (3, 4, 6):
