@@ -1,0 +1,39 @@
+lassign $argv out_dir rtl_list threads
+set rtl_files [split [string trim [read [open $rtl_list]]] "\n"]
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+set_thread_count $threads
+
+# libraries, the macros last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# cells kept for the layout
+# scan flops come in after the floorplan, and clock gates only where the wrappers place them
+set_dont_use -unless_named {sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate*}
+
+# registers stay as written
+# the layout and the sign-off checks pair registers by name with the source, so none is dropped, merged or inverted
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top tiadc_cal -unit_per_file -ignore_assertions {*}$rtl_files
+link_design
+set_dont_touch [get_cells -hierarchical *u_gate]
+read_sdc -read_dir /opt/signoff constraints/tiadc_cal.func.sdc
+
+synthesize -stages $out_dir/stages
+report_results
+report_cell_usage > $out_dir/synth_cells.rpt
+write_register_record $out_dir/registers.txt
+write_netlist $out_dir/synth.v
