@@ -1,0 +1,98 @@
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/tiadc_cal.func.sdc
+SHIFT_SDC := constraints/tiadc_cal.shift.sdc
+
+include flow/settings.mk
+include tools/tools.mk
+
+export THREADS PLATFORM_DIR $(SETTINGS)
+
+.PHONY: all synth place ci-flow early picture signoff clean FORCE
+
+all: place
+
+synth: $(BUILD)/synth.v
+
+place: $(BUILD)/8_detail.odb $(BUILD)/8_detail.func.timing.rpt $(BUILD)/8_detail.shift.timing.rpt $(BUILD)/8_detail.png
+
+# the gates run on the global placement, the floorplan check on the legal placement after it
+ci-flow: $(BUILD)/7_global.odb $(BUILD)/7_global.func.checked $(BUILD)/7_global.shift.checked $(BUILD)/8_detail.floorplan.checked
+
+early: $(BUILD)/7_global.def
+	signoff run signoff/tiadc_cal.toml --early $(BUILD)/7_global.def
+
+signoff:
+	signoff run signoff/tiadc_cal.toml
+
+clean:
+	rm -rf $(BUILD)/*
+
+# A step is redone when the content of its inputs changes: its stamp holds their hashes and settings,
+# and is rewritten only when these differ.
+STAMP_VALUES = $(TOOL_VERSIONS) $(foreach name,$(SETTINGS),$(name)=$($(name)))
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(STAMP_VALUES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# synthesis
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	printf '%s\n' $(RTL) > $(BUILD)/rtl.f
+	$(call run_synth)
+
+# layout steps, each from the database of the one before
+LAYOUT_COMMON := flow/load.tcl flow/settings.mk $(FUNC_SDC)
+
+define step
+$(BUILD)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(LAYOUT_COMMON) $(3) $(2))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$$(call run_layout,$(firstword $(3)),$(BUILD)/$(1).log)
+endef
+
+$(eval $(call step,1_floorplan,$(BUILD)/synth.v,flow/floorplan.tcl))
+$(eval $(call step,2_macros,$(BUILD)/1_floorplan.odb,flow/macros.tcl))
+$(eval $(call step,3_pins,$(BUILD)/2_macros.odb,flow/pins.tcl))
+$(eval $(call step,4_keepouts,$(BUILD)/3_pins.odb,flow/keepouts.tcl))
+$(eval $(call step,5_scan,$(BUILD)/4_keepouts.odb,flow/scan_replace.tcl))
+$(eval $(call step,6_grid,$(BUILD)/5_scan.odb,flow/grid.tcl))
+$(eval $(call step,7_global,$(BUILD)/6_grid.odb,flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call step,8_detail,$(BUILD)/7_global.odb,flow/detail_place.tcl))
+
+$(BUILD)/7_global.def $(BUILD)/7_global.noscan.v: $(BUILD)/7_global.odb
+$(BUILD)/8_detail.def: $(BUILD)/8_detail.odb
+
+# checks of the placed database
+$(BUILD)/%.func.checked: $(BUILD)/%.odb flow/ci_checks.tcl $(FUNC_SDC)
+	$(call run_layout,flow/ci_checks.tcl,$(BUILD)/$*.func.checks.log,STAGE=$* MODE=func)
+	touch $@
+
+$(BUILD)/%.shift.checked: $(BUILD)/%.odb flow/ci_checks.tcl $(SHIFT_SDC)
+	$(call run_layout,flow/ci_checks.tcl,$(BUILD)/$*.shift.checks.log,STAGE=$* MODE=shift)
+	touch $@
+
+$(BUILD)/%.floorplan.checked: $(BUILD)/%.odb scripts/check_floorplan.tcl flow/settings.mk
+	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$*.floorplan.log,STAGE=$*)
+	touch $@
+
+# timing in each mode
+$(BUILD)/%.func.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_timing.tcl,$(BUILD)/$*.func.timing.log,STAGE=$* MODE=func)
+
+$(BUILD)/%.shift.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(SHIFT_SDC)
+	$(call run_layout,flow/report_timing.tcl,$(BUILD)/$*.shift.timing.log,STAGE=$* MODE=shift)
+
+# layout picture
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(BUILD)/$*.picture.log,STAGE=$*)
