@@ -4,6 +4,11 @@ SIMULATOR := poppy
 EQUIV := eqcheck
 PICTURE := openroad
 
+# simulator for the own checks, which take it from the environment
+SIM := $(SIMULATOR) sim --threads 1
+SIM_GATE_FLAGS := -nospecify
+export SIM SIM_GATE_FLAGS
+
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(LAYOUT) --version 2>&1 | head -1)
 
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
