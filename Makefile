@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export THREADS PLATFORM_DIR $(SETTINGS)
 
-.PHONY: all synth place ci-flow early picture signoff clean FORCE
+.PHONY: all synth place ci ci-flow early picture signoff clean FORCE checks reset-xcheck scan-sim lane-report
 
 all: place
 
@@ -27,6 +27,26 @@ early: $(BUILD)/7_global.def
 
 signoff:
 	signoff run signoff/tiadc_cal.toml
+
+# what every landing must pass: the sign-off's source checks, the flow through placement with its gates,
+# equivalence of the placed netlist with the RTL, and the early sign-off on the placed design
+ci:
+	signoff run signoff/tiadc_cal.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) reset-xcheck
+
+# own checks
+checks: reset-xcheck scan-sim
+
+reset-xcheck: $(BUILD)/synth.v $(BUILD)/8_detail.v
+	scripts/reset_xcheck.py --work $(BUILD)/reset_xcheck_rtl
+	scripts/reset_xcheck.py --netlist $(BUILD)/synth.v --work $(BUILD)/reset_xcheck_synth
+	scripts/reset_xcheck.py --netlist $(BUILD)/8_detail.v --work $(BUILD)/reset_xcheck_placed
+
+scan-sim: $(BUILD)/8_detail.v
+	scripts/scan_shift_sim.py $(BUILD)/8_detail.v --work $(BUILD)/scan_shift
 
 clean:
 	rm -rf $(BUILD)/*
@@ -71,7 +91,7 @@ $(eval $(call step,7_global,$(BUILD)/6_grid.odb,flow/global_place.tcl flow/scan_
 $(eval $(call step,8_detail,$(BUILD)/7_global.odb,flow/detail_place.tcl))
 
 $(BUILD)/7_global.def $(BUILD)/7_global.noscan.v: $(BUILD)/7_global.odb
-$(BUILD)/8_detail.def: $(BUILD)/8_detail.odb
+$(BUILD)/8_detail.def $(BUILD)/8_detail.v: $(BUILD)/8_detail.odb
 
 # checks of the placed database
 $(BUILD)/%.func.checked: $(BUILD)/%.odb flow/ci_checks.tcl $(FUNC_SDC)

@@ -12,3 +12,4 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist 
 }
 read_def $build/$::env(STAGE).def
 save_image -width 1600 $build/$::env(STAGE).png
+save_image -width 640 $build/$::env(STAGE).small.png

@@ -43,7 +43,7 @@ reason = "Gray-coded write pointer into core_clk, one bit changes a lane cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_lane.u_fifo.write_run"]
+from = ["g_lane*.u_lane.u_fifo.u_run_sync.q"]
 reason = "write side running, a level that holds for many cycles"
 
 [[crossing]]
