@@ -175,51 +175,135 @@ set flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flops }
 }
-# the next scan input or scan output on a net, through the buffers and inverters that repair added
+
+# the next scan input or scan output on a net, through the buffers and inverters that repair added,
+# the lock-up latches and the gate at a scan output, which are returned with it
 proc scan_next {net} {
   foreach port [$net getBTerms] {
-    if {[string match scan_out* [$port getName]]} { return [list port [$port getName]] }
+    if {[string match scan_out* [$port getName]]} { return [list port [$port getName] {}] }
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst] {}] }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] && $pin eq "A"} {
+      set cells {}
+    } elseif {([string match sg13g2_dllrq_* $master] && $pin eq "D") || ([string match sg13g2_and2_* $master] && $pin in {A B})} {
+      set cells [list $inst]
+    } else {
+      continue
+    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set found [scan_next [$output getNet]]
-        if {$found ne ""} { return $found }
+        if {$found ne ""} { return [list [lindex $found 0] [lindex $found 1] [concat $cells [lindex $found 2]]] }
       }
     }
   }
   return ""
 }
 
+# the clock port behind a clock pin, through the buffers, inverters and gates of its tree
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return "none"
+}
+
+# the port or tie cell that drives a net through buffers and inverters, with a ! if inverted
+proc net_source {net} {
+  set invert ""
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] { return $invert[$port getName] }
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set master [[[$pin getInst] getMaster] getName]
+      if {[string match sg13g2_tiehi* $master]} { return ${invert}tiehi }
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} { set next [[[$pin getInst] findITerm A] getNet] }
+      if {[string match sg13g2_inv_* $master]} { set invert [expr {$invert eq "" ? "!" : ""}] }
+    }
+    set net $next
+  }
+  return none
+}
+
 set lengths {}
 set seen {}
+set lockups 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set length 0
   set last ""
   while {$net ne "NULL"} {
-    lassign [scan_next $net] kind found
+    lassign [scan_next $net] kind found passed
+    set latches [lmap inst $passed { expr {[string match sg13g2_dllrq_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    set gates [lmap inst $passed { expr {[string match sg13g2_and2_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    incr lockups [llength $latches]
+    if {$last ne "" && [string match *stage1* [$last getName]] && [llength $passed]} {
+      fault "chain $chain passes [[lindex $passed 0] getName] after the synchronizer stage [$last getName]"
+    }
+
+    # a lock-up latch is clocked by its launching flop's tree and never reset
+    foreach latch $latches {
+      if {$last ne "" && [clock_root [$latch findITerm GATE_N]] ne [clock_root [$last findITerm CLK]]} {
+        fault "lock-up latch [$latch getName] is not on the clock tree of [$last getName]"
+      }
+      if {[net_source [[$latch findITerm RESET_B] getNet]] ne "tiehi"} { fault "lock-up latch [$latch getName] has its reset free" }
+    }
+
     if {$kind eq "flop"} {
       if {[dict exists $seen [$found getName]]} { fault "chain $chain runs through [$found getName] twice"; break }
       dict set seen [$found getName] 1
+      if {[llength $gates]} { fault "chain $chain passes [[lindex $gates 0] getName] ahead of [$found getName]" }
+      if {$last ne ""} {
+        set from [clock_root [$last findITerm CLK]]
+        set to [clock_root [$found findITerm CLK]]
+        if {$from ne $to && ![llength $latches]} { fault "chain $chain goes from $from to $to at [$found getName] with no lock-up latch" }
+      }
       incr length
       set last $found
       set net [[$found findITerm Q] getNet]
     } else {
-      if {$kind ne "port" || $found ne "scan_out\[$chain\]"} { fault "chain $chain ends at [$net getName], not at scan_out\[$chain\]" }
+      if {$kind ne "port" || $found ne "scan_out\[$chain\]"} {
+        fault "chain $chain ends at [$net getName], not at scan_out\[$chain\]"
+        break
+      }
+
+      # the scan output must be held low in functional mode
+      set gated 0
+      foreach gate $gates {
+        foreach pin {A B} {
+          if {[net_source [[$gate findITerm $pin] getNet]] eq "scan_en"} { set gated 1 }
+        }
+      }
+      if {!$gated} { fault "scan_out\[$chain\] is not gated with scan_en" }
       break
     }
   }
   if {$last ne "" && [string match *stage1* [$last getName]]} { fault "chain $chain ends on a synchronizer's first stage" }
   lappend lengths $length
 }
-puts "chains [join $lengths { }] of $flops scan flops"
+puts "chains [join $lengths { }] of $flops scan flops, $lockups lock-up latches"
 if {[tcl::mathop::+ {*}$lengths] != $flops} { fault "the chains hold [tcl::mathop::+ {*}$lengths] of $flops scan flops" }
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * $flops / 8 + 1} { fault "chain lengths $lengths are not nearly equal" }
 

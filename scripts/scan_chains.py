@@ -130,6 +130,13 @@ def trace(instances, aliases, cells, chain):
         elif model["latch"] and model["data_in"] in pins:
             inverted ^= "IQN" in state or state.startswith("!")
             net = clean(pins[model["data_in"]])
+        elif re.fullmatch(r"\(?\s*\w+\s*[*&]\s*\w+\s*\)?", state):
+            # the gate at a scan output, open while scan_en is high
+            data = [input_pin for input_pin in re.findall(r"\w+", state)
+                    if enable_source(instances, aliases, cells, drivers, pins.get(input_pin, "")) != "scan_en"]
+            if len(data) != 1 or data[0] not in pins:
+                return None, inverted, f"{cell} {name} (net {net}) is not gated by scan_en"
+            net = clean(pins[data[0]])
         else:
             function = state.replace("(", "").replace(")", "").strip()
             source = function.lstrip("!").strip()
@@ -140,6 +147,26 @@ def trace(instances, aliases, cells, chain):
             net = clean(pins[source])
     flops.reverse()
     return flops, inverted, ""
+
+
+# the port behind a net, through buffers and inverters, with a ! if inverted
+def enable_source(instances, aliases, cells, drivers, net):
+    net = clean(net)
+    inverted = False
+    for _ in range(100):
+        while net in aliases:
+            net = aliases[net]
+        driver = drivers.get(net, [])
+        if len(driver) != 1:
+            return ("!" if inverted else "") + net
+        cell, pins = instances[driver[0][0]]
+        function = cells[cell]["pins"][driver[0][1]][1].replace("(", "").replace(")", "").strip()
+        source = function.lstrip("!").strip()
+        if source not in pins or not re.fullmatch(r"!?\s*\w+", function):
+            return ""
+        inverted ^= function.startswith("!")
+        net = clean(pins[source])
+    return ""
 
 
 # flow's chain record

@@ -84,4 +84,9 @@ reason = "during shift the tester drives every reset straight through the synchr
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, with lock-up latches between clock trees and each scan output gated low by scan_en"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain changes clock tree, open while the launching clock is low, reset tied high"
