@@ -100,9 +100,17 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=datapath",
+      "+test=commit",
+      "+test=converge",
+      "+test=track",
+      "+test=resets",
+      "+test=drift",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

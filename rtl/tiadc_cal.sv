@@ -1,5 +1,5 @@
 module tiadc_cal #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
