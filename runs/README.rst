@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder at the commit named. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty. Before the clock trees are built the clocks
+are ideal and hold is not repaired, so placement-stage hold figures only show where repair will be needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 9 9 9 9 9 9 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - TAPS
+     - Cells (synth.)
+     - Instances (placed)
+     - func WNS / TNS (ns)
+     - func hold (ns)
+     - Overflow
+     - DRC
+     - Core area (um2)
+   * - R01
+     - 7e20a09
+     - detailed placement
+     - 4
+     - 36,138
+     - 41,366
+     - +0.373 / 0
+     - -0.449
+     - not routed
+     - not routed
+     - 2,205,600
+   * - R02
+     - ba3a289
+     - detailed placement
+     - 3
+     - 34,084
+     - 39,268
+     - +0.585 / 0
+     - -0.510
+     - not routed
+     - not routed
+     - 2,153,420
+
+Records: ``r01-trial-placement.rst`` and ``r02-taps3-placement.rst``.
