@@ -16,10 +16,12 @@ estimates, and the floorplan is fixed from the real netlist at freeze.
 Units and size
 --------------
 
-``TAPS`` is the number of equalizer taps per corrected phase, 4 by default and legal from 3 to 6. It is set after the
-first synthesis and placement so that the placed instance count (without fill and decap) is nearest 30,000. The centre
-tap is ``C = (TAPS - 1) >> 1``. Nothing else is a parameter. The analysis of a block takes ``TAPS`` passes of 256
-cycles, so the analysis period is 256 x ``TAPS`` cycles (1,024 for 4 taps).
+``TAPS`` is the number of equalizer taps per corrected phase, legal from 3 to 6. It was set after the first synthesis
+and placement so that the placed instance count (without fill and decap) is nearest 30,000: 41,366 instances at 4
+taps (run R01) and 39,268 at 3 taps (run R02), so the design uses 3 taps. The count stays above 30,000 because the
+LMS and the equalizer are larger than planned (runs/r01-trial-placement.rst gives the counts by unit). The centre tap
+is ``C = (TAPS - 1) >> 1``, the tap offsets are -1, 0 and +1, and nothing else is a parameter. The analysis of a block
+takes ``TAPS`` passes of 256 cycles, so the analysis period is 256 x ``TAPS`` cycles (768 for 3 taps).
 
 The top module ``tiadc_cal`` contains the units below and no logic of its own beyond their connections. The cell
 counts are quick Yosys counts of each unit at 4 taps, taken unit by unit. They are not all mapped to the same library
