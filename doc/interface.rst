@@ -220,8 +220,9 @@ Every one of them restarts alignment at the flush, and the word concerned is nev
 a cycle in which a realign or a lane reset is seen. A lane that starts at real occupancy 3 or 4 has more than two
 words of drift in each direction before an error, and a lane that starts at 5 has more than one word towards the early
 side and four towards the late side. Lanes whose capture edges lie within one core cycle of each other start at 3
-or 4. From a start, the latency from the lane edge that captures a word to edge 1 is 4 to 5 core cycles, and it
-then moves only with the drift of the lane clock.
+or 4. From a start, the latency from the lane edge that captures a word to edge 1 is q + 1 to q + 2 core cycles in
+a lane that starts at real occupancy q, so 4 to 5 cycles in the least filled lane, and it then moves only with the
+drift of the lane clock.
 
 Dither and replica
 ------------------
