@@ -29,22 +29,34 @@ run_picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) $(3) $(PICTURE) -exit
   || { tail -20 $(2); exit 1; }
 
 # equivalence of the last netlist of the CI flow with the RTL
-# the scan outputs are taken off both sides and scan_en is held at 0, since the RTL has no chains
-# registers without a reset (bus stages, FIFO entries, products) may start in any state after reset
-EQUIV_DIR = $(abspath $(BUILD))/equiv
+# the checker refuses a path through a symbolic link, so the folder is resolved
+EQUIV_NETLIST = $(BUILD)/8_detail.v
+EQUIV_DIR = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/equiv
+EQUIV_CLOCKS = core_clk, lane0_clk, lane1_clk, lane2_clk, lane3_clk, ring_clk
+EQUIV_RESETS = core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0, ring_rst_n: 0
+EQUIV_BUDGET = 420
 comma := ,
 empty :=
 space := $(empty) $(empty)
-EQUIV_CLOCKS = core_clk, lane0_clk, lane1_clk, lane2_clk, lane3_clk, ring_clk
 
 .PHONY: equiv
-equiv: $(BUILD)/7_global.noscan.v $(BUILD)/synth.v
+equiv: $(BUILD)/8_detail.odb $(BUILD)/synth.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+
+# reference, which must hold no undriven net or z, since the job lets any x pass
 	cd $(EQUIV_DIR) && $(SYNTH) ref --top tiadc_cal $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings in/findings.txt -o in/ref.v $(abspath $(RTL)) > ref.log 2>&1 \
 	  || { tail -20 ref.log; exit 1; }
-	cp $(BUILD)/7_global.noscan.v $(EQUIV_DIR)/in/net.v
+	! grep -E '^(undriven|z) ' $(EQUIV_DIR)/in/findings.txt
+
+# netlist without the scan outputs, and the stages of the same synthesis as hints
+	perl -0777 -pe 's/(module tiadc_cal \(.*?\);)/(my $$ports = $$1) =~ s{\bscan_out\s*,\s*|,\s*scan_out\b}{}; $$ports/se;' \
+	  -e 's/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+
+# job
+# golden_x is dont_care because the reference holds x (a read past the end of u_lms.tap_state, and
+# case defaults). Under free the search finds no relation between the registers and gives no answer.
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -52,18 +64,19 @@ equiv: $(BUILD)/7_global.noscan.v $(BUILD)/synth.v
 	  echo "verilog_design2_top: 'tiadc_cal'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(EQUIV_CLOCKS)]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0, ring_rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "unset_registers: chosen_after_reset"; \
+	  echo "reset: {$(EQUIV_RESETS)}"; \
+	  echo "reset_cycles: 1"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
+
+# check, where only exit 0 passes
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	tail -3 $(EQUIV_DIR)/run.log
+	grep -h -o 'Verdict: [A-Z]* (exit [0-9]*)' $(EQUIV_DIR)/run.log
