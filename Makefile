@@ -31,7 +31,7 @@ signoff:
 # what every landing must pass: the sign-off's source checks, the flow through placement with its gates,
 # equivalence of the placed netlist with the RTL, and the early sign-off on the placed design
 ci:
-	signoff run signoff/tiadc_cal.toml --only lock,design,bench,mutants
+	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
