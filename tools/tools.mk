@@ -4,6 +4,11 @@ SIMULATOR := poppy
 EQUIV := eqcheck
 PICTURE := openroad
 
+# clock tree: the capture wire's least length and the bound on tree skew use the layout tool's own options
+CAPTURE_WIRE_HOOK := tools/capture_wire.tcl
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+export CAPTURE_WIRE_HOOK CTS_TOOL_ARGS
+
 # simulator for the own checks, which take it from the environment
 SIM := $(SIMULATOR) sim --threads 1
 SIM_GATE_FLAGS := -nospecify
