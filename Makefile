@@ -25,8 +25,15 @@ ci-flow: $(BUILD)/7_global.odb $(BUILD)/7_global.func.checked $(BUILD)/7_global.
 early: $(BUILD)/7_global.def
 	signoff run signoff/tiadc_cal.toml --early $(BUILD)/7_global.def
 
-signoff:
+SIGNOFF_OUT := $(BUILD)/signoff/tiadc_cal
+SIGNOFF_SPEF = SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# the whole sign-off on the final layout, then the own checks, the lane report on the sign-off's parasitics
+signoff: gds views
 	signoff run signoff/tiadc_cal.toml
+	$(MAKE) checks
+	$(MAKE) lane-report LANE_SPEF="$(SIGNOFF_SPEF)"
 
 # what every landing must pass: the sign-off's source checks, the flow through placement with its gates,
 # equivalence of the placed netlist with the RTL, and the early sign-off on the placed design
@@ -47,6 +54,7 @@ reset-xcheck: $(BUILD)/synth.v $(BUILD)/8_detail.v
 
 scan-sim: $(BUILD)/8_detail.v
 	scripts/scan_shift_sim.py $(BUILD)/8_detail.v --work $(BUILD)/scan_shift
+
 
 clean:
 	rm -rf $(BUILD)/*
@@ -91,7 +99,9 @@ $(eval $(call step,7_global,$(BUILD)/6_grid.odb,flow/global_place.tcl flow/scan_
 $(eval $(call step,8_detail,$(BUILD)/7_global.odb,flow/detail_place.tcl))
 
 $(BUILD)/7_global.def $(BUILD)/7_global.noscan.v: $(BUILD)/7_global.odb
+	@touch $@
 $(BUILD)/8_detail.def $(BUILD)/8_detail.v: $(BUILD)/8_detail.odb
+	@touch $@
 
 # checks of the placed database
 $(BUILD)/%.func.checked: $(BUILD)/%.odb flow/ci_checks.tcl $(FUNC_SDC)
@@ -116,3 +126,14 @@ $(BUILD)/%.shift.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(SHIFT_SDC)
 # layout picture
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(BUILD)/$*.picture.log,STAGE=$*)
+
+# clock trees, routing, GDS and views
+include flow/backend.mk
+
+# lane and core clock figures on the final layout, by default on the flow's own extraction
+LANE_SPEF ?= SPEF_SLOW=$(BUILD)/$(FINAL).spef SPEF_TYP=$(BUILD)/$(FINAL).spef SPEF_FAST=$(BUILD)/$(FINAL).spef
+
+lane-report: $(BUILD)/$(FINAL).def $(BUILD)/$(FINAL).spef
+	DESIGN=$(BUILD)/$(FINAL).def $(LANE_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \
+	  > $(BUILD)/lane_report.log 2>&1 || { tail -40 $(BUILD)/lane_report.log; exit 1; }
+	tail -40 $(BUILD)/lane_report.log

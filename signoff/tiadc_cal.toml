@@ -3,7 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth.v"
-def = "build/8_detail.def"
+def = "build/13_eco.def"
+gds = "build/tiadc_cal.gds"
+
+# Each lane's capture flops are clocked at the end of a designed delay of 0.6 to 1.2 ns, far from the lane clock's
+# mean arrival, so that the data window is met at the pins. Their port budget counts from the lane clock pin.
+[[timing.offset]]
+name = ["g_lane*.u_lane.capture_word*"]
+reason = "capture flops sit at the end of the lane's designed capture delay, and the lane inputs are timed against the clock pin"
 
 [[mode]]
 name = "func"
