@@ -42,5 +42,16 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - not routed
      - not routed
      - 2,153,420
+   * - R03
+     - 1a1a56d
+     - routed, ECO, GDS
+     - 3
+     - 34,084
+     - 41,503
+     - +0.758 / 0
+     - +0.100 (fast)
+     - 10 tracks on 8 edges, none short
+     - 0 (router)
+     - 2,153,420
 
-Records: ``r01-trial-placement.rst`` and ``r02-taps3-placement.rst``.
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst`` and ``r03-first-routed.rst``. R03's timing is on the flow's own extraction.
