@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
-review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, and W1 to W4 are weaknesses of
-the design as built. Each row names the test that covers it. A unit testbench is marked "passes" when it ran and
-passed at the stated ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test``
-plusarg, and "planned" marks a test that has not been run yet.
+review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, and W1 to W9 are weaknesses of
+the design as built. Each row names the test or run that covers it, marked "passes" only where it ran and passed. Unit
+testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their
+``test`` plusarg and ran at 3 taps. Layout figures are from the first routed run.
 
 .. list-table::
    :header-rows: 1
@@ -30,26 +30,30 @@ plusarg, and "planned" marks a test that has not been run yet.
      - serious
      - Fixed. The start rule counts real occupancy (level plus one) and starts at 3 to 5 words.
      - ``lane_tb`` (64 releases stepped in 1/16 cycle across a frame word, start level 4 fails): passes.
-       ``test=drift``: planned
+       ``test=drift`` (every lane swept by one cycle both ways, valid held): passes
    * - R3
      - After a reset the frame bit is at the FIFO heads only by chance, and the other lanes overflow while one refills.
      - serious
      - Fixed. Each FIFO is popped on its own until its head carries the frame bit, then held.
-     - ``lane_tb`` (96 lane resets, valid back within 74 cycles): passes. ``test=resets``: planned
+     - ``lane_tb`` (96 lane resets, valid back within 74 cycles): passes. ``test=resets`` (first word after each
+       lane reset is a frame word with all phases from one conversion): passes
    * - R4
      - Phases see the dither up to a cycle apart and a realignment moves the latency, so one delay leaves a phase
        without lag-0 correlation and its gain goes to zero.
      - serious
      - Fixed. Per-phase trim on top of D, acquired after every alignment and change of D, readable over the ring.
-     - ``lms_tb`` at 3, 4 and 6 taps (trim decisions and epoch): passes. Acquisition of a real delay in
-       ``test=track``: planned
+     - ``lms_tb`` at 3, 4 and 6 taps (trim decisions and epoch): passes. ``test=converge`` (acquisition moves trim
+       0 to the lane's real delay): passes
    * - R5
      - Cells are 2.1 to 2.4 times slower at the slow corner, so a capture branch of 1.2 ns at slow gives about 0.5 ns
        at fast, below the 0.6 ns window.
      - serious
-     - The branch is built for the top of the window at slow with as much wire delay as the slew limit allows. A
-       shortfall that three designs cannot lift is a listed miss. The target is not relaxed.
-     - lane timing report at both corners after every clock tree: planned
+     - Fixed. The branch makes most of its delay in a routed wire of set least length on Metal3 and Metal4, whose
+       delay changes far less between corners than that of cells, with lengths set lane by lane. The target is not
+       relaxed. W5 remains.
+     - Lane report on the routed layout. Of four branch designs the fourth fits all lanes. Cells alone gave 0.39 to
+       0.42 ns at fast, one wire of 4,500 um fitted 1 of 4 lanes, and wire lengths set by lane give 1.107 to 1.176 ns
+       slow and 0.642 to 0.684 ns fast: passes. The figures use the flow's own extraction, not the sign-off's (W5)
    * - R6
      - After a core reset at D = 255 half of the first block holds stale or unknown replicas, and a lane reset during
        capture puts invalid words into a block.
@@ -57,12 +61,14 @@ plusarg, and "planned" marks a test that has not been run yet.
      - Fixed. The replica is zero until ready, a block is armed only with a valid stream and a ready replica, and it
        is dropped if the stream falls.
      - ``datapath_tb`` at 3, 4 and 6 taps (ready timing, D = 255): passes. ``calib_tb`` (valid falling during
-       capture and in the last word): passes. ``test=resets``: planned
+       capture and in the last word): passes. ``test=resets`` (core reset, dither from the seeds, every word
+       bit-exact): passes
    * - R7
      - A ring reset inside the crossing window clears the held write data while the core still writes it.
      - serious
      - Fixed. Request and hold register are cleared only by the returning acknowledge. D is clamped to 4 to 255.
-     - ``ring_tb`` (ring reset at 110 offsets of a write, every address read back): passes. ``test=ring``: planned
+     - ``ring_tb`` (ring reset at 110 offsets of a write, every address read back): passes. ``test=resets`` (ring
+       reset at 48 offsets of a write, old or new value only): passes. ``test=ring`` (DELAY clamp): passes
    * - R8
      - Offsets act at edge 2 and taps at edge 4, so a single commit edge mixes coefficient sets in two or three output
        words and in the first captured words.
@@ -71,17 +77,19 @@ plusarg, and "planned" marks a test that has not been run yet.
        words only (word w at 3 and 4 taps, w + 1 at 5 and 6). Capture is armed 16 cycles ahead of its first word and
        dropped by a commit. W2 remains.
      - ``datapath_tb`` at 3, 4 and 6 taps (an early tap switch fails): passes. ``calib_tb`` (commits in the guard
-       cycles): passes. ``test=commit``: planned
+       cycles): passes. ``test=commit`` (one update of all 17 coefficients, a single switch word): passes
    * - R9
      - The latency was counted from edge 1, giving seven cycles where the acquisition path expects eight.
      - minor
      - Fixed. Edge 0 is the FIFO read and the output register loads at edge 8.
-     - ``datapath_tb`` at 3, 4 and 6 taps (7 cycles from ``rx_word``): passes. ``test=datapath``: planned
+     - ``datapath_tb`` at 3, 4 and 6 taps (7 cycles from ``rx_word``): passes. ``test=datapath`` (the replica of
+       cycle k - 7 - D - t_p in every word at the pins): passes
    * - R10
      - The centroid of a bank's registers lies in the bus column, so one gate per bank falls into it.
      - minor
-     - Fixed. One clock gate per memory.
-     - placement check of the bus column in CI: planned
+     - Fixed. One clock gate per memory, and every gate placed at the centroid of its registers.
+     - Clock-gate placement: none of the 45 gates lies in the bus column of the routed layout. Floorplan check in
+       CI (only bus stages, buffers and inverters in the column): passes
    * - 1
      - With only a gain mismatch on phase 1, its converged dither gain removes all residual dither, so the taps get
        no error and the spur stays.
@@ -89,41 +97,44 @@ plusarg, and "planned" marks a test that has not been run yet.
      - Fixed. The tap error uses the full dither response. The subtracted dither is added back through the taps and
        gains in use, and phase p is compared with phase 0 at each lag.
      - ``lms_tb`` at 3, 4 and 6 taps (update law): passes. ``model/converge.py`` (gain spur -40.0 to -50.4 dBc).
-       ``test=converge``: planned
+       ``test=converge`` (output gains within 1% of phase 0): passes
    * - 2
      - After one lane reset the other FIFOs fill while holding frame words, overflow and restart alignment at the same
        occupancy forever.
      - serious
      - Fixed. Every alignment, retries included, flushes both sides of all four FIFOs and waits until all lanes are out
        of reset and writing.
-     - ``lane_tb`` (96 lane resets): passes. ``test=resets``: planned
+     - ``lane_tb`` (96 lane resets): passes. ``test=resets`` (every lane reset alone, valid back within 84
+       cycles): passes
    * - 3
      - A lane drifts by 0.2 cycle within the FIFO margin, the replica becomes one cycle off without a realignment, and
        the gain goes to zero with the dither left in the output.
      - serious
      - Fixed. Trims are checked in every processed block and move after four consecutive wins of a neighbour. The
        range is -2 to +2.
-     - ``lms_tb`` at 3, 4 and 6 taps (tracking counts and moves): passes. ``test=track``: planned
+     - ``lms_tb`` at 3, 4 and 6 taps (tracking counts and moves): passes. ``test=track`` (trim 1 follows a drift of
+       0.375 cycle, then the loop is checked): fails (W6)
    * - 4
      - After a realignment the acquisition block holds samples from which the dither has already been removed, so
        the trim is chosen by noise.
      - serious
      - Fixed. The subtracted dither is added back to the correlation at the trim in use before the comparison.
-     - ``lms_tb`` at 3, 4 and 6 taps (R0 with add-back): passes. ``test=track``: planned
+     - ``lms_tb`` at 3, 4 and 6 taps (R0 with add-back): passes. ``test=track`` (realignment with the loop
+       converged): fails (W6)
    * - 5
      - A block captured before a realignment is the first analysed after it and sets the trims from the old latency.
      - serious
      - Fixed. Blocks carry an epoch tag. Alignment, DELAY and TRIM writes and trim changes start a new epoch, and
        results of a block with an old tag are discarded.
      - ``calib_tb`` (stale tag, epoch changes in capture and guard cycles): passes. ``lms_tb`` (stale tags, epoch
-       events): passes. ``test=track``: planned
+       events): passes. ``test=track`` (lane 2 reset inside a capture): fails (W6)
    * - 6
      - Each side sees the other's pointer about two words late, so a start at 3 or 5 has almost no margin on one side
        and full or empty flags drop valid.
      - serious
      - Fixed. While streaming both sides run every cycle. Drift is judged from the synchronized level with limits at
        real occupancy 0 and 7.
-     - ``lane_tb``: passes. ``test=drift``: planned
+     - ``lane_tb``: passes. ``test=drift`` (drift across core edges both ways, valid held): passes
    * - M1
      - The dither seeds of phases 1 and 2 were one register step apart, so their levels were correlated by 0.4. The
        phase 2 gain was biased and two taps settled near -400 instead of 0.
@@ -143,20 +154,21 @@ plusarg, and "planned" marks a test that has not been run yet.
      - minor
      - Open. The steps are set over the ring to suit the input level. Acquisition from one block stays limited to
        small inputs.
-     - ``model/converge.py``. ``test=track`` with a large tone: planned
+     - ``model/converge.py``. No top-level run acquires with a large tone
    * - W1
      - The aligner samples each lane's synchronized reset as data, so a lane reset can reach one of its flops at any
        time. Its safety rests on an argument (every late flop sees a word written before the reset, and the next cycle
        restarts alignment), because no tool checks reset-domain crossings.
      - minor
      - Open. The argument and the testbench stand in for a check.
-     - ``lane_tb`` (96 lane resets at spread release times): passes
+     - ``lane_tb`` (96 lane resets at spread release times): passes. ``test=resets`` (every lane reset alone
+       during traffic): passes
    * - W2
      - At a commit the window that straddles it is filtered with the old taps, although it holds words corrected with
        the new offsets and gains. This concerns output word w - 1 at 3 and 4 taps, and words w - 1 and w at 5 and 6.
      - minor
      - Accepted. One or two words per commit, never captured, and no word gets new taps on old corrections.
-     - ``datapath_tb`` at 3, 4 and 6 taps: passes
+     - ``datapath_tb`` at 3, 4 and 6 taps: passes. ``test=commit`` (the one mixed word at the switch): passes
    * - W3
      - Matching the dither responses does not identify timing skew. With skew and bandwidth mismatch the off-centre
        taps settle away from 0 (phase 1 at -324 and -72) and the gain and timing spur rises from -39.0 to -34.6 dBc
@@ -170,4 +182,41 @@ plusarg, and "planned" marks a test that has not been run yet.
        ring could be moved by the next block.
      - minor
      - Fixed. ``track_en`` at 0 also stops acquisition from moving a trim.
-     - ``tb/unit/lms_tb.sv``, ``test=track`` with ``track_en`` at 0: planned
+     - ``lms_tb`` at 3, 4 and 6 taps (``track_en`` at 0 in random blocks): passes. ``test=datapath`` (trims written
+       with ``track_en`` at 0 stay, every word bit-exact): passes
+   * - W5
+     - The capture wire lengths (6,100, 4,350, 3,900 and 3,900 um for lanes 0 to 3) are set by hand from the lane
+       report of one placement. The margins are thin (1.176 ns at slow against 1.2 ns, 0.642 ns at fast against
+       0.6 ns), and the sign-off's extraction differs from the flow's by about 11%, so the fast figures can fall
+       below 0.6 ns on the sign-off's parasitics.
+     - serious
+     - Open. The lengths must be set again whenever the placement changes, and the lane report runs on the
+       sign-off's parasitics after every sign-off.
+     - Lane report on the flow's own extraction: passes. Lane report on the sign-off's parasitics: not run
+   * - W6
+     - ``test=track`` fails. Tap 1 of phase 1 reads 4093 twelve periods after tracking moved trim 1, against 4015.7
+       from the model (limit 51). While it fails, the coverage and mutants checks cannot judge, and all three are
+       listed as misses.
+     - serious
+     - Open.
+     - ``test=track``: fails. Coverage and mutants checks: fail, listed as unable to judge
+   * - W7
+     - ``u_lms`` reads ``tap_state`` past its end when the read index is below 8, because the tap select is taken
+       from the read index minus 8. The read gives x in simulation and any value in the netlist. The value is not
+       used, but the equivalence check must let every x of the RTL take any value.
+     - minor
+     - Open. A clamped or guarded select would remove it.
+     - ``lms_tb`` at 3, 4 and 6 taps (every coefficient against the model): passes. Equivalence of the placed
+       netlist: passes
+   * - W8
+     - No metal density fill has been drawn. The layout has filler cells only.
+     - serious
+     - Open.
+     - DRC in the sign-off: not run
+   * - W9
+     - Nothing holds the transport register east of the bus column. In the first routed run 35 of its 48 sample bits,
+       all 16 replica bits and 12 bits of the output register lie west of the column, so where the samples cross it
+       is left to the placer and can change with every placement.
+     - minor
+     - Accepted while timing is met. A placement region for the transport register would hold it east of the column.
+     - Timing of the first routed run on the flow's own extraction, both modes at both corners: passes

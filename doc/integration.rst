@@ -9,44 +9,57 @@ register map are in the interface document.
 Pins by edge
 ------------
 
+The block is 1,837.44 um wide and 1,243.62 um high. Signal pins on the west and east edges are on Metal3 at a pitch of
+3.78 um. Heights below are the pin centres above the south edge of the block, and the bus positions are measured from
+its west edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 10 50 40
 
    * - Edge
-     - Pins
-     - Placement
+     - Pins, from north to south or from west to east
+     - Position (um)
    * - West
-     - ``laneN_clk``, ``laneN_data[11:0]``, ``laneN_frame``, ``laneN_rst_n`` (N = 0 to 3)
-     - one group per lane, lane 0 to the north, the clock pin in the middle of its 13 data and frame pins
+     - ``dither_code[7:0]``, just below the replica memory
+     - 885.36 to 858.90
    * - West
-     - ``dither_code[7:0]``
-     - beside the replica memory
+     - lane 0: ``lane0_rst_n``, ``lane0_data[11:6]``, ``lane0_clk``, ``lane0_frame``, ``lane0_data[5:0]``
+     - 795.06 to 742.14, clock at 768.60
+   * - West
+     - lane 1, in the same order
+     - 708.54 to 655.62, clock at 682.08
    * - West
      - ``core_clk``, ``core_rst_n``
-     - middle of the edge
+     - 623.70, 619.92
+   * - West
+     - lane 2, in the same order
+     - 591.78 to 538.86, clock at 565.32
+   * - West
+     - lane 3, in the same order
+     - 505.26 to 452.34, clock at 478.80
    * - West
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
-     -
+     - 418.32 to 384.30
    * - East
      - ``sample_data[47:0]``, ``sample_valid``
-     - beside the output registers
+     - 714.42 to 532.98
    * - East
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``,
        ``ring_out_valid``
-     - beside the ring slave
+     - 509.04 to 437.22
    * - East
      - ``scan_out[7:0]``
-     -
+     - 413.70 to 387.24
    * - North
-     - ``bus_in[143:0]``
-     - in the bus column between the north memories, alternating Metal2 and Metal4
+     - ``bus_in[0]`` to ``bus_in[143]``, even bits on Metal2 and odd bits on Metal4
+     - 884.16 to 952.80 from the west edge, 0.48 um pitch
    * - South
-     - ``bus_out[143:0]``
-     - in the bus column between the south memories, alternating Metal2 and Metal4
+     - ``bus_out[0]`` to ``bus_out[143]``, as ``bus_in``
+     - 884.16 to 952.80 from the west edge, 0.48 um pitch
 
-Signal pins use Metal2 to Metal4. ``bus_out[i]`` lies straight below ``bus_in[i]``, so the bus crosses the block in a
-straight column.
+Each lane's clock pin lies in the middle of its group, with seven pins on either side. ``bus_out[i]`` lies straight
+below ``bus_in[i]``, so the bus crosses the block in a straight column.
 
 Clocks
 ------
@@ -123,71 +136,190 @@ directly and the tester must hold them released during shift. The trigger bus st
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), which run north to south across the whole outline. The
-chip joins them from TopMetal2 straps that cross them, with vias at every crossing. Nothing of the block lies on
-TopMetal2, and the block routes no signal above Metal5.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide and 1,230 um long from north to south. Each net has a
+strap every 75.6 um, and VDD and VSS alternate every 37.8 um. The TopMetal1 sides of the core ring (5 um wide) at the
+west and east ends belong to the pins as well. The chip joins them from TopMetal2 straps that cross them from east to
+west, with vias at every crossing. Nothing of the block lies on TopMetal2, and the block routes no signal above Metal5.
 
 The static IR-drop limit of 2.5% of 1.2 V (30 mV) per rail belongs to the block and is measured from its TopMetal1
 pins, with ideal supply assumed at the TopMetal2 crossings. The drop in the chip's grid down to those crossings adds to
 it, so the chip top must keep its own share within its total limit minus 30 mV. The block's power, and with it the
-current that the chip's straps must carry, is reported from the workload run after placement and has not been
-produced yet.
+current that the chip's straps must carry, comes from the sign-off on the routed layout, which has not been run yet.
 
 Scan
 ----
 
-The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by placement to nearly equal length.
-The chains include the trigger bus stages. In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock pin
-carries the test clock at 20 MHz. The memories are disabled while ``scan_en`` is 1, and clock gates are transparent.
-In functional mode ``scan_en`` and ``test_mode`` must be 0. Until scan insertion the RTL ties ``scan_out`` low.
+The block has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``, of 674 or 675 flops each, which include the
+trigger bus stages. A chain that changes clock tree passes a lock-up latch there. Each scan output is the AND of its
+chain's last flop and ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Pins
+     - ``func``
+     - ``shift``
+   * - ``scan_en``, ``test_mode``
+     - 0
+     - 1
+   * - six clock pins
+     - their own clocks
+     - the 20 MHz test clock on every pin
+   * - six reset pins
+     - as needed, synchronized inside
+     - held released, they reach the registers directly
+   * - ``scan_in[7:0]``
+     - ignored
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - 0
+     - chain outputs
+
+While ``scan_en`` is 1 the memories are disabled and the clock gates are transparent.
 
 Hand-off views
 --------------
 
+``make views`` builds the views from a clean checkout into ``build/views``. They are taken from the final layout,
+after the ECO of the routed, filled database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - merged layout of the block
-   * - LEF
-     - abstract with pins, TopMetal1 supply straps and obstructions up to Metal5
-   * - Liberty
-     - timing model at the slow, typical and fast corners
-   * - Netlist
-     - scanned, placed and routed Verilog netlist
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-   * - Lane timing report
-     - per lane and corner, as below
+   * - ``tiadc_cal.gds``
+     - layout with the layouts of the cells and memories merged, signal pins with their labels, TopMetal1 supply pins
+   * - ``tiadc_cal.lef``
+     - abstract with the pins, the TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
+   * - ``tiadc_cal_slow.lib``, ``tiadc_cal_typ.lib``, ``tiadc_cal_fast.lib``
+     - timing models at the slow, typical and fast corners
+   * - ``tiadc_cal.v``
+     - scanned, placed and routed netlist with its fill
+   * - ``tiadc_cal.spef``
+     - the flow's own extraction of the final layout, one file for every corner
+   * - ``tiadc_cal.func.sdc``, ``tiadc_cal.shift.sdc``
+     - constraints of the ``func`` and ``shift`` modes
 
-The views are built by make from a clean checkout. Figures that rest on the memory models are estimates until the
-block is extracted.
+Each Liberty model is written in a session of its own, with only that corner's cell and memory libraries loaded,
+because a session with several corners gave the fast model the slow clock-to-output. The models are built from the
+``func`` constraints without their driving cell, which would otherwise enter every arc, with propagated clocks and the
+flow's extraction. The fast model uses the kit's fast memory libraries at -55 C with the cells at -40 C. The sign-off
+writes its own extraction for each corner under ``build/signoff``. Memory timing in every model rests on the kit's
+memory models and is an estimate.
 
 Lane timing report
 ------------------
 
-For every lane at the slow and the fast corner the report gives the values below, each against its budget. It is
-produced after every clock tree, so both corners are seen from the first one on.
+For every lane at the slow and the fast corner the report gives the values below, each against its budget. The typical
+corner is printed and not judged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30
+   :widths: 50 30
 
    * - Figure
      - Budget
    * - Capture-clock skew among the 13 capture flops
      - 150 ps or less
-   * - Capture-clock insertion delay from the clock pin
+   * - Capture-clock insertion delay from the clock pin, earliest to latest
      - 0.6 to 1.2 ns
    * - Spread of pin-to-flop data delay
      - 0.3 ns or less
    * - Setup and hold slack to the data window
      - 0 or more
 
-No report has been produced yet. A fast-corner insertion below 0.6 ns that three different designs of the capture
-branch cannot lift will stand in the report as a miss with its figure and cause.
+The 13 capture flops of a lane are found as the registers at the end of the paths from its data and frame pins, and
+the report fails unless there are exactly 13 on the lane clock. The figures are read from the ``func`` mode with
+propagated clocks and the 5% derates of the constraints. The insertion includes the delay of the constraints' driving
+cell at the clock pin, and a capture flop with no cell between the pin and its clock fails as having no clock tree. The
+report also gives the skew and highest insertion of ``core_clk`` over every register and memory clock pin, against
+0.6 ns and 2.7 ns.
+
+``make lane-report`` runs the report on the final layout with the flow's own extraction for every corner.
+``make signoff`` runs the sign-off and then the lane report on the sign-off's parasitics of each corner, which is the
+form that the chip takes. The output is ``build/lane_report.log``. The first routed run gives the figures below on the
+flow's own extraction. The report has not yet been run on the sign-off's parasitics, and the fast insertion of lanes 0
+and 3 lies within 50 ps of its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 20 12 12 12 14
+
+   * - Lane
+     - Corner
+     - Skew (ps)
+     - Insertion (ns)
+     - Spread (ns)
+     - Setup (ns)
+     - Hold (ns)
+     - Verdict
+   * - 0
+     - slow
+     - 6
+     - 0.985 to 1.115
+     - 0.047
+     - 0.829
+     - 0.909
+     - pass
+   * - 0
+     - fast
+     - 3
+     - 0.647 to 0.732
+     - 0.018
+     - 1.146
+     - 0.787
+     - pass
+   * - 1
+     - slow
+     - 5
+     - 1.043 to 1.176
+     - 0.161
+     - 0.765
+     - 0.855
+     - pass
+   * - 1
+     - fast
+     - 3
+     - 0.684 to 0.770
+     - 0.072
+     - 1.126
+     - 0.749
+     - pass
+   * - 2
+     - slow
+     - 9
+     - 1.005 to 1.140
+     - 0.120
+     - 0.782
+     - 0.889
+     - pass
+   * - 2
+     - fast
+     - 5
+     - 0.651 to 0.736
+     - 0.050
+     - 1.120
+     - 0.784
+     - pass
+   * - 3
+     - slow
+     - 3
+     - 0.987 to 1.107
+     - 0.131
+     - 0.845
+     - 0.840
+     - pass
+   * - 3
+     - fast
+     - 2
+     - 0.642 to 0.720
+     - 0.053
+     - 1.146
+     - 0.765
+     - pass
+
+``core_clk`` has 0.311 ns skew and 1.605 ns insertion at the slow corner over 4,771 sinks, the 7 memory clock pins
+included.

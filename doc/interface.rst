@@ -136,7 +136,7 @@ Ports
      - out
      - 8
      - test
-     - Scan chain outputs, tied low in the RTL until scan insertion
+     - Scan chain outputs, each ANDed with ``scan_en`` in the netlist, so 0 in functional mode (the RTL ties them low)
 
 Input and output timing budgets are given in the integration document. ``scan_en`` and ``test_mode`` must be 0 for every
 function described below.

@@ -10,8 +10,8 @@ and the dither gains once per analysed block. A 144-bit bus of the chip passes t
 
 What is seen at the ports and registers, including the sample and dither formats, the ring protocol, the register map
 and the effect of each reset, is specified in the interface document. This document gives the design behind it. The
-RTL is written and every unit has run in its own testbench, but RTL freeze has not been declared. The sizes below are
-estimates, and the floorplan is fixed from the real netlist at freeze.
+RTL is frozen at 3 taps, and the floorplan, power grid, clock trees and scan chains below are those of the routed
+layout.
 
 Units and size
 --------------
@@ -24,8 +24,8 @@ is ``C = (TAPS - 1) >> 1``, the tap offsets are -1, 0 and +1, and nothing else i
 takes ``TAPS`` passes of 256 cycles, so the analysis period is 256 x ``TAPS`` cycles (768 for 3 taps).
 
 The top module ``tiadc_cal`` contains the units below and no logic of its own beyond their connections. The cell
-counts are quick Yosys counts of each unit at 4 taps, taken unit by unit. They are not all mapped to the same library
-and will be replaced by the synthesis figures of the real flow.
+counts are quick Yosys counts of each unit at 4 taps, taken unit by unit before the flow existed, and they are not all
+mapped to the same library. The flow synthesizes one flat netlist, which has 34,084 cells at 3 taps (run R02).
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ and will be replaced by the synthesis figures of the real flow.
    * - Output
      - ``cal_output`` (``u_output``)
      - 162
-     - transport register east of the bus, output register
+     - transport register, output register
    * - Passing bus
      - ``cal_bus_pipe`` (``u_bus``)
      - 288
@@ -252,7 +252,7 @@ triggers to this figure, so it does not change with ``TAPS`` or with any mode. W
      - ``eq_word``, ``eq_valid``, ``eq_replica``
      - m + 5
    * - 7
-     - transport register east of the bus column, also the capture tap point
+     - transport register, also the capture tap point
      - ``cap_word``, ``cap_valid``, ``cap_replica``
      - m + 6
    * - 8
@@ -620,7 +620,7 @@ Memories
      - 596.48 x 118.78
      - sums
 
-The six macros take 501,090 um2. Read data appears 5.1 to 5.45 ns after the clock at the slow corner, so every read
+Read data appears 5.1 to 5.45 ns after the clock at the slow corner, so every read
 data bit is registered within about 150 um of its pin with no logic before that register. Input hold is up to 1.38 ns
 at the slow corner and 0.64 ns at the fast corner (address pins), and hold into the macros is repaired with margin.
 ``A_DLY`` and ``B_DLY`` are tied to 1, BIST inputs to 0 and bit masks to 1. Memory enables are forced off while
@@ -629,64 +629,158 @@ at the slow corner and 0.64 ns at the fast corner (address pins), and hold into 
 Floorplan
 ---------
 
-The core is a 3:2 rectangle at 52% starting utilization::
+The core is a 3:2 rectangle at 52% starting utilization of the scanned netlist. Flops count at the size of their
+scan twins, because the swap follows the floorplan::
 
-   area   = (standard-cell area + 501,090 um2) / 0.52
-   width  = sqrt(1.5 x area)
-   height = width / 1.5
+   area   = (standard-cell area + macro area) / 0.52
+   width  = sqrt(1.5 x area), rounded up to whole sites of 0.48 um
+   height = sqrt(area / 1.5), rounded up to whole rows of 3.78 um
 
-With the target standard-cell area of about 471,000 um2 (30,000 cells at an average of 15.7 um2) this gives
-1.869 mm2, or 1,674 x 1,116 um. The figure is fixed at RTL freeze from the scanned netlist, and the unit counts above
-suggest that it will be larger.
+The netlist of run R02 has 618,092 um2 of standard cells and the six macros take 501,093 um2. The area is therefore
+2,152,279 um2, and the core is 3,744 sites by 317 rows, or 1,797.12 x 1,198.26 um, at a utilization of 0.5197. A
+margin of 42 sites (20.16 um) on the west and east sides and 6 rows (22.68 um) on the north and south sides holds the
+core ring, so the die is 1,837.44 x 1,243.62 um.
 
-The capture memories form two rows of strips. Bank 0 lies along the north edge (R0, pins facing south) and bank 1 along
-the south edge (MX, pins facing north). In each row SRAM 0 sits against the west core edge and SRAM 1 against the east
-edge, and the gap between them carries the passing bus. A row needs 2 x 784.48 + 100 = 1,669.0 um, which leaves about
-5 um at the estimated width. The rows fit only while the standard-cell area stays above about 464,500 um2 (a width of
-1,669 um needs 1.857 mm2). If the real outline is narrower, the capture memories move east of the bus in two stacks and
-this section is revised before the outline is frozen.
+The capture memories form two rows of strips. Bank 0 lies along the north core edge (R0, pins facing south) and bank
+1 along the south edge (MX, pins facing north). In each row SRAM 0 sits against the west core edge and SRAM 1 against
+the east edge, which leaves 1,797.12 - 2 x 784.48 = 228.16 um between them. The 100 um bus column lies in the middle
+of that gap, from 868.32 to 968.32 um from the west die edge. The replica memory sits against the west core edge
+40 um below bank 0, above the ``dither_code`` pins. The sums memory lies east of the bus column, a third of the way
+down the band between the rows, with its pins facing the correlator below it. A strip of 10 um along the pin edge of
+every memory is held to half density, so that the router can reach the pins.
 
-Between the rows lies a band of 1,116 - 2 x 118.78 = 879 um, about 850 um after the macro halos. Its west half holds
-the lane receivers against the west pins (each lane's clock pin in the middle of its 13 data pins), the aligner, the
-dither source with the two-port memory near the ``dither_code`` pins, the correction and the equalizer up to the bus.
-Its east half holds the transport and output registers against the east pins, the capture write and read registers
-along the pin edges of the memory rows, the correlator in the middle with the sums memory facing it, and the LMS and
-ring slave near the ring pins.
+The band between the rows is 1,198.26 - 2 x 118.78 = 960.70 um high. Apart from the bus stages the logic is placed
+without fences. In the first routed run the lane receivers lie against the west pins beside their lanes, the dither
+source below the replica memory, and the correction and the equalizer in the west half. The correlator lies east of
+the bus column beside the sums memory, and the LMS in the north-east. The transport register was planned east of the
+bus column but is not held there, and 35 of its 48 sample bits and all 16 replica bits lie west of the column, as do
+12 of the 48 bits of the output register. The ring slave lies near the middle of the core, about 800 um from the ring
+pins. Timing is met with this placement.
 
-The bus pins lie in the gap on the north and south edges. 144 pins in 100 um need an average pitch of 0.69 um, which
-the vertical layers Metal2 and Metal4 (0.48 um pitch) provide with room to spare when the pins alternate between them.
-The first bus stage sits just inside the north row and the second just inside the south row, and nothing else is placed
-in the bus column except buffers of the signals that cross it on Metal3 and Metal5. About 70 signals cross east for
-samples and replicas, 64 for reads of the west memories and about 22 west for the broadcast, against about 2,000
-horizontal tracks per layer in the band.
+The first bus stage is fenced into the top 160 um of the bus column and the second into the bottom 160 um. The rest
+of the column is blocked for placement, so that it holds only repair buffers of the signals that cross it. The bus
+pins lie in the middle of the column at a pitch of 0.48 um, alternating between Metal2 and Metal4, and span 69 um.
+
+Routing and fill
+----------------
+
+Signals are routed on Metal2 to Metal5. In the first routed run detailed routing and the ECO route ended with no
+violations, and the antenna check found no violation after the diodes inserted on the global routes. Filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) fill the rows, and no decap cells are placed. No metal density fill has been
+drawn yet.
 
 Power
 -----
 
-The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps, and nothing above TopMetal1. The block's supply pins
-are its TopMetal1 straps, which the chip joins from TopMetal2. Each memory gets Metal5 straps across its Metal4 supply
-pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). Static IR drop must stay within 2.5% of 1.2 V (30 mV) on
-each rail, measured from the block's TopMetal1 pins. The drop of the chip's grid down to those pins adds to it and is
-budgeted at the chip level. The power figure comes from the workload run's activity once the design is placed and has
-not been produced yet.
+The grid consists of Metal1 rails along the rows, TopMetal1 straps from north to south and a core ring on Metal5 and
+TopMetal1. Nothing of the block lies on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Layer
+     - Shape
+     - Use
+   * - Metal1
+     - 0.44 um rails
+     - standard-cell supply, joined straight to the TopMetal1 straps through the via stack
+   * - Metal5
+     - 2.0 um straps at 15.12 um pitch
+     - across the Metal4 supply pins of each memory (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), joined to
+       TopMetal1
+   * - Metal5, TopMetal1
+     - 5.0 um ring
+     - core ring, 4.0 um outside the core
+   * - TopMetal1
+     - 2.2 um straps at 75.6 um pitch per net
+     - VDD and VSS alternately every 37.8 um, the block's supply pins
+
+Metal5 does not run over the logic. It runs parallel to the Metal1 rails, so straps on it could not join them, and it
+is left free for signals there. This departs from the grid first planned here, which had Metal5 straps across the
+whole core, although Metal5 is still used in the ring and over the memories. The chip joins the TopMetal1 straps from
+its TopMetal2 straps.
+
+Static IR drop must stay within 2.5% of 1.2 V (30 mV) on each rail, measured from the block's TopMetal1 pins. The drop
+of the chip's grid down to those pins adds to it and is budgeted at the chip level. The IR drop and the power figure
+are reported by the sign-off on the routed layout, which has not been run yet.
 
 Clock trees
 -----------
 
-``core_clk`` enters at the middle of the west edge and is balanced across the outline, memory clock pins included, to
-at most 0.6 ns skew and 2.7 ns insertion at the slow corner. ``ring_clk`` has a small tree near the east edge. Every
-clock gate sits at the centroid of its registers, and each capture bank has one gate per memory so that no gate falls
-into the bus column.
+``core_clk`` enters at the middle of the west edge and is balanced in one tree over the whole core, the 13 clock gates
+and the 7 memory clock pins included. Its buffers are ``sg13g2_buf_2`` to ``sg13g2_buf_16``, and a leaf drives at most
+8 sinks because of the kit's fanout limit. Every clock gate is placed at the centroid of the registers it drives before
+the trees are built, so each capture bank gate sits beside its own memory. None of the 45 gates lies in the bus
+column. ``ring_clk`` has a tree of its own (115 sinks, 22 buffers). In the first routed run the
+``core_clk`` tree meets both limits, as the lane report in the integration document shows.
 
-Each lane clock has a capture branch that drives only its 13 capture flops from one leaf, and a separate FIFO branch.
-The capture branch must stay within 150 ps skew and 0.6 to 1.2 ns insertion at both corners. The kit's cells are 2.1
-to 2.4 times slower at the slow corner than at the fast one, while the window allows a ratio of only 1.2 / 0.6 = 2.0.
-A branch of cells alone that gives 1.2 ns at the slow corner gives 0.50 to 0.57 ns at the fast corner. If the wire
-delay is nearly the same at both corners, about a quarter of the slow-corner delay (0.3 ns) must be wire, which the
-slew limit constrains. The branch is therefore built for the top of the window at the slow corner with as much of its
-delay in wire as the slew limit allows. The lane report gives both corners from the first clock tree. A fast-corner
-figure below 0.6 ns that three different designs of the branch cannot lift is listed as a miss with its figure and
-cause.
+Each lane clock drives two branches from its pin. The FIFO branch is built by the tree builder and drives the eight
+entry gates with their flops, the write count and the synchronizer flops. The capture branch drives only the 13 capture
+flops and must stay within 150 ps skew and 0.6 to 1.2 ns insertion at both corners. The kit's cells are 2.1 to 2.4
+times slower at the slow corner than at the fast one, while the window allows a ratio of only 1.2 / 0.6 = 2.0. A
+branch of cells alone cannot fit it, so most of the delay is made by wire, whose delay changes far less between
+corners.
+
+The capture branch is a head buffer (``sg13g2_buf_16``) on the pin net, a wire of set least length on Metal3 and
+Metal4, and two ``sg13g2_buf_4`` leaves side by side at the centroid of the 13 flops. The leaves drive 7 and 6 flops,
+because of the fanout limit of 8. The head stands 250 um east of the leaves to leave room for the turns of the wire.
+The branch is kept out of the tree builder, and the buffers that the builder puts ahead of the head are removed again,
+because their cell delay differs most between corners. Where the pin net then has more than 8 loads, the FIFO loads
+move onto ``sg13g2_buf_16`` buffers of 8 loads each. The wire appears only in detailed routing, so the lane figures are
+judged on the routed layout.
+
+Four designs of the branch were tried. Their figures come from the lane report on the routed layout with the flow's
+own extraction, used for every corner, so the corners differ in cell delay only. The first three designs and the first
+lengths by lane were tried on the placement of the 4-tap netlist. The last row is the first routed run of the 3-tap
+design, whose lengths took several more rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 14 14 20
+
+   * - Design
+     - Branch
+     - Slow, latest (ns)
+     - Fast, earliest (ns)
+     - Lanes inside at both corners
+   * - D1
+     - cells only (``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_16``, ``sg13g2_buf_8``)
+     - 1.04 to 1.14
+     - 0.39 to 0.42
+     - 0 of 4
+   * - D2
+     - ``sg13g2_buf_16`` at the pin, 4,500 um least length on Metal2 to Metal5, ``sg13g2_buf_8``
+     - 0.41 to 1.10
+     - 0.15 to 0.63
+     - 1 of 4 (length met on 2 or 3 lanes)
+   * - D3
+     - as D2, head 250 um east of the leaf, 4,500 um on Metal3 and Metal4
+     - 0.87 to 1.28
+     - 0.45 to 0.75
+     - 1 of 4
+   * - D4
+     - as D3 with lengths by lane (6,200, 4,500, 4,300 and 3,700 um)
+     - 1.115 to 1.158
+     - 0.625 to 0.657
+     - 4 of 4
+   * - D4, first routed run
+     - lengths 6,100, 4,350, 3,900 and 3,900 um for lanes 0 to 3, two ``sg13g2_buf_4`` leaves
+     - 1.107 to 1.176
+     - 0.642 to 0.684
+     - 4 of 4
+
+A cell branch keeps a slow to fast ratio of 2.3 to 2.6, and the wire branches come to 1.55 to 1.75. The delay of a
+given length depends on the route that the router draws for it (lane 0 needs 6,100 um where lane 3 needs 3,900 um),
+so the lengths are set lane by lane from the lane report of the same placement (``CAPTURE_WIRE``). They must be set
+again whenever the placement changes. The margins are thin, 24 ps at the slow corner (1.176 ns) and 42 ps at the fast
+corner (0.642 ns). The sign-off extracts with maximum RC at the slow corner and minimum RC at the fast corner, about 11%
+either way from the flow's extraction, which moves the wire share of the delay apart. The fast figures can therefore
+fall below 0.6 ns on the sign-off's parasitics, where the lane report has not been run yet.
+
+The capture flops are clocked about 0.5 ns later than the FIFO flops of their lane. Scan paths into the capture flops
+meet that late clock only after routing. Their hold at the fast corner in shift mode was -0.096 ns after routing and
++0.105 ns after the ECO.
 
 Timing budgets
 --------------
@@ -715,20 +809,109 @@ its pin.
    * - ``dither_code``
      - 7.5 - 3.0 - 0.25 = 4.25 ns.
    * - ``bus_in``, ``bus_out``
-     - 7.5 - 3.75 - 0.25 = 3.5 ns between pin and flop, and a full cycle for the 850 um between stages.
+     - 7.5 - 3.75 - 0.25 = 3.5 ns between pin and flop, and a full cycle for the wire between the stages, about 1,040 um apart.
    * - Ring ports
      - 40 - 16 - 1.0 = 23 ns.
    * - Crossings
      - ``set_max_delay -datapath_only`` of 7.5 ns with ``set_false_path -hold``, because every crossing passes a
        two-flop synchronizer or a handshake whose data is held.
 
+The first routed run meets these budgets on the flow's own extraction after its ECO. The worst slacks are below, in ns.
+The sign-off's timing on its own extraction has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Setup TNS
+     - Hold after routing
+   * - ``func``, slow
+     - +0.758
+     - +0.280
+     - 0
+     - +0.248
+   * - ``func``, fast
+     - +1.120
+     - +0.100
+     - 0
+     - -0.050
+   * - ``shift``, slow
+     - +23.062
+     - +0.320
+     - 0
+     - +0.310
+   * - ``shift``, fast
+     - +24.044
+     - +0.105
+     - 0
+     - -0.096
+
 Test
 ----
 
-Scan is inserted after the floorplan and stitched by placement into 8 chains of nearly equal length. Lane and ring
-registers share a chain with core registers only behind a lock-up latch, and no chain ends on the first stage of a
-synchronizer. The bus stages are in the chains. Shift runs at 20 MHz with every clock driven from the test clock and
-the memories disabled.
+Every register is replaced by its scan twin after the floorplan, and the 5,393 scan flops are stitched after the first
+global placement into 8 chains. The flops are cut into eight bands of equal count from north to south. Within a band
+the flops of each clock stay together and are walked in 60 um columns, the lane groups first from west to east and
+then the core flops, with the ring flops cut into the core walk where it reaches them. A synchronizer's first stage is
+always stitched straight into its own second stage, so it never drives a latch or ends a chain. The bus stages are in
+the chains.
+
+Where a chain changes clock tree it passes a lock-up latch (``sg13g2_dllrq_1``). Its ``GATE_N`` is on the clock net of
+the launching flop, so the latch is open while that clock is low, and its reset is tied high. Each scan output is
+driven by an ``sg13g2_and2_1`` of the chain's last flop and ``scan_en`` beside the pin, so ``scan_out`` is 0 in
+functional mode as in the RTL. Without the gate, ``scan_out`` followed memory read data and unreset registers and stayed
+unknown for 1,019 cycles after reset in the reset X check (run R02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 58 20
+
+   * - Chain
+     - Flops
+     - Clock trees in order
+     - Lock-up latches
+   * - 0
+     - 674
+     - ``core_clk``
+     - 0
+   * - 1
+     - 674
+     - ``core_clk``
+     - 0
+   * - 2
+     - 674
+     - ``lane0_clk``, ``core_clk``
+     - 1
+   * - 3
+     - 675
+     - ``lane0_clk``, ``lane1_clk``, ``core_clk``
+     - 2
+   * - 4
+     - 674
+     - ``lane2_clk``, ``lane0_clk``, ``lane1_clk``, ``core_clk``, ``ring_clk``, ``core_clk``
+     - 5
+   * - 5
+     - 674
+     - ``lane2_clk``, ``lane3_clk``, ``core_clk``, ``ring_clk``, ``core_clk``
+     - 4
+   * - 6
+     - 674
+     - ``lane2_clk``, ``lane3_clk``, ``core_clk``
+     - 2
+   * - 7
+     - 674
+     - ``core_clk``
+     - 0
+
+Shift runs at 20 MHz with every clock port driven from the test clock. ``scan_en`` makes the clock gates transparent
+and forces the memory enables off, and ``test_mode`` bypasses the reset synchronizers. The floorplan check in CI holds
+the chains to their count, the latches to their launching trees and the scan outputs to their gates. The scan shift
+simulation shifts a pseudo-random sequence through every chain and passes on the netlist of the first routed run (256
+or 257 bits flushed per chain). It checks connection and order only, and the lock-up latches are judged by the timing
+of the shift mode.
 
 Verification
 ------------
@@ -772,7 +955,57 @@ its expectations and must then fail.
        write, a core reset alone.
      - passes. Each of the 9 checks failed once on a skewed expectation.
 
-No unit testbench reads the vectors in ``tests/cases`` yet, and the top-level testbench has not been run.
+No unit testbench reads the vectors in ``tests/cases``. The top-level testbench checks its own reference against
+them (dither codes and 600 datapath records) and runs at 3 taps under the sign-off's bench check, one run per
+``test`` plusarg. Seven runs pass and ``test=track`` fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - Run
+     - Cycles
+     - Stimulus and checks
+     - Result
+   * - ``workload``
+     - 40,400
+     - converter with mismatch, 500 LSB tone, lane phases wandering by 0.1 cycle, loop at the reset steps
+     - passes. ``samples_per_cycle`` 4.000, ``cycles_per_block`` 768, ``bus_latency_cycles`` 2
+   * - ``datapath``
+     - 12,200
+     - updates and tracking off, D of 37, 4 and 255 with trims -2 to +2, 32 coefficient writes at the format limits,
+       every output word bit-exact, the commit rule at each switch word
+     - passes (11,152 words)
+   * - ``commit``
+     - 6,400
+     - one calibration update of all 17 coefficients, a single switch word
+     - passes. Switch in period cycle 80
+   * - ``converge``
+     - 35,800
+     - gain and offset mismatch, 16 LSB dither step, D one cycle short so that acquisition must move trim 0, then
+       frozen coefficients with a 1500 LSB tone
+     - passes. Output gains within 1% of phase 0
+   * - ``track``
+     - 59,700
+     - drift of lane 1 by 0.375 cycle without realignment, realignment with the loop converged, lane 2 reset inside a
+       capture
+     - fails. Tap 1 of phase 1 reads 4093 twelve periods after tracking moved trim 1, against 4015.7 from the model
+       (limit 51)
+   * - ``resets``
+     - 21,100
+     - every lane reset alone, core reset alone, ring reset at 48 core-cycle offsets of a write
+     - passes
+   * - ``drift``
+     - 5,200
+     - every lane swept by +1, -1 and 0 cycle in 1/16-cycle steps, drift and frame errors
+     - passes
+   * - ``ring``
+     - 13,400
+     - every register, clamps, sticky and W1C bits, forwarding, malformed packets
+     - passes
+
+The placed netlist is proved equal to the RTL by the equivalence check, with ``scan_en`` held at 0, and a value that
+the RTL leaves unknown may take any value in the netlist.
 
 The closed loop of the model, with a tone of 200 LSB at 0.0371 fs, a DAC step of 16 LSB, ``STEP`` = 0x0777 and 2,500
 periods, gives these spur levels (``model/converge.py``):
@@ -801,3 +1034,11 @@ Offset spurs fall in both cases, and with gain and offset mismatch the gain spur
 jitter of this step. With skew and bandwidth mismatch the gain and timing spur rises by 4.4 dB, because the taps match
 the dither response and not the signal response (phase 1 settles at [-324, 4276, -72, -2]), as the known limits
 explain.
+
+RTL freeze
+----------
+
+RTL freeze is declared. From this point the RTL, ``TAPS`` = 3 and the outline (core 1,797.12 x 1,198.26 um, die
+1,837.44 x 1,243.62 um, die area 2,285,077 um2) are fixed. A change of the RTL needs a reason from a report, a review or
+a failing test, and it is made for that reason alone. The ``test=track`` miss and the read of ``u_lms.tap_state`` past
+its end are open at freeze (design review W6 and W7).

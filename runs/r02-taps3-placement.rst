@@ -6,8 +6,8 @@ the correlator. Synthesis gave 34,084 cells (5,393 registers), 1,875 fewer than 
 placement 39,268 standard-cell instances. The core is 1,797.12 x 1,198.26 um and the die 1,837.44 x 1,243.62 um,
 at a utilization of 0.5197 after the scan swap.
 
-The eight scan chains now carry 19 lock-up latches where they change clock tree, and each scan output is ANDed with
-scan_en, so the reset X check passes on the placed netlist. Before that change it failed with scan_out unknown for
+The eight scan chains (seven of 674 flops and one of 675) now carry 14 lock-up latches where they change clock
+tree, and each scan output is ANDed with scan_en, so the reset X check passes on the placed netlist. Before that change it failed with scan_out unknown for
 1,019 cycles after reset, because chains ended on memory read-data registers.
 
 .. list-table::
