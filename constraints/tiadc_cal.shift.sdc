@@ -26,3 +26,8 @@ set_input_delay {*}$test -max 10.0 $inputs
 set_input_delay {*}$test -min 0.0 $inputs
 set_output_delay {*}$test -max 10.0 [all_outputs]
 set_output_delay {*}$test -min 0.0 [all_outputs]
+
+# lane capture data
+# The capture flops' data pins capture nothing in this mode, because scan_en = 1 holds each scan flop's
+# multiplexer on SCD, which the scan shift simulation exercises on every chain.
+set_false_path -from [get_ports {lane*_data* lane*_frame}] -to [get_pins {g_lane*u_lane.capture_word*/D}]

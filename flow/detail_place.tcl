@@ -1,6 +1,11 @@
 set from_db 7_global.odb
 source flow/load.tcl
 
+# port buffers
+# Every port that switches gets a buffer of its own, placed at the pin. The tool leaves the clock ports
+# to their trees, and scan_en and test_mode are buffered too because the layout holds no case analysis.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

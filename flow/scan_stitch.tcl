@@ -14,6 +14,14 @@ proc clock_of {inst} {
   return $clocks
 }
 
+# Each lane's capture flops sit on a capture branch of their own, 0.5 to 0.7 ns behind the lane's FIFO
+# branch, so they are stitched as a clock tree apart from the rest of the lane.
+proc tree_of {inst} {
+  set clock [clock_of $inst]
+  if {[string match *u_lane.capture_word* [string map {\\ {}} [$inst getName]]]} { return $clock.capture }
+  return $clock
+}
+
 proc output_net {inst} {
   set q [$inst findITerm Q]
   if {[$q getNet] eq "NULL"} {
@@ -83,7 +91,7 @@ foreach inst $flops {
   if {$inst in $seconds} continue
   set members [expr {[dict exists $second $inst] ? [list $inst [dict get $second $inst]] : [list $inst]}]
   lassign [$inst getLocation] x y
-  lappend items [list $members [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_of $inst]]
+  lappend items [list $members [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [tree_of $inst]]
 }
 set items [lsort -real -decreasing -index 2 $items]
 
@@ -104,8 +112,8 @@ if {[llength $band]} { lappend bands $band }
 if {[llength $bands] != $chains} { error "flops fell into [llength $bands] bands, not $chains" }
 
 # chain order
-# Each clock's flops stay together within a chain, so a chain changes clock tree only a few times.
-# Lanes come first from west to east, then core, and ring is cut into core where the core's columns
+# Each tree's flops stay together within a chain, so a chain changes clock tree only a few times.
+# Lanes and their capture flops come first from west to east, then core, and ring is cut into core where the core's columns
 # reach it. A lane flop never shifts into a ring flop, to avoid a timed path between those clocks in
 # functional mode.
 proc serpentine {group} {
@@ -118,18 +126,36 @@ proc serpentine {group} {
 proc chain_order {band} {
   set groups {}
   foreach item $band {
-    lassign $item members x y clock
+    lassign $item members x y tree
     set column [expr {int(($x - $::core_left) / $::column_width)}]
-    dict lappend groups $clock [list $members $column [expr {$column % 2 ? -$y : $y}] $x]
+    dict lappend groups $tree [list $members $column [expr {$column % 2 ? -$y : $y}] $x]
   }
   set lanes {}
-  dict for {clock group} $groups {
-    if {[string match lane* $clock]} {
-      lappend lanes [list $clock [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 3 }]] / [llength $group]}]]
+  dict for {tree group} $groups {
+    if {[string match lane* $tree]} {
+      lappend lanes [list $tree [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 3 }]] / [llength $group]}]]
     }
   }
+
+  # A capture group follows its own lane's FIFO group and never opens a chain, because a scan input
+  # timed against the core clock cannot hold a flop on the late capture branch.
+  set sorted {}
+  foreach lane $lanes {
+    lassign $lane tree x
+    set clock [file rootname $tree]
+    if {$tree ne $clock && [dict exists $groups $clock]} {
+      set x [lindex [lsearch -inline -index 0 $lanes $clock] 1]
+    }
+    lappend sorted [list $tree $x [expr {$tree ne $clock}]]
+  }
+  set sorted [lsort -real -index 1 [lsort -integer -index 2 $sorted]]
+  set tail {}
+  while {[llength $sorted] && [lindex $sorted 0 2]} {
+    lappend tail {*}[serpentine [dict get $groups [lindex $sorted 0 0]]]
+    set sorted [lrange $sorted 1 end]
+  }
   set order {}
-  foreach lane [lsort -real -index 1 $lanes] {
+  foreach lane $sorted {
     lappend order {*}[serpentine [dict get $groups [lindex $lane 0]]]
   }
   set core [expr {[dict exists $groups core_clk] ? [dict get $groups core_clk] : {}}]
@@ -142,13 +168,16 @@ proc chain_order {band} {
   } else {
     lappend order {*}[serpentine $core]
   }
-  if {[llength $order] != [llength [concat {*}[lmap item $band { lindex $item 0 }]]]} { error "a flop on another clock" }
+  lappend order {*}$tail
+  if {[llength $order] != [llength [concat {*}[lmap item $band { lindex $item 0 }]]]} { error "a flop on another clock tree" }
   return $order
 }
 
 # stitch
 # Where a chain changes clock tree it passes a lock-up latch on the launching flop's clock net, open
 # while that clock is low, so the skew between the two trees cannot break hold. Its reset is tied high.
+# A latch after a capture flop stays on the lane's FIFO branch when the capture branch is built, which
+# is safe because that branch is the earlier one.
 set record [open $build/scan_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -159,7 +188,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last ""
   set changes {}
   foreach inst $order {
-    if {$last ne "" && [clock_of $last] ne [clock_of $inst]} {
+    if {$last ne "" && [tree_of $last] ne [tree_of $inst]} {
       if {[string match *stage1* [$last getName]]} { error "lock-up latch after [$last getName]" }
       set name scan_lockup_${chain}_[llength $changes]
       lassign [$last getLocation] x y
@@ -173,7 +202,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$latch findITerm D] connect $previous
       set previous [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $previous
-      lappend changes "[clock_of $last] to [clock_of $inst] after [$last getName]"
+      lappend changes "[tree_of $last] to [tree_of $inst] after [$last getName]"
     }
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst]

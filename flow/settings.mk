@@ -23,7 +23,7 @@ SCAN_CHAINS = 8
 # each lane's capture branch is a head buffer, a wire of least length on Metal3 and Metal4, and two leaves;
 # the lengths come from the lane report of this placement and must be set again when the placement changes
 CAPTURE_CELLS = sg13g2_buf_16 sg13g2_buf_4
-CAPTURE_WIRE = 6100 4350 3900 3900
+CAPTURE_WIRE = 6100 3900 3900 3900
 CAPTURE_LAYERS = Metal3-Metal4
 CAPTURE_SPREAD = 250
 CTS_CLUSTER_SIZE = 8

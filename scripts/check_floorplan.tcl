@@ -228,6 +228,14 @@ proc clock_root {iterm} {
   return "none"
 }
 
+# A lane's capture flops count as a tree of their own, since the clock tree step moves them onto a
+# later branch of the lane clock.
+proc tree_of {inst} {
+  set root [clock_root [$inst findITerm CLK]]
+  if {[string match *u_lane.capture_word* [string map {\\ {}} [$inst getName]]]} { return $root.capture }
+  return $root
+}
+
 # the port or tie cell that drives a net through buffers and inverters, with a ! if inverted
 proc net_source {net} {
   set invert ""
@@ -276,8 +284,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
       dict set seen [$found getName] 1
       if {[llength $gates]} { fault "chain $chain passes [[lindex $gates 0] getName] ahead of [$found getName]" }
       if {$last ne ""} {
-        set from [clock_root [$last findITerm CLK]]
-        set to [clock_root [$found findITerm CLK]]
+        set from [tree_of $last]
+        set to [tree_of $found]
         if {$from ne $to && ![llength $latches]} { fault "chain $chain goes from $from to $to at [$found getName] with no lock-up latch" }
       }
       incr length
