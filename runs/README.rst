@@ -53,5 +53,16 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 10 tracks on 8 edges, none short
      - 0 (router)
      - 2,153,420
+   * - R04
+     - 1a1a56d
+     - whole sign-off: FAIL
+     - 3
+     - 34,078
+     - 41,503
+     - +0.725 / 0 (sign-off)
+     - -0.305 (fast), -0.411 (shift fast)
+     - as R03
+     - 198 (NW.b1), LVS clean
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst`` and ``r03-first-routed.rst``. R03's timing is on the flow's own extraction.
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst`` and ``r04-first-signoff.rst``. R03's timing is on the flow's own extraction, R04's on the sign-off's.
