@@ -131,7 +131,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 include flow/backend.mk
 
 # lane and core clock figures on the final layout, by default on the flow's own extraction
-LANE_SPEF ?= SPEF_SLOW=$(BUILD)/$(FINAL).spef SPEF_TYP=$(BUILD)/$(FINAL).spef SPEF_FAST=$(BUILD)/$(FINAL).spef
+LANE_SPEF ?= SPEF_SLOW=$(BUILD)/$(FINAL).slow.spef SPEF_TYP=$(BUILD)/$(FINAL).spef SPEF_FAST=$(BUILD)/$(FINAL).fast.spef
 
 lane-report: $(BUILD)/$(FINAL).def $(BUILD)/$(FINAL).spef
 	DESIGN=$(BUILD)/$(FINAL).def $(LANE_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \

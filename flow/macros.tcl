@@ -81,7 +81,9 @@ place_macro -macro_name [$sums getName] -location [list $sums_left $sums_bottom]
 foreach inst [list $bank0_ram0 $bank0_ram1 $bank1_ram0 $bank1_ram1 $replica $sums] {
   $inst setPlacementStatus FIRM
 }
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# Every memory's NWell reaches 0.23 um past its top and bottom edges, and a row's NWell 0.37 um past the row,
+# so rows stop MACRO_HALO_Y short of those edges to keep the PWell between them (NW.b1, 1.8 um) for cells and fill alike.
+cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y)
 
 # the later steps find the bus column here
 odb::dbDoubleProperty_create $block bus_left $bus_left
