@@ -1,7 +1,7 @@
 KLAYOUT ?= klayout
 FINAL := 13_eco
 VIEWS := $(BUILD)/views
-BACKEND_COMMON := $(LAYOUT_COMMON) $(SHIFT_SDC)
+BACKEND_COMMON := $(LAYOUT_COMMON) $(SHIFT_SDC) flow/scenes.tcl flow/extraction.tcl
 
 .PHONY: cts route gds views
 

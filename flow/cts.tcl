@@ -1,22 +1,7 @@
 set from_db 8_detail.odb
 source flow/load.tcl
 
-# both corners and both modes, as the sign-off times them
-# the first mode replaces the loaded one, so the functional constraints are read again as written
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master $macro_masters {
-  lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
-set slow_names [lmap lib [get_libs *] { get_name $lib }]
-foreach lib $fast_libs { read_liberty $lib }
-set fast_names [lmap lib [get_libs *fast*] { get_name $lib }]
-foreach mode {func shift} {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty $slow_names
-  define_scene ${mode}_fast -mode $mode -liberty $fast_names
-  read_sdc constraints/tiadc_cal.$mode.sdc
-}
-source $platform/setRC.tcl
+source flow/scenes.tcl
 
 proc location {iterm} {
   global dbu

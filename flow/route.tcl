@@ -3,52 +3,9 @@ set from_db [expr {$step eq "global" ? "9_cts.odb" : "10_groute.odb"}]
 source flow/load.tcl
 
 # both corners and both modes against the built tree
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master $macro_masters {
-  lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
-set slow_names [lmap lib [get_libs *] { get_name $lib }]
-foreach lib $fast_libs { read_liberty $lib }
-set fast_names [lmap lib [get_libs *fast*] { get_name $lib }]
 set ::clock_tree_built 1
-foreach mode {func shift} {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty $slow_names
-  define_scene ${mode}_fast -mode $mode -liberty $fast_names
-  read_sdc constraints/tiadc_cal.$mode.sdc
-  set_propagated_clock [all_clocks]
-}
-source $platform/setRC.tcl
-
-# extraction as the sign-off does it
-# setRC.tcl gives Via1 to Via4 2 ohm for the estimates, a tenth of the kit's 20 ohm, and that also reaches the
-# extraction. The cut layers therefore take the kit LEF's resistances first.
-set_extraction_rules_file $::env(EXTRACT_RULES)
-set kit_lef [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-set layer ""
-while {[gets $kit_lef line] >= 0} {
-  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} continue
-  if {[regexp {^END\s} $line]} { set layer "" }
-  if {$layer ne "" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[$tech findLayer $layer] getType] eq "CUT"} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-}
-close $kit_lef
-
-# The extraction is nominal. The slow and fast scenes read copies with its capacitance scaled by
-# EXTRACT_CAP_SCALE, which are the max and min RC that the sign-off times against.
-proc read_corner_spefs {nominal} {
-  set in [open $nominal]
-  set text [read $in]
-  close $in
-  foreach corner {slow fast} scale $::env(EXTRACT_CAP_SCALE) {
-    set file [file rootname $nominal].$corner.spef
-    set out [open $file w]
-    puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $out
-    foreach mode {func shift} { read_spef -corner ${mode}_$corner $file }
-  }
-}
+source flow/scenes.tcl
+source flow/extraction.tcl
 
 # Metal2 carries most pin access and Metal3 the crossings of the bus column, so they are kept freer
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
