@@ -48,12 +48,12 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - Cells are 2.1 to 2.4 times slower at the slow corner, so a capture branch of 1.2 ns at slow gives about 0.5 ns
        at fast, below the 0.6 ns window.
      - serious
-     - Fixed. The branch makes most of its delay in a routed wire of set least length on Metal3 and Metal4, whose
-       delay changes far less between corners than that of cells, with lengths set lane by lane. The target is not
-       relaxed. W5 remains.
-     - Lane report on the routed layout. Of four branch designs the fourth fits all lanes. Cells alone gave 0.39 to
-       0.42 ns at fast, one wire of 4,500 um fitted 1 of 4 lanes, and wire lengths set by lane give 1.107 to 1.176 ns
-       slow and 0.642 to 0.684 ns fast: passes. The figures use the flow's own extraction, not the sign-off's (W5)
+     - Open and listed. Four branch designs were tried: cells alone, a wire of least length on any layer, the wire
+       held to Metal3 and Metal4, and that wire with its length set lane by lane. On the sign-off's parasitics the
+       last keeps a slow to fast ratio of 1.99 to 2.06 against the window's 2.0, so no lane fits at both corners.
+       The target is not relaxed. W5 remains.
+     - Lane report on the sign-off's parasitics, run R05: fails (lane 0 0.485 ns and lane 2 0.584 ns at fast,
+       lanes 1 and 3 1.208 and 1.203 ns at slow)
    * - R6
      - After a core reset at D = 255 half of the first block holds stale or unknown replicas, and a lane reset during
        capture puts invalid words into a block.
@@ -185,14 +185,14 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - ``lms_tb`` at 3, 4 and 6 taps (``track_en`` at 0 in random blocks): passes. ``test=datapath`` (trims written
        with ``track_en`` at 0 stay, every word bit-exact): passes
    * - W5
-     - The capture wire lengths (6,100, 4,350, 3,900 and 3,900 um for lanes 0 to 3) are set by hand from the lane
-       report of one placement. The margins are thin (1.176 ns at slow against 1.2 ns, 0.642 ns at fast against
-       0.6 ns), and the sign-off's extraction differs from the flow's by about 11%, so the fast figures can fall
-       below 0.6 ns on the sign-off's parasitics.
+     - The capture wire lengths are set by hand from the lane report of one placement, and the flow first extracted
+       with 2 ohm vias against the kit's 20 ohm, so lengths tuned on the flow's view ran up to 2.29 ns at the slow
+       corner at sign-off. The ECO's hold buffers on some lane data bits widen the data spread to 0.32 to 0.40 ns.
      - serious
-     - Open. The lengths must be set again whenever the placement changes, and the lane report runs on the
-       sign-off's parasitics after every sign-off.
-     - Lane report on the flow's own extraction: passes. Lane report on the sign-off's parasitics: not run
+     - Partly fixed. The flow extracts with the kit's cut resistances and the sign-off's corner scaling, and agrees
+       with the sign-off within 0.05 ns. The lengths must be set again whenever the placement changes, and the data
+       spread remains open.
+     - Lane report on the sign-off's parasitics after each sign-off, run R05: spread fails on lanes 1 to 3
    * - W6
      - ``test=track`` fails. Tap 1 of phase 1 reads 4093 twelve periods after tracking moved trim 1, against 4015.7
        from the model (limit 51). While it fails, the coverage and mutants checks cannot judge, and all three are

@@ -770,17 +770,56 @@ design, whose lengths took several more rounds.
      - 0.642 to 0.684
      - 4 of 4
 
-A cell branch keeps a slow to fast ratio of 2.3 to 2.6, and the wire branches come to 1.55 to 1.75. The delay of a
-given length depends on the route that the router draws for it (lane 0 needs 6,100 um where lane 3 needs 3,900 um),
-so the lengths are set lane by lane from the lane report of the same placement (``CAPTURE_WIRE``). They must be set
-again whenever the placement changes. The margins are thin, 24 ps at the slow corner (1.176 ns) and 42 ps at the fast
-corner (0.642 ns). The sign-off extracts with maximum RC at the slow corner and minimum RC at the fast corner, about 11%
-either way from the flow's extraction, which moves the wire share of the delay apart. The fast figures can therefore
-fall below 0.6 ns on the sign-off's parasitics, where the lane report has not been run yet.
+A cell branch keeps a slow to fast ratio of 2.3 to 2.6. The figures of D1 to D4 above were taken with the flow's
+first extraction, which had 2 ohm vias where the kit's technology LEF gives 20 ohm on Via1 to Via4. The capture wire
+turns often, so that extraction understated its resistance by more than half (lane 1: 2,289 ohm against 5,734 ohm on
+the sign-off's parasitics), and on the sign-off's parasitics the D4 branches of the first routed run reached up to
+2.29 ns at the slow corner. The flow now extracts with the kit's cut resistances and scales the capacitance for the
+slow and fast corners as the sign-off does, which brings its lane figures within 0.05 ns of the sign-off's.
 
-The capture flops are clocked about 0.5 ns later than the FIFO flops of their lane. Scan paths into the capture flops
-meet that late clock only after routing. Their hold at the fast corner in shift mode was -0.096 ns after routing and
-+0.105 ns after the ECO.
+With the extraction matched, the lengths were set again (``CAPTURE_WIRE`` = 2,600, 2,400, 2,600 and 2,400 um for
+lanes 0 to 3). On the sign-off's parasitics of that layout (run R05) every lane has a skew of 7 ps or less, but none
+meets its window at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Lane
+     - Slow, latest (ns)
+     - Fast, earliest (ns)
+     - Data spread, slow (ns)
+     - Out of budget
+   * - 0
+     - 0.999
+     - 0.485
+     - 0.143
+     - fast insertion
+   * - 1
+     - 1.208
+     - 0.606
+     - 0.398
+     - slow insertion, spread
+   * - 2
+     - 1.178
+     - 0.584
+     - 0.397
+     - fast insertion, spread
+   * - 3
+     - 1.203
+     - 0.601
+     - 0.319
+     - slow insertion, spread
+
+The latest slow insertion of this branch is 1.99 to 2.06 times its earliest fast insertion, against the window's
+ratio of 2.0, so no length leaves margin at both corners. The pin and the head buffer add 0.20 ns at the slow corner
+against 0.07 ns at the fast one, and the leaves slow down with the soft edge at the end of the wire. A branch with
+less cell delay ahead of the wire and a sharper edge into the leaves is the next design to try. The data spread of
+lanes 1 to 3 comes from hold buffers that the ECO puts on some lane data bits and not on others. Both misses are
+listed as open with these figures.
+
+The capture flops are clocked about 0.5 ns later than the FIFO flops of their lane. A chain that enters them does so
+through a lock-up latch on the FIFO branch, and in shift mode their data pins capture nothing.
 
 Timing budgets
 --------------
