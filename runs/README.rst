@@ -64,5 +64,16 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - as R03
      - 198 (NW.b1), LVS clean
      - 2,153,417
+   * - R05
+     - 640f59e
+     - whole sign-off: OPEN
+     - 3
+     - 34,078
+     - 41,669
+     - +0.791 / 0 (sign-off)
+     - +0.101 (fast), +0.118 (shift fast)
+     - none short of tracks
+     - 0, LVS clean
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst`` and ``r04-first-signoff.rst``. R03's timing is on the flow's own extraction, R04's on the sign-off's.
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst`` and ``r05-signoff-open.rst``. R03's timing is on the flow's first extraction, R04's and R05's on the sign-off's. ``signoff.csv`` holds the figures of R05, which the sign-off's record check compares against.
