@@ -8,51 +8,51 @@ background it captures 512-cycle blocks into ping-pong SRAM banks, correlates th
 phase, and updates taps, offsets, dither gains and per-phase dither trims once per 768-cycle analysis period. A
 144-bit bus from the trigger engine passes north to south through two pipeline stages.
 
-![Routed layout, run R03](runs/img/r03_routed.png)
+![Routed layout, run R05](runs/img/r05_routed.png)
 
-The design is **not signed off**. It has been taken to a routed, filled layout with a GDS and hand-off views (run
-R03), and one whole sign-off run (R04) ended in SIGNOFF FAIL with 22 checks passing. RTL freeze is declared in the
-specification: the RTL, 3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x 1,243.62 um) are fixed.
+The design is **not signed off**. The whole sign-off (run R05, commit 640f59e) ends in SIGNOFF OPEN: 25 checks pass,
+timing, DRC, LVS and IR drop among them, and four (bench, coverage, mutants, gatesim) stay open on one listed miss of
+the testbench. The lane capture window is missed at sign-off (listed). RTL freeze is declared in the specification:
+the RTL, 3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x 1,243.62 um) are fixed.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R04 |
-| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R04 |
-| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R04 |
+| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R05 |
+| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R05 |
+| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R05 |
 | FIFO read to output pins at most 8 cycles | exactly 8 (7 from the registered read word) | tb/unit/datapath_tb.sv at TAPS 3, 4, 6; bench test=datapath |
-| About 30,000 placed instances, TAPS 3 to 6 | 41,503 after routing at TAPS 3 (39,268 placed; 41,366 placed at TAPS 4) | R04, R02, R01 |
+| About 30,000 placed instances, TAPS 3 to 6 | 41,669 at TAPS 3 after routing (41,366 placed at TAPS 4) | R05, R01 |
 | 3:2 core from 52% starting utilization | 1,797.12 x 1,198.26 um, 0.5197 after the scan swap | R02 |
-| Setup at slow with OCV, both modes | func +0.725 ns, shift +23.04 ns | R04 (sign-off) |
-| Hold at slow and fast | **misses**: func -0.037 ns slow, -0.305 ns fast; shift -0.411 ns fast | R04 (sign-off) |
-| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | all four lanes inside on the flow's extraction (skew at most 9 ps, 0.642 to 1.176 ns); **outside** on the sign-off's (up to 2.29 ns at slow) | R03, R04 |
-| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.311 ns skew, 1.605 ns insertion (flow's extraction); mean arrival 1.503 ns (sign-off) | R03, R04 |
-| Static IR drop 2.5% per rail | 0.093% (1.1 mV), fed over all TopMetal1 pins of the block | R04 |
-| DRC and LVS clean | LVS clean; DRC **198 NW.b1** markers along the memories' edges | R04 |
+| Setup at slow with OCV, both modes | func +0.791 ns, shift +23.21 ns | R05 (sign-off) |
+| Hold at slow, typical and fast | func +0.295 / +0.180 / +0.101 ns, shift +0.352 / +0.192 / +0.118 ns | R05 (sign-off) |
+| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 7 ps or less; **insertion out** on every lane at one corner (0.485 ns fast on lane 0, 1.208 ns slow on lane 1); **spread** 0.32 to 0.40 ns on lanes 1 to 3 | R05 (sign-off parasitics) |
+| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.375 ns skew, 1.618 ns insertion | R05 (sign-off parasitics) |
+| Static IR drop 2.5% per rail | 0.091% (1.10 mV), fed over all TopMetal1 pins of the block | R05 |
+| DRC and LVS clean | clean, both | R05 |
 | Equivalence of the placed netlist with the RTL | proved (EQUIVALENT, exit 0) | make equiv, CI |
-| Power on the workload | 68.4 mW, 13.6 mW of it in the memories | R04 |
+| Power on the workload | 67.8 mW, 13.6 mW of it in the memories | R05 |
 
 ## Status
 
 Closed: the specification, the reference model and the RTL of every unit; unit testbenches for every unit (TAPS-
 dependent ones at 3, 4 and 6 taps); the top-level testbench with seven of eight runs passing; constraints by mode;
-the flow from synthesis to GDS and views with designed clock trees, scan chains with lock-up latches, an ECO stage,
-and CI through placement with equivalence and the early sign-off.
+the flow from synthesis to GDS and hand-off views with designed clock trees, scan chains with lock-up latches and an
+ECO stage; a whole sign-off in which every layout and timing check passes; CI through placement with equivalence and
+the early sign-off.
 
 Open, each listed with its figure in `tb/pending`, `runs/` or the review table (`doc/design_review.rst`):
 
-- hold into the lane capture flops and the capture window at sign-off: the flow's extraction takes 2 ohm vias
-  where the sign-off takes 20 ohm, so the capture wires, tuned on the flow's view, run long at sign-off (R04);
-  the scan-path, port-buffer and shift-mode misses of R04 are fixed in the flow but not yet re-run whole;
-- DRC rule NW.b1 along the memories' edges (198 markers, R04);
+- the lane capture window at sign-off: the wire branch keeps a slow-to-fast ratio of about 2.0, the window's own,
+  so every lane misses at one corner; the data spread of lanes 1 to 3 comes from uneven hold buffers (R05);
 - bench test=track: tap 1 of phase 1 reads 4093 twelve periods after a trim move, against 4015.7 (limit 51); while
   it fails, the coverage and mutants checks cannot judge, and gatesim fails on it too;
-- the sign-off record (runs/signoff.csv) is not yet written;
 - matching the dither response does not identify timing skew, so with skew and bandwidth mismatch the gain and
   timing spur rises from -39.0 to -34.6 dBc in the model (`model/converge.py`);
 - the placed count is above the planned 30,000, mainly from the LMS and the equalizer (runs/r01);
-- IR drop was judged with the block fed over all its TopMetal1 pins, not at the chip's TopMetal2 crossings.
+- IR drop was judged with the block fed over all its TopMetal1 pins, not at the chip's TopMetal2 crossings, and no
+  metal density fill is drawn.
 
 ## Use
 
