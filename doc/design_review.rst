@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases through
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, and W1 to W9 are weaknesses of
 the design as built. Each row names the test or run that covers it, marked "passes" only where it ran and passed. Unit
 testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their
-``test`` plusarg and ran at 3 taps. Layout figures are from the first routed run.
+``test`` plusarg and ran at 3 taps. Layout figures name the run that gave them.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +212,11 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - No metal density fill has been drawn. The layout has filler cells only.
      - serious
      - Open.
-     - DRC in the sign-off: not run
+     - DRC in the sign-off, run R05: passes without the density rules, which were not checked
    * - W9
      - Nothing holds the transport register east of the bus column. In the first routed run 35 of its 48 sample bits,
        all 16 replica bits and 12 bits of the output register lie west of the column, so where the samples cross it
        is left to the placer and can change with every placement.
      - minor
      - Accepted while timing is met. A placement region for the transport register would hold it east of the column.
-     - Timing of the first routed run on the flow's own extraction, both modes at both corners: passes
+     - Sign-off timing of run R05, both modes at every corner: passes

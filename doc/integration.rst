@@ -240,9 +240,11 @@ report also gives the skew and highest insertion of ``core_clk`` over every regi
 
 ``make lane-report`` runs the report on the final layout with the flow's own extraction for every corner.
 ``make signoff`` runs the sign-off and then the lane report on the sign-off's parasitics of each corner, which is the
-form that the chip takes. The output is ``build/lane_report.log``. The first routed run gives the figures below on the
-flow's own extraction. The report has not yet been run on the sign-off's parasitics, and the fast insertion of lanes 0
-and 3 lies within 50 ps of its limit.
+form that the chip takes. The output is ``build/lane_report.log``.
+
+Run R05 gives the figures below on the sign-off's parasitics. No lane meets its window at both corners, and lanes 1
+to 3 exceed the data spread; both misses are open (see the specification). ``core_clk`` has 0.375 ns of skew and
+1.618 ns of insertion at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -258,67 +260,67 @@ and 3 lies within 50 ps of its limit.
      - Verdict
    * - 0
      - slow
-     - 6
-     - 0.985 to 1.115
-     - 0.047
-     - 0.829
-     - 0.909
+     - 4
+     - 0.883 to 0.999
+     - 0.143
+     - 1.166
+     - 0.541
      - pass
    * - 0
      - fast
-     - 3
-     - 0.647 to 0.732
-     - 0.018
-     - 1.146
-     - 0.787
-     - pass
+     - 2
+     - 0.485 to 0.551
+     - 0.056
+     - 1.167
+     - 0.764
+     - fail, insertion
    * - 1
      - slow
-     - 5
-     - 1.043 to 1.176
-     - 0.161
-     - 0.765
-     - 0.855
-     - pass
+     - 7
+     - 1.070 to 1.208
+     - 0.398
+     - 0.934
+     - 0.476
+     - fail, insertion and spread
    * - 1
      - fast
-     - 3
-     - 0.684 to 0.770
-     - 0.072
-     - 1.126
-     - 0.749
+     - 4
+     - 0.606 to 0.687
+     - 0.168
+     - 1.115
+     - 0.683
      - pass
    * - 2
      - slow
-     - 9
-     - 1.005 to 1.140
-     - 0.120
-     - 0.782
-     - 0.889
-     - pass
-   * - 2
-     - fast
      - 5
-     - 0.651 to 0.736
-     - 0.050
-     - 1.120
-     - 0.784
-     - pass
-   * - 3
-     - slow
-     - 3
-     - 0.987 to 1.107
-     - 0.131
-     - 0.845
-     - 0.840
-     - pass
-   * - 3
+     - 1.042 to 1.178
+     - 0.397
+     - 0.910
+     - 0.503
+     - fail, spread
+   * - 2
      - fast
      - 2
-     - 0.642 to 0.720
-     - 0.053
-     - 1.146
-     - 0.765
+     - 0.584 to 0.661
+     - 0.168
+     - 1.094
+     - 0.707
+     - fail, insertion
+   * - 3
+     - slow
+     - 6
+     - 1.066 to 1.203
+     - 0.319
+     - 0.951
+     - 0.524
+     - fail, insertion and spread
+   * - 3
+     - fast
+     - 3
+     - 0.601 to 0.680
+     - 0.130
+     - 1.116
+     - 0.716
      - pass
 
 ``core_clk`` has 0.311 ns skew and 1.605 ns insertion at the slow corner over 4,771 sinks, the 7 memory clock pins

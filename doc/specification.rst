@@ -852,41 +852,31 @@ its pin.
    * - Ring ports
      - 40 - 16 - 1.0 = 23 ns.
    * - Crossings
-     - ``set_max_delay -datapath_only`` of 7.5 ns with ``set_false_path -hold``, because every crossing passes a
+     - ``set_max_delay -ignore_clock_latency`` of 7.5 ns with ``set_false_path -hold``, because every crossing passes a
        two-flop synchronizer or a handshake whose data is held.
 
-The first routed run meets these budgets on the flow's own extraction after its ECO. The worst slacks are below, in ns.
-The sign-off's timing on its own extraction has not been run yet.
+The whole sign-off of run R05 meets these budgets on its own extraction, in both modes at every corner. The worst
+slacks are below, in ns, with TNS 0 everywhere.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Mode and corner
-     - Setup
-     - Hold
-     - Setup TNS
-     - Hold after routing
-   * - ``func``, slow
-     - +0.758
-     - +0.280
-     - 0
-     - +0.248
-   * - ``func``, fast
-     - +1.120
-     - +0.100
-     - 0
-     - -0.050
-   * - ``shift``, slow
-     - +23.062
-     - +0.320
-     - 0
-     - +0.310
-   * - ``shift``, fast
-     - +24.044
-     - +0.105
-     - 0
-     - -0.096
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - ``func``
+     - +0.791
+     - +0.295
+     - +0.180
+     - +0.101
+   * - ``shift``
+     - +23.21
+     - +0.352
+     - +0.192
+     - +0.118
 
 Test
 ----
