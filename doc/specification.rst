@@ -444,7 +444,8 @@ A neighbour wins only when it is strictly larger than R0 and than the other neig
        moves. Acquisition is no longer pending, and the block makes no coefficient update.
    * - Tracking, ``track_en`` = 1
      - The same neighbour must win in 4 processed blocks in a row to move the trim one step. A block without a win
-       clears the count, and a win of the other neighbour restarts it at 1.
+       clears the count, and a win of the other neighbour restarts it at 1. A block in which any phase's neighbour
+       wins makes no coefficient update, because that phase's replica may be a cycle off.
    * - Tracking, ``track_en`` = 0
      - No move, and the counts are cleared.
 
@@ -452,7 +453,10 @@ Trims saturate at -2 and +2, which covers the two words of permitted FIFO drift 
 uncertainty. A move beyond the limit is no change. It does not start an epoch or stop the update, and a tracking
 count that reaches 4 is cleared. Any trim change starts a new epoch, so the next processed block acquires again and no
 coefficient of the current block is updated. The coefficients are updated when the block is not an acquisition block,
-no trim changed and ``update_en`` is 1, both sampled in the decision cycle.
+no trim changed, no neighbour won while ``track_en`` is 1, and ``update_en`` is 1, all sampled in the decision cycle.
+Without the rule on winning neighbours, a lane that drifts by a cycle leaves its phase's replica a cycle off for the
+four blocks that tracking needs, and the updates from those blocks pulled that phase's gain from 1,043 to 42 and its
+centre tap from 4,019 to 7,303 in the top-level testbench (run ``test=track``) before the trim moved.
 
 Update law
 ~~~~~~~~~~

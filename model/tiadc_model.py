@@ -463,6 +463,9 @@ class Control:
             self.new_epoch()
             return "trim"
 
+        # a winning neighbour means a replica may be a cycle off, so the block only counts towards tracking
+        if self.track_en and any(choice != 0 for choice in choices):
+            return "hold"
         if not self.update_en:
             return "hold"
         self.lms.update(sums, current, self.step)

@@ -500,7 +500,9 @@ module cal_lms #(
       if (start || finish)
         go <= 1'b0;
       else if (decide)
-        go <= ~acquire & ~trim_change & update_en;
+        // A neighbour that wins means a phase's replica may be a cycle off, and an update from that block would
+        // pull its gain and taps away, so the block only counts towards tracking.
+        go <= ~acquire & ~trim_change & ~(track_en & |win) & update_en;
     end
   end
 
