@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
-review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, and W1 to W9 are weaknesses of
+review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, and W1 to W10 are weaknesses of
 the design as built. Each row names the test or run that covers it, marked "passes" only where it ran and passed. Unit
 testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their
 ``test`` plusarg and ran at 3 taps. Layout figures name the run that gave them.
@@ -113,21 +113,21 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - Fixed. Trims are checked in every processed block and move after four consecutive wins of a neighbour. The
        range is -2 to +2.
      - ``lms_tb`` at 3, 4 and 6 taps (tracking counts and moves): passes. ``test=track`` (trim 1 follows a drift of
-       0.375 cycle, then the loop is checked): fails (W6)
+       0.375 cycle, then the loop is checked): passes (W6, W10)
    * - 4
      - After a realignment the acquisition block holds samples from which the dither has already been removed, so
        the trim is chosen by noise.
      - serious
      - Fixed. The subtracted dither is added back to the correlation at the trim in use before the comparison.
      - ``lms_tb`` at 3, 4 and 6 taps (R0 with add-back): passes. ``test=track`` (realignment with the loop
-       converged): fails (W6)
+       converged): passes (W6, W10)
    * - 5
      - A block captured before a realignment is the first analysed after it and sets the trims from the old latency.
      - serious
      - Fixed. Blocks carry an epoch tag. Alignment, DELAY and TRIM writes and trim changes start a new epoch, and
        results of a block with an old tag are discarded.
      - ``calib_tb`` (stale tag, epoch changes in capture and guard cycles): passes. ``lms_tb`` (stale tags, epoch
-       events): passes. ``test=track`` (lane 2 reset inside a capture): fails (W6)
+       events): passes. ``test=track`` (lane 2 reset inside a capture): passes (W6, W10)
    * - 6
      - Each side sees the other's pointer about two words late, so a start at 3 or 5 has almost no margin on one side
        and full or empty flags drop valid.
@@ -194,12 +194,12 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
        spread remains open.
      - Lane report on the sign-off's parasitics after each sign-off, run R05: spread fails on lanes 1 to 3
    * - W6
-     - ``test=track`` fails. Tap 1 of phase 1 reads 4093 twelve periods after tracking moved trim 1, against 4015.7
-       from the model (limit 51). While it fails, the coverage and mutants checks cannot judge, and all three are
-       listed as misses.
+     - ``test=track`` failed. Tap 1 of phase 1 read 4093 twelve periods after tracking moved trim 1, against 4015.7
+       from the model (limit 51), and while it failed the coverage and mutants checks could not judge.
      - serious
-     - Open.
-     - ``test=track``: fails. Coverage and mutants checks: fail, listed as unable to judge
+     - Fixed by the law change of W10. Coverage then passes. The mutants check catches 23 of 30 drawn over all
+       modules against 26 needed, and the survivors need better checks in the testbench.
+     - ``test=track``: passes. Coverage: passes. Mutants: fails, listed
    * - W7
      - ``u_lms`` reads ``tap_state`` past its end when the read index is below 8, because the tap select is taken
        from the read index minus 8. The read gives x in simulation and any value in the netlist. The value is not
@@ -220,3 +220,12 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - minor
      - Accepted while timing is met. A placement region for the transport register would hold it east of the column.
      - Sign-off timing of run R05, both modes at every corner: passes
+   * - W10
+     - A lane that drifts by a cycle leaves its phase's replica a cycle off for the four blocks that tracking needs
+       before the trim moves, and the updates from those blocks pulled phase 1's gain from 1,043 to 42 and its centre
+       tap from 4,019 to 7,303 in the top-level testbench. The tap was still 4093 against 4015.7 twelve periods after
+       the move.
+     - serious
+     - Fixed in the update law. With ``track_en`` at 1, a block in which any phase's neighbour wins makes no
+       coefficient update and only counts towards tracking.
+     - ``test=track``: passes. ``tb/unit/lms_tb.sv`` at 3, 4 and 6 taps: passes

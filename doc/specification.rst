@@ -990,7 +990,7 @@ its expectations and must then fail.
 
 No unit testbench reads the vectors in ``tests/cases``. The top-level testbench checks its own reference against
 them (dither codes and 600 datapath records) and runs at 3 taps under the sign-off's bench check, one run per
-``test`` plusarg. Seven runs pass and ``test=track`` fails.
+``test`` plusarg. All eight runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -1022,8 +1022,8 @@ them (dither codes and 600 datapath records) and runs at 3 taps under the sign-o
      - 59,700
      - drift of lane 1 by 0.375 cycle without realignment, realignment with the loop converged, lane 2 reset inside a
        capture
-     - fails. Tap 1 of phase 1 reads 4093 twelve periods after tracking moved trim 1, against 4015.7 from the model
-       (limit 51)
+     - passes since the update law skips blocks in which a trim neighbour wins. Before that, tap 1 of phase 1 read
+       4093 twelve periods after tracking moved trim 1, against 4015.7 from the model (limit 51)
    * - ``resets``
      - 21,100
      - every lane reset alone, core reset alone, ring reset at 48 core-cycle offsets of a write
