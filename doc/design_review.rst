@@ -197,8 +197,9 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - ``test=track`` failed. Tap 1 of phase 1 read 4093 twelve periods after tracking moved trim 1, against 4015.7
        from the model (limit 51), and while it failed the coverage and mutants checks could not judge.
      - serious
-     - Fixed by the law change of W10. Coverage then passes. The mutants check catches 23 of 30 drawn over all
-       modules against 26 needed, and the survivors need better checks in the testbench.
+     - Fixed by the law change of W10. Coverage then passes. With checks added to ``test=commit`` and
+       ``test=track`` the mutants check catches 25 of 30 drawn over all modules against 26 needed, and 19 of 20 in
+       control logic. The survivors are listed with their reasons.
      - ``test=track``: passes. Coverage: passes. Mutants: fails, listed
    * - W7
      - ``u_lms`` reads ``tap_state`` past its end when the read index is below 8, because the tap select is taken

@@ -1020,8 +1020,9 @@ them (dither codes and 600 datapath records) and runs at 3 taps under the sign-o
      - passes. Output gains within 1% of phase 0
    * - ``track``
      - 59,700
-     - drift of lane 1 by 0.375 cycle without realignment, realignment with the loop converged, lane 2 reset inside a
-       capture
+     - drift of lane 1 by 0.375 cycle without realignment (the trim moves after exactly four blocks without an
+       update), a win of the other neighbour restarting the count, one-cycle moves of lanes 0, 2 and 3, realignment
+       with the loop converged, lane 2 reset inside a capture
      - passes since the update law skips blocks in which a trim neighbour wins. Before that, tap 1 of phase 1 read
        4093 twelve periods after tracking moved trim 1, against 4015.7 from the model (limit 51)
    * - ``resets``
