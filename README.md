@@ -8,48 +8,48 @@ background it captures 512-cycle blocks into ping-pong SRAM banks, correlates th
 phase, and updates taps, offsets, dither gains and per-phase dither trims once per 768-cycle analysis period. A
 144-bit bus from the trigger engine passes north to south through two pipeline stages.
 
-![Routed layout, run R05](runs/img/r05_routed.png)
+![Routed layout, run R06](runs/img/r06_routed.png)
 
-The design is **not signed off**. The whole sign-off (run R05, commit 640f59e) ends in SIGNOFF OPEN: 25 checks pass,
-timing, DRC, LVS and IR drop among them, and four (bench, coverage, mutants, gatesim) stay open on one listed miss of
-the testbench. The lane capture window is missed at sign-off (listed). RTL freeze is declared in the specification:
-the RTL, 3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x 1,243.62 um) are fixed.
+The design is **not signed off**. The whole sign-off (run R06, commit d838b7c) ends in SIGNOFF OPEN: 28 checks pass,
+timing, DRC, LVS, IR drop, coverage and gate-level simulation among them, and the mutants check stays open and listed.
+The lane capture window is missed at the fast corner (listed). RTL freeze is declared in the specification: the RTL,
+3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x 1,243.62 um) are fixed, and the one RTL change
+since (the update law of review row W10) came from a failing test.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R05 |
-| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R05 |
-| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R05 |
+| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R06 |
+| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R06 |
+| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R06 |
 | FIFO read to output pins at most 8 cycles | exactly 8 (7 from the registered read word) | tb/unit/datapath_tb.sv at TAPS 3, 4, 6; bench test=datapath |
-| About 30,000 placed instances, TAPS 3 to 6 | 41,669 at TAPS 3 after routing (41,366 placed at TAPS 4) | R05, R01 |
+| About 30,000 placed instances, TAPS 3 to 6 | 41,536 at TAPS 3 after routing (41,366 placed at TAPS 4) | R06, R01 |
 | 3:2 core from 52% starting utilization | 1,797.12 x 1,198.26 um, 0.5197 after the scan swap | R02 |
-| Setup at slow with OCV, both modes | func +0.791 ns, shift +23.21 ns | R05 (sign-off) |
-| Hold at slow, typical and fast | func +0.295 / +0.180 / +0.101 ns, shift +0.352 / +0.192 / +0.118 ns | R05 (sign-off) |
-| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 7 ps or less; **insertion out** on every lane at one corner (0.485 ns fast on lane 0, 1.208 ns slow on lane 1); **spread** 0.32 to 0.40 ns on lanes 1 to 3 | R05 (sign-off parasitics) |
-| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.375 ns skew, 1.618 ns insertion | R05 (sign-off parasitics) |
-| Static IR drop 2.5% per rail | 0.091% (1.10 mV), fed over all TopMetal1 pins of the block | R05 |
-| DRC and LVS clean | clean, both | R05 |
+| Setup at slow with OCV, both modes | func +0.944 ns, shift +22.86 ns | R06 (sign-off) |
+| Hold at slow, typical and fast | func +0.297 / +0.174 / +0.109 ns, shift +0.338 / +0.192 / +0.111 ns | R06 (sign-off) |
+| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 8 ps or less, spread 0.142 ns or less, slow insertion 0.956 to 1.081 ns; **fast insertion 0.458 to 0.521 ns**, below 0.6 on every lane | R06 (sign-off parasitics) |
+| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.306 ns skew, 1.794 ns insertion | R06 (sign-off parasitics) |
+| Static IR drop 2.5% per rail | 0.089% (1.07 mV), fed over all TopMetal1 pins of the block | R06 |
+| DRC and LVS clean | clean, both | R06 |
 | Equivalence of the placed netlist with the RTL | proved (EQUIVALENT, exit 0) | make equiv, CI |
-| Power on the workload | 67.8 mW, 13.6 mW of it in the memories | R05 |
+| Power on the workload | 67.8 mW, 13.6 mW of it in the memories | R06 |
 
 ## Status
 
 Closed: the specification, the reference model and the RTL of every unit; unit testbenches for every unit (TAPS-
-dependent ones at 3, 4 and 6 taps); the top-level testbench with seven of eight runs passing; constraints by mode;
-the flow from synthesis to GDS and hand-off views with designed clock trees, scan chains with lock-up latches and an
-ECO stage; a whole sign-off in which every layout and timing check passes; CI through placement with equivalence and
+dependent ones at 3, 4 and 6 taps); the top-level testbench with all eight runs passing and 90% coverage met; constraints
+by mode; the flow from synthesis to GDS and hand-off views with designed clock trees, scan chains with lock-up latches
+and an ECO stage; a whole sign-off in which every check but mutants passes; CI through placement with equivalence and
 the early sign-off.
 
 Open, each listed with its figure in `tb/pending`, `runs/` or the review table (`doc/design_review.rst`):
 
-- the lane capture window at sign-off: the wire branch keeps a slow-to-fast ratio of about 2.0, the window's own,
-  so every lane misses at one corner; the data spread of lanes 1 to 3 comes from uneven hold buffers (R05);
-- bench test=track: tap 1 of phase 1 reads 4093 twelve periods after a trim move, against 4015.7 (limit 51); while
-  it fails, the coverage and mutants checks cannot judge, and gatesim fails on it too;
+- the lane capture window: the wire branch keeps a slow-to-fast ratio of about 2.0, the window's own, and on the
+  R06 placement every lane falls below 0.6 ns at the fast corner (R5, W5);
+- mutants: 25 of 30 drawn over all modules are caught, one short of 26; the survivors are listed with their reasons;
 - matching the dither response does not identify timing skew, so with skew and bandwidth mismatch the gain and
-  timing spur rises from -39.0 to -34.6 dBc in the model (`model/converge.py`);
+  timing spur rises from -39.0 to -34.6 dBc in the model (`model/converge.py`, W3);
 - the placed count is above the planned 30,000, mainly from the LMS and the equalizer (runs/r01);
 - IR drop was judged with the block fed over all its TopMetal1 pins, not at the chip's TopMetal2 crossings, and no
   metal density fill is drawn.
