@@ -53,7 +53,7 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
        last keeps a slow to fast ratio of 1.99 to 2.06 against the window's 2.0, so no lane fits at both corners.
        The target is not relaxed. W5 remains.
      - Lane report on the sign-off's parasitics, run R05: fails (lane 0 0.485 ns and lane 2 0.584 ns at fast,
-       lanes 1 and 3 1.208 and 1.203 ns at slow)
+       lanes 1 and 3 1.208 and 1.203 ns at slow). Run R06: fails (every lane 0.458 to 0.521 ns at fast)
    * - R6
      - After a core reset at D = 255 half of the first block holds stale or unknown replicas, and a lane reset during
        capture puts invalid words into a block.

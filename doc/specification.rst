@@ -822,6 +822,10 @@ less cell delay ahead of the wire and a sharper edge into the leaves is the next
 lanes 1 to 3 comes from hold buffers that the ECO puts on some lane data bits and not on others. Both misses are
 listed as open with these figures.
 
+The update-law change of run R06 moved the placement and with it the capture routes. On the sign-off's parasitics of
+R06 every lane stays within 1.2 ns at the slow corner (0.956 to 1.081 ns) with a data spread of 0.142 ns or less, and
+every lane falls below 0.6 ns at the fast corner (0.458 to 0.521 ns). This miss is listed with these figures.
+
 The capture flops are clocked about 0.5 ns later than the FIFO flops of their lane. A chain that enters them does so
 through a lock-up latch on the FIFO branch, and in shift mode their data pins capture nothing.
 
