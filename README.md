@@ -20,20 +20,20 @@ since (the update law of review row W10) came from a failing test.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R06 |
-| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R06 |
-| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R06 |
-| FIFO read to output pins at most 8 cycles | exactly 8 (7 from the registered read word) | tb/unit/datapath_tb.sv at TAPS 3, 4, 6; bench test=datapath |
-| About 30,000 placed instances, TAPS 3 to 6 | 41,536 at TAPS 3 after routing (41,366 placed at TAPS 4) | R06, R01 |
-| 3:2 core from 52% starting utilization | 1,797.12 x 1,198.26 um, 0.5197 after the scan swap | R02 |
-| Setup at slow with OCV, both modes | func +0.944 ns, shift +22.86 ns | R06 (sign-off) |
-| Hold at slow, typical and fast | func +0.297 / +0.174 / +0.109 ns, shift +0.338 / +0.192 / +0.111 ns | R06 (sign-off) |
-| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 8 ps or less, spread 0.142 ns or less, slow insertion 0.956 to 1.081 ns; **fast insertion 0.458 to 0.521 ns**, below 0.6 on every lane | R06 (sign-off parasitics) |
-| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.306 ns skew, 1.794 ns insertion | R06 (sign-off parasitics) |
-| Static IR drop 2.5% per rail | 0.089% (1.07 mV), fed over all TopMetal1 pins of the block | R06 |
-| DRC and LVS clean | clean, both | R06 |
-| Equivalence of the placed netlist with the RTL | proved (EQUIVALENT, exit 0) | make equiv, CI |
-| Power on the workload | 67.8 mW, 13.6 mW of it in the memories | R06 |
+| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R06 (d838b7c) |
+| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R06 (d838b7c) |
+| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R06 (d838b7c) |
+| FIFO read to output pins at most 8 cycles | exactly 8 (7 from the registered read word) | tb/unit/datapath_tb.sv at TAPS 3, 4, 6; bench test=datapath, R06 (d838b7c) |
+| About 30,000 placed instances, TAPS 3 to 6 | 41,536 at TAPS 3 after routing (41,366 placed at TAPS 4) | R06 (d838b7c), R01 (7e20a09) |
+| 3:2 core from 52% starting utilization | 1,797.12 x 1,198.26 um, 0.5197 after the scan swap | R02 (ba3a289) |
+| Setup at slow with OCV, both modes | func +0.944 ns, shift +22.86 ns | R06 (d838b7c), sign-off |
+| Hold at slow, typical and fast | func +0.297 / +0.174 / +0.109 ns, shift +0.338 / +0.192 / +0.111 ns | R06 (d838b7c), sign-off |
+| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 8 ps or less, spread 0.142 ns or less, slow insertion 0.956 to 1.081 ns; **fast insertion 0.458 to 0.521 ns**, below 0.6 on every lane | R06 (d838b7c), sign-off parasitics |
+| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.306 ns skew, 1.794 ns insertion | R06 (d838b7c), sign-off parasitics |
+| Static IR drop 2.5% per rail | 0.089% (1.07 mV), fed over all TopMetal1 pins of the block | R06 (d838b7c) |
+| DRC and LVS clean | clean, both | R06 (d838b7c) |
+| Equivalence of the placed netlist with the RTL | proved (EQUIVALENT, exit 0) | make equiv in CI, d838b7c |
+| Power on the workload | 67.8 mW, 13.6 mW of it in the memories | R06 (d838b7c) |
 
 ## Status
 
