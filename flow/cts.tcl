@@ -150,13 +150,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-set report [open $build/9_cts.timing.rpt w]
 estimate_parasitics -placement
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $report [format "%-10s wns %7.3f tns %9.3f hold_wns %7.3f" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-}
-close $report
+write_scene_slacks $build/9_cts.timing.rpt
 report_clock_latency -scenes func_slow > $build/9_cts.clocks.rpt
 report_clock_latency -scenes func_fast >> $build/9_cts.clocks.rpt
 

@@ -53,9 +53,4 @@ extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $build/13_eco.spef
 read_corner_spefs $build/13_eco.spef
 
-set report [open $build/13_eco.timing.rpt w]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $report [format "%-10s wns %7.3f tns %9.3f hold_wns %7.3f" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-}
-close $report
+write_scene_slacks $build/13_eco.timing.rpt

@@ -50,12 +50,7 @@ if {$step eq "global"} {
   set stage 11_route
 }
 
-set report [open $build/$stage.timing.rpt w]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $report [format "%-10s wns %7.3f tns %9.3f hold_wns %7.3f" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-}
-close $report
+write_scene_slacks $build/$stage.timing.rpt
 
 if {$step eq "global"} {
   write_db $build/10_groute.odb

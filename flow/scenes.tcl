@@ -17,3 +17,13 @@ foreach mode {func shift} {
   }
 }
 source $platform/setRC.tcl
+
+# worst slacks of every scene, one line each
+proc write_scene_slacks {file} {
+  set report [open $file w]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts $report [format "%-10s wns %7.3f tns %9.3f hold_wns %7.3f" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  close $report
+}
