@@ -20,16 +20,15 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT_RATIO)
+# The core is fixed at the size frozen with the RTL, 3:2 at 52% of the area at freeze, so that later netlists
+# keep the outline.
 foreach lib [$db getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {int(ceil(sqrt($core_area * $aspect) / $site_width))}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+set sites [expr {round($::env(CORE_WIDTH) / $site_width)}]
+set rows [expr {round($::env(CORE_HEIGHT) / $row_height)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -15,7 +15,7 @@ foreach line [split [read $file] "\n"] {
   if {[regexp {^(\w+)\s*=\s*(\S+)\s*$} $line -> name value]} { dict set settings $name $value }
 }
 close $file
-foreach {name target} {CORE_UTILIZATION 0.52 CORE_ASPECT_RATIO 1.5 SCAN_CHAINS 8 MAX_ROUTING_LAYER Metal5} {
+foreach {name target} {CORE_WIDTH 1797.12 CORE_HEIGHT 1198.26 SCAN_CHAINS 8 MAX_ROUTING_LAYER Metal5} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $target} { fault "setting $name is not $target" }
 }
 if {[dict get $settings MIN_ROUTING_LAYER] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { fault "signals start on [dict get $settings MIN_ROUTING_LAYER]" }
@@ -29,6 +29,18 @@ set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
+
+# the outline frozen with the RTL
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+foreach {what width height target_width target_height} [list die $die_width $die_height 1837.44 1243.62 core $core_width $core_height 1797.12 1198.26] {
+  if {abs($width - $target_width) > 0.005 || abs($height - $target_height) > 0.005} {
+    fault [format "%s is %.2f x %.2f um, not the frozen %.2f x %.2f um" $what $width $height $target_width $target_height]
+  }
+}
+if {$die_width * $die_height > 2285100.0} { fault [format "die area %.0f um2 is over 2,285,100 um2" [expr {$die_width * $die_height}]] }
+puts [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 if {abs($core_width / $core_height - 1.5) > 0.01} { fault [format "core is %.1f x %.1f um, not 3:2" $core_width $core_height] }
 set area 0.0
 foreach inst [$block getInsts] {
