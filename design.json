@@ -107,6 +107,7 @@
       "+test=datapath",
       "+test=commit",
       "+test=converge",
+      "+test=state",
       "+test=track",
       "+test=resets",
       "+test=drift",

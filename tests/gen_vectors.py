@@ -20,6 +20,11 @@ FIRST_CYCLE = 300
 # line 0 of dither_codes.hex is the cycle after the first core edge out of reset, which is model cycle 1
 FILE_CYCLE = 1
 
+# the state case reads the loop after 16 to 19 updates; any stream start before the first arm gives the same blocks
+STATE_UPDATES = 16
+STATE_SPARE = 4
+STATE_START = 64
+
 
 def write(name, lines):
     with open(os.path.join(CASES, name), "w") as handle:
@@ -150,6 +155,45 @@ def closed_loop_case():
     write("closed_loop_taps4.hex", lines)
 
 
+def state_case(taps):
+    """Ring-readable calibration state after a given number of updates of the closed loop at the top.
+
+    The testbench drives the integer front end with every lane D + true trim cycles behind the dither pins and
+    makes no register write before it freezes the loop, so the model starts from the reset values.
+    """
+    front = model.IntegerFrontEnd()
+    delay = 16
+    true_trim = (1, 0, 0, 0)
+    loop = model.Loop(front, [], taps=taps, delay=delay, start=STATE_START, step=0x0544, true_trim=true_trim)
+    history = loop.run(STATE_UPDATES + STATE_SPARE + 8)
+
+    # the state after update u holds until update u + 1, with no trim move in between
+    states = {}
+    updates = 0
+    for _, outcome, current, trims in history:
+        if outcome == "update":
+            updates += 1
+            states[updates] = (current, trims)
+        elif outcome in ("acquire", "trim") and updates >= STATE_UPDATES:
+            raise SystemExit(f"state case: trims move after update {updates}")
+    assert max(states) >= STATE_UPDATES + STATE_SPARE - 1
+
+    lines = []
+    for p in range(4):
+        lines.append(f"F0{p:02X}{int(front.gain[p]):04X}")
+        lines.append(f"F0{4 + p:02X}{int(front.offset[p]) & 0xFFFF:04X}")
+        lines.append(f"F0{8 + p:02X}{delay + true_trim[p]:04X}")
+    lines.append(f"F00C{front.dither_step:04X}")
+    lines.append(f"F00D{model.CAPTURE_ARM - (model.TRANSPORT_EDGE - 1):04X}")
+    for updates in range(STATE_UPDATES, STATE_UPDATES + STATE_SPARE):
+        current, trims = states[updates]
+        registers = current.registers()
+        registers[0x05] = sum((trims[p] & 7) << (4 * p) for p in range(4))
+        for address, value in sorted(registers.items()):
+            lines.append(f"{updates:02X}{address:02X}{value & 0xFFFF:04X}")
+    write(f"state_taps{taps}.hex", lines)
+
+
 def signed_register(address, value):
     if 0x14 <= address <= 0x17:
         return value
@@ -166,6 +210,7 @@ def main():
         datapath_case(taps, random)
         block_case(taps, random)
     closed_loop_case()
+    state_case(3)
 
 
 if __name__ == "__main__":
