@@ -153,6 +153,12 @@ The functional mode ``func`` uses the first six clocks with ``scan_en`` and ``te
 test clock during shift, and has ``scan_en`` and ``test_mode`` at 1. Setup uncertainty is 0.25 ns on the core and lane
 clocks and 1.0 ns on ``ring_clk``. Hold uncertainty is 0.05 ns everywhere. Shift mode uses 0.25 ns and 0.05 ns.
 
+In simulation of the RTL the two test pins act as follows. ``scan_en`` at 1 opens every clock gate, so each gated
+register loads at every edge of its clock, and disables the memories, which neither read nor write while it is high.
+``test_mode`` at 1 connects each reset pin straight to the registers of its domain, so a reset acts and ends at the pin
+even when no clock edge falls within it, and the cycle in which ``core_rst_n`` rises is cycle 0. Neither pin changes
+anything else. The RTL has no scan chains, so ``scan_in`` is not used and ``scan_out`` is 0.
+
 Each domain has its own active-low reset, asserted asynchronously and released through ``cal_reset_sync`` in its own
 domain. With ``test_mode`` at 1 the synchronizer is bypassed so that the tester controls every reset. A reset of one
 domain leaves the others working, as the interface document details. A lane reset reaches the aligner through a reset
