@@ -97,3 +97,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain changes clock tree, open while the launching clock is low, reset tied high"
+
+# The scan window raises scan_en, which in the scanned netlist selects the chains instead of opening the clock gates,
+# so this run counts for coverage and mutants and stays out of the gate-level runs.
+[[extra_bench]]
+top = "tiadc_cal_tb"
+files = ["tb/tiadc_cal_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan"]
