@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
-review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, and W1 to W10 are weaknesses of
-the design as built. Each row names the test or run that covers it, marked "passes" only where it ran and passed. Unit
-testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their
-``test`` plusarg and ran at 3 taps. Layout figures name the run that gave them.
+review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W10 are weaknesses of the
+design as built, and S1 to S5 are the mutants that survived the testbench before the checks added for them. Each row
+names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
+``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
+taps. Layout figures name the run that gave them.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +200,9 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - serious
      - Fixed by the law change of W10. Coverage then passes. With checks added to ``test=commit`` and
        ``test=track`` the mutants check catches 25 of 30 drawn over all modules against 26 needed, and 19 of 20 in
-       control logic. The survivors are listed with their reasons.
-     - ``test=track``: passes. Coverage: passes. Mutants: fails, listed
+       control logic. The five survivors are answered in S1 to S5.
+     - ``test=track``: passes. Coverage: passes. Mutants on the testbench of commit bb9c2cd: passes, 28 of 30 over
+       all modules and 19 of 20 in control logic (S1 to S5)
    * - W7
      - ``u_lms`` reads ``tap_state`` past its end when the read index is below 8, because the tap select is taken
        from the read index minus 8. The read gives x in simulation and any value in the netlist. The value is not
@@ -230,3 +232,75 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - Fixed in the update law. With ``track_en`` at 1, a block in which any phase's neighbour wins makes no
        coefficient update and only counts towards tracking.
      - ``test=track``: passes. ``tb/unit/lms_tb.sv`` at 3, 4 and 6 taps: passes
+   * - S1
+     - Mutant: the test pin (``SCE``) of the clock gate of ``u_capture.g_read[1].data``, the read data register of
+       the second memory of bank 0, stuck at 1. The register then loads at every edge.
+     - minor
+     - Equivalent at the ports. It is not the case that the sign-off sets aside, a test pin that is 0 in function
+       and shows only when it rises. Here the pin is stuck at 1 and the gate is open in function.
+
+       #. The register takes the memory output ``A_DOUT``. The original gate opens in the cycle after a read of the
+          bank (``bank_read_last[0]``) and while ``scan_en`` is 1.
+       #. The kit's model changes ``A_DOUT`` only at an edge with ``A_MEN`` and ``A_REN`` at 1. The wrapper gives
+          that only for a read of the bank with ``scan_en`` at 0, and a write leaves ``A_DOUT`` as it was.
+       #. Each such read sets ``bank_read_last[0]`` for the next cycle, so both designs load the new word at the
+          next edge. Between reads ``A_DOUT`` holds, and loading it again changes nothing. With ``scan_en`` at 1
+          both gates are open and the memory is idle.
+       #. A core reset in the cycle after a read clears ``bank_read_last`` and leaves the original with the older
+          word. The correlator accumulates only pairs whose words were read after the handover of a new block, and
+          masks the word before the first pair of a pass, so that word is never used.
+
+       The proof cannot show this because it cuts the memory out, and then ``A_DOUT`` may change at any edge.
+     - ``test=scan`` (with ``scan_en`` and ``test_mode`` at 1 for four cycles, 24 of 116 samples at the pins come
+       from a later word, because every FIFO entry loads): passes. It fails when the gate's test pin is held at 0.
+   * - S2
+     - Mutant: ``u_align.u_ready_sync.q`` never reset.
+     - minor
+     - Not equivalent, now caught. With ``test_mode`` at 0 the core reset of the aligner lasts at least two rising
+       edges after the pin rises, and ``q`` takes the cleared first stage at each, so both designs leave reset with
+       ``q`` at 0. With ``test_mode`` at 1 the pin is the reset. A pulse between two edges clears the first stage
+       and leaves ``q`` at 1 for every lane that is ready. At the next edge ``ready_last`` takes the 1 and ``q`` the
+       0, the lane-reset pulse fires for all four lanes and ``STATUS`` reads 81E0, although a core reset sets no
+       lane-reset bit.
+     - ``test=resets`` (core reset pulse between a rising and a falling edge with ``test_mode`` at 1, registers,
+       dither restart and ``STATUS`` 8000 checked): passes. The mutant fails with ``STATUS`` 81E0.
+   * - S3
+     - Mutant: bit 14 of the LMS product forced to 1 (``u_lms.u_mult.high_q[7]`` stuck at 1 in the sum of the two
+       halves). The tap errors and gain-energy products move by 2^14, which the converged checks of ``test=converge``
+       tolerate.
+     - minor
+     - Caught by a bit-exact check of the calibration state at the top. ``test=state`` drives the model's integer
+       front end, lets the loop run from reset to 16 updates, freezes it and reads ``TRIM`` and all 17
+       coefficients. Each must equal the model's value after the same number of updates
+       (``tests/cases/state_taps3.hex``).
+     - ``test=state``: passes, 18 registers equal. The mutant fails on the centre taps of phases 2 and 3 (100F and
+       0FFE against 1010 and 0FFD).
+   * - S4
+     - Mutant: bit 8 of the value written into each stage of ``u_dither.replica_line`` stuck at 1. Bit 8 is bit 0 of
+       phase 2's level, which is 1 in every level.
+     - minor
+     - Equivalent in function, with ``scan_en`` at 0.
+
+       #. Every word written to the replica memory is ``next_levels``, whose bit 0 of each phase is the constant 1.
+       #. ``replica`` is 0 until ``replica_ready``, which needs D + 2 cycles after a reset or a ``DELAY`` write.
+       #. From then on every line stage holds a word read at address write address + 3 - D, which was written D - 3
+          cycles before its read and after the reset or the write. Its bit 8 is 1, and forcing it to 1 changes
+          nothing.
+       #. Only while ``scan_en`` is 1 are writes skipped. A word then keeps what was written 256 cycles earlier,
+          again a level, unless it has never been written since power-up. Only such a word can hold a 0 in bit 8,
+          and its content is the macro's power-up state, which no port sets and the kit's model leaves unknown. No
+          test can expect a value from it.
+     - Analysis in this row. The proof cuts the memory out, so its read data may hold any value
+   * - S5
+     - Mutant: ``head_ready[2]`` inverted in the skip term of the aligner, so that in the search lane 2 is popped
+       while its level reads 0 and not while it holds words without the frame bit.
+     - minor
+     - Not equivalent, now caught. It was listed as a start one cycle earlier under a lane spread. Simulation shows
+       otherwise. The level lags the writer by a word, so lane 2's read count runs one ahead of the synchronized
+       write count and its head is the word just written. The start cycle is the same as long as a frame word
+       arrives after the search has begun. When lane 2's first word after the wake carries the frame bit, the level
+       still reads 0 and the word is popped before it is seen, so the search fails and alignment waits a frame.
+       After a lane release that the original answers within 17 to 31 cycles the mutant takes 64 more, up to 95,
+       beyond the 84 that the interface allows.
+     - ``test=resets`` (a lane reset asserted in each of the 64 words of a frame, each return checked against
+       84 cycles): passes. The mutant fails after 86 to 93 cycles.

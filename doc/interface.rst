@@ -14,11 +14,11 @@ Cycles
 ------
 
 A core cycle is the interval between two rising edges of ``core_clk``. A register loaded at an edge holds its value
-during the cycle that the edge begins. Cycle 0 is the cycle in which the core domain leaves reset. With ``test_mode``
-at 0 it begins at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, and the edge that ends it is the
-first at which the core logic acts. With ``test_mode`` at 1 it is the cycle in which ``core_rst_n`` rises. Cycle numbers count from there without wrapping. The analysis period of the
-calibration is 256 x ``TAPS`` cycles long and starts in cycle 0, so the period cycle of cycle *c* is *c* mod
-(256 x ``TAPS``).
+during the cycle that the edge begins. Cycle 0 is the cycle in which the core domain leaves reset. With ``test_mode`` at
+0 it begins at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, and the edge that ends it is the first
+at which the core logic acts. With ``test_mode`` at 1 it is the cycle in which ``core_rst_n`` rises. Cycle numbers count
+from there without wrapping. The analysis period of the calibration is 256 x ``TAPS`` cycles long and starts in cycle 0,
+so the period cycle of cycle *c* is *c* mod (256 x ``TAPS``).
 
 Ports
 -----
@@ -483,11 +483,11 @@ made by the loop. The epoch is not readable.
 Resets
 ------
 
-Every clock domain has its own reset. Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, so the logic acts first at the third rising edge of its clock after the pin rises.
-With ``test_mode`` at 1 the pins drive the resets directly. A reset then acts even when no rising edge of its clock falls
-within it, the logic acts first at the first rising edge after the pin rises, and each effect in the table below holds
-as with ``test_mode`` at 0.
+Every clock domain has its own reset. Each reset is asserted asynchronously and released through a two-flop synchronizer
+in its own domain, so the logic acts first at the third rising edge of its clock after the pin rises. With ``test_mode``
+at 1 the pins drive the resets directly. A reset then acts even when no rising edge of its clock falls within it, the
+logic acts first at the first rising edge after the pin rises, and each effect in the table below holds as with
+``test_mode`` at 0.
 
 .. list-table::
    :header-rows: 1

@@ -998,9 +998,12 @@ its expectations and must then fail.
        write, a core reset alone.
      - passes. Each of the 9 checks failed once on a skewed expectation.
 
-No unit testbench reads the vectors in ``tests/cases``. The top-level testbench checks its own reference against
-them (dither codes and 600 datapath records) and runs at 3 taps under the sign-off's bench check, one run per
-``test`` plusarg. All eight runs pass.
+No unit testbench reads the vectors in ``tests/cases``. The top-level testbench checks its own reference against them
+(dither codes and 600 datapath records), compares the calibration state of the closed loop with the model's, and runs
+at 3 taps under the sign-off's bench check, one run per ``test`` plusarg. All nine runs pass, with 6.1 s of simulation
+together. A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
+therefore an extra bench of the sign-off configuration, which the coverage and mutants checks run and the gate-level
+simulation does not. The cycle counts below are from the sign-off's checks on the testbench of commit bb9c2cd.
 
 .. list-table::
    :header-rows: 1
@@ -1020,7 +1023,7 @@ them (dither codes and 600 datapath records) and runs at 3 taps under the sign-o
        every output word bit-exact, the commit rule at each switch word
      - passes (11,152 words)
    * - ``commit``
-     - 6,400
+     - 13,100
      - one calibration update of all 17 coefficients, a single switch word
      - passes. Switch in period cycle 80
    * - ``converge``
@@ -1028,17 +1031,24 @@ them (dither codes and 600 datapath records) and runs at 3 taps under the sign-o
      - gain and offset mismatch, 16 LSB dither step, D one cycle short so that acquisition must move trim 0, then
        frozen coefficients with a 1500 LSB tone
      - passes. Output gains within 1% of phase 0
+   * - ``state``
+     - 19,600
+     - the model's integer front end with lanes D + true trim behind the dither, the loop from reset to 16 updates,
+       then frozen. ``TRIM`` and all 17 coefficients read over the ring against the model's state after the same
+       number of updates (``tests/cases/state_taps3.hex``)
+     - passes. 18 registers equal after 16 updates
    * - ``track``
-     - 59,700
+     - 71,700
      - drift of lane 1 by 0.375 cycle without realignment (the trim moves after exactly four blocks without an
        update), a win of the other neighbour restarting the count, one-cycle moves of lanes 0, 2 and 3, realignment
        with the loop converged, lane 2 reset inside a capture
      - passes since the update law skips blocks in which a trim neighbour wins. Before that, tap 1 of phase 1 read
        4093 twelve periods after tracking moved trim 1, against 4015.7 from the model (limit 51)
    * - ``resets``
-     - 21,100
-     - every lane reset alone, core reset alone, ring reset at 48 core-cycle offsets of a write
-     - passes
+     - 31,900
+     - every lane reset alone, a lane reset asserted in each word of a frame, core reset alone, a core reset pulse
+       between two edges with ``test_mode`` at 1, ring reset at 48 core-cycle offsets of a write
+     - passes. Every return within 84 cycles, ``STATUS`` 8000 after the pulse
    * - ``drift``
      - 5,200
      - every lane swept by +1, -1 and 0 cycle in 1/16-cycle steps, drift and frame errors
@@ -1047,6 +1057,11 @@ them (dither codes and 600 datapath records) and runs at 3 taps under the sign-o
      - 13,400
      - every register, clamps, sticky and W1C bits, forwarding, malformed packets
      - passes
+   * - ``scan``
+     - 3,400
+     - ``scan_en`` and ``test_mode`` at 1 for four cycles mid-frame with the reset coefficients, which pass every
+       sample through, then every output word bit-exact
+     - passes. 24 of 116 samples in the window come from a later lane word, valid held
 
 The placed netlist is proved equal to the RTL by the equivalence check, with ``scan_en`` held at 0, and a value that
 the RTL leaves unknown may take any value in the netlist.

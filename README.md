@@ -38,16 +38,17 @@ since (the update law of review row W10) came from a failing test.
 ## Status
 
 Closed: the specification, the reference model and the RTL of every unit; unit testbenches for every unit (TAPS-
-dependent ones at 3, 4 and 6 taps); the top-level testbench with all eight runs passing and 90% coverage met; constraints
+dependent ones at 3, 4 and 6 taps); the top-level testbench with all ten runs passing, 90% coverage met and a
+bit-exact check of the calibration state against the model; the mutants check, which catches 28 of 30 drawn over all
+modules and 19 of 20 in control logic since the survivors of R06 were answered (review rows S1 to S5); constraints
 by mode; the flow from synthesis to GDS and hand-off views with designed clock trees, scan chains with lock-up latches
-and an ECO stage; a whole sign-off in which every check but mutants passes; CI through placement with equivalence and
-the early sign-off.
+and an ECO stage; a whole sign-off (R06) in which every check but mutants passed; CI through placement with
+equivalence and the early sign-off.
 
 Open, each listed with its figure in `tb/pending`, `runs/` or the review table (`doc/design_review.rst`):
 
 - the lane capture window: the wire branch keeps a slow-to-fast ratio of about 2.0, the window's own, and on the
   R06 placement every lane falls below 0.6 ns at the fast corner (R5, W5);
-- mutants: 25 of 30 drawn over all modules are caught, one short of 26; the survivors are listed with their reasons;
 - matching the dither response does not identify timing skew, so with skew and bandwidth mismatch the gain and
   timing spur rises from -39.0 to -34.6 dBc in the model (`model/converge.py`, W3);
 - the placed count is above the planned 30,000, mainly from the LMS and the equalizer (runs/r01);
