@@ -11,8 +11,13 @@ route: $(BUILD)/11_route.odb
 
 gds: $(BUILD)/tiadc_cal.gds $(BUILD)/$(FINAL).png
 
-views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(foreach corner,slow typ fast,$(VIEWS)/tiadc_cal_$(corner).lib) \
-  $(VIEWS)/tiadc_cal.v $(VIEWS)/tiadc_cal.spef $(VIEWS)/tiadc_cal.func.sdc $(VIEWS)/tiadc_cal.shift.sdc
+VIEW_CORNERS := slow typ fast
+VIEW_CHECKS := $(BUILD)/views_check
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal.$(corner).spef)
+
+views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.v $(VIEW_SPEFS) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal_$(corner).lib $(VIEWS)/tiadc_cal.func.$(corner).sdc \
+  $(VIEWS)/tiadc_cal.shift.$(corner).sdc) $(VIEWS)/tiadc_cal.lanes.rpt
 
 # clock trees, then routing in two steps, fill and the last repair on extracted wires
 define backend_step
@@ -45,16 +50,16 @@ $(BUILD)/tiadc_cal.gds: $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def flow/stream_
 	  || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 # hand-off views, one timing corner a session
-$(VIEWS)/tiadc_cal.model.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
+$(BUILD)/tiadc_cal.model.sdc: $(FUNC_SDC)
 	grep -v 'set_driving_cell' $< > $@
 
-$(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(VIEWS)/tiadc_cal.model.sdc flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS)/$*.log,VIEWS_DIR=$(VIEWS) VIEW=$* VIEW_STAGE=$(FINAL))
+$(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/tiadc_cal.model.sdc $(VIEWS)/tiadc_cal.%.spef flow/views.tcl scripts/port_timing.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lib_$*.log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) VIEW=$* VIEW_STAGE=$(FINAL))
 
 $(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(call run_layout,flow/views.tcl,$(VIEWS)/lef.log,VIEWS_DIR=$(VIEWS) VIEW=lef VIEW_STAGE=$(FINAL))
+	@mkdir -p $(@D) $(VIEW_CHECKS)
+	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lef.log,VIEWS_DIR=$(VIEWS) VIEW=lef VIEW_STAGE=$(FINAL))
 
 $(VIEWS)/tiadc_cal.gds: $(BUILD)/tiadc_cal.gds
 	@mkdir -p $(@D)
@@ -64,10 +69,31 @@ $(VIEWS)/tiadc_cal.v: $(BUILD)/$(FINAL).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/$(FINAL).v $@
 
-$(VIEWS)/tiadc_cal.spef: $(BUILD)/$(FINAL).odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/$(FINAL).spef $@
+# parasitics of each corner, with the sign-off's capacitance factors written into the values
+SPEF_SCALE_slow := $(word 1,$(EXTRACT_CAP_SCALE))
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := $(word 2,$(EXTRACT_CAP_SCALE))
 
-$(VIEWS)/tiadc_cal.%.sdc: constraints/tiadc_cal.%.sdc
+$(VIEWS)/tiadc_cal.%.spef: $(BUILD)/$(FINAL).odb flow/view_spef.py
 	@mkdir -p $(@D)
-	cp $< $@
+	flow/view_spef.py $(BUILD)/$(FINAL).spef $@ --scale $(SPEF_SCALE_$*)
+
+# constraints of each mode and corner, with every budget as a number
+define view_sdc
+$(VIEWS)/tiadc_cal.$(1).%.sdc: $(BUILD)/$(FINAL).odb constraints/tiadc_cal.$(1).sdc $(VIEWS)/tiadc_cal.%.spef flow/view_sdc.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	$$(call run_layout,flow/view_sdc.tcl,$(VIEW_CHECKS)/sdc_$(1)_$$*.log,VIEWS_DIR=$(VIEWS) MODE=$(1) CORNER=$$* VIEW_STAGE=$(FINAL))
+endef
+$(eval $(call view_sdc,func))
+$(eval $(call view_sdc,shift))
+
+# lane timing on the delivered parasitics
+# The report fails while the lane window is a listed miss, and the view records that verdict. Its exit status goes
+# to lane_view.py, which fails the target on a crash or on a miss that is not listed.
+LANE_VIEW_SPEF := SPEF_SLOW=$(VIEWS)/tiadc_cal.slow.spef SPEF_TYP=$(VIEWS)/tiadc_cal.typ.spef SPEF_FAST=$(VIEWS)/tiadc_cal.fast.spef
+
+$(VIEWS)/tiadc_cal.lanes.rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_report.tcl scripts/lane_view.py tb/pending
+	@mkdir -p $(VIEW_CHECKS)
+	DESIGN=$(BUILD)/$(FINAL).def $(LANE_VIEW_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \
+	  > $(VIEW_CHECKS)/lanes.log 2>&1; scripts/lane_view.py $(VIEW_CHECKS)/lanes.log $$? $@ \
+	  --parasitics "tiadc_cal.slow.spef, tiadc_cal.typ.spef, tiadc_cal.fast.spef (the flow's extraction)"

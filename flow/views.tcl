@@ -23,8 +23,12 @@ foreach master $macro_masters {
 
 # the constraints without the slow library's driving cell, which would enter every arc of the model
 set ::clock_tree_built 1
-read_sdc $views/tiadc_cal.model.sdc
+read_sdc $build/tiadc_cal.model.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/$::env(VIEW_STAGE).spef
+read_spef $views/tiadc_cal.$view.spef
 
 write_timing_model -library_name tiadc_cal_$view $views/tiadc_cal_$view.lib
+
+# the block's own port timing in the same session, for the model check
+source scripts/port_timing.tcl
+write_port_timing $::env(CHECK_DIR)/block_$view.ports
