@@ -97,3 +97,48 @@ $(VIEWS)/tiadc_cal.lanes.rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_r
 	DESIGN=$(BUILD)/$(FINAL).def $(LANE_VIEW_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \
 	  > $(VIEW_CHECKS)/lanes.log 2>&1; scripts/lane_view.py $(VIEW_CHECKS)/lanes.log $$? $@ \
 	  --parasitics "tiadc_cal.slow.spef, tiadc_cal.typ.spef, tiadc_cal.fast.spef (the flow's extraction)"
+
+# checks of the delivered views
+# Each writes its log in views_check and fails the target. The constraints must load without a warning after
+# the line "views loaded from here". The models are not held to that, because the scan outputs, constant in
+# the functional mode, have no arcs and are reported so.
+.PHONY: views-check views-check-sdc views-check-lib views-check-abstract views-check-netlist views-check-spef
+views-check: views-check-spef views-check-netlist views-check-abstract views-check-lib views-check-sdc
+
+views-check-spef: $(VIEW_SPEFS)
+	@$(foreach corner,$(VIEW_CORNERS),scripts/check_view_spef.py $(BUILD)/$(FINAL).spef $(VIEWS)/tiadc_cal.$(corner).spef \
+	  --scale $(SPEF_SCALE_$(corner)) > $(VIEW_CHECKS)/spef_$(corner).log 2>&1 \
+	  || { tail -20 $(VIEW_CHECKS)/spef_$(corner).log; exit 1; }; tail -2 $(VIEW_CHECKS)/spef_$(corner).log;)
+
+views-check-netlist: $(VIEWS)/tiadc_cal.v $(VIEWS)/tiadc_cal.lef
+	scripts/check_view_netlist.py $(VIEWS)/tiadc_cal.v $(BUILD)/$(FINAL).def $(VIEWS)/tiadc_cal.lef --fill-prefix FILLER_ \
+	  > $(VIEW_CHECKS)/netlist.log 2>&1 || { tail -20 $(VIEW_CHECKS)/netlist.log; exit 1; }
+	tail -2 $(VIEW_CHECKS)/netlist.log
+
+views-check-abstract: $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.gds
+	$(PYTHON_EXE) scripts/check_view_abstract.py $(VIEWS)/tiadc_cal.lef $(BUILD)/$(FINAL).def $(VIEWS)/tiadc_cal.gds \
+	  > $(VIEW_CHECKS)/abstract.log 2>&1 || { tail -20 $(VIEW_CHECKS)/abstract.log; exit 1; }
+	tail -5 $(VIEW_CHECKS)/abstract.log
+
+# each mode and corner, the source constraints first as the reference
+VIEW_SDC_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) FLOW_REPORT=$(BUILD)/$(FINAL).timing.rpt
+
+views-check-sdc: views
+	@failed=0; for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEW_CHECKS)/check_sdc_$${mode}_$$corner.log; \
+	  $(call run_layout,scripts/check_view_sdc.tcl,$$log.reference,$(VIEW_SDC_RUN) MODE=$$mode CORNER=$$corner SDC_SOURCE=constraints); \
+	  ( $(call run_layout,scripts/check_view_sdc.tcl,$$log,$(VIEW_SDC_RUN) MODE=$$mode CORNER=$$corner SDC_SOURCE=view) \
+	    > /dev/null ) || failed=1; \
+	  if sed -n '/^views loaded from here/,$$p' $$log | grep -n WARNING; then echo "FAIL warnings in $$log"; failed=1; fi; \
+	  sed -n '/^mode /,$$p' $$log; \
+	done; done; exit $$failed
+
+views-check-lib: views
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEW_CHECKS)/check_lib_$$corner.log; \
+	  $(call run_layout,scripts/model_port_timing.tcl,$$log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) CORNER=$$corner); \
+	  scripts/check_view_lib.py $(VIEWS)/tiadc_cal_$$corner.lib $(VIEW_CHECKS)/block_$$corner.ports \
+	    $(VIEW_CHECKS)/model_$$corner.ports > $(VIEW_CHECKS)/lib_compare_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEW_CHECKS)/lib_compare_$$corner.log; exit 1; }; \
+	  echo "$$corner: `grep -h '^largest' $(VIEW_CHECKS)/lib_compare_$$corner.log`"; tail -2 $(VIEW_CHECKS)/lib_compare_$$corner.log; \
+	done
