@@ -16,75 +16,180 @@ layout.
 Units and size
 --------------
 
-``TAPS`` is the number of equalizer taps per corrected phase, legal from 3 to 6. It was set after the first synthesis
-and placement so that the placed instance count (without fill and decap) is nearest 30,000: 41,366 instances at 4
-taps (run R01) and 39,268 at 3 taps (run R02), so the design uses 3 taps. The count stays above 30,000 because the
-LMS and the equalizer are larger than planned (runs/r01-trial-placement.rst gives the counts by unit). The centre tap
-is ``C = (TAPS - 1) >> 1``, the tap offsets are -1, 0 and +1, and nothing else is a parameter. The analysis of a block
-takes ``TAPS`` passes of 256 cycles, so the analysis period is 256 x ``TAPS`` cycles (768 for 3 taps).
+``TAPS`` is the number of equalizer taps per corrected phase, legal from 3 to 6, and the design uses 3. It was set
+after the first synthesis and placement as the value whose placed count came nearest the first estimate (runs R01 and
+R02). The centre tap is ``C = (TAPS - 1) >> 1``, the tap offsets are -1, 0 and +1, and nothing else is a parameter.
+The analysis of a block takes ``TAPS`` passes of 256 cycles, so the analysis period is 256 x ``TAPS`` cycles (768 for
+3 taps).
 
-The top module ``tiadc_cal`` contains the units below and no logic of its own beyond their connections. The cell
-counts are quick Yosys counts of each unit at 4 taps, taken unit by unit before the flow existed, and they are not all
-mapped to the same library. The flow synthesizes one flat netlist, which has 34,084 cells at 3 taps (run R02).
+The top module ``tiadc_cal`` contains the units below and no logic of its own beyond their connections and the core
+reset synchronizer (``u_core_reset``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 10 44
+   :widths: 18 34 48
 
    * - Unit
      - Modules (instance)
-     - Cells
      - Contents
    * - Lane receivers
      - ``cal_lane_rx`` with ``cal_async_fifo`` (``g_lane[N].u_lane``)
-     - 1,192
      - 13 capture flops per lane, 8 x 13 FIFO with a clock gate per entry, Gray write count
    * - Lane aligner
      - ``cal_lane_align`` (``u_align``)
-     - 166
      - flush, frame search, lockstep read, drift and frame errors, ``rx_word``
    * - Dither source
      - ``cal_dither`` (``u_dither``)
-     - 495
      - four LFSRs, code register, replica memory and trim line
    * - Correction
      - ``cal_correct`` (``u_correct``)
-     - 1,843
      - offset and gain shadows, offset and scaled replica subtracted per phase
    * - Equalizer
      - ``cal_equalizer``, ``cal_tap_mult`` (``u_equalizer``)
-     - 12,138
      - 3 x ``TAPS`` products of 13 x 14 bits in carry-save form, tap shadows
    * - Output
      - ``cal_output`` (``u_output``)
-     - 162
      - transport register, output register
    * - Passing bus
      - ``cal_bus_pipe`` (``u_bus``)
-     - 288
      - two 144-bit stages
    * - Capture banks
      - ``cal_capture`` (``u_capture``)
-     - 649
      - period counter, two banks of two 256x64, arming and drop rules
    * - Correlator
      - ``cal_correlator`` (``u_correlator``)
-     - 7,058
      - lag, offset, energy and trim sums, sums memory 256x48
    * - LMS update
      - ``cal_lms``, ``cal_lms_mult`` (``u_lms``)
-     - 8,282
      - 24-bit coefficient state, trims and epoch, update law, broadcast and commit
    * - Ring slave
      - ``cal_ring_slave``, ``cal_ring_regs`` (``u_ring``)
-     - 769
      - byte ring, request and acknowledge crossing, register file
 
-The sum is about 33,000 cells before placement repair, above the planned 25,500. The LMS is the main difference
-(8,282 against 1,500 planned), because the add-back products need a 26 x 14 multiplier at full precision (2,464 cells)
-and the state takes 24 x (8 + 3 x ``TAPS``) flip-flops. Each tap adds about 3,000 cells in the equalizer and 50 to 300
-in the LMS. The correlator needs three lag slots per phase at 3 taps and two from 4 taps on, so it counts 8,753 cells
-at 3 taps and about 7,100 from 4 to 6. The estimate at 3 taps is therefore only about 1,400 cells below that at 4.
+Clock gates, synchronizers, reset synchronizers and memories are instantiated only through the wrappers
+``cal_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``), ``cal_sync``, ``cal_reset_sync``,
+``cal_sram_2p_256x16``, ``cal_sram_1p_256x64`` and ``cal_sram_1p_256x48``.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size is 41,500 placed instances without filler cells, at 3 taps with every unit at its full function. It
+rests on the counts by unit below, measured after synthesis and after routing. The first estimate of 30,000 placed
+instances is kept beside them. It was made from the plan before the RTL was written, as 25,400 synthesized cells by
+unit at 4 taps and the buffers of placement repair, and the block outgrew it by about 11,500.
+
+The counts are taken on the flat netlists by ``scripts/unit_cells.py``. Registers, clock gates and memories carry
+their unit's instance name. Every other cell is counted with the unit whose registers it feeds, or with the unit that
+feeds it where it feeds several. Cells that feed only clock pins are counted as clock trees, and cells that fan out to
+several units in both directions (the reset and ``scan_en`` trees, and nets between units) are counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - First estimate, 4 taps
+     - After synthesis
+     - After routing
+     - Growth in the layout
+   * - Lane receivers
+     - 1,400
+     - 873
+     - 1,290
+     - 417
+   * - Lane aligner
+     - 300
+     - 403
+     - 568
+     - 165
+   * - Dither source
+     - 400
+     - 344
+     - 581
+     - 237
+   * - Correction
+     - 1,300
+     - 2,158
+     - 2,243
+     - 85
+   * - Equalizer
+     - 11,500
+     - 10,016
+     - 10,357
+     - 341
+   * - Output
+     - 200
+     - 170
+     - 236
+     - 66
+   * - Passing bus
+     - 600
+     - 288
+     - 787
+     - 499
+   * - Capture banks
+     - 1,200
+     - 527
+     - 2,335
+     - 1,808
+   * - Correlator
+     - 5,800
+     - 9,049
+     - 9,962
+     - 913
+   * - LMS update
+     - 1,500
+     - 9,022
+     - 9,809
+     - 787
+   * - Ring slave
+     - 1,200
+     - 1,082
+     - 1,329
+     - 247
+   * - Core reset synchronizer
+     -
+     - 3
+     - 5
+     - 2
+   * - Clock trees
+     -
+     -
+     - 927
+     - 927
+   * - Reset and scan enable trees, nets between units
+     -
+     - 186
+     - 961
+     - 775
+   * - Memories
+     -
+     - 6
+     - 6
+     -
+   * - Total
+     - 25,400 (30,000 placed)
+     - 34,127
+     - 41,396
+     - 7,269
+
+The synthesis column is the netlist of run R06 (34,121 cells and 6 memories). The routing column is the final
+netlist of the layout at commit 00361cd, the first with the frozen outline, before filler cells and without its 4
+antenna diodes. Run R06 placed 41,536 instances on the outline before it.
+
+The LMS is the largest difference from the estimate (9,022 cells against 1,500). Every one of its 17 coefficients
+keeps a saturating 24-bit state, and the add-back of the subtracted dither is computed at full precision through a
+shared 26 x 14 multiplier, neither of which the estimate foresaw. The correlator needs three lag slots per phase at 3
+taps against two from 4 taps on, which adds about 1,700 cells to the estimate's 4-tap figure. The correction keeps a
+shadow and an active set of offsets and gains for each phase. The equalizer alone came out below its estimate, because
+it has one tap fewer per phase.
+
+The layout adds 7,269 cells, or 21% of the synthesized count, against about 18% in the estimate. Most of it is clock
+trees, buffers of placement repair and hold repair, the lock-up latches and scan-output gates, and in the capture banks
+about 830 tie cells, one for each tied memory pin.
+
+A change of ``TAPS`` moves the equalizer and the correlator's lag slots. Quick counts of those units synthesized one by
+one (not mapped to the same library as the flow) give the scale:
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +220,6 @@ at 3 taps and about 7,100 from 4 to 6. The estimate at 3 taps is therefore only 
      - 649
      -
      - 653
-
-Clock gates, synchronizers, reset synchronizers and memories are instantiated only through the wrappers
-``cal_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``), ``cal_sync``, ``cal_reset_sync``,
-``cal_sram_2p_256x16``, ``cal_sram_1p_256x64`` and ``cal_sram_1p_256x48``.
 
 Clocks, resets and modes
 ------------------------

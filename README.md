@@ -24,7 +24,7 @@ since (the update law of review row W10) came from a failing test.
 | One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R06 (d838b7c) |
 | Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R06 (d838b7c) |
 | FIFO read to output pins at most 8 cycles | exactly 8 (7 from the registered read word) | tb/unit/datapath_tb.sv at TAPS 3, 4, 6; bench test=datapath, R06 (d838b7c) |
-| About 30,000 placed instances, TAPS 3 to 6 | 41,536 at TAPS 3 after routing (41,366 placed at TAPS 4) | R06 (d838b7c), R01 (7e20a09) |
+| Planned size 41,500 placed instances at TAPS 3, from the counts by unit (first estimate 30,000) | 41,536 after routing | R06 (d838b7c) |
 | 3:2 core from 52% starting utilization | 1,797.12 x 1,198.26 um, 0.5197 after the scan swap | R02 (ba3a289) |
 | Setup at slow with OCV, both modes | func +0.944 ns, shift +22.86 ns | R06 (d838b7c), sign-off |
 | Hold at slow, typical and fast | func +0.297 / +0.174 / +0.109 ns, shift +0.338 / +0.192 / +0.111 ns | R06 (d838b7c), sign-off |
