@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
-review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W10 are weaknesses of the
+review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W11 are weaknesses of the
 design as built, and S1 to S5 are the mutants that survived the testbench before the checks added for them. Each row
 names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
@@ -232,6 +232,14 @@ taps. Layout figures name the run that gave them.
      - Fixed in the update law. With ``track_en`` at 1, a block in which any phase's neighbour wins makes no
        coefficient update and only counts towards tracking.
      - ``test=track``: passes. ``tb/unit/lms_tb.sv`` at 3, 4 and 6 taps: passes
+   * - W11
+     - Static IR drop is judged with the block fed over the whole length of every TopMetal1 pin, which makes every
+       point of every pin an ideal crossing. The chip feeds the pins only where its TopMetal2 straps cross them,
+       through TopVia2, and the current then also runs along each TopMetal1 strap between crossings.
+     - minor
+     - Open. The integration notes estimate about 0.3 mV more with 10 um TopMetal2 straps at 200 um per net. A
+       drop analysis with the feed at the chip's crossings would measure it.
+     - IR check in the sign-off, run R06: 0.089% (1.07 mV), fed over all TopMetal1 pins
    * - S1
      - Mutant: the test pin (``SCE``) of the clock gate of ``u_capture.g_read[1].data``, the read data register of
        the second memory of bank 0, stuck at 1. The register then loads at every edge.

@@ -126,57 +126,423 @@ a 20 fF load.
 The sample path is exactly 8 ``core_clk`` cycles from the FIFO read to ``sample_data``, and the trigger bus exactly 2
 cycles, as the acquisition path requires.
 
+Timing at the chip top
+----------------------
+
+At the chip top the block is timed as one cell. The Liberty model of each corner holds its clock-to-output arcs and
+the setup and hold of its inputs, each against the clock pin of its domain, with the block's clock trees and wires
+inside. The chip's own constraints define the clocks at their sources and time its paths to and from the block's
+pins through these arcs. The block's constraint files are not read at the chip top. They state what the block was
+signed off against, and the chip's paths must leave the block at least the budgets above. Nothing inside the block
+relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chip may treat them as asynchronous.
+
+The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.794 ns at the
+slow corner with 0.306 ns of skew (run R06, on the sign-off's parasitics), so the chip balances its own registers on
+``bus_in``, ``bus_out``, ``dither_code`` and ``sample_data`` against the block pin plus that insertion.
+
+Lane data window
+~~~~~~~~~~~~~~~~
+
+Each lane's data and frame pins are captured on the lane's own clock pin. The chip must route the 12 data bits, the
+frame bit and the clock of a lane as one group so that at the block's pins every data and frame bit is valid from
+1.2 ns before to 1.2 ns after each rising edge of ``laneN_clk``. Inside the block the 13 capture flops of a lane sit at
+the end of a capture branch designed for 0.6 to 1.2 ns of insertion from the clock pin and 150 ps of skew, and the
+pin-to-flop data delays of a lane are held within 0.3 ns of each other. The lane timing report (below) gives these
+figures for every lane and corner.
+
+In run R06 the setup slack to the window is 1.031 ns or more and the hold slack 0.597 ns or more at both corners, on
+the sign-off's parasitics. The capture insertion at the fast corner is 0.458 to 0.521 ns, below the designed 0.6 ns,
+which is listed under Open items. The window at the pins holds in spite of it.
+
+Passing bus
+~~~~~~~~~~~
+
+``bus_in[i]`` passes two ``core_clk`` registers and leaves on ``bus_out[i]`` exactly two cycles later, with no reset
+and no other logic. The first stage is placed in the top 160 um of the 100 um wide bus column, next to the
+``bus_in`` pins, and the second in the bottom 160 um, next to the ``bus_out`` pins. The rest of the column holds only
+repair buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Segment
+     - Owner
+     - Budget at the slow corner
+   * - trigger engine to ``bus_in``
+     - chip
+     - arrival at most 3.75 ns after the mean ``core_clk`` arrival at the block's registers, and no earlier than that
+       arrival
+   * - ``bus_in`` to the first stage
+     - block
+     - 3.5 ns (7.5 - 3.75 - 0.25 uncertainty)
+   * - first stage to second stage
+     - block
+     - one cycle for about 1,040 um of wire with its repeaters
+   * - second stage to ``bus_out``
+     - block
+     - 3.5 ns from the clock at the registers
+   * - ``bus_out`` to the acquisition path
+     - chip
+     - 3.75 ns, and no hold requirement above 0
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring ports are sampled and driven on the rising edge of ``ring_clk`` (25 MHz at most), and ``ring_out_data`` and
+``ring_out_valid`` come straight from registers. The chip times each link from one node's ``ring_out`` to the next
+node's ``ring_in`` with the models of both nodes, within one ``ring_clk`` period.
+
+A request for this node crosses into ``core_clk`` by a four-phase handshake. The ring side loads the write flag,
+address and data into hold registers as it raises ``request``. The core side sees ``request`` through a two-flop
+synchronizer, makes the access, and raises ``acknowledge`` with the read value held beside it. ``acknowledge`` returns
+through a two-flop synchronizer, the ring side then drops ``request`` and sends the response, and the core side drops
+``acknowledge`` once it sees ``request`` low. The held values are still for at least two cycles of the receiving
+clock before the synchronized level can use them, and they stay until the other side answers, so the paths that carry
+them are bounded to one core period of delay and have no hold check (see Timing exceptions). ``core_clk`` must run for an access to complete. The response to a request for this node leaves 7 to 10
+ring cycles after the request's last byte, as the interface document gives in section Packets, and a forwarded
+packet does not cross.
+
+Timing exceptions
+-----------------
+
+The constraint files hold 15 exceptions, counted one per command line with case analysis included, and in run R06
+they covered 610 endpoints, each counted once for every exception that covers it. Every exception has its reason
+written beside it in the constraints. Only the false path of the shift mode lies inside one clock, and the scan shift
+simulation covers it. The others lie between asynchronous clocks or start at a reset pin, and the sign-off's
+crossings check covers them: every crossing must have its listed scheme (two-flop synchronizer, data held under a
+qualifier, or reset synchronizer) in the final netlist.
+
+The endpoints below come from the exceptions check on the layout at commit 00361cd, 608 in all. A set_max_delay and
+its hold false path cover the same endpoints. Between clocks they include a few scan data pins, which a lock-up latch
+of another clock tree drives and which carry nothing while ``scan_en`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 8 24 20 20
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Paths
+     - Reason
+     - Covered by
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en``
+     -
+     - scan multiplexers of all 5,393 flops on their data input, clock-gate test enables off, memory enables and
+       ``scan_out`` gates released
+     - functional mode, no shift
+     - equivalence of the placed netlist with the RTL, with ``scan_en`` held at 0
+   * - func
+     - ``set_case_analysis 0`` on ``test_mode``
+     -
+     - every reset taken from its synchronizer
+     - functional mode
+     - equivalence check, reset X check
+   * - func
+     - ``set_max_delay 7.5 -ignore_clock_latency`` from each ``laneN_clk`` to ``core_clk``
+     - 109 (28, 26, 26 and 29 by lane)
+     - Gray write count and run status into their synchronizers, FIFO entries into the read word and the aligner
+     - two-flop synchronizers, entries read only once the synchronized count shows them written
+     - crossings check (synchroniser, qualified), ``lane_tb``, runs ``test=drift`` and ``test=resets``
+   * - func
+     - ``set_false_path -hold`` from each ``laneN_clk`` to ``core_clk``
+     - 109
+     - as above
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.5 -ignore_clock_latency`` from ``core_clk`` to each ``laneN_clk``
+     - 17
+     - run request into each lane's synchronizer, core reset into the write-side reset synchronizer
+     - a level that holds for many cycles, a reset released through two flops
+     - crossings check (synchroniser, reset), ``lane_tb``
+   * - func
+     - ``set_false_path -hold`` from ``core_clk`` to each ``laneN_clk``
+     - 17
+     - as above
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.5 -ignore_clock_latency`` from ``ring_clk`` to ``core_clk``
+     - 98
+     - ``request`` into its synchronizer, hold registers into the register file
+     - handshake, data held until the acknowledge returns
+     - crossings check (synchroniser, qualified), ``ring_tb`` (ring reset at 110 offsets of a write), run
+       ``test=resets``
+   * - func
+     - ``set_false_path -hold`` from ``ring_clk`` to ``core_clk``
+     - 98
+     - as above
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.5 -ignore_clock_latency`` from ``core_clk`` to ``ring_clk``
+     - 22
+     - ``acknowledge`` into its synchronizer, held read value into the response, core reset into the core-alive
+       synchronizer
+     - handshake, data held until the request falls
+     - as above
+   * - func
+     - ``set_false_path -hold`` from ``core_clk`` to ``ring_clk``
+     - 22
+     - as above
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.5 -ignore_clock_latency`` from the six reset pins
+     - 32
+     - reset pins to the clear pins of their synchronizers, lane resets into the aligner's synchronizers
+     - asserted at any time, released through two flops in each receiving domain
+     - crossings check (reset), reset X check
+   * - func
+     - ``set_false_path -hold`` from the six reset pins
+     - 32
+     - as above
+     - as above
+     - as above
+   * - shift
+     - ``set_case_analysis 1`` on ``scan_en``
+     -
+     - scan multiplexers on the scan input, clock gates open, memories disabled
+     - shift mode
+     - scan shift simulation
+   * - shift
+     - ``set_case_analysis 1`` on ``test_mode``
+     -
+     - every reset taken straight from its pin
+     - the tester owns the resets during shift
+     - scan shift simulation
+   * - shift
+     - ``set_false_path`` from ``laneN_data`` and ``laneN_frame`` to the data pins of the capture flops
+     - 52
+     - lane pins to ``g_lane[N].u_lane.capture_word``, inside ``test_clk``
+     - with ``scan_en`` at 1 each capture flop takes its scan input, so its data pin captures nothing
+     - scan shift simulation (see below)
+
+The scan shift simulation holds every lane pin at 0 and flushes a pseudo-random sequence through all eight chains, so
+a capture flop that took its data pin would put zeros into its chain. On the placed netlist at commit 00361cd it
+passes, and on a copy with the scan enable of ``g_lane[0].u_lane.capture_word[3]`` tied to 0 it failed with 118 of
+256 bits wrong on chain 3. In a capture cycle of a scan test the same paths are timed by the ``func`` mode against
+the lane clock pin, which carries the test clock then.
+
+The sign-off also lists the capture flops as registers clocked apart for pin timing, because they sit at the end of
+the capture branch and not near the mean arrival of their clock.
+
 Resets
 ------
 
 The six reset pins are independent and active low. Each is synchronized inside the block to its own clock, so the chip
-may assert them at any time and release them in any order. In scan (``test_mode`` at 1) the pins drive the resets
-directly and the tester must hold them released during shift. The trigger bus stages have no reset.
+may assert them at any time and release them in any order. The effect of each reset alone is given in the interface
+document, section Resets. In test (``test_mode`` at 1) the pins drive the resets directly, as described under Test.
+The trigger bus stages have no reset.
 
-Power
------
+Supply
+------
 
-The block's supply pins are its TopMetal1 straps, 2.2 um wide and 1,230 um long from north to south. Each net has a
-strap every 75.6 um, and VDD and VSS alternate every 37.8 um. The TopMetal1 sides of the core ring (5 um wide) at the
-west and east ends belong to the pins as well. The chip joins them from TopMetal2 straps that cross them from east to
-west, with vias at every crossing. Nothing of the block lies on TopMetal2, and the block routes no signal above Metal5.
-
-The static IR-drop limit of 2.5% of 1.2 V (30 mV) per rail belongs to the block and is measured from its TopMetal1
-pins, with ideal supply assumed at the TopMetal2 crossings. The drop in the chip's grid down to those crossings adds to
-it, so the chip top must keep its own share within its total limit minus 30 mV. The block's power, and with it the
-current that the chip's straps must carry, comes from the sign-off on the routed layout, which has not been run yet.
-
-Scan
-----
-
-The block has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``, of 674 or 675 flops each, which include the
-trigger bus stages. A chain that changes clock tree passes a lock-up latch there. Each scan output is the AND of its
-chain's last flop and ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
+The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins are all on TopMetal1, and nothing of the
+block lies on TopMetal2. The positions below are those of the frozen outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 26 52
 
-   * - Pins
-     - ``func``
-     - ``shift``
-   * - ``scan_en``, ``test_mode``
-     - 0
-     - 1
-   * - six clock pins
-     - their own clocks
-     - the 20 MHz test clock on every pin
-   * - six reset pins
-     - as needed, synchronized inside
-     - held released, they reach the registers directly
-   * - ``scan_in[7:0]``
-     - ignored
-     - chain inputs
-   * - ``scan_out[7:0]``
-     - 0
-     - chain outputs
+   * - Pin shapes
+     - Size (um)
+     - Position
+   * - 24 ``VSS`` straps
+     - 2.2 wide, 1,230.26 long
+     - centres at 33.76 + 75.6 k um from the west die edge (k = 0 to 23), from 6.68 to 1,236.94 um above the south
+       edge
+   * - 24 ``VDD`` straps
+     - 2.2 wide, 1,230.26 long
+     - centres at 71.56 + 75.6 k um (k = 0 to 23), over the same height
+   * - ``VDD`` ring, west and east sides
+     - 5.0 wide, 1,230.26 long
+     - 4.16 to 9.16 um and 1,828.28 to 1,833.28 um from the west die edge
+   * - ``VSS`` ring, west and east sides
+     - 5.0 wide, 1,216.26 long
+     - 11.16 to 16.16 um and 1,821.28 to 1,826.28 um, from 13.68 to 1,229.94 um above the south edge
 
-While ``scan_en`` is 1 the memories are disabled and the clock gates are transparent.
+The straps of the two nets alternate every 37.8 um. Inside the block they join the Metal1 rails through the via
+stack, and the Metal5 straps over the memories and the Metal5 sides of the ring.
+
+The chip feeds the block from its own TopMetal2 straps, which run from west to east across the block (the preferred
+direction of TopMetal2) and are spread over its whole height. Each ``VDD`` strap of the chip lands TopVia2 on every
+``VDD`` pin it crosses, and each ``VSS`` strap on every ``VSS`` pin. A TopVia2 cut is 0.9 um square with 1.06 um
+spacing and 0.5 um enclosure on both metals, so a 2.2 um strap takes one column of cuts and a TopMetal2 strap of
+width W takes (W - 1.9) / 1.96 + 1 cuts per crossing, rounded down. A 10 um strap thus lands 5 cuts of 2.2 ohm, or
+0.44 ohm per crossing.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2.5% of 1.2 V (30 mV) on each rail. Run R06 measured 0.089% (1.07 mV) at the workload power of 67.8 mW
+(56.5 mA per rail), with the block fed over the whole length of all its TopMetal1 pins. The figure therefore assumes an
+ideal crossing at every point of every TopMetal1 pin. The TopMetal2 straps, their vias and the current along each
+TopMetal1 strap between two crossings are not in it, which is listed under Open items.
+
+If the chip holds the whole drop from its supply pads to the block's cells within the same 2.5% per rail, 2.41%
+(28.9 mV) is left to the chip's grid down to the TopMetal1 pins. Spread evenly, each TopMetal1 strap carries about
+2.3 mA, or 1.9 uA per um of length. With TopMetal2 straps of 10 um at a pitch of 200 um per net, the drop along
+TopMetal1 between crossings adds about 0.1 mV and the vias about 0.2 mV (estimate, from the kit's sheet and via
+resistances).
+
+Metal density and fill
+----------------------
+
+The block contains filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free place of its rows and no decap
+cells. No metal fill, active fill or poly fill is drawn on any layer, and the density rules of the kit's DRC deck were
+not checked on the block. The chip's fill must therefore cover the block, on the merged layout with the block's own
+shapes in place. The abstract obstructs Metal1 to TopMetal1 over the whole block, so a fill step that works from the
+abstract leaves the block empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Global density
+     - Any 800 x 800 um window
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - 15% or more
+     -
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     -
+
+The TopMetal1 straps cover 2.2 / 37.8 = 5.8% of the core, so TopMetal1 fill is needed between them. The block was
+extracted and timed without fill. Fill on Metal2 to Metal5 adds coupling capacitance to the block's wires, which the
+chip's sign-off must include.
+
+Test
+----
+
+Scan shift
+~~~~~~~~~~
+
+The block has 8 scan chains. Chain k runs from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
+Chain 3 holds 675 flops and the others 674 each, 5,393 in all. A chain that changes clock tree passes a lock-up latch
+there. Each ``scan_out[k]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0.
+
+During shift every clock pin is driven from one test clock of 20 MHz (50 ns), and every input and output has a budget
+of 10 ns against it, counted from the mean clock arrival at the registers. An input may change up to 10 ns after a
+rising edge and then holds until the next one, and ``scan_out`` is valid in the last 10 ns before the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Step
+     - Pins
+     - Effect
+   * - 1
+     - all six reset pins at 1
+     - every domain released
+   * - 2
+     - ``test_mode`` to 1
+     - every reset pin reaches its registers directly, past its synchronizer
+   * - 3
+     - the test clock on all six clock pins
+     - one clock for the whole block
+   * - 4
+     - ``scan_en`` to 1
+     - flops shift, clock gates open, memories disabled, ``scan_out`` enabled
+   * - 5
+     - shift, with ``scan_in[7:0]`` driven and ``scan_out[7:0]`` strobed
+     - 675 shift cycles load every chain
+   * - 6
+     - ``scan_en`` to 0, one test clock pulse, ``scan_en`` to 1
+     - capture
+   * - 7
+     - ``scan_en`` to 0, then ``test_mode`` to 0, then every reset asserted and released
+     - return to functional mode
+
+``test_mode`` must be 1 before ``scan_en`` rises and stay 1 until ``scan_en`` has fallen. The reset synchronizers are
+in the chains, and with ``test_mode`` at 0 their outputs would clear registers in the middle of a shift. The reset pins
+stay at 1 during shift.
+
+In a capture cycle the lane data and frame pins must be valid from 1.2 ns before to 1.2 ns after the test clock's
+rising edge at each ``laneN_clk`` pin, as in functional mode. The shift mode does not time these paths (see Timing
+exceptions).
+
+Resets in test
+~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 each reset pin clears its registers as soon as it falls and releases them as soon as it rises.
+The table gives the flops of each clock domain and the pins that clear them, traced in the placed netlist at commit
+00361cd. The flops without reset hold data only, and the reset X check shows that no control output stays unknown
+after the six resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 46 26
+
+   * - Domain
+     - Flops
+     - Cleared by
+     - No reset
+   * - ``core_clk``
+     - 4,762
+     - 2,071 by ``core_rst_n``, and 2 by each ``laneN_rst_n`` (the lane's ready synchronizer)
+     - 2,683 (sample path, bus stages, correlator sums, memory read registers)
+   * - ``laneN_clk``, each lane
+     - 129
+     - 12 by ``laneN_rst_n`` AND ``core_rst_n`` (write counts, run synchronizer, write-side reset synchronizer)
+     - 117 (13 capture flops, 104 FIFO entries)
+   * - ``ring_clk``
+     - 115
+     - 87 by ``ring_rst_n``, and 28 by ``core_rst_n`` (request and hold registers, core-alive synchronizer)
+     - none
+
+A core reset alone therefore also clears the write side of every lane, and a ring reset alone leaves the request and
+hold registers as they are, as in functional mode.
+
+Open items
+----------
+
+The block is not signed off. The items below are open and listed in the project with their figures, as misses of the
+sign-off or as rows of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Item
+     - Figure
+     - Listed as
+   * - Lane capture insertion at the fast corner
+     - 0.458 to 0.521 ns against 0.6 to 1.2 ns on every lane, with the slow corner at 0.956 to 1.081 ns (run R06). The
+       window at the pins holds. The capture wire lengths must be set again whenever the placement changes.
+     - sign-off miss, review R5 and W5
+   * - Mutants caught by the testbenches
+     - 25 of 30 drawn over all modules against 26 needed (bench of commit f681d8e, after run R06)
+     - sign-off miss, review W6
+   * - Static IR drop at the chip's crossings
+     - 0.089% with the block fed over all its TopMetal1 pins (run R06). The TopMetal2 crossings are not modelled.
+     - review W11
+   * - Metal density
+     - no fill drawn, density rules not checked
+     - review W8
+   * - Lane reset sampled as data by the aligner
+     - safe by argument and by ``lane_tb`` (96 lane resets), with no tool check of reset-domain crossings
+     - review W1
+   * - Read of ``u_lms.tap_state`` past its end
+     - value unused, so the equivalence check must let every unknown of the RTL take any value
+     - review W7
+   * - Gain and timing spur with skew and bandwidth mismatch
+     - -39.0 dBc before and -34.6 dBc after calibration in the reference model
+     - review W3
+   * - Gain staircase and trim acquisition with large inputs
+     - taps move with the gain step, and acquisition is unreliable with inputs above about 100 LSB at the reset steps
+     - review M2 and M3
 
 Hand-off views
 --------------
