@@ -73,10 +73,11 @@ Clock gates, synchronizers, reset synchronizers and memories are instantiated on
 Planned size
 ~~~~~~~~~~~~
 
-The planned size is 41,500 placed instances without filler cells, at 3 taps with every unit at its full function. It
-rests on the counts by unit below, measured after synthesis and after routing. The first estimate of 30,000 placed
-instances is kept beside them. It was made from the plan before the RTL was written, as 25,400 synthesized cells by
-unit at 4 taps and the buffers of placement repair, and the block outgrew it by about 11,500.
+The planned size is 41,500 placed instances, counted as the sign-off counts them (standard cells without filler
+cells and memories), at 3 taps with every unit at its full function. It rests on the counts by unit below, measured
+after synthesis and after routing. The first estimate of 30,000 placed instances is kept beside them. It was made
+from the plan before the RTL was written, as 25,400 synthesized cells by unit at 4 taps and the buffers of placement
+repair, and the block outgrew it by about 11,500.
 
 The counts are taken on the flat netlists by ``scripts/unit_cells.py``. Registers, clock gates and memories carry
 their unit's instance name. Every other cell is counted with the unit whose registers it feeds, or with the unit that
@@ -174,15 +175,16 @@ several units in both directions (the reset and ``scan_en`` trees, and nets betw
      - 7,269
 
 The synthesis column is the netlist of run R06 (34,121 cells and 6 memories). The routing column is the final
-netlist of the layout at commit 00361cd, the first with the frozen outline, before filler cells and without its 4
-antenna diodes. Run R06 placed 41,536 instances on the outline before it.
+netlist of the layout at commit 00361cd, the first with the frozen outline, without its filler cells and its 4
+antenna diodes. The sign-off counts that layout as 41,394 placed cells (the diodes in, the memories out), and run R06
+as 41,536 on the outline before it.
 
 The LMS is the largest difference from the estimate (9,022 cells against 1,500). Every one of its 17 coefficients
 keeps a saturating 24-bit state, and the add-back of the subtracted dither is computed at full precision through a
 shared 26 x 14 multiplier, neither of which the estimate foresaw. The correlator needs three lag slots per phase at 3
 taps against two from 4 taps on, which adds about 1,700 cells to the estimate's 4-tap figure. The correction keeps a
-shadow and an active set of offsets and gains for each phase. The equalizer alone came out below its estimate, because
-it has one tap fewer per phase.
+shadow and an active set of offsets and gains for each phase. The equalizer, the largest unit of the estimate, came
+out below it because it has one tap fewer per phase.
 
 The layout adds 7,269 cells, or 21% of the synthesized count, against about 18% in the estimate. Most of it is clock
 trees, buffers of placement repair and hold repair, the lock-up latches and scan-output gates, and in the capture banks
