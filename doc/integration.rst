@@ -132,8 +132,8 @@ Timing at the chip top
 At the chip top the block is timed as one cell. The Liberty model of each corner holds its clock-to-output arcs and
 the setup and hold of its inputs, each against the clock pin of its domain, with the block's clock trees and wires
 inside. The chip's own constraints define the clocks at their sources and time its paths to and from the block's
-pins through these arcs. The block's constraint files are not read at the chip top. They state what the block was
-signed off against, and the chip's paths must leave the block at least the budgets above. Nothing inside the block
+pins through these arcs. The block's constraint files are not needed at the chip top when the models are used. They
+state what the block was signed off against, and the chip's paths must leave the block at least the budgets above. Nothing inside the block
 relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chip may treat them as asynchronous.
 
 The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.794 ns at the
@@ -429,8 +429,8 @@ Scan shift
 ~~~~~~~~~~
 
 The block has 8 scan chains. Chain k runs from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
-Chain 3 holds 675 flops and the others 674 each, 5,393 in all. A chain that changes clock tree passes a lock-up latch
-there. Each ``scan_out[k]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0.
+Chain 3 holds 675 flops and the others 674 each, 5,393 in all, the trigger bus stages included. A chain that changes
+clock tree passes a lock-up latch there. Each ``scan_out[k]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0.
 
 During shift every clock pin is driven from one test clock of 20 MHz (50 ns), and every input and output has a budget
 of 10 ns against it, counted from the mean clock arrival at the registers. An input may change up to 10 ns after a
