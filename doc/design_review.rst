@@ -237,9 +237,10 @@ taps. Layout figures name the run that gave them.
        point of every pin an ideal crossing. The chip feeds the pins only where its TopMetal2 straps cross them,
        through TopVia2, and the current then also runs along each TopMetal1 strap between crossings.
      - minor
-     - Open. The integration notes estimate about 0.3 mV more with 10 um TopMetal2 straps at 200 um per net. A
-       drop analysis with the feed at the chip's crossings would measure it.
-     - IR check in the sign-off, run R06: 0.089% (1.07 mV), fed over all TopMetal1 pins
+     - Open. ``scripts/ir_crossings.py`` feeds the pins only at the crossings of an assumed grid, with ideal vias.
+       The chip's own grid and TopVia2 cuts stay to be analysed at the chip level.
+     - IR check in the sign-off, run R06: 0.089% (1.07 mV), fed over all TopMetal1 pins. Layout at commit 00361cd:
+       0.094% (1.12 mV) fed over all pins, 0.112% (1.35 mV) fed at 6 straps per net 205 um apart
    * - S1
      - Mutant: the test pin (``SCE``) of the clock gate of ``u_capture.g_read[1].data``, the read data register of
        the second memory of bank 0, stuck at 1. The register then loads at every edge.

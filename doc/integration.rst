@@ -379,15 +379,34 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 2.5% of 1.2 V (30 mV) on each rail. Run R06 measured 0.089% (1.07 mV) at the workload power of 67.8 mW
-(56.5 mA per rail), with the block fed over the whole length of all its TopMetal1 pins. The figure therefore assumes an
-ideal crossing at every point of every TopMetal1 pin. The TopMetal2 straps, their vias and the current along each
-TopMetal1 strap between two crossings are not in it, which is listed under Open items.
+(56.5 mA per rail), with the block fed over the whole length of all its TopMetal1 pins. That figure assumes an ideal
+crossing at every point of every pin, so the current along each TopMetal1 strap between two crossings of the chip's
+straps is not in it.
 
-If the chip holds the whole drop from its supply pads to the block's cells within the same 2.5% per rail, 2.41%
-(28.9 mV) is left to the chip's grid down to the TopMetal1 pins. Spread evenly, each TopMetal1 strap carries about
-2.3 mA, or 1.9 uA per um of length. With TopMetal2 straps of 10 um at a pitch of 200 um per net, the drop along
-TopMetal1 between crossings adds about 0.1 mV and the vias about 0.2 mV (estimate, from the kit's sheet and via
-resistances).
+``scripts/ir_crossings.py`` writes a sign-off configuration that feeds each net only where an assumed TopMetal2 grid
+crosses its pins, with the straps of the two nets alternating evenly over the height of the pins and ideal vias
+(``scripts/ir_crossings.py build/13_eco.def``, then ``signoff run build/ir_crossings.toml --only ir``). The drop on
+the layout at commit 00361cd is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Feed
+     - VDD
+     - VSS
+   * - over all TopMetal1 pins, as in the sign-off
+     - 1.12 mV
+     - 1.05 mV
+   * - at the crossings of 6 TopMetal2 straps per net, 205 um apart (156 points per net)
+     - 1.20 mV
+     - 1.35 mV
+
+The drop rises most at the south end of the ``VSS`` pins, 115 um beyond the nearest ``VSS`` strap. The TopVia2 cuts
+add to this, about 0.2 mV with 10 um straps at that pitch (estimate from 2.3 mA per TopMetal1 strap and 0.44 ohm per
+crossing). The chip's own grid and vias are not modelled, which is listed under Open items. If the chip holds the
+whole drop from its supply pads to the block's cells within the same 2.5% per rail, 2.41% (28.9 mV) is left to the
+chip's grid down to the TopMetal1 pins.
 
 Metal density and fill
 ----------------------
@@ -526,7 +545,8 @@ sign-off or as rows of the design review.
      - 25 of 30 drawn over all modules against 26 needed (bench of commit f681d8e, after run R06)
      - sign-off miss, review W6
    * - Static IR drop at the chip's crossings
-     - 0.089% with the block fed over all its TopMetal1 pins (run R06). The TopMetal2 crossings are not modelled.
+     - 0.089% with the block fed over all its TopMetal1 pins (run R06), and 0.112% at the crossings of an assumed
+       TopMetal2 grid with ideal vias (layout at commit 00361cd). The chip's own grid is not modelled.
      - review W11
    * - Metal density
      - no fill drawn, density rules not checked
