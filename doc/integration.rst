@@ -541,9 +541,19 @@ sign-off or as rows of the design review.
      - 0.458 to 0.521 ns against 0.6 to 1.2 ns on every lane, with the slow corner at 0.956 to 1.081 ns (run R06). The
        window at the pins holds. The capture wire lengths must be set again whenever the placement changes.
      - sign-off miss, review R5 and W5
-   * - Mutants caught by the testbenches
-     - 25 of 30 drawn over all modules against 26 needed (bench of commit f681d8e, after run R06)
-     - sign-off miss, review W6
+   * - Reset pins in the timing models
+     - the reset bound leaves out the clock insertion while the models' recovery arcs count from the clock pin, so
+       against a model the reset wire reads 0.20 to 1.28 ns optimistic (the block meets the bound with 6.33 ns to
+       spare at slow), and resets that end on a synchronizer bypass held off by ``test_mode`` have no arc (final
+       layout of 00361cd)
+     - sign-off miss of the views
+   * - ``scan_in`` in the timing models
+     - in ``func`` the arcs from ``scan_in[2]`` to ``scan_in[6]`` into capture flops on the lane clocks read 0.21 to
+       0.50 ns optimistic, and ``scan_in`` carries nothing in that mode (final layout of 00361cd)
+     - sign-off miss of the views
+   * - Shift hold at the fast corner in the delivered constraints
+     - +0.062 ns in one-corner sessions against +0.102 ns in the flow's two-corner report (final layout of 00361cd)
+     - sign-off miss of the views
    * - Static IR drop at the chip's crossings
      - 0.089% with the block fed over all its TopMetal1 pins (run R06), and 0.112% at the crossings of an assumed
        TopMetal2 grid with ideal vias (layout at commit 00361cd). The chip's own grid is not modelled.
