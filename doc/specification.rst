@@ -1009,7 +1009,8 @@ Where a chain changes clock tree it passes a lock-up latch (``sg13g2_dllrq_1``).
 the launching flop, so the latch is open while that clock is low, and its reset is tied high. Each scan output is
 driven by an ``sg13g2_and2_1`` of the chain's last flop and ``scan_en`` beside the pin, so ``scan_out`` is 0 in
 functional mode as in the RTL. Without the gate, ``scan_out`` followed memory read data and unreset registers and stayed
-unknown for 1,019 cycles after reset in the reset X check (run R02).
+unknown for 1,019 cycles after reset in the reset X check (run R02). The table below is the floorplan check's trace of
+the chains on the placed design of run R08.
 
 .. list-table::
    :header-rows: 1
@@ -1029,24 +1030,24 @@ unknown for 1,019 cycles after reset in the reset X check (run R02).
      - 0
    * - 2
      - 674
-     - ``lane0_clk``, ``core_clk``
-     - 1
+     - ``lane0_clk``, lane 0 capture, ``core_clk``
+     - 2
    * - 3
      - 675
-     - ``lane0_clk``, ``lane1_clk``, ``core_clk``
-     - 2
+     - ``lane1_clk``, lane 1 capture, ``lane0_clk``, lane 0 capture, ``core_clk``, ``ring_clk``, ``core_clk``
+     - 6
    * - 4
      - 674
-     - ``lane2_clk``, ``lane0_clk``, ``lane1_clk``, ``core_clk``, ``ring_clk``, ``core_clk``
-     - 5
+     - ``lane1_clk``, ``lane2_clk``, lane 2 capture, ``lane3_clk``, ``core_clk``, ``ring_clk``, ``core_clk``
+     - 6
    * - 5
      - 674
-     - ``lane2_clk``, ``lane3_clk``, ``core_clk``, ``ring_clk``, ``core_clk``
-     - 4
+     - ``lane2_clk``, lane 2 capture, ``lane3_clk``, lane 3 capture, ``core_clk``, ``ring_clk``, ``core_clk``
+     - 6
    * - 6
      - 674
-     - ``lane2_clk``, ``lane3_clk``, ``core_clk``
-     - 2
+     - ``lane2_clk``, ``lane3_clk``, lane 3 capture, ``core_clk``
+     - 3
    * - 7
      - 674
      - ``core_clk``

@@ -274,11 +274,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set length 0
   set last ""
+  set trees {}
+  set chain_lockups 0
   while {$net ne "NULL"} {
     lassign [scan_next $net] kind found passed
     set latches [lmap inst $passed { expr {[string match sg13g2_dllrq_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
     set gates [lmap inst $passed { expr {[string match sg13g2_and2_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
     incr lockups [llength $latches]
+    incr chain_lockups [llength $latches]
     if {$last ne "" && [string match *stage1* [$last getName]] && [llength $passed]} {
       fault "chain $chain passes [[lindex $passed 0] getName] after the synchronizer stage [$last getName]"
     }
@@ -301,6 +304,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {$from ne $to && ![llength $latches]} { fault "chain $chain goes from $from to $to at [$found getName] with no lock-up latch" }
       }
       incr length
+      if {[lindex $trees end] ne [tree_of $found]} { lappend trees [tree_of $found] }
       set last $found
       set net [[$found findITerm Q] getNet]
     } else {
@@ -322,6 +326,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   if {$last ne "" && [string match *stage1* [$last getName]]} { fault "chain $chain ends on a synchronizer's first stage" }
   lappend lengths $length
+  puts "chain $chain: $length flops, $chain_lockups lock-up latches, trees [join $trees {, }]"
 }
 puts "chains [join $lengths { }] of $flops scan flops, $lockups lock-up latches"
 if {[tcl::mathop::+ {*}$lengths] != $flops} { fault "the chains hold [tcl::mathop::+ {*}$lengths] of $flops scan flops" }
