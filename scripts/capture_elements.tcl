@@ -9,28 +9,32 @@ proc fail {message} {
 }
 
 # The table is made from the results of two sessions, one a corner, so that each reads only its own library.
-# Without CORNER set to slow or fast the two result files are joined into the table.
+# Without CORNER set to slow or fast the two result files are joined into the table. The window is judged on
+# the latest arrival at the slow corner against the earliest at the fast one, so these two are compared. Both
+# are raw, without the constraints' derates.
 set results $work/[expr {[info exists ::env(DESIGN)] ? "branch" : "elements"}]
 if {$corner eq "table"} {
   foreach name {slow fast} {
     if {![file exists $results.$name.txt]} { fail "missing $results.$name.txt" }
     set in [open $results.$name.txt]
     while {[gets $in line] >= 0} {
-      if {[llength $line] != 3} { fail "unparsed line in $results.$name.txt: $line" }
-      lassign $line case item value
-      dict set figures $case $item $name $value
+      if {[llength $line] != 4 || ![string is double [lindex $line 2]] || ![string is double [lindex $line 3]]} {
+        fail "unparsed line in $results.$name.txt: $line"
+      }
+      lassign $line case item late early
+      dict set figures $case $item $name [list $late $early]
     }
     close $in
   }
   set rows 0
-  puts [format "%-34s %-6s %8s %8s %6s" case item slow fast ratio]
+  puts [format "%-34s %-6s %10s %10s %6s %10s" case item "slow late" "fast early" ratio "fast late"]
   dict for {case items} $figures {
     dict for {item pair} $items {
       if {![dict exists $pair slow] || ![dict exists $pair fast]} { fail "$case $item has one corner only" }
-      set slow [dict get $pair slow]
-      set fast [dict get $pair fast]
+      set slow [lindex [dict get $pair slow] 0]
+      lassign [dict get $pair fast] fast_late fast
       set ratio [expr {$fast > 0 ? [format %6.3f [expr {$slow / $fast}]] : "-"}]
-      puts [format "%-34s %-6s %8.4f %8.4f %6s" $case $item $slow $fast $ratio]
+      puts [format "%-34s %-6s %10.4f %10.4f %6s %10.4f" $case $item $slow $fast $ratio $fast_late]
       incr rows
     }
   }
@@ -261,8 +265,9 @@ if {[info exists ::env(DESIGN)]} {
   close $out
   read_spef $spef_file
 
-  create_clock -name lane -period 7.5
-  set_input_delay 0 -clock lane [all_inputs]
+  # every pin is a lane clock with the SDC's driving cell
+  create_clock -name lane -period 7.5 [all_inputs]
+  set_propagated_clock [all_clocks]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 
@@ -305,11 +310,11 @@ foreach wire $wanted {
 }
 
 # timing
-find_timing_paths -path_delay max -group_path_count 1
+find_timing_paths -path_delay min_max -group_path_count 1
 
-proc arrival {pin edge} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] $edge max]
-  if {$path eq "NULL"} { fail "no arrival at $pin" }
+proc arrival {pin edge min_max} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] $edge $min_max]
+  if {$path eq "NULL"} { fail "no $min_max arrival at $pin" }
   sta::time_sta_ui [$path arrival]
 }
 
@@ -318,24 +323,30 @@ set out [open $results.$corner.txt w]
 dict for {name case} $cases {
   set leaf_in [expr {[string match *inv* [dict get $case leaf]] ? "fall" : "rise"}]
   set head_in [expr {[string match *inv* [dict get $case head]] ? ($leaf_in eq "rise" ? "fall" : "rise") : $leaf_in}]
-  if {[dict get $case head_in] eq ""} {
-    set at_pin 0.0
-    set at_head 0.0
-  } else {
-    set at_pin [arrival [dict get $case head_in] $head_in]
-    set at_head [arrival [dict get $case head_out] $leaf_in]
+  foreach min_max {max min} {
+    if {[dict get $case head_in] eq ""} {
+      set at_pin 0.0
+      set at_head 0.0
+    } else {
+      set at_pin [arrival [dict get $case head_in] $head_in $min_max]
+      set at_head [arrival [dict get $case head_out] $leaf_in $min_max]
+    }
+    set at_leaf_in [arrival [dict get $case leaf_in] $leaf_in $min_max]
+    set at_flops [lmap pin [dict get $case flops] { arrival $pin rise $min_max }]
+    set at_flop [expr {$min_max eq "max" ? [tcl::mathfunc::max {*}$at_flops] : [tcl::mathfunc::min {*}$at_flops]}]
+    dict set figures $min_max pin $at_pin
+    dict set figures $min_max head [expr {$at_head - $at_pin}]
+    dict set figures $min_max wire [expr {$at_leaf_in - $at_head}]
+    dict set figures $min_max leaf [expr {$at_flop - $at_leaf_in}]
+    dict set figures $min_max total $at_flop
+    dict set figures $min_max slew [get_property [get_pins [dict get $case leaf_in]] slew_$min_max]
   }
-  set at_leaf_in [arrival [dict get $case leaf_in] $leaf_in]
-  set latest [tcl::mathfunc::max {*}[lmap pin [dict get $case flops] { arrival $pin rise }]]
+  foreach item {pin head wire leaf total slew} {
+    puts $out "$name $item [dict get $figures max $item] [dict get $figures min $item]"
+  }
   set wire [dict get $case wire]
-  puts $out "$name pin $at_pin"
-  puts $out "$name head [expr {$at_head - $at_pin}]"
-  puts $out "$name wire [expr {$at_leaf_in - $at_head}]"
-  puts $out "$name leaf [expr {$latest - $at_leaf_in}]"
-  puts $out "$name total $latest"
-  puts $out "$name slew [get_property [get_pins [dict get $case leaf_in]] slew_max]"
-  puts $out "$name res_k [expr {[dict get $wire_rc $wire res] / 1000.0}]"
-  puts $out "$name cap_pf [dict get $wire_rc $wire cap]"
+  puts $out "$name res_k [expr {[dict get $wire_rc $wire res] / 1000.0}] [expr {[dict get $wire_rc $wire res] / 1000.0}]"
+  puts $out "$name cap_pf [dict get $wire_rc $wire cap] [dict get $wire_rc $wire cap]"
 }
 close $out
 puts "wrote $results.$corner.txt ([dict size $cases] cases)"
