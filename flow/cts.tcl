@@ -47,12 +47,42 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # lane capture branches
-# Each lane's 13 capture flops hang on two leaf buffers side by side at their centroid (IHP's fanout
-# limit of 8), fed from the pin through the cells of CAPTURE_CELLS, the last of which is the leaf.
-# Wire delay changes far less between corners than cell delay, so the net into the leaves is given a
-# least length (CAPTURE_WIRE um, on CAPTURE_LAYERS) by the router's own hook, and the cells ahead of it
-# stand CAPTURE_SPREAD um east of the leaves to leave room for the turns of that wire.
+# Each lane's 13 capture flops hang on two leaves side by side at their centroid (IHP's fanout limit of 8),
+# fed from the pin through the cells of CAPTURE_CELLS, the last of which is the leaf. Wire delay changes far
+# less between corners than cell delay, so the net into the leaves is given a least length (CAPTURE_WIRE um,
+# on CAPTURE_LAYERS) by the router's own hook, and the cells ahead of it stand CAPTURE_SPREAD um east of the
+# leaves to leave room for the turns of that wire.
+# Inverters are placed by hand, since buffer insertion cannot place them. Their number must be even, so the
+# flops keep their edge.
+proc signal_iterms {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} { set input $iterm } elseif {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  list $input $output
+}
+
+# A net never takes the name of its driver, because the node names of an extracted net would then be
+# read back as pins of that instance and the net would lose its parasitics.
+proc insert_stage {cell loads location name net_name} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  lassign [signal_iterms $inst] input output
+  set upper [[lindex $loads 0] getNet]
+  set net [odb::dbNet_create $block $net_name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $input connect $upper
+  $output connect $net
+  $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 set capture_cells $::env(CAPTURE_CELLS)
+if {[llength [lsearch -all $capture_cells *inv*]] % 2} { error "CAPTURE_CELLS holds an odd number of inverters" }
 set capture_nets {}
 set capture_wire_nets {}
 foreach lane {0 1 2 3} {
@@ -69,29 +99,28 @@ foreach lane {0 1 2 3} {
   # the flops split by height, the leaves in one spot so that the wire ends ahead of both
   set flops [lmap pair [lsort -real -index 0 [lmap iterm $flops { list [lindex [location $iterm] 1] $iterm }]] { lindex $pair 1 }]
   set branch {}
-  foreach group [list [lrange $flops 0 6] [lrange $flops 7 end]] {
-    lappend branch [insert_buffer -buffer_cell [lindex $capture_cells end] -load_pins [lmap iterm $group { pin_name $iterm }] \
-      -location [list $leaf_x $leaf_y] -buffer_name lane${lane}_capture_leaf -net_name lane${lane}_capture]
+  foreach group [list [lrange $flops 0 6] [lrange $flops 7 end]] side {0 1} {
+    lappend branch [insert_stage [lindex $capture_cells end] $group [list $leaf_x $leaf_y] lane${lane}_capture_leaf$side \
+      lane${lane}_capture$side]
   }
-  set inputs [lmap leaf $branch { string cat [get_full_name $leaf] /A }]
+  set inputs [lmap leaf $branch { lindex [signal_iterms $leaf] 0 }]
   set step 0
   foreach cell [lreverse [lrange $capture_cells 0 end-1]] {
     incr step
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $inputs \
-      -location [list [expr {$leaf_x + $::env(CAPTURE_SPREAD) + 4.0 * $step}] $pin_y] \
-      -buffer_name lane${lane}_capture_delay -net_name lane${lane}_capture_delay]
-    lappend branch $buffer
-    set inputs [list "[get_full_name $buffer]/A"]
+    set stage [insert_stage $cell $inputs [list [expr {$leaf_x + $::env(CAPTURE_SPREAD) + 4.0 * $step}] $pin_y] \
+      lane${lane}_capture_delay$step lane${lane}_capture_wire$step]
+    lappend branch $stage
+    set inputs [list [lindex [signal_iterms $stage] 0]]
   }
-  lappend capture_wire_nets [[[[$block findInst [get_full_name [lindex $branch 0]]] findITerm A] getNet] getName]
-  foreach buffer $branch {
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend capture_nets [[$inst findITerm X] getNet]
-    set_dont_touch [get_full_name $buffer]
+  lappend capture_wire_nets [[[lindex [signal_iterms [lindex $branch 0]] 0] getNet] getName]
+  foreach stage $branch {
+    lappend capture_nets [[lindex [signal_iterms $stage] 1] getNet]
+    set_dont_touch [$stage getName]
   }
   foreach net [lrange $capture_nets end-[expr {[llength $branch] - 1}] end] { set_dont_touch [$net getName] }
-  dict set capture_heads $lane [get_full_name [lindex $branch end]]
+  dict set capture_heads $lane [[lindex $branch end] getName]
 }
+global_connect
 source $::env(CAPTURE_WIRE_HOOK)
 detailed_placement
 
@@ -106,7 +135,7 @@ report_cts -out_file $build/9_cts.cts.rpt
 # is taken back to the pin net, and a tree buffer left without loads is removed.
 dict for {lane head} $capture_heads {
   set port_net [[$block findBTerm lane${lane}_clk] getNet]
-  set head_input [[$block findInst $head] findITerm A]
+  set head_input [lindex [signal_iterms [$block findInst $head]] 0]
   set tree_net [$head_input getNet]
   if {$tree_net ne $port_net} {
     unset_dont_touch $head

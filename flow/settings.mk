@@ -22,10 +22,11 @@ PLACE_DENSITY = 0.62
 SCAN_CHAINS = 8
 
 # clock trees
-# each lane's capture branch is a head buffer, a wire of least length on Metal3 and Metal4, and two leaves;
-# the lengths come from the lane report of this placement and must be set again when the placement changes
-CAPTURE_CELLS = sg13g2_buf_16 sg13g2_buf_4
-CAPTURE_WIRE = 2600 2400 2600 2400
+# each lane's capture branch is a head inverter, a wire of least length on Metal3 and Metal4, and two
+# inverter leaves; the lengths come from the lane report of this placement and must be set again when the
+# placement changes
+CAPTURE_CELLS = sg13g2_inv_16 sg13g2_inv_16
+CAPTURE_WIRE = 2700 2700 2700 2800
 CAPTURE_LAYERS = Metal3-Metal4
 CAPTURE_SPREAD = 250
 CTS_CLUSTER_SIZE = 8
