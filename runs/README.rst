@@ -86,5 +86,16 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - none short of tracks
      - 0, LVS clean
      - 2,153,417
+   * - R07
+     - 60c3678
+     - routed, ECO, GDS; sign-off slack check only
+     - 3
+     - 34,121
+     - 41,225
+     - +0.953 / 0 (sign-off)
+     - +0.105 (fast), +0.089 (shift fast)
+     - none short of tracks
+     - 0 (router)
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst`` and ``r06-signoff-law-fix.rst``. R03's timing is on the flow's first extraction, R04's to R06's on the sign-off's. ``signoff.csv`` holds the figures of R06, which the sign-off's record check compares against.
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst`` and ``r07-capture-elements.rst``. R03's timing is on the flow's first extraction, R04's to R07's on the sign-off's. ``signoff.csv`` holds the figures of R06, which the sign-off's record check compares against.
