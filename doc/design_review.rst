@@ -48,12 +48,14 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
      - Cells are 2.1 to 2.4 times slower at the slow corner, so a capture branch of 1.2 ns at slow gives about 0.5 ns
        at fast, below the 0.6 ns window.
      - serious
-     - Open and listed. Four branch designs were tried: cells alone, a wire of least length on any layer, the wire
-       held to Metal3 and Metal4, and that wire with its length set lane by lane. On the sign-off's parasitics the
-       last keeps a slow to fast ratio of 1.99 to 2.06 against the window's 2.0, so no lane fits at both corners.
-       The target is not relaxed. W5 remains.
+     - Open and listed. Five branch designs were tried: cells alone, a wire of least length on any layer, the wire
+       held to Metal3 and Metal4, that wire with its length set lane by lane, and the same wire between inverters.
+       On the sign-off's parasitics the buffer branch keeps a ratio of 2.04 to 2.09 and the inverter branch 1.82 to
+       1.87 against the window's 2.0, so no design leaves margin at both corners on every lane. The target is not
+       relaxed. W5 remains.
      - Lane report on the sign-off's parasitics, run R05: fails (lane 0 0.485 ns and lane 2 0.584 ns at fast,
-       lanes 1 and 3 1.208 and 1.203 ns at slow). Run R06: fails (every lane 0.458 to 0.521 ns at fast)
+       lanes 1 and 3 1.208 and 1.203 ns at slow). Run R06: fails (every lane 0.458 to 0.521 ns at fast). Run R07:
+       fails (lane 1 0.581 ns at fast, data spread 0.305 to 0.468 ns on every lane)
    * - R6
      - After a core reset at D = 255 half of the first block holds stale or unknown replicas, and a lane reset during
        capture puts invalid words into a block.
@@ -189,10 +191,11 @@ testbenches ran at the stated ``TAPS``. Runs of the top-level testbench (``tb/ti
        with 2 ohm vias against the kit's 20 ohm, so lengths tuned on the flow's view ran up to 2.29 ns at the slow
        corner at sign-off. The ECO's hold buffers on some lane data bits widen the data spread to 0.32 to 0.40 ns.
      - serious
-     - Partly fixed. The flow extracts with the kit's cut resistances and the sign-off's corner scaling, and agrees
-       with the sign-off within 0.05 ns. The lengths must be set again whenever the placement changes, and the data
-       spread remains open.
-     - Lane report on the sign-off's parasitics after each sign-off, run R05: spread fails on lanes 1 to 3
+     - Partly fixed. The flow extracts with the kit's cut resistances and the sign-off's corner scaling. Its capture
+       wires carry about 12% more capacitance than the sign-off's, so its lane figures lie up to 0.07 ns above. The
+       lengths must be set again whenever the placement changes, and the data spread remains open.
+     - Lane report on the sign-off's parasitics after each sign-off, run R05: spread fails on lanes 1 to 3. Run R07:
+       spread fails on every lane, and the flow's lane figures lie up to 0.07 ns above the sign-off's
    * - W6
      - ``test=track`` failed. Tap 1 of phase 1 read 4093 twelve periods after tracking moved trim 1, against 4015.7
        from the model (limit 51), and while it failed the coverage and mutants checks could not judge.

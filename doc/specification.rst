@@ -721,18 +721,21 @@ column. ``ring_clk`` has a tree of its own (115 sinks, 22 buffers). In the first
 
 Each lane clock drives two branches from its pin. The FIFO branch is built by the tree builder and drives the eight
 entry gates with their flops, the write count and the synchronizer flops. The capture branch drives only the 13 capture
-flops and must stay within 150 ps skew and 0.6 to 1.2 ns insertion at both corners. The kit's cells are 2.1 to 2.4
-times slower at the slow corner than at the fast one, while the window allows a ratio of only 1.2 / 0.6 = 2.0. A
-branch of cells alone cannot fit it, so most of the delay is made by wire, whose delay changes far less between
-corners.
+flops and must stay within 150 ps skew and 0.6 to 1.2 ns insertion at both corners. The window is met when the latest
+slow insertion (late derate) is at most twice the earliest fast one (early derate), which leaves 2.0 x 0.95 / 1.05 =
+1.81 for the branch without derates. Timed that way, the kit's cells are 2.3 to 2.7 times slower at the slow corner
+than at the fast one, so a branch of cells alone cannot fit, and most of the delay is made by wire. The sign-off's
+extraction gives a wire the same resistance at both corners and 1.12 and 0.88 times its capacitance, so the wire
+between head and leaves changes by 1.29 to 1.39. Its layer and width make no difference there.
 
-The capture branch is a head buffer (``sg13g2_buf_16``) on the pin net, a wire of set least length on Metal3 and
-Metal4, and two ``sg13g2_buf_4`` leaves side by side at the centroid of the 13 flops. The leaves drive 7 and 6 flops,
-because of the fanout limit of 8. The head stands 250 um east of the leaves to leave room for the turns of the wire.
-The branch is kept out of the tree builder, and the buffers that the builder puts ahead of the head are removed again,
-because their cell delay differs most between corners. Where the pin net then has more than 8 loads, the FIFO loads
-move onto ``sg13g2_buf_16`` buffers of 8 loads each. The wire appears only in detailed routing, so the lane figures are
-judged on the routed layout.
+The capture branch is a head inverter (``sg13g2_inv_16``) on the pin net, a wire of set least length on Metal3 and
+Metal4, and two ``sg13g2_inv_16`` leaves side by side at the centroid of the 13 flops. The leaves drive 7 and 6 flops,
+because of the fanout limit of 8. Inverters add less delay than buffers for the soft edge at the end of the wire, and
+their large input capacitance puts more of the branch's delay into the wire. The head stands 250 um east of the leaves
+to leave room for the turns of the wire. The branch is kept out of the tree builder, and the buffers that the builder
+puts ahead of the head are removed again, because their cell delay differs most between corners. Where the pin net
+then has more than 8 loads, the FIFO loads move onto ``sg13g2_buf_16`` buffers of 8 loads each. The wire appears only
+in detailed routing, so the lane figures are judged on the routed layout.
 
 Four designs of the branch were tried. Their figures come from the lane report on the routed layout with the flow's
 own extraction, used for every corner, so the corners differ in cell delay only. The first three designs and the first
@@ -824,7 +827,49 @@ listed as open with these figures.
 
 The update-law change of run R06 moved the placement and with it the capture routes. On the sign-off's parasitics of
 R06 every lane stays within 1.2 ns at the slow corner (0.956 to 1.081 ns) with a data spread of 0.142 ns or less, and
-every lane falls below 0.6 ns at the fast corner (0.458 to 0.521 ns). This miss is listed with these figures.
+every lane falls below 0.6 ns at the fast corner (0.458 to 0.521 ns), a ratio of 2.04 to 2.09.
+
+Run R07 timed each element of a branch on its own at both corners (``scripts/capture_elements.tcl``) and then built
+the fifth design, D5, on the same placement. It replaces the buffers with ``sg13g2_inv_16`` and sets the lengths to
+2,700, 2,700, 2,700 and 2,800 um for lanes 0 to 3. On the sign-off's parasitics of R07 the ratio falls to 1.82 to 1.87:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Lane
+     - Slow, latest (ns)
+     - Fast, earliest (ns)
+     - Data spread, slow (ns)
+     - Out of budget
+   * - 0
+     - 1.149
+     - 0.621
+     - 0.458
+     - spread
+   * - 1
+     - 1.088
+     - 0.581
+     - 0.305
+     - fast insertion, spread
+   * - 2
+     - 1.093
+     - 0.601
+     - 0.335
+     - spread
+   * - 3
+     - 1.169
+     - 0.642
+     - 0.468
+     - spread
+
+Three lanes meet the insertion window, with no more than 42 ps at the fast end. Even on the best branch of the element
+table, the window leaves about 50 ps on each side. Without derates the pin and the head of lane 0 keep 0.30 ns at the
+slow corner against 0.11 ns at the fast one, and an inverter's input capacitance is timed at the low end of its range
+on early paths and at the high end on late ones (for ``sg13g2_inv_16`` 35 fF at fast against 48 fF at slow), which
+takes back part of what the wire gains. The data spread again comes from hold cells that the ECO puts on some lane
+data bits and not on others, although the hold slack at these pins is 0.226 ns or more before it. Both misses are
+listed as open with these figures.
 
 The capture flops are clocked about 0.5 ns later than the FIFO flops of their lane. A chain that enters them does so
 through a lock-up latch on the FIFO branch, and in shift mode their data pins capture nothing.

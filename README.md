@@ -12,9 +12,9 @@ phase, and updates taps, offsets, dither gains and per-phase dither trims once p
 
 The design is **not signed off**. The whole sign-off (run R06, commit d838b7c) ends in SIGNOFF OPEN: 28 checks pass,
 timing, DRC, LVS, IR drop, coverage and gate-level simulation among them, and the mutants check stays open and listed.
-The lane capture window is missed at the fast corner (listed). RTL freeze is declared in the specification: the RTL,
-3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x 1,243.62 um) are fixed, and the one RTL change
-since (the update law of review row W10) came from a failing test.
+The lane capture window is missed on one lane at the fast corner, and the data spread on every lane (listed). RTL
+freeze is declared in the specification: the RTL, 3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x
+1,243.62 um) are fixed, and the one RTL change since (the update law of review row W10) came from a failing test.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ since (the update law of review row W10) came from a failing test.
 | 3:2 core from 52% starting utilization | 1,797.12 x 1,198.26 um, 0.5197 after the scan swap | R02 (ba3a289) |
 | Setup at slow with OCV, both modes | func +0.944 ns, shift +22.86 ns | R06 (d838b7c), sign-off |
 | Hold at slow, typical and fast | func +0.297 / +0.174 / +0.109 ns, shift +0.338 / +0.192 / +0.111 ns | R06 (d838b7c), sign-off |
-| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 8 ps or less, spread 0.142 ns or less, slow insertion 0.956 to 1.081 ns; **fast insertion 0.458 to 0.521 ns**, below 0.6 on every lane | R06 (d838b7c), sign-off parasitics |
+| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 6 ps or less, **spread 0.305 to 0.468 ns**, slow insertion 1.088 to 1.169 ns, **fast insertion 0.581 to 0.642 ns**, lane 1 below 0.6 | R07 (60c3678), sign-off parasitics |
 | core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.306 ns skew, 1.794 ns insertion | R06 (d838b7c), sign-off parasitics |
 | Static IR drop 2.5% per rail | 0.089% (1.07 mV), fed over all TopMetal1 pins of the block | R06 (d838b7c) |
 | DRC and LVS clean | clean, both | R06 (d838b7c) |
@@ -45,8 +45,9 @@ the early sign-off.
 
 Open, each listed with its figure in `tb/pending`, `runs/` or the review table (`doc/design_review.rst`):
 
-- the lane capture window: the wire branch keeps a slow-to-fast ratio of about 2.0, the window's own, and on the
-  R06 placement every lane falls below 0.6 ns at the fast corner (R5, W5);
+- the lane capture window: the inverter branch keeps a slow-to-fast ratio of 1.82 to 1.87 against the window's 2.0,
+  lane 1 falls to 0.581 ns at the fast corner, and hold cells from the ECO widen the data spread of every lane to
+  0.305 to 0.468 ns (R5, W5, run R07);
 - mutants: 25 of 30 drawn over all modules are caught, one short of 26; the survivors are listed with their reasons;
 - matching the dither response does not identify timing skew, so with skew and bandwidth mismatch the gain and
   timing spur rises from -39.0 to -34.6 dBc in the model (`model/converge.py`, W3);
