@@ -255,7 +255,7 @@ ECO's repair was started by the scan hold from one leaf's flops into the other's
 The last pin that the two leaves share is the head's output, so the 0.23 ns between the early and the late clock
 arrival at the fast corner, derates included, is credited only 0.04 ns. The placement up to detailed placement is the
 same as R06's, the clock trees onward differ, and the layout has 311 fewer cells. The router's DRC and antenna checks
-report no faults.
+report no faults, and the sign-off's electrical and clock checks pass (``--only clocks,electrical``).
 
 Not checked or failed:
 
@@ -266,6 +266,7 @@ Not checked or failed:
   60c3678 gives the nets names of their own.
 - The flow's extraction gives the capture wires about 12% more capacitance than the sign-off's, and its lane figures
   lie up to 0.07 ns above the sign-off's (0.05 ns is claimed in the review, W5).
-- The whole sign-off (DRC, LVS, gate-level simulation, IR drop and the rest) was not run on this layout.
+- The whole sign-off (DRC, LVS, gate-level simulation, IR drop and the rest) was not run on this layout, only its
+  slack, clock and electrical checks.
 
 .. image:: img/r07_routed.png
