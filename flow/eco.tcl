@@ -19,7 +19,31 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocat
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0
+
+# lane data into the capture flops
+# Hold repair for the scan paths between a lane's two capture leaves put one to three delay cells on most
+# lane data bits, which have about 0.4 ns of hold slack at fast, or swapped their input buffers for delay
+# cells, and so widened the lanes' data spread past 0.3 ns. The nets from each lane pin to its capture flop
+# and the input buffers between them are kept out of it.
+set lane_data_nets {}
+set lane_data_buffers {}
+foreach port [get_ports {lane*_data* lane*_frame}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  lappend lane_data_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend lane_data_nets [[$output getNet] getName]
+        lappend lane_data_buffers [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+set_dont_touch [get_nets $lane_data_nets]
+set_dont_touch [get_cells $lane_data_buffers]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_dont_touch [get_nets $lane_data_nets]
+unset_dont_touch [get_cells $lane_data_buffers]
 detailed_placement
 check_placement -verbose
 

@@ -27,7 +27,7 @@ SCAN_CHAINS = 8
 # inverter leaves; the lengths come from the lane report of this placement and must be set again when the
 # placement changes
 CAPTURE_CELLS = sg13g2_inv_16 sg13g2_inv_16
-CAPTURE_WIRE = 2700 2700 2700 2800
+CAPTURE_WIRE = 2800 2800 3000 2700
 CAPTURE_LAYERS = Metal3-Metal4
 CAPTURE_SPREAD = 250
 CTS_CLUSTER_SIZE = 8
