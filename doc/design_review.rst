@@ -194,9 +194,11 @@ taps. Layout figures name the run that gave them.
      - serious
      - Partly fixed. The flow extracts with the kit's cut resistances and the sign-off's corner scaling. Its capture
        wires carry about 12% more capacitance than the sign-off's, so its lane figures lie up to 0.07 ns above. The
-       lengths must be set again whenever the placement changes, and the data spread remains open.
+       ECO's hold repair is kept off the lane pin nets and their input buffers, which fixes the data spread. The
+       lengths must still be set again whenever the placement changes.
      - Lane report on the sign-off's parasitics after each sign-off, run R05: spread fails on lanes 1 to 3. Run R07:
-       spread fails on every lane, and the flow's lane figures lie up to 0.07 ns above the sign-off's
+       spread fails on every lane, and the flow's lane figures lie up to 0.07 ns above the sign-off's. Run R08:
+       spread 0.008 ns or less on every lane, lane 3 at 0.600 ns at the fast corner
    * - W6
      - ``test=track`` failed. Tap 1 of phase 1 read 4093 twelve periods after tracking moved trim 1, against 4015.7
        from the model (limit 51), and while it failed the coverage and mutants checks could not judge.

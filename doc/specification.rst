@@ -980,6 +980,47 @@ takes back part of what the wire gains. The data spread again comes from hold ce
 data bits and not on others, although the hold slack at these pins is 0.226 ns or more before it. Both misses are
 listed as open with these figures.
 
+The frozen outline, fixed after R07, moved the placement, and the lengths were set again on it to 2,800, 2,800, 3,000
+and 2,700 um. The ECO's hold repair also no longer touches the lane pin nets and their input buffers. On the sign-off's
+parasitics of the final layout (run R08) the data spread is 0.008 ns or less on every lane, lanes 0 to 2 lie inside
+0.6 to 1.2 ns at both corners, and lane 3 reaches 0.600 ns at the fast corner, less than a picosecond short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Lane
+     - Slow, latest (ns)
+     - Fast, earliest (ns)
+     - Data spread, slow (ns)
+     - Out of budget
+   * - 0
+     - 1.115
+     - 0.609
+     - 0.001
+     -
+   * - 1
+     - 1.138
+     - 0.628
+     - 0.005
+     -
+   * - 2
+     - 1.194
+     - 0.665
+     - 0.008
+     -
+   * - 3
+     - 1.120
+     - 0.600
+     - 0.003
+     - fast insertion
+
+The lane window stays a listed miss. With the latest slow insertion at 1.80 to 1.87 times the earliest fast one, a
+lane fits only if its fast insertion falls within a band 40 to 70 ps wide above 0.6 ns. The same wire length gave
+results up to 60 ps apart between layouts, because about two thirds of a capture wire's resistance is in the vias of
+the router's turns, which the least length does not set. Each new layout therefore needs its lengths set again, and
+no length leaves every lane a margin that survives the next layout.
+
 The capture flops are clocked about 0.5 ns later than the FIFO flops of their lane. A chain that enters them does so
 through a lock-up latch on the FIFO branch, and in shift mode their data pins capture nothing.
 
