@@ -3,16 +3,16 @@ tiadc_cal,bench_bus_latency_cycles,2
 tiadc_cal,bench_cycles,40394
 tiadc_cal,bench_cycles_per_block,768
 tiadc_cal,bench_samples_per_cycle,4
-tiadc_cal,cell_area_um2,688612
-tiadc_cal,core_area_um2,2.15284e+06
-tiadc_cal,die_area_um2,2.28448e+06
-tiadc_cal,excepted_endpoints,610
+tiadc_cal,cell_area_um2,688788
+tiadc_cal,core_area_um2,2.15342e+06
+tiadc_cal,die_area_um2,2.28508e+06
+tiadc_cal,excepted_endpoints,608
 tiadc_cal,exceptions,15
-tiadc_cal,hold_slack_ns,0.108998
+tiadc_cal,hold_slack_ns,0.093471
 tiadc_cal,max_delays_ns,7.5
 tiadc_cal,period_ns,7.5
-tiadc_cal,power_mw,67.8052
-tiadc_cal,setup_slack_ns,0.943964
+tiadc_cal,power_mw,68.6966
+tiadc_cal,setup_slack_ns,1.00445
 tiadc_cal,synth_cells,34121
-tiadc_cal,timed_endpoints,26764
-tiadc_cal,wire_length_um,2.31788e+06
+tiadc_cal,timed_endpoints,26763
+tiadc_cal,wire_length_um,2.31414e+06
