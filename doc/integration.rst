@@ -136,8 +136,8 @@ pins through these arcs. The block's constraint files are not needed at the chip
 state what the block was signed off against, and the chip's paths must leave the block at least the budgets above. Nothing inside the block
 relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chip may treat them as asynchronous.
 
-The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.794 ns at the
-slow corner with 0.306 ns of skew (run R06, on the sign-off's parasitics), so the chip balances its own registers on
+The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.604 ns at the
+slow corner with 0.266 ns of skew (run R08, on the sign-off's parasitics), so the chip balances its own registers on
 ``bus_in``, ``bus_out``, ``dither_code`` and ``sample_data`` against the block pin plus that insertion.
 
 Lane data window
@@ -150,9 +150,10 @@ the end of a capture branch designed for 0.6 to 1.2 ns of insertion from the clo
 pin-to-flop data delays of a lane are held within 0.3 ns of each other. The lane timing report (below) gives these
 figures for every lane and corner.
 
-In run R06 the setup slack to the window is 1.031 ns or more and the hold slack 0.597 ns or more at both corners, on
-the sign-off's parasitics. The capture insertion at the fast corner is 0.458 to 0.521 ns, below the designed 0.6 ns,
-which is listed under Open items. The window at the pins holds in spite of it.
+In run R08 the setup slack to the window is 1.383 ns or more and the hold slack 0.234 ns or more at both corners, on
+the sign-off's parasitics, and the data spread is 0.008 ns or less. The capture insertion of lane 3 at the fast corner
+is 0.600 ns, less than a picosecond below the designed 0.6 ns, which is listed under Open items. The window at the
+pins holds in spite of it.
 
 Passing bus
 ~~~~~~~~~~~
@@ -206,14 +207,15 @@ packet does not cross.
 Timing exceptions
 -----------------
 
-The constraint files hold 15 exceptions, counted one per command line with case analysis included, and in run R06
-they covered 610 endpoints, each counted once for every exception that covers it. Every exception has its reason
+The constraint files hold 15 exceptions, counted one per command line with case analysis included, and in run R08
+they covered 608 endpoints, each counted once for every exception that covers it. Every exception has its reason
 written beside it in the constraints. Only the false path of the shift mode lies inside one clock, and the scan shift
 simulation covers it. The others lie between asynchronous clocks or start at a reset pin, and the sign-off's
 crossings check covers them: every crossing must have its listed scheme (two-flop synchronizer, data held under a
 qualifier, or reset synchronizer) in the final netlist.
 
-The endpoints below come from the exceptions check on the layout at commit 00361cd, 608 in all. A set_max_delay and
+The endpoints below come from the exceptions check on the layout at commit 00361cd, 608 in all, the same total as
+run R08. A set_max_delay and
 its hold false path cover the same endpoints. Between clocks they include a few scan data pins, which a lock-up latch
 of another clock tree drives and which carry nothing while ``scan_en`` is 0.
 
@@ -322,7 +324,7 @@ of another clock tree drives and which carry nothing while ``scan_en`` is 0.
      - scan shift simulation (see below)
 
 The scan shift simulation holds every lane pin at 0 and flushes a pseudo-random sequence through all eight chains, so
-a capture flop that took its data pin would put zeros into its chain. On the placed netlist at commit 00361cd it
+a capture flop that took its data pin would put zeros into its chain. On the placed netlist of run R08 it
 passes, and on a copy with the scan enable of ``g_lane[0].u_lane.capture_word[3]`` tied to 0 it failed with 118 of
 256 bits wrong on chain 3. In a capture cycle of a scan test the same paths are timed by the ``func`` mode against
 the lane clock pin, which carries the test clock then.
@@ -378,15 +380,15 @@ width W takes (W - 1.9) / 1.96 + 1 cuts per crossing, rounded down. A 10 um stra
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The limit is 2.5% of 1.2 V (30 mV) on each rail. Run R06 measured 0.089% (1.07 mV) at the workload power of 67.8 mW
-(56.5 mA per rail), with the block fed over the whole length of all its TopMetal1 pins. That figure assumes an ideal
+The limit is 2.5% of 1.2 V (30 mV) on each rail. Run R08 measured 0.128% (1.53 mV) on VDD and 0.093% (1.12 mV) on VSS at the workload power of
+68.7 mW (57.2 mA per rail), with the block fed over the whole length of all its TopMetal1 pins. That figure assumes an ideal
 crossing at every point of every pin, so the current along each TopMetal1 strap between two crossings of the chip's
 straps is not in it.
 
 ``scripts/ir_crossings.py`` writes a sign-off configuration that feeds each net only where an assumed TopMetal2 grid
 crosses its pins, with the straps of the two nets alternating evenly over the height of the pins and ideal vias
 (``scripts/ir_crossings.py build/13_eco.def``, then ``signoff run build/ir_crossings.toml --only ir``). The drop on
-the layout at commit 00361cd is below.
+the layout of run R08 is below.
 
 .. list-table::
    :header-rows: 1
@@ -396,16 +398,17 @@ the layout at commit 00361cd is below.
      - VDD
      - VSS
    * - over all TopMetal1 pins, as in the sign-off
+     - 1.53 mV
      - 1.12 mV
-     - 1.05 mV
    * - at the crossings of 6 TopMetal2 straps per net, 205 um apart (156 points per net)
-     - 1.20 mV
-     - 1.35 mV
+     - 1.53 mV
+     - 1.36 mV
 
-The drop rises most at the south end of the ``VSS`` pins, 115 um beyond the nearest ``VSS`` strap. The TopVia2 cuts
+The worst ``VDD`` point lies beside a feed row at the south edge, so the two feeds give the same figure there. The
+``VSS`` drop rises most at the south end of the ``VSS`` pins, 115 um beyond the nearest ``VSS`` strap. The TopVia2 cuts
 add to this, about 0.2 mV with 10 um straps at that pitch (estimate from 2.3 mA per TopMetal1 strap and 0.44 ohm per
 crossing). The chip's own grid and vias are not modelled, which is listed under Open items. If the chip holds the
-whole drop from its supply pads to the block's cells within the same 2.5% per rail, 2.41% (28.9 mV) is left to the
+whole drop from its supply pads to the block's cells within the same 2.5% per rail, 2.36% (28.3 mV) is left to the
 chip's grid down to the TopMetal1 pins.
 
 Metal density and fill
@@ -527,8 +530,9 @@ hold registers as they are, as in functional mode.
 Open items
 ----------
 
-The block is not signed off. The items below are open and listed in the project with their figures, as misses of the
-sign-off or as rows of the design review.
+The sign-off passes on the released layout (run R08), but the project's own lane report does not, and the items
+below stay open. Each is listed in the project with its figure, as a miss of an own check or as a row of the design
+review.
 
 .. list-table::
    :header-rows: 1
@@ -537,26 +541,28 @@ sign-off or as rows of the design review.
    * - Item
      - Figure
      - Listed as
-   * - Lane capture insertion at the fast corner
-     - 0.458 to 0.521 ns against 0.6 to 1.2 ns on every lane, with the slow corner at 0.956 to 1.081 ns (run R06). The
-       window at the pins holds. The capture wire lengths must be set again whenever the placement changes.
-     - sign-off miss, review R5 and W5
+   * - Lane capture insertion
+     - on the sign-off's parasitics lane 3 reaches 0.600 ns at the fast corner, less than a picosecond below 0.6 ns,
+       and lanes 0 to 2 lie inside 0.6 to 1.2 ns at both corners (run R08). On the flow's extraction of the delivered
+       report lane 2 reads 1.263 ns at the slow corner instead. The window at the pins holds. The capture wire
+       lengths must be set again whenever the placement changes.
+     - lane report miss, review R5 and W5
    * - Reset pins in the timing models
      - the reset bound leaves out the clock insertion while the models' recovery arcs count from the clock pin, so
-       against a model the reset wire reads 0.20 to 1.28 ns optimistic (the block meets the bound with 6.33 ns to
-       spare at slow), and resets that end on a synchronizer bypass held off by ``test_mode`` have no arc (final
-       layout of 00361cd)
-     - sign-off miss of the views
+       against a model the reset wire reads 0.20 to 1.29 ns optimistic, and resets that end on a synchronizer bypass
+       held off by ``test_mode`` have no arc (run R08)
+     - miss of the views check
    * - ``scan_in`` in the timing models
      - in ``func`` the arcs from ``scan_in[2]`` to ``scan_in[6]`` into capture flops on the lane clocks read 0.21 to
-       0.50 ns optimistic, and ``scan_in`` carries nothing in that mode (final layout of 00361cd)
-     - sign-off miss of the views
-   * - Shift hold at the fast corner in the delivered constraints
-     - +0.062 ns in one-corner sessions against +0.102 ns in the flow's two-corner report (final layout of 00361cd)
-     - sign-off miss of the views
+       0.54 ns optimistic, and ``scan_in`` carries nothing in that mode (run R08)
+     - miss of the views check
+   * - Shift hold at the fast corner in the flow's report
+     - +0.065 ns in one-corner sessions, as the sign-off times it, against +0.083 ns in the flow's two-corner report
+       (run R08)
+     - miss of the views check
    * - Static IR drop at the chip's crossings
-     - 0.089% with the block fed over all its TopMetal1 pins (run R06), and 0.112% at the crossings of an assumed
-       TopMetal2 grid with ideal vias (layout at commit 00361cd). The chip's own grid is not modelled.
+     - 0.128% with the block fed over all its TopMetal1 pins (run R08), and the same 0.128% on ``VDD`` and 0.113% on
+       ``VSS`` at the crossings of an assumed TopMetal2 grid with ideal vias. The chip's own grid is not modelled.
      - review W11
    * - Metal density
      - no fill drawn, density rules not checked
@@ -627,7 +633,7 @@ for ``-min``. An output delay loses the early arrival for ``-max`` and the late 
 clock reconvergence credit of the path to that output, so outputs of a different credit carry different numbers.
 The numbers therefore hold only for this layout and only at their own corner.
 
-.. list-table:: Mean register arrival, late and early, in ns
+.. list-table:: Mean register arrival, late and early, in ns (run R08)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -636,17 +642,17 @@ The numbers therefore hold only for this layout and only at their own corner.
      - typ
      - fast
    * - ``core_clk``
-     - 1.519, 1.345
-     - 0.980, 0.862
-     - 0.676, 0.588
+     - 1.548, 1.372
+     - 1.001, 0.877
+     - 0.688, 0.599
    * - ``ring_clk``
-     - 0.676, 0.597
-     - 0.437, 0.383
-     - 0.302, 0.263
+     - 0.679, 0.599
+     - 0.439, 0.385
+     - 0.304, 0.265
    * - ``test_clk`` (``shift``)
-     - 1.470, 1.302
-     - 0.920, 0.817
-     - 0.615, 0.539
+     - 1.475, 1.305
+     - 0.984, 0.774
+     - 0.661, 0.575
 
 The lane inputs keep their window against the lane clock pin, and the crossings keep their bounds
 (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``). Each exception stands under the comment that
@@ -689,7 +695,7 @@ written into the values under ``*C_UNIT 1 PF``, since some readers accept only 1
 nominal in all three, as in the flow's timing. The sign-off extracts afresh, and its files lie under
 ``build/signoff``.
 
-The netlist keeps its 73,828 fill cells, so that it matches the GDS for layout-versus-schematic at the chip. They
+The netlist keeps its 73,865 fill cells (run R08), so that it matches the GDS for layout-versus-schematic at the chip. They
 have no signal pins and each has a Liberty cell, so timing reads them without effect. Supply connections are not
 written.
 
@@ -709,8 +715,7 @@ with a miss that ``tb/pending`` does not list.
 Results
 ~~~~~~~
 
-On the final layout built at commit 00361cd every check passes, except three misses that are listed in
-``tb/pending``.
+In the release run R08 every check passes, except three misses that are listed in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -722,21 +727,21 @@ On the final layout built at commit 00361cd every check passes, except three mis
      - every port within 0.1 ps of the source in all six files, WNS, TNS and hold WNS equal to the flow's report,
        except ``shift`` hold at fast (listed below)
    * - timing models
-     - largest difference 2.6 ps (slow), 1.4 ps (typ) and 1.1 ps (fast), with the reset pins and ``scan_in[2]`` to
+     - largest difference 2.5 ps (slow), 1.4 ps (typ) and 1.1 ps (fast), with the reset pins and ``scan_in[2]`` to
        ``scan_in[6]`` listed
    * - abstract
      - 1,837.44 x 1,243.62 um in LEF, DEF and GDS, 497 pin shapes equal, TopMetal2 free
    * - parasitics
-     - 41,920 nets and 1,403,380 capacitances in each file, all equal to the scaled nominal values
+     - 41,943 nets and 1,402,053 capacitances in each file, all equal to the scaled nominal values
    * - netlist
-     - 41,400 cells and 73,828 fill cells, 41,952 nets, all equal to the DEF
+     - 41,424 cells and 73,865 fill cells, 41,975 nets, all equal to the DEF
    * - lane report
-     - written, ``FAIL 5 rows out of budget``, listed
+     - written, ``FAIL 1 rows out of budget`` (lane 2 at the slow corner on the flow's extraction), listed
 
-The ``shift`` hold WNS at fast is +0.062 ns with the delivered constraints, and also with the source constraints in
+The ``shift`` hold WNS at fast is +0.065 ns with the delivered constraints, and also with the source constraints in
 a session of one corner, as the sign-off times it. The flow's report, which times both corners in one session, gives
-+0.102 ns, because the reference pins there resolve to an early arrival of 0.590 ns against 0.539 ns. That miss of
-the flow's report is listed too.
++0.083 ns, because the reference pins resolve to a different early arrival there. That miss of the flow's report is
+listed too. The checks were each seen to fail on a deliberately wrong input, on the layout at commit 00361cd.
 
 Lane timing report
 ------------------

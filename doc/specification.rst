@@ -96,18 +96,18 @@ several units in both directions (the reset and ``scan_en`` trees, and nets betw
    * - Lane receivers
      - 1,400
      - 873
-     - 1,290
-     - 417
+     - 1,228
+     - 355
    * - Lane aligner
      - 300
      - 403
-     - 568
-     - 165
+     - 553
+     - 150
    * - Dither source
      - 400
      - 344
-     - 581
-     - 237
+     - 572
+     - 228
    * - Correction
      - 1,300
      - 2,158
@@ -116,38 +116,38 @@ several units in both directions (the reset and ``scan_en`` trees, and nets betw
    * - Equalizer
      - 11,500
      - 10,016
-     - 10,357
-     - 341
+     - 10,343
+     - 327
    * - Output
      - 200
      - 170
-     - 236
-     - 66
+     - 243
+     - 73
    * - Passing bus
      - 600
      - 288
-     - 787
-     - 499
+     - 862
+     - 574
    * - Capture banks
      - 1,200
      - 527
-     - 2,335
-     - 1,808
+     - 2,311
+     - 1,784
    * - Correlator
      - 5,800
      - 9,049
-     - 9,962
-     - 913
+     - 10,040
+     - 991
    * - LMS update
      - 1,500
      - 9,022
-     - 9,809
-     - 787
+     - 9,733
+     - 711
    * - Ring slave
      - 1,200
      - 1,082
-     - 1,329
-     - 247
+     - 1,309
+     - 227
    * - Core reset synchronizer
      -
      - 3
@@ -156,13 +156,13 @@ several units in both directions (the reset and ``scan_en`` trees, and nets betw
    * - Clock trees
      -
      -
-     - 927
-     - 927
+     - 955
+     - 955
    * - Reset and scan enable trees, nets between units
      -
      - 186
-     - 961
-     - 775
+     - 1,016
+     - 830
    * - Memories
      -
      - 6
@@ -171,13 +171,13 @@ several units in both directions (the reset and ``scan_en`` trees, and nets betw
    * - Total
      - 25,400 (30,000 placed)
      - 34,127
-     - 41,396
-     - 7,269
+     - 41,419
+     - 7,292
 
-The synthesis column is the netlist of run R06 (34,121 cells and 6 memories). The routing column is the final
-netlist of the layout at commit 00361cd, the first with the frozen outline, without its filler cells and its 4
-antenna diodes. The sign-off counts that layout as 41,394 placed cells (the diodes in, the memories out), and run R06
-as 41,536 on the outline before it.
+The synthesis column is the netlist of run R06 (34,121 cells and 6 memories), which the final synthesis repeats. The
+routing column is the final netlist of run R08 without its filler cells and antenna diodes, which the sign-off counts
+as 41,418 placed cells (the diodes in, the memories out). It counted the layout at commit 00361cd, the first with
+the frozen outline, as 41,394 and run R06 as 41,536 on the outline before it.
 
 The LMS is the largest difference from the estimate (9,022 cells against 1,500). Every one of its 17 coefficients
 keeps a saturating 24-bit state, and the add-back of the subtracted dither is computed at full precision through a
@@ -186,7 +186,7 @@ taps against two from 4 taps on, which adds about 1,700 cells to the estimate's 
 shadow and an active set of offsets and gains for each phase. The equalizer, the largest unit of the estimate, came
 out below it because it has one tap fewer per phase.
 
-The layout adds 7,269 cells, or 21% of the synthesized count, against about 18% in the estimate. Most of it is clock
+The layout adds 7,292 cells, or 21% of the synthesized count, against about 18% in the estimate. Most of it is clock
 trees, buffers of placement repair and hold repair, the lock-up latches and scan-output gates, and in the capture banks
 about 830 tie cells, one for each tied memory pin.
 
@@ -815,8 +815,9 @@ whole core, although Metal5 is still used in the ring and over the memories. The
 its TopMetal2 straps.
 
 Static IR drop must stay within 2.5% of 1.2 V (30 mV) on each rail, measured from the block's TopMetal1 pins. The drop
-of the chip's grid down to those pins adds to it and is budgeted at the chip level. The IR drop and the power figure
-are reported by the sign-off on the routed layout, which has not been run yet.
+of the chip's grid down to those pins adds to it and is budgeted at the chip level. On the released layout
+(run R08) the sign-off reports 0.128% (1.53 mV) on ``VDD`` and 0.093% (1.12 mV) on ``VSS``, with the block fed over all
+its TopMetal1 pins, at 68.7 mW on the workload at the typical corner.
 
 Clock trees
 -----------

@@ -97,5 +97,16 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - none short of tracks
      - 0 (router)
      - 2,153,417
+   * - R08
+     - ed2f6a9
+     - whole sign-off from a clean checkout: PASS (release 1.0)
+     - 3
+     - 34,121
+     - 41,418
+     - +1.004 / 0 (sign-off)
+     - +0.108 (fast), +0.093 (shift fast)
+     - none short of tracks
+     - 0, LVS clean
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst`` and ``r07-capture-elements.rst``. R03's timing is on the flow's first extraction, R04's to R07's on the sign-off's. ``signoff.csv`` holds the figures of R06, which the sign-off's record check compares against.
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst`` and ``r08-release.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R08's on the sign-off's. ``signoff.csv`` holds the figures of the final layout, recorded at commit ed2f6a9 and compared by R08's record check.
