@@ -8,53 +8,73 @@ background it captures 512-cycle blocks into ping-pong SRAM banks, correlates th
 phase, and updates taps, offsets, dither gains and per-phase dither trims once per 768-cycle analysis period. A
 144-bit bus from the trigger engine passes north to south through two pipeline stages.
 
-![Routed layout, run R06](runs/img/r06_routed.png)
+![Routed layout of release 1.0, run R08: the four capture memories in the corners, the sums memory east of the bus column, the replica memory in the north-west, the bus column down the middle, lane pins on the west edge and the sample stream on the east](runs/img/r08_routed.png)
 
-The design is **not signed off**. The whole sign-off (run R06, commit d838b7c) ends in SIGNOFF OPEN: 28 checks pass,
-timing, DRC, LVS, IR drop, coverage and gate-level simulation among them, and the mutants check stays open and listed.
-The lane capture window is missed on one lane at the fast corner, and the data spread on every lane (listed). RTL
-freeze is declared in the specification: the RTL, 3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x
-1,243.62 um) are fixed, and the one RTL change since (the update law of review row W10) came from a failing test.
+Release 1.0 (commit ed2f6a9, run R08) passes the sign-off: from a clean checkout, `make signoff` ends the sign-off
+command's whole run in SIGNOFF PASS, with 30 checks passed and 4 with nothing to judge. The design is handed over with
+one target missed in its own lane report, listed in `tb/pending`: lane 3's earliest capture insertion at the fast
+corner is 0.600 ns, less than a picosecond below the specification's 0.6 ns. RTL freeze is declared in the
+specification: the RTL, 3 taps and the outline (core 1,797.12 x 1,198.26 um, die 1,837.44 x 1,243.62 um) are fixed,
+and the one RTL change since (the update law of review row W10) came from a failing test.
 
 ## Targets and results
 
+Figures are from run R08 at commit ed2f6a9 unless the row says otherwise.
+
 | Target (specification) | Result | Run |
 |---|---|---|
-| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R06 (d838b7c) |
-| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R06 (d838b7c) |
-| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R06 (d838b7c) |
-| FIFO read to output pins at most 8 cycles | exactly 8 (7 from the registered read word) | tb/unit/datapath_tb.sv at TAPS 3, 4, 6; bench test=datapath, R06 (d838b7c) |
-| Planned size 41,500 placed instances at TAPS 3, from the counts by unit (first estimate 30,000) | 41,536 after routing | R06 (d838b7c) |
-| 3:2 core from 52% starting utilization | 1,797.12 x 1,198.26 um, 0.5197 after the scan swap | R02 (ba3a289) |
-| Setup at slow with OCV, both modes | func +0.944 ns, shift +22.86 ns | R06 (d838b7c), sign-off |
-| Hold at slow, typical and fast | func +0.297 / +0.174 / +0.109 ns, shift +0.338 / +0.192 / +0.111 ns | R06 (d838b7c), sign-off |
-| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 6 ps or less, **spread 0.305 to 0.468 ns**, slow insertion 1.088 to 1.169 ns, **fast insertion 0.581 to 0.642 ns**, lane 1 below 0.6 | R07 (60c3678), sign-off parasitics |
-| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.306 ns skew, 1.794 ns insertion | R06 (d838b7c), sign-off parasitics |
-| Static IR drop 2.5% per rail | 0.089% (1.07 mV), fed over all TopMetal1 pins of the block | R06 (d838b7c) |
-| DRC and LVS clean | clean, both | R06 (d838b7c) |
-| Equivalence of the placed netlist with the RTL | proved (EQUIVALENT, exit 0) | make equiv in CI, d838b7c |
-| Power on the workload | 67.8 mW, 13.6 mW of it in the memories | R06 (d838b7c) |
+| Four samples per core cycle, stream never stalls | 4.000 samples per cycle | bench test=workload, R08 |
+| One analysed block per 1,024 cycles at most | 768 cycles per block | bench test=workload, R08 |
+| Passing bus exactly two cycles | 2 cycles, every bit, every cycle | bench test=workload, R08 |
+| FIFO read to output pins at most 8 cycles | exactly 8 (7 from the registered read word) | tb/unit/datapath_tb.sv at TAPS 3, 4, 6; bench test=datapath, R08 |
+| Calibration state bit-exact with the reference model | TRIM and all 17 coefficients equal after 16 updates | bench test=state, R08 |
+| Planned size 41,500 placed instances at TAPS 3, from the counts by unit (first estimate 30,000) | 41,418 placed cells, 34,121 after synthesis | R08 |
+| Outline frozen at RTL freeze, die area at most 2,285,100 um2 | die 1,837.44 x 1,243.62 um (2,285,077 um2), core 1,797.12 x 1,198.26 um | R08 |
+| Setup at every corner with OCV, both modes | func +1.004 / +1.484 / +1.451 ns, shift +23.02 / +23.67 / +23.90 ns at slow / typ / fast, TNS 0 | R08, sign-off |
+| Hold at slow, typical and fast | func +0.306 / +0.183 / +0.108 ns, shift +0.334 / +0.188 / +0.093 ns | R08, sign-off |
+| Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, data spread 0.3 ns, both corners | skew 8 ps or less, spread 0.008 ns or less, slow insertion 1.115 to 1.194 ns; fast insertion 0.609 to 0.665 ns on lanes 0 to 2 and **0.600 ns on lane 3**, below 0.6 by less than 1 ps | R08, sign-off parasitics |
+| core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.266 ns skew, 1.604 ns insertion | R08, sign-off parasitics |
+| Static IR drop 2.5% per rail | 0.128% (1.53 mV) VDD, 0.093% (1.12 mV) VSS, fed over all TopMetal1 pins of the block | R08 |
+| DRC and LVS clean | 0 markers, LVS clean | R08 |
+| Equivalence of the netlist with the RTL | placed netlist proved equal to the RTL (`make equiv`, in CI); final netlist proved equal to the synthesized one (sign-off) | R08, CI at ed2f6a9 |
+| Mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 19 of 20 | R08 |
+| Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches | R08 |
+| Power on the workload | 68.7 mW, 13.6 mW of it in the memories | R08 |
+| Hand-off views checked against the layout | SDC, models, abstract, SPEF and netlist within their tolerances, three listed misses | R08, `make views-check` |
 
 ## Status
 
 Closed: the specification, the reference model and the RTL of every unit; unit testbenches for every unit (TAPS-
-dependent ones at 3, 4 and 6 taps); the top-level testbench with all ten runs passing, 90% coverage met and a
-bit-exact check of the calibration state against the model; the mutants check, which catches 28 of 30 drawn over all
-modules and 19 of 20 in control logic since the survivors of R06 were answered (review rows S1 to S5); constraints
-by mode; the flow from synthesis to GDS and hand-off views with designed clock trees, scan chains with lock-up latches
-and an ECO stage; a whole sign-off (R06) in which every check but mutants passed; CI through placement with
-equivalence and the early sign-off.
+dependent ones at 3, 4 and 6 taps); the top-level testbench with all nine runs and the scan window passing, coverage
+met and a bit-exact check of the calibration state against the model; the mutants check (review rows S1 to S5 answer
+every survivor of R06); constraints by mode; the flow from synthesis to GDS with designed clock trees, scan chains with
+lock-up latches and an ECO stage; hand-off views with their own checks; a whole sign-off from a clean checkout that
+passes (R08); CI through placement with equivalence and the early sign-off.
 
 Open, each listed with its figure in `tb/pending`, `runs/` or the review table (`doc/design_review.rst`):
 
-- the lane capture window: the inverter branch keeps a slow-to-fast ratio of 1.82 to 1.87 against the window's 2.0,
-  lane 1 falls to 0.581 ns at the fast corner, and hold cells from the ECO widen the data spread of every lane to
-  0.305 to 0.468 ns (R5, W5, run R07);
+- the lane capture window: lane 3 reaches 0.600 ns at the fast corner on the sign-off's parasitics, and the
+  delivered lane report on the flow's extraction reads lane 2 at 1.263 ns at the slow corner. With a slow-to-fast
+  ratio of 1.80 to 1.87, each lane has a band of 40 to 70 ps, which the router's turns move by up to 60 ps between
+  layouts (R5, W5, runs R07 and R08);
+- the timing models read the reset pins and `scan_in[2]` to `scan_in[6]` optimistic by the clock insertion, and the
+  flow's two-corner report reads shift hold at fast 18 ps better than the sign-off (listed misses of the views check);
 - matching the dither response does not identify timing skew, so with skew and bandwidth mismatch the gain and
   timing spur rises from -39.0 to -34.6 dBc in the model (`model/converge.py`, W3);
-- the placed count is above the planned 30,000, mainly from the LMS and the equalizer (runs/r01);
-- IR drop was judged with the block fed over all its TopMetal1 pins, not at the chip's TopMetal2 crossings, and no
-  metal density fill is drawn.
+- IR drop at the chip's TopMetal2 crossings is an own estimate with ideal vias (W11), and no metal density fill is
+  drawn or checked (W8).
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | ed2f6a9 |
+| Run | R08, `make signoff` from a clean clone with an empty build folder (record in `runs/r08-release.rst`) |
+| Verdict | SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and faults not applicable |
+| Views | `build/views`: GDS, LEF, Liberty and SDC at slow, typ and fast, SPEF per corner, netlist with fill, lane report |
+| Open | the lane capture window (lane 3 at 0.600 ns), three listed misses of the views check, review rows W3, W8 and W11 |
+
+`signoff run --release` was not run, because items remain listed.
 
 ## Use
 
@@ -62,18 +82,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the flow through placement with its
-gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and
-scan targets), equivalence of the placed netlist with the RTL, the early sign-off on the placed design and the reset
-X check. `make place` builds through detailed placement, `make gds views` through routing, the ECO, the GDS and the
-hand-off views, `make checks` runs the own checks (reset X check, scan shift simulation), `make lane-report` gives the
-lane and core clock figures, and `make signoff` rebuilds everything, runs the whole sign-off and then the own checks
-and the lane report on the sign-off's parasitics.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow through placement with its
+gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan,
+outline and scan targets), equivalence of the placed netlist with the RTL, the early sign-off on the placed design and
+the reset X check. `make place` builds through detailed placement, `make gds views` through routing, the ECO, the GDS
+and the hand-off views, `make views-check` checks the views against the layout, `make checks` runs the own checks
+(reset X check, scan shift simulation), `make lane-report` gives the lane and core clock figures, and `make signoff`
+rebuilds everything, runs the whole sign-off and then the own checks, the checks of the views and the lane report on
+the sign-off's parasitics. While the lane window is listed, `make signoff` ends with the lane report's failure.
 
 The project needs the machine's `signoff` command (the project's sign-off), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD for pictures and the lane report, KLayout, Verilator,
 Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and is rebuilt from the
-committed files.
+committed files. The tools, their versions and which of them runs each step are in `tools/README.rst`.
 
 ## Layout of the repository
 
