@@ -56,7 +56,8 @@ taps. Layout figures name the run that gave them.
        relaxed. W5 remains.
      - Lane report on the sign-off's parasitics, run R05: fails (lane 0 0.485 ns and lane 2 0.584 ns at fast,
        lanes 1 and 3 1.208 and 1.203 ns at slow). Run R06: fails (every lane 0.458 to 0.521 ns at fast). Run R07:
-       fails (lane 1 0.581 ns at fast, data spread 0.305 to 0.468 ns on every lane)
+       fails (lane 1 0.581 ns at fast, data spread 0.305 to 0.468 ns on every lane). Run R08: fails (lane 3
+       0.600 ns at fast, lanes 0 to 2 inside the window, data spread 0.008 ns or less)
    * - R6
      - After a core reset at D = 255 half of the first block holds stale or unknown replicas, and a lane reset during
        capture puts invalid words into a block.
@@ -245,7 +246,8 @@ taps. Layout figures name the run that gave them.
      - Open. ``scripts/ir_crossings.py`` feeds the pins only at the crossings of an assumed grid, with ideal vias.
        The chip's own grid and TopVia2 cuts stay to be analysed at the chip level.
      - IR check in the sign-off, run R06: 0.089% (1.07 mV), fed over all TopMetal1 pins. Layout at commit 00361cd:
-       0.094% (1.12 mV) fed over all pins, 0.112% (1.35 mV) fed at 6 straps per net 205 um apart
+       0.094% (1.12 mV) fed over all pins, 0.112% (1.35 mV) fed at 6 straps per net 205 um apart. Run R08: 0.128%
+       (1.53 mV) on VDD both ways, 0.093% on VSS fed over all pins and 0.113% fed at the straps
    * - S1
      - Mutant: the test pin (``SCE``) of the clock gate of ``u_capture.g_read[1].data``, the read data register of
        the second memory of bank 0, stuck at 1. The register then loads at every edge.
