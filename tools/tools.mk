@@ -9,6 +9,10 @@ CAPTURE_WIRE_HOOK := tools/capture_wire.tcl
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 export CAPTURE_WIRE_HOOK CTS_TOOL_ARGS
 
+# routing and ECO: the estimates read the extraction rules through the layout tool's own command
+EXTRACTION_RULES_HOOK := tools/extraction_rules.tcl
+export EXTRACTION_RULES_HOOK
+
 # simulator for the own checks, which take it from the environment
 SIM := $(SIMULATOR) sim --threads 1
 SIM_GATE_FLAGS := -nospecify
