@@ -1,7 +1,8 @@
 KLAYOUT ?= klayout
 FINAL := 13_eco
 VIEWS := $(BUILD)/views
-BACKEND_COMMON := $(LAYOUT_COMMON) $(SHIFT_SDC) flow/scenes.tcl flow/extraction.tcl
+BACKEND_COMMON := $(LAYOUT_COMMON) $(SHIFT_SDC) flow/scenes.tcl flow/extraction.tcl $(CAPTURE_WIRE_HOOK) \
+  $(EXTRACTION_RULES_HOOK)
 
 .PHONY: cts route gds views
 

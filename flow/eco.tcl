@@ -4,6 +4,7 @@ source flow/load.tcl
 # both corners and both modes against the built tree
 set ::clock_tree_built 1
 source flow/scenes.tcl
+source $::env(EXTRACTION_RULES_HOOK)
 source flow/extraction.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

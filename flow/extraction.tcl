@@ -1,7 +1,6 @@
 # extraction as the sign-off does it
 # setRC.tcl gives Via1 to Via4 2 ohm for the estimates, a tenth of the kit's 20 ohm, and that also reaches the
 # extraction. The cut layers therefore take the kit LEF's resistances first.
-set_extraction_rules_file $::env(EXTRACT_RULES)
 set kit_lef [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
 set layer ""
 while {[gets $kit_lef line] >= 0} {

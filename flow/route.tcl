@@ -5,6 +5,7 @@ source flow/load.tcl
 # both corners and both modes against the built tree
 set ::clock_tree_built 1
 source flow/scenes.tcl
+source $::env(EXTRACTION_RULES_HOOK)
 source flow/extraction.tcl
 
 # Metal2 carries most pin access and Metal3 the crossings of the bus column, so they are kept freer

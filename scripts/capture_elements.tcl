@@ -93,18 +93,8 @@ if {[info exists ::env(DESIGN)]} {
       flops $leaf_flops]
   }
 } else {
-  # The platform's technology LEF may differ from the kit's in its cut resistances, so the kit's are set, as the
-  # sign-off does for its extraction.
-  set kit_lef [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-  set layer ""
-  while {[gets $kit_lef line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} continue
-    if {[regexp {^END\s} $line]} { set layer "" }
-    if {$layer ne "" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[$tech findLayer $layer] getType] eq "CUT"} {
-      [$tech findLayer $layer] setResistance $ohms
-    }
-  }
-  close $kit_lef
+  # the kit's cut resistances and the extraction rules, as the flow extracts
+  source flow/extraction.tcl
 
   # pin landing points, the centre of each pin's first shape
   proc pin_offset {master pin} {
