@@ -16,7 +16,7 @@ read_def $build/$::env(STAGE).def
 # Instance names are left out because the viewer puts a name only where it fits, which at this width leaves one
 # memory's name alone over the logic. Wires and filler cells are left out too, since after routing they cover the
 # memories and the bus column, while the cells, the supply straps and the pins stay.
-save_image -width 1800 \
+save_image -width 1200 \
   -display_option {Misc/Instances/Names false} \
   -display_option {Misc/Instances/Pins false} \
   -display_option {{Shape Types/Routing/*} false} \
