@@ -81,7 +81,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call run_synth)
 
 # layout steps, each from the database of the one before
-LAYOUT_COMMON := flow/load.tcl flow/settings.mk $(FUNC_SDC)
+LAYOUT_COMMON := flow/load.tcl flow/lef.tcl flow/settings.mk $(FUNC_SDC)
 
 define step
 $(BUILD)/$(1).stamp: $(2) FORCE

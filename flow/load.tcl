@@ -5,19 +5,10 @@ set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bi
 set_thread_count $::env(THREADS)
 
 # design
-# the platform's views come first, as the sign-off reads them; its technology LEF differs from the kit's in its vias
 if {[info exists from_db]} {
   read_db $build/$from_db
 } else {
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach master $macro_masters {
-    if {[file exists $platform/lef/$master.lef]} {
-      read_lef $platform/lef/$master.lef
-    } else {
-      read_lef $kit/sg13g2_sram/lef/$master.lef
-    }
-  }
+  source flow/lef.tcl
 }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $macro_masters {

@@ -14,15 +14,7 @@ proc fail {message} {
 }
 
 # delivered netlist and parasitics of the corner
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-  if {[file exists $platform/lef/$master.lef]} {
-    read_lef $platform/lef/$master.lef
-  } else {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
-  }
-}
+source flow/lef.tcl
 set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $names $corner] cells memories
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib

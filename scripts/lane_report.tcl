@@ -1,5 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set design $::env(DESIGN)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/tiadc_cal.func.sdc"}]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
@@ -16,16 +16,7 @@ foreach file [list $design $sdc] {
 if {[file extension $design] eq ".odb"} {
   read_db $design
 } else {
-  # the platform's technology LEF holds the via rules of the power grid
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach macro $macros {
-    if {[file exists $platform/lef/$macro.lef]} {
-      read_lef $platform/lef/$macro.lef
-    } else {
-      read_lef $kit/sg13g2_sram/lef/$macro.lef
-    }
-  }
+  source flow/lef.tcl
   read_def $design
 }
 
@@ -38,7 +29,7 @@ foreach {corner cells memories} {
   fast fast_1p32V_m40C fast_1p32V_m55C
 } {
   read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-  foreach macro $macros {
+  foreach macro $macro_masters {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$memories.lib
   }
 }
