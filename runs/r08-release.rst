@@ -200,4 +200,9 @@ Not checked: IR drop with the block fed at the chip's TopMetal2 crossings is an 
 VSS with six assumed straps per net and ideal vias), and metal density was not run. ``signoff run --release`` was not
 run, since items stay listed.
 
+After the run, the layout tool's extraction-rules command moved from ``flow/extraction.tcl`` into a hook in
+``tools/``, and the LEF reading of four scripts into ``flow/lef.tcl``. A rebuild from synthesis at commit 16a2326
+and its successor gave a final DEF and netlist equal byte for byte to R08's, and the views' checks and the lane report
+gave the figures above. The picture was redrawn at 1,200 px from the same DEF.
+
 .. image:: img/r08_routed.png
