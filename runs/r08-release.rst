@@ -201,8 +201,8 @@ VSS with six assumed straps per net and ideal vias), and metal density was not r
 run, since items stay listed.
 
 After the run, the layout tool's extraction-rules command moved from ``flow/extraction.tcl`` into a hook in
-``tools/``, and the LEF reading of four scripts into ``flow/lef.tcl``. A rebuild from synthesis at commit 16a2326
-and its successor gave a final DEF and netlist equal byte for byte to R08's, and the views' checks and the lane report
-gave the figures above. The picture was redrawn at 1,200 px from the same DEF.
+``tools/``, and the LEF reading of four scripts into ``flow/lef.tcl``. Rebuilds from the clock trees at commit 16a2326 and
+from synthesis at commit 7b9cda7 each gave a final DEF and netlist equal byte for byte to R08's, and at 7b9cda7 the
+views' checks and the lane report on R08's sign-off parasitics gave the figures above. The picture was redrawn at 1,200 px from the same DEF.
 
 .. image:: img/r08_routed.png
