@@ -132,6 +132,9 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # clock trees, routing, GDS and views
 include flow/backend.mk
 
+# lane trim after release 1.0
+include flow/trim.mk
+
 # lane and core clock figures on the final layout, by default on the flow's own extraction
 LANE_SPEF ?= SPEF_SLOW=$(BUILD)/$(FINAL).slow.spef SPEF_TYP=$(BUILD)/$(FINAL).spef SPEF_FAST=$(BUILD)/$(FINAL).fast.spef
 
