@@ -29,12 +29,13 @@ SIGNOFF_OUT := $(BUILD)/signoff/tiadc_cal
 SIGNOFF_SPEF = SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
   SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-# the whole sign-off on the final layout, then the own checks, the checks of the views and the lane report on
-# the sign-off's parasitics
-signoff: gds views
-	signoff run signoff/tiadc_cal.toml
+# the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
+# that run, and the lane report on the same
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks
-	$(MAKE) views-check
+	$(MAKE) views PARASITICS_DIR=$(SIGNOFF_OUT)
+	$(MAKE) views-check PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) lane-report LANE_SPEF="$(SIGNOFF_SPEF)"
 
 # what every landing must pass: the sign-off's source checks, the flow through placement with its gates,

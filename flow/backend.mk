@@ -15,6 +15,7 @@ gds: $(BUILD)/tiadc_cal.gds $(BUILD)/$(FINAL).png
 VIEW_CORNERS := slow typ fast
 VIEW_CHECKS := $(BUILD)/views_check
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal.$(corner).spef)
+VIEW_GDS ?= $(BUILD)/tiadc_cal.gds
 
 views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.v $(VIEW_SPEFS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal_$(corner).lib $(VIEWS)/tiadc_cal.func.$(corner).sdc \
@@ -62,7 +63,7 @@ $(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl
 	@mkdir -p $(@D) $(VIEW_CHECKS)
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lef.log,VIEWS_DIR=$(VIEWS) VIEW=lef VIEW_STAGE=$(FINAL))
 
-$(VIEWS)/tiadc_cal.gds: $(BUILD)/tiadc_cal.gds
+$(VIEWS)/tiadc_cal.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -70,14 +71,28 @@ $(VIEWS)/tiadc_cal.v: $(BUILD)/$(FINAL).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/$(FINAL).v $@
 
-# parasitics of each corner, with the sign-off's capacitance factors written into the values
-SPEF_SCALE_slow := $(word 1,$(EXTRACT_CAP_SCALE))
-SPEF_SCALE_typ := 1
-SPEF_SCALE_fast := $(word 2,$(EXTRACT_CAP_SCALE))
+# parasitics of the final layout, as the sign-off extracts them
+# A run of the sign-off empties its folder first, so PARASITICS_DIR must be a folder of its own, or the out folder
+# of a whole run. The slack figures of the same run are what the constraints check compares with.
+SIGNOFF_CONFIG ?= signoff/tiadc_cal.toml
+PARASITICS_DIR ?= $(BUILD)/parasitics
+PARASITICS_RUN := $(PARASITICS_DIR)/report.json
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-$(VIEWS)/tiadc_cal.%.spef: $(BUILD)/$(FINAL).odb flow/view_spef.py
+.PHONY: parasitics
+parasitics: $(PARASITICS_RUN)
+
+$(PARASITICS_RUN): $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack --out $(PARASITICS_DIR) -j $(THREADS) > $(BUILD)/parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/parasitics.log; exit 1; }
+	tail -3 $(BUILD)/parasitics.log
+
+$(VIEWS)/tiadc_cal.%.spef: $(PARASITICS_RUN) $(BUILD)/$(FINAL).def flow/view_spef.py
 	@mkdir -p $(@D)
-	flow/view_spef.py $(BUILD)/$(FINAL).spef $@ --scale $(SPEF_SCALE_$*)
+	flow/view_spef.py $(PARASITICS_DIR)/parasitics/$(SIGNOFF_CORNER_$*).spef $@ --report $(PARASITICS_RUN) \
+	  --def $(BUILD)/$(FINAL).def
 
 # constraints of each mode and corner, with every budget as a number
 define view_sdc
@@ -88,7 +103,7 @@ endef
 $(eval $(call view_sdc,func))
 $(eval $(call view_sdc,shift))
 
-# lane timing on the delivered parasitics
+# lane timing on the delivered parasitics, the sign-off's
 # The report fails while the lane window is a listed miss, and the view records that verdict. Its exit status goes
 # to lane_view.py, which fails the target on a crash or on a miss that is not listed.
 LANE_VIEW_SPEF := SPEF_SLOW=$(VIEWS)/tiadc_cal.slow.spef SPEF_TYP=$(VIEWS)/tiadc_cal.typ.spef SPEF_FAST=$(VIEWS)/tiadc_cal.fast.spef
@@ -97,7 +112,7 @@ $(VIEWS)/tiadc_cal.lanes.rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_r
 	@mkdir -p $(VIEW_CHECKS)
 	DESIGN=$(BUILD)/$(FINAL).def $(LANE_VIEW_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \
 	  > $(VIEW_CHECKS)/lanes.log 2>&1; scripts/lane_view.py $(VIEW_CHECKS)/lanes.log $$? $@ \
-	  --parasitics "tiadc_cal.slow.spef, tiadc_cal.typ.spef, tiadc_cal.fast.spef (the flow's extraction)"
+	  --parasitics "tiadc_cal.slow.spef, tiadc_cal.typ.spef, tiadc_cal.fast.spef (the sign-off's extraction)"
 
 # checks of the delivered views
 # Each writes its log in views_check and fails the target. The constraints must load without a warning after
@@ -107,9 +122,10 @@ $(VIEWS)/tiadc_cal.lanes.rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_r
 views-check: views-check-spef views-check-netlist views-check-abstract views-check-lib views-check-sdc
 
 views-check-spef: $(VIEW_SPEFS)
-	@$(foreach corner,$(VIEW_CORNERS),scripts/check_view_spef.py $(BUILD)/$(FINAL).spef $(VIEWS)/tiadc_cal.$(corner).spef \
-	  --scale $(SPEF_SCALE_$(corner)) > $(VIEW_CHECKS)/spef_$(corner).log 2>&1 \
-	  || { tail -20 $(VIEW_CHECKS)/spef_$(corner).log; exit 1; }; tail -2 $(VIEW_CHECKS)/spef_$(corner).log;)
+	@$(foreach corner,$(VIEW_CORNERS),scripts/check_view_spef.py $(PARASITICS_DIR)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	  $(VIEWS)/tiadc_cal.$(corner).spef --report $(PARASITICS_RUN) --def $(BUILD)/$(FINAL).def \
+	  > $(VIEW_CHECKS)/spef_$(corner).log 2>&1 || { tail -20 $(VIEW_CHECKS)/spef_$(corner).log; exit 1; }; \
+	  tail -2 $(VIEW_CHECKS)/spef_$(corner).log;)
 
 views-check-netlist: $(VIEWS)/tiadc_cal.v $(VIEWS)/tiadc_cal.lef
 	scripts/check_view_netlist.py $(VIEWS)/tiadc_cal.v $(BUILD)/$(FINAL).def $(VIEWS)/tiadc_cal.lef --fill-prefix FILLER_ \
@@ -122,7 +138,7 @@ views-check-abstract: $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.gds
 	tail -5 $(VIEW_CHECKS)/abstract.log
 
 # each mode and corner, the source constraints first as the reference
-VIEW_SDC_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) FLOW_REPORT=$(BUILD)/$(FINAL).timing.rpt
+VIEW_SDC_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) SIGNOFF_REPORT=$(PARASITICS_RUN)
 
 views-check-sdc: views
 	@failed=0; for mode in func shift; do for corner in $(VIEW_CORNERS); do \

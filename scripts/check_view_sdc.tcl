@@ -3,7 +3,7 @@ set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set flow_report $::env(FLOW_REPORT)
+set signoff_report $::env(SIGNOFF_REPORT)
 set check $::env(CHECK_DIR)
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set tolerance 0.005
@@ -89,28 +89,38 @@ while {[gets $in expected] >= 0} {
 close $in
 close $seen
 
-# against the flow's figures on the same parasitics
-set flow {}
-if {$corner ne "typ"} {
-  set in [open $flow_report]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^(\S+)\s+wns\s+(\S+)\s+tns\s+(\S+)\s+hold_wns\s+(\S+)$} $line -> scene wns tns hold] && $scene eq "${mode}_$corner"} {
-      set flow [list $wns $tns $hold]
-    }
-  }
-  close $in
-  if {![llength $flow]} { fail "no line for ${mode}_$corner in $flow_report" }
+# against the sign-off's figures, from the run that extracted the delivered parasitics
+# The sign-off reads other copies of the cell and memory Liberty than the kit's, which the views and this session
+# read, so its figures differ. A scene may read worse here, never better. The sign-off gives no total negative
+# slack, only that no slack is negative.
+if {![file exists $signoff_report]} { fail "missing $signoff_report" }
+set in [open $signoff_report]
+set text [read $in]
+close $in
+set signoff {}
+foreach figure [list setup_slack_${mode}_${cells}_ns hold_slack_${mode}_${cells}_ns] {
+  if {![regexp "\"$figure\":\\s*(\[-0-9.eE+\]+)" $text -> value]} { fail "no $figure in $signoff_report" }
+  lappend signoff $value
 }
+lassign $signoff signoff_wns signoff_hold
 
-proc compare {figures expected} {
+proc compare {names figures expected} {
   set misses {}
-  foreach name {wns tns hold} view $figures figure $expected {
+  foreach name $names view $figures figure $expected {
     if {abs($view - $figure) > $::tolerance} { lappend misses $name }
   }
   return [expr {[llength $misses] ? "FAIL [join $misses {, }] beyond $::tolerance ns" : "PASS"}]
 }
 
-# a miss against the flow's figures that the pending list names leaves the check open
+proc no_better {names figures limits} {
+  set misses {}
+  foreach name $names view $figures limit $limits {
+    if {$view - $limit > $::tolerance} { lappend misses $name }
+  }
+  return [expr {[llength $misses] ? "FAIL [join $misses {, }] better by more than $::tolerance ns" : "PASS"}]
+}
+
+# a miss against the sign-off's figures that the pending list names leaves the check open
 set listed 0
 set in [open tb/pending]
 while {[gets $in line] >= 0} {
@@ -120,24 +130,19 @@ close $in
 
 puts [format "%-6s %-6s %-11s %9s %9s %9s  %s" mode corner source "wns ns" "tns ns" "hold ns" verdict]
 puts [format "%-6s %-6s %-11s %9.3f %9.3f %9.3f" $mode $corner view {*}$figures]
-set against_source [compare $figures $reference]
+set against_source [compare {wns tns hold} $figures $reference]
 puts [format "%-6s %-6s %-11s %9.3f %9.3f %9.3f  %s" $mode $corner constraints {*}$reference $against_source]
-set against_flow PASS
-if {[llength $flow]} {
-  set against_flow [compare $figures $flow]
-  if {$listed && $against_flow ne "PASS"} { set against_flow "LISTED [string range $against_flow 5 end]" }
-  puts [format "%-6s %-6s %-11s %9.3f %9.3f %9.3f  %s" $mode $corner flow {*}$flow $against_flow]
-} else {
-  puts [format "%-6s %-6s %-11s %9s %9s %9s  %s" $mode $corner flow - - - "none, the flow times no typical scene"]
-}
+set against_signoff [no_better {wns hold} [list [lindex $figures 0] [lindex $figures 2]] $signoff]
+if {$listed && $against_signoff ne "PASS"} { set against_signoff "LISTED [string range $against_signoff 5 end]" }
+puts [format "%-6s %-6s %-11s %9.3f %9s %9.3f  %s" $mode $corner sign-off $signoff_wns - $signoff_hold $against_signoff]
 puts [format "ports: largest slack difference %.4f ns" $worst_port]
 foreach miss [lrange $port_misses 0 9] { puts "FAIL port $miss" }
-if {[llength $port_misses] || $against_source ne "PASS" || [string match FAIL* $against_flow]} {
+if {[llength $port_misses] || $against_source ne "PASS" || [string match FAIL* $against_signoff]} {
   puts "FAIL $mode $corner"
   exit 1
 }
-if {[string match LISTED* $against_flow]} {
-  puts "OPEN $mode $corner, the miss against the flow's figures is listed in tb/pending"
+if {[string match LISTED* $against_signoff]} {
+  puts "OPEN $mode $corner, the miss against the sign-off's figures is listed in tb/pending"
 } else {
   puts PASS
 }
