@@ -55,9 +55,12 @@ $(BUILD)/tiadc_cal.gds: $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def flow/stream_
 $(BUILD)/tiadc_cal.model.sdc: $(FUNC_SDC)
 	grep -v 'set_driving_cell' $< > $@
 
-$(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/tiadc_cal.model.sdc $(VIEWS)/tiadc_cal.%.spef flow/views.tcl scripts/port_timing.tcl
+# the model leaves out the arcs of inputs that only set_max_delay times, whose bound the delivered SDC states
+$(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/tiadc_cal.model.sdc $(VIEWS)/tiadc_cal.%.spef flow/views.tcl \
+  scripts/port_timing.tcl flow/view_lib.py
 	@mkdir -p $(VIEW_CHECKS)
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lib_$*.log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) VIEW=$* VIEW_STAGE=$(FINAL))
+	flow/view_lib.py $(VIEW_CHECKS)/written_$*.lib $(VIEW_CHECKS)/block_$*.ports $@
 
 $(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl
 	@mkdir -p $(@D) $(VIEW_CHECKS)
@@ -96,7 +99,8 @@ $(VIEWS)/tiadc_cal.%.spef: $(PARASITICS_RUN) $(BUILD)/$(FINAL).def flow/view_spe
 
 # constraints of each mode and corner, with every budget as a number
 define view_sdc
-$(VIEWS)/tiadc_cal.$(1).%.sdc: $(BUILD)/$(FINAL).odb constraints/tiadc_cal.$(1).sdc $(VIEWS)/tiadc_cal.%.spef flow/view_sdc.tcl
+$(VIEWS)/tiadc_cal.$(1).%.sdc: $(BUILD)/$(FINAL).odb constraints/tiadc_cal.$(1).sdc $(VIEWS)/tiadc_cal.%.spef flow/view_sdc.tcl \
+  scripts/port_timing.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	$$(call run_layout,flow/view_sdc.tcl,$(VIEW_CHECKS)/sdc_$(1)_$$*.log,VIEWS_DIR=$(VIEWS) MODE=$(1) CORNER=$$* VIEW_STAGE=$(FINAL))
 endef
@@ -150,12 +154,17 @@ views-check-sdc: views
 	  sed -n '/^mode /,$$p' $$log; \
 	done; done; exit $$failed
 
+# each corner: the model in a top of its own, then the block under the same delivered constraints, whose
+# set_max_delay bounds stand for the arcs that the model leaves out
 views-check-lib: views
 	@for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEW_CHECKS)/check_lib_$$corner.log; \
 	  $(call run_layout,scripts/model_port_timing.tcl,$$log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) CORNER=$$corner); \
+	  $(call run_layout,scripts/block_port_timing.tcl,$$log.block,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) \
+	    CORNER=$$corner VIEW_STAGE=$(FINAL)); \
 	  scripts/check_view_lib.py $(VIEWS)/tiadc_cal_$$corner.lib $(VIEW_CHECKS)/block_$$corner.ports \
-	    $(VIEW_CHECKS)/model_$$corner.ports > $(VIEW_CHECKS)/lib_compare_$$corner.log 2>&1 \
+	    $(VIEW_CHECKS)/model_$$corner.ports --bound $(VIEW_CHECKS)/bound_$$corner.ports \
+	    > $(VIEW_CHECKS)/lib_compare_$$corner.log 2>&1 \
 	    || { tail -30 $(VIEW_CHECKS)/lib_compare_$$corner.log; exit 1; }; \
 	  echo "$$corner: `grep -h '^largest' $(VIEW_CHECKS)/lib_compare_$$corner.log`"; tail -2 $(VIEW_CHECKS)/lib_compare_$$corner.log; \
 	done

@@ -27,8 +27,8 @@ read_sdc $build/tiadc_cal.model.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/tiadc_cal.$view.spef
 
-write_timing_model -library_name tiadc_cal_$view $views/tiadc_cal_$view.lib
+write_timing_model -library_name tiadc_cal_$view $::env(CHECK_DIR)/written_$view.lib
 
-# the block's own port timing in the same session, for the model check
+# the block's own port timing in the same session, which also tells the arcs to leave out
 source scripts/port_timing.tcl
 write_port_timing $::env(CHECK_DIR)/block_$view.ports

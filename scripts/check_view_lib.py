@@ -68,10 +68,14 @@ def arcs_of(cell):
 
 
 def read_ports(path):
+    # (port, direction, check, clock) to (value, kind), kind "bound" where set_max_delay alone times the paths
     table = {}
-    for line in open(path):
-        name, direction, check, clock, value = line.split()
-        table[(name, direction, check, clock)] = None if value == "-" else float(value)
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) != 6:
+            sys.exit(f"FAIL {path} line {number}: {line.strip()!r}")
+        name, direction, check, clock, value, kind = fields
+        table[(name, direction, check, clock)] = (None if value == "-" else float(value), kind)
     return table
 
 
@@ -90,10 +94,12 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("block")
     parser.add_argument("model")
+    parser.add_argument("--bound", required=True, help="port timing of the block under the delivered constraints")
     parser.add_argument("--pending", default="tb/pending")
     options = parser.parse_args()
 
     failures = []
+    optimistic = []
     library = parse_liberty(options.liberty)
     cells = [group for top in library[3] for group in top[3] if group[0] == "cell" and group[1] == ["tiadc_cal"]]
     if len(cells) != 1:
@@ -109,15 +115,37 @@ def main():
 
     block = read_ports(options.block)
     model = read_ports(options.model)
+    bound = read_ports(options.bound)
+    # A path that ends on no clock ends on a pin without a check: in the block a multiplexer input held off by
+    # case analysis, in the model's top a model pin without arcs. Such a key is no arc.
+    timed = {key for key, (value, _) in block.items() if value is not None}
+    modelled = {key for key, (value, _) in model.items() if value is not None and key[3] != "none"}
 
     # arcs that the block's own paths call for
+    # A path that set_max_delay alone times may have no arc, where the delivered constraints time it with the
+    # same bound. Its arc would count from the clock pin, while the bound leaves out the clock insertion.
     kinds = {("input", "max"): ("setup_rising", "recovery_rising"), ("input", "min"): ("hold_rising", "removal_rising"),
              ("output", "max"): ("rising_edge",), ("output", "min"): ("rising_edge",)}
-    for (port, direction, check, clock), value in sorted(block.items()):
-        if clock in ("none",) or value is None:
+    left_out = []
+    for key in sorted(timed - modelled):
+        port, direction, check, clock = key
+        value, kind = block[key]
+        if kind != "bound":
+            failures.append(f"{port} {check} against {clock}: timed in the block, not in the model")
             continue
-        if not has_arc(port, clock, kinds[(direction, check)]):
+        stated, stated_kind = bound.get(key, (None, "-"))
+        if stated_kind != "bound" or stated is None:
+            failures.append(f"{port} {check} against {clock}: no arc, and the delivered constraints do not bound it")
+        elif abs(stated - value) > TOLERANCE:
+            failures.append(f"{port} {check} against {clock}: no arc, and the delivered bound gives {stated:.4f} "
+                            f"for {value:.4f} ns")
+        else:
+            left_out.append(key)
+    for port, direction, check, clock in sorted(timed & modelled):
+        if clock != "none" and not has_arc(port, clock, kinds[(direction, check)]):
             failures.append(f"{port}: no {' or '.join(kinds[(direction, check)])} arc to {clock}")
+    for port, direction, check, clock in sorted(modelled - timed):
+        failures.append(f"{port} {check} against {clock}: timed in the model, not in the block")
 
     # lane inputs, a setup and a hold arc against their own lane clock
     lane_ports = [port for port in {key[0] for key in block} if re.match(r"lane\d_(data\[\d+\]|frame)$", port)]
@@ -129,27 +157,48 @@ def main():
             if not has_arc(port, clock, (kind,)):
                 failures.append(f"{port}: no {kind} arc to {clock}")
 
+    # every arc of the model judged by a port check
+    checks = {"setup_rising": ("input", "max"), "recovery_rising": ("input", "max"), "hold_rising": ("input", "min"),
+              "removal_rising": ("input", "min"), "rising_edge": ("output", "max min")}
+    clock_arcs = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
+    judged = 0
+    for pin, related, kind in sorted(arcs):
+        if kind in clock_arcs:
+            continue
+        if kind not in checks:
+            failures.append(f"{pin}: a {kind} arc to {related}, which this check does not judge")
+            continue
+        direction, check_list = checks[kind]
+        for bit in [name for name in bus_bits.get(pin, [pin]) if name != pin] or [pin]:
+            for check in check_list.split():
+                if (bit, direction, check, related) in timed & modelled:
+                    judged += 1
+                else:
+                    failures.append(f"{bit}: the {kind} arc to {related} has no {check} path to judge it by")
+
     # values, block against model
+    # A model that reads a port better than the block is optimistic, and no pending row covers that.
     print(f"{'port':<20} {'dir':<6} {'check':<5} {'clock':<10} {'block ns':>9} {'model ns':>9} {'diff ps':>8}")
     worst = {}
-    for key in sorted(set(block) | set(model)):
+    for key in sorted(timed & modelled):
         port, direction, check, clock = key
-        if key not in model:
-            failures.append(f"{port} {check} against {clock}: timed in the block, not in the model")
-            continue
-        if key not in block:
-            failures.append(f"{port} {check} against {clock}: timed in the model, not in the block")
-            continue
-        if block[key] is None:
-            continue
-        difference = model[key] - block[key]
+        value, model_value = block[key][0], model[key][0]
+        difference = model_value - value
+        better = difference if direction == "input" or check == "min" else -difference
         group = (re.sub(r"\[\d+\]$", "", port), direction, check, clock)
         if group not in worst or abs(difference) > abs(worst[group][2]):
-            worst[group] = (block[key], model[key], difference)
-        if abs(difference) > TOLERANCE:
-            failures.append(f"{port} {check} against {clock}: model {model[key]:.4f}, block {block[key]:.4f} ns")
+            worst[group] = (value, model_value, difference)
+        if better > TOLERANCE:
+            optimistic.append(f"{port} {check} against {clock}: model {model_value:.4f}, block {value:.4f} ns, "
+                              f"optimistic by {1000 * better:.1f} ps")
+        elif abs(difference) > TOLERANCE:
+            failures.append(f"{port} {check} against {clock}: model {model_value:.4f}, block {value:.4f} ns")
     for (port, direction, check, clock), (value, model_value, difference) in sorted(worst.items()):
         print(f"{port:<20} {direction:<6} {check:<5} {clock:<10} {value:9.3f} {model_value:9.3f} {1000 * difference:8.1f}")
+    for port, direction, check, clock in left_out:
+        value, stated = block[(port, direction, check, clock)][0], bound[(port, direction, check, clock)][0]
+        print(f"{port:<20} {direction:<6} {check:<5} {clock:<10} {value:9.3f} {'no arc':>9}  bound {stated:.3f} ns in the "
+              f"delivered constraints")
 
     listed = listed_items(options.pending, "views_lib")
     others = [abs(difference) for (port, *_), (_, _, difference) in worst.items()
@@ -157,11 +206,12 @@ def main():
     print(f"largest difference on the ports that are not listed: {1000 * max(others, default=0.0):.1f} ps")
     memory = options.block.rsplit(".", 1)[0] + ".memory"
     through = [line.strip() for line in open(memory) if line.strip()]
-    print(f"{len(arcs)} arcs in the model, {len(block)} port checks compared, tolerance {1000 * TOLERANCE:.0f} ps, "
+    print(f"{len(arcs)} arcs in the model, {judged} judged by {len(timed & modelled)} port checks, "
+          f"{len(left_out)} port checks without an arc under a delivered bound, tolerance {1000 * TOLERANCE:.0f} ps, "
           f"{len(through)} worst port paths through a memory")
     # a finding on a port that the pending list names is printed as listed, and leaves the check open
     open_items = set()
-    unlisted = []
+    unlisted = list(optimistic)
     for failure in failures:
         port = re.sub(r"\[\d+\]$", "", failure.split()[0].rstrip(":"))
         items = [item for item in listed if fnmatch.fnmatchcase(port, item)]

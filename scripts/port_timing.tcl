@@ -1,7 +1,8 @@
 # Port timing free of the port budgets, so that the block and its model compare under different SDC forms.
 # An input gives its worst slack with the input delay taken off (setup: slack + start arrival, hold: slack -
-# start arrival), an output its latest and earliest data arrival at the pin. One line per port, direction,
-# clock and check, and "none" where no path is timed.
+# start arrival), for each clock that captures it, and an output its latest and earliest data arrival at the
+# pin. One line per port, direction, check and clock, and "none" where no path is timed. The last field tells
+# whether set_max_delay alone times the paths of that line (bound), only some of them (mixed) or none (-).
 proc write_port_timing {file} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -15,11 +16,12 @@ proc write_port_timing {file} {
     set direction [get_property $port direction]
     foreach check {max min} {
       if {$direction eq "input"} {
-        set ends [find_timing_paths -from $port -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+        set ends [find_timing_paths -from $port -path_delay $check -group_path_count 100000 -endpoint_path_count 1]
       } else {
         set ends [find_timing_paths -to $port -path_delay $check -group_path_count 1 -endpoint_path_count 1]
       }
       set values [dict create]
+      set kinds [dict create]
       foreach end $ends {
         set clock [get_property $end endpoint_clock]
         set clock [expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}]
@@ -43,12 +45,15 @@ proc write_port_timing {file} {
             || ($direction eq "output" && (($check eq "max") == ($value > [dict get $values $clock])))} {
           dict set values $clock $value
         }
+        dict lappend kinds $clock [expr {[$end is_path_delay] ? "bound" : "-"}]
       }
       if {![dict size $values]} {
-        puts $out "$name $direction $check none -"
+        puts $out "$name $direction $check none - -"
       }
       dict for {clock value} $values {
-        puts $out [format "%s %s %s %s %.4f" $name $direction $check $clock $value]
+        set kind [lsort -unique [dict get $kinds $clock]]
+        if {[llength $kind] > 1} { set kind mixed }
+        puts $out [format "%s %s %s %s %.4f %s" $name $direction $check $clock $value $kind]
       }
     }
   }
@@ -81,4 +86,16 @@ proc write_port_slacks {file} {
     puts $out $line
   }
   close $out
+}
+
+# inputs that only set_max_delay times, whose arcs the timing models leave out
+proc bound_inputs {} {
+  set names {}
+  foreach port [all_inputs] {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $ends] && [lsearch -exact [lmap end $ends { $end is_path_delay }] 0] < 0} {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
 }
