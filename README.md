@@ -40,7 +40,7 @@ Figures are from run R08 at commit ed2f6a9 unless the row says otherwise.
 | Mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 19 of 20 | R08 |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches | R08 |
 | Power on the workload | 68.7 mW, 13.6 mW of it in the memories | R08 |
-| Hand-off views checked against the layout | SDC, models, abstract, SPEF and netlist within their tolerances, three listed misses | R08, `make views-check` |
+| Hand-off views checked against the layout | SDC, models, abstract, SPEF and netlist within their tolerances on the sign-off's parasitics, nothing listed | R08 layout, `make views-check` (`runs/views-checks.rst`) |
 
 ## Status
 
@@ -53,12 +53,12 @@ passes (R08); CI through placement with equivalence and the early sign-off.
 
 Open, each listed with its figure in `tb/pending`, `runs/` or the review table (`doc/design_review.rst`):
 
-- the lane capture window: lane 3 reaches 0.600 ns at the fast corner on the sign-off's parasitics, and the
-  delivered lane report on the flow's extraction reads lane 2 at 1.263 ns at the slow corner. With a slow-to-fast
-  ratio of 1.80 to 1.87, each lane has a band of 40 to 70 ps, which the router's turns move by up to 60 ps between
-  layouts (R5, W5, runs R07 and R08);
-- the timing models read the reset pins and `scan_in[2]` to `scan_in[6]` optimistic by the clock insertion, and the
-  flow's two-corner report reads shift hold at fast 18 ps better than the sign-off (listed misses of the views check);
+- the lane capture window: lane 3 reaches 0.600 ns at the fast corner on the sign-off's parasitics, in the
+  delivered lane report too. With a slow-to-fast ratio of 1.80 to 1.87, each lane has a band of 40 to 70 ps, which
+  the router's turns move by up to 60 ps between layouts (R5, W5, runs R07 and R08);
+- the views are timed with the kit's Liberty and the sign-off with other copies, so the delivered timing reads up to
+  72 ps below the sign-off's, and the flow's two-corner report reads shift hold at fast 18 ps better than a
+  one-corner session;
 - matching the dither response does not identify timing skew, so with skew and bandwidth mismatch the gain and
   timing spur rises from -39.0 to -34.6 dBc in the model (`model/converge.py`, W3);
 - IR drop at the chip's TopMetal2 crossings is an own estimate with ideal vias (W11), and no metal density fill is
@@ -86,10 +86,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan,
 outline and scan targets), equivalence of the placed netlist with the RTL, the early sign-off on the placed design and
 the reset X check. `make place` builds through detailed placement, `make gds views` through routing, the ECO, the GDS
-and the hand-off views, `make views-check` checks the views against the layout, `make checks` runs the own checks
-(reset X check, scan shift simulation), `make lane-report` gives the lane and core clock figures, and `make signoff`
-rebuilds everything, runs the whole sign-off and then the own checks, the checks of the views and the lane report on
-the sign-off's parasitics. While the lane window is listed, `make signoff` ends with the lane report's failure.
+and the hand-off views, which are written from a run of the sign-off's parasitics and slack checks in
+`build/parasitics` (`PARASITICS_DIR`). `make views-check` checks the views against the layout and that run, `make
+checks` runs the own checks (reset X check, scan shift simulation), `make lane-report` gives the lane and core clock
+figures, and `make signoff` rebuilds everything, runs the whole sign-off and then the own checks, the views and their
+checks on the parasitics of that run, and the lane report on the same. While the lane window is listed, `make signoff` ends with the lane report's failure.
 
 The project needs the machine's `signoff` command (the project's sign-off), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD for pictures and the lane report, KLayout, Verilator,
