@@ -75,10 +75,12 @@ $(VIEWS)/tiadc_cal.v: $(BUILD)/$(FINAL).odb
 	cp $(BUILD)/$(FINAL).v $@
 
 # parasitics of the final layout, as the sign-off extracts them
-# A run of the sign-off empties its folder first, so PARASITICS_DIR must be a folder of its own, or the out folder
-# of a whole run. The slack figures of the same run are what the constraints check compares with.
+# The slack figures of the same run are what the constraints check compares with. A run of the sign-off empties
+# its folder first, so only the build's own folder is filled here. Another PARASITICS_DIR, such as the out folder
+# of a whole run, is read as it is, and the views refuse it if its DEF is not the final layout's.
 SIGNOFF_CONFIG ?= signoff/tiadc_cal.toml
-PARASITICS_DIR ?= $(BUILD)/parasitics
+PARASITICS_OWN := $(BUILD)/parasitics
+PARASITICS_DIR ?= $(PARASITICS_OWN)
 PARASITICS_RUN := $(PARASITICS_DIR)/report.json
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
@@ -87,12 +89,18 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 .PHONY: parasitics
 parasitics: $(PARASITICS_RUN)
 
+ifeq ($(PARASITICS_DIR),$(PARASITICS_OWN))
 $(PARASITICS_RUN): $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack --out $(PARASITICS_DIR) -j $(THREADS) > $(BUILD)/parasitics.log 2>&1 \
 	  || { tail -20 $(BUILD)/parasitics.log; exit 1; }
 	tail -3 $(BUILD)/parasitics.log
+endif
 
-$(VIEWS)/tiadc_cal.%.spef: $(PARASITICS_RUN) $(BUILD)/$(FINAL).def flow/view_spef.py
+# the views follow the run they are read from, whichever folder it is in
+$(VIEW_CHECKS)/parasitics.stamp: $(PARASITICS_RUN) FORCE
+	$(call stamp,$(PARASITICS_RUN))
+
+$(VIEWS)/tiadc_cal.%.spef: $(VIEW_CHECKS)/parasitics.stamp $(BUILD)/$(FINAL).def flow/view_spef.py
 	@mkdir -p $(@D)
 	flow/view_spef.py $(PARASITICS_DIR)/parasitics/$(SIGNOFF_CORNER_$*).spef $@ --report $(PARASITICS_RUN) \
 	  --def $(BUILD)/$(FINAL).def
