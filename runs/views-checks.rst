@@ -135,6 +135,13 @@ Parasitics, the wrong corner: the delivered ``tiadc_cal.fast.spef`` compared as 
   ...
   FAIL build/views/tiadc_cal.fast.spef
 
+Parasitics, views left from another run: after views were written from R08's copy in
+``/var/cache/tiadc_cal/r08-signoff-parasitics``, ``make views-check`` on ``build/parasitics`` found the same values
+under another date. Since commit 70fa379 a stamp of the run's report writes the views again when the folder changes::
+
+  FAIL line 3: '*DATE "17:42:07 Sunday December 20, 2026"' for '*DATE "17:29:22 Sunday December 20, 2026"'
+  FAIL build/views/tiadc_cal.slow.spef
+
 Parasitics, a run on another layout: one digit of the DEF digest changed in a copy of the run's ``report.json``.
 The check fails, and ``flow/view_spef.py`` writes no view::
 
@@ -225,5 +232,8 @@ Open and unchecked
   delivered pin has two.
 - The flow's two-corner report still reads shift hold at fast 18 ps better than a one-corner session, and the ECO's
   hold repair sees that figure. The views no longer compare with it.
+- With ``PARASITICS_DIR`` set to R08's copy, the first version of the rule found that run older than the checked-out
+  configuration and ran ``--only parasitics,slack`` again into the copy. Its SPEF files came out equal but for the
+  date, with the same slack figures. Since commit 70fa379 only ``build/parasitics`` is filled by make.
 - The models were not read by a timer other than the flow's, and a chip-level route into the pins through the
   abstract's obstructions was not tried.
