@@ -15,6 +15,7 @@ gds: $(BUILD)/tiadc_cal.gds $(BUILD)/$(FINAL).png
 VIEW_CORNERS := slow typ fast
 VIEW_CHECKS := $(BUILD)/views_check
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal.$(corner).spef)
+VIEW_GDS ?= $(BUILD)/tiadc_cal.gds
 
 views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.v $(VIEW_SPEFS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal_$(corner).lib $(VIEWS)/tiadc_cal.func.$(corner).sdc \
@@ -54,15 +55,18 @@ $(BUILD)/tiadc_cal.gds: $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def flow/stream_
 $(BUILD)/tiadc_cal.model.sdc: $(FUNC_SDC)
 	grep -v 'set_driving_cell' $< > $@
 
-$(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/tiadc_cal.model.sdc $(VIEWS)/tiadc_cal.%.spef flow/views.tcl scripts/port_timing.tcl
+# the model leaves out the arcs of inputs that only set_max_delay times, whose bound the delivered SDC states
+$(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/tiadc_cal.model.sdc $(VIEWS)/tiadc_cal.%.spef flow/views.tcl \
+  scripts/port_timing.tcl flow/view_lib.py
 	@mkdir -p $(VIEW_CHECKS)
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lib_$*.log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) VIEW=$* VIEW_STAGE=$(FINAL))
+	flow/view_lib.py $(VIEW_CHECKS)/written_$*.lib $(VIEW_CHECKS)/block_$*.ports $@
 
 $(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl
 	@mkdir -p $(@D) $(VIEW_CHECKS)
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lef.log,VIEWS_DIR=$(VIEWS) VIEW=lef VIEW_STAGE=$(FINAL))
 
-$(VIEWS)/tiadc_cal.gds: $(BUILD)/tiadc_cal.gds
+$(VIEWS)/tiadc_cal.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -70,25 +74,48 @@ $(VIEWS)/tiadc_cal.v: $(BUILD)/$(FINAL).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/$(FINAL).v $@
 
-# parasitics of each corner, with the sign-off's capacitance factors written into the values
-SPEF_SCALE_slow := $(word 1,$(EXTRACT_CAP_SCALE))
-SPEF_SCALE_typ := 1
-SPEF_SCALE_fast := $(word 2,$(EXTRACT_CAP_SCALE))
+# parasitics of the final layout, as the sign-off extracts them
+# The slack figures of the same run are what the constraints check compares with. A run of the sign-off empties
+# its folder first, so only the build's own folder is filled here. Another PARASITICS_DIR, such as the out folder
+# of a whole run, is read as it is, and the views refuse it if its DEF is not the final layout's.
+SIGNOFF_CONFIG ?= signoff/tiadc_cal.toml
+PARASITICS_OWN := $(BUILD)/parasitics
+PARASITICS_DIR ?= $(PARASITICS_OWN)
+PARASITICS_RUN := $(PARASITICS_DIR)/report.json
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-$(VIEWS)/tiadc_cal.%.spef: $(BUILD)/$(FINAL).odb flow/view_spef.py
+.PHONY: parasitics
+parasitics: $(PARASITICS_RUN)
+
+ifeq ($(PARASITICS_DIR),$(PARASITICS_OWN))
+$(PARASITICS_RUN): $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack --out $(PARASITICS_DIR) -j $(THREADS) > $(BUILD)/parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/parasitics.log; exit 1; }
+	tail -3 $(BUILD)/parasitics.log
+endif
+
+# the views follow the run they are read from, whichever folder it is in
+$(VIEW_CHECKS)/parasitics.stamp: $(PARASITICS_RUN) FORCE
+	$(call stamp,$(PARASITICS_RUN))
+
+$(VIEWS)/tiadc_cal.%.spef: $(VIEW_CHECKS)/parasitics.stamp $(BUILD)/$(FINAL).def flow/view_spef.py
 	@mkdir -p $(@D)
-	flow/view_spef.py $(BUILD)/$(FINAL).spef $@ --scale $(SPEF_SCALE_$*)
+	flow/view_spef.py $(PARASITICS_DIR)/parasitics/$(SIGNOFF_CORNER_$*).spef $@ --report $(PARASITICS_RUN) \
+	  --def $(BUILD)/$(FINAL).def
 
 # constraints of each mode and corner, with every budget as a number
 define view_sdc
-$(VIEWS)/tiadc_cal.$(1).%.sdc: $(BUILD)/$(FINAL).odb constraints/tiadc_cal.$(1).sdc $(VIEWS)/tiadc_cal.%.spef flow/view_sdc.tcl
+$(VIEWS)/tiadc_cal.$(1).%.sdc: $(BUILD)/$(FINAL).odb constraints/tiadc_cal.$(1).sdc $(VIEWS)/tiadc_cal.%.spef flow/view_sdc.tcl \
+  scripts/port_timing.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	$$(call run_layout,flow/view_sdc.tcl,$(VIEW_CHECKS)/sdc_$(1)_$$*.log,VIEWS_DIR=$(VIEWS) MODE=$(1) CORNER=$$* VIEW_STAGE=$(FINAL))
 endef
 $(eval $(call view_sdc,func))
 $(eval $(call view_sdc,shift))
 
-# lane timing on the delivered parasitics
+# lane timing on the delivered parasitics, the sign-off's
 # The report fails while the lane window is a listed miss, and the view records that verdict. Its exit status goes
 # to lane_view.py, which fails the target on a crash or on a miss that is not listed.
 LANE_VIEW_SPEF := SPEF_SLOW=$(VIEWS)/tiadc_cal.slow.spef SPEF_TYP=$(VIEWS)/tiadc_cal.typ.spef SPEF_FAST=$(VIEWS)/tiadc_cal.fast.spef
@@ -97,7 +124,7 @@ $(VIEWS)/tiadc_cal.lanes.rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_r
 	@mkdir -p $(VIEW_CHECKS)
 	DESIGN=$(BUILD)/$(FINAL).def $(LANE_VIEW_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \
 	  > $(VIEW_CHECKS)/lanes.log 2>&1; scripts/lane_view.py $(VIEW_CHECKS)/lanes.log $$? $@ \
-	  --parasitics "tiadc_cal.slow.spef, tiadc_cal.typ.spef, tiadc_cal.fast.spef (the flow's extraction)"
+	  --parasitics "tiadc_cal.slow.spef, tiadc_cal.typ.spef, tiadc_cal.fast.spef (the sign-off's extraction)"
 
 # checks of the delivered views
 # Each writes its log in views_check and fails the target. The constraints must load without a warning after
@@ -107,9 +134,10 @@ $(VIEWS)/tiadc_cal.lanes.rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_r
 views-check: views-check-spef views-check-netlist views-check-abstract views-check-lib views-check-sdc
 
 views-check-spef: $(VIEW_SPEFS)
-	@$(foreach corner,$(VIEW_CORNERS),scripts/check_view_spef.py $(BUILD)/$(FINAL).spef $(VIEWS)/tiadc_cal.$(corner).spef \
-	  --scale $(SPEF_SCALE_$(corner)) > $(VIEW_CHECKS)/spef_$(corner).log 2>&1 \
-	  || { tail -20 $(VIEW_CHECKS)/spef_$(corner).log; exit 1; }; tail -2 $(VIEW_CHECKS)/spef_$(corner).log;)
+	@$(foreach corner,$(VIEW_CORNERS),scripts/check_view_spef.py $(PARASITICS_DIR)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	  $(VIEWS)/tiadc_cal.$(corner).spef --report $(PARASITICS_RUN) --def $(BUILD)/$(FINAL).def \
+	  > $(VIEW_CHECKS)/spef_$(corner).log 2>&1 || { tail -20 $(VIEW_CHECKS)/spef_$(corner).log; exit 1; }; \
+	  tail -2 $(VIEW_CHECKS)/spef_$(corner).log;)
 
 views-check-netlist: $(VIEWS)/tiadc_cal.v $(VIEWS)/tiadc_cal.lef
 	scripts/check_view_netlist.py $(VIEWS)/tiadc_cal.v $(BUILD)/$(FINAL).def $(VIEWS)/tiadc_cal.lef --fill-prefix FILLER_ \
@@ -122,7 +150,7 @@ views-check-abstract: $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.gds
 	tail -5 $(VIEW_CHECKS)/abstract.log
 
 # each mode and corner, the source constraints first as the reference
-VIEW_SDC_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) FLOW_REPORT=$(BUILD)/$(FINAL).timing.rpt
+VIEW_SDC_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) SIGNOFF_REPORT=$(PARASITICS_RUN)
 
 views-check-sdc: views
 	@failed=0; for mode in func shift; do for corner in $(VIEW_CORNERS); do \
@@ -134,12 +162,17 @@ views-check-sdc: views
 	  sed -n '/^mode /,$$p' $$log; \
 	done; done; exit $$failed
 
+# each corner: the model in a top of its own, then the block under the same delivered constraints, whose
+# set_max_delay bounds stand for the arcs that the model leaves out
 views-check-lib: views
 	@for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEW_CHECKS)/check_lib_$$corner.log; \
 	  $(call run_layout,scripts/model_port_timing.tcl,$$log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) CORNER=$$corner); \
+	  $(call run_layout,scripts/block_port_timing.tcl,$$log.block,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) \
+	    CORNER=$$corner VIEW_STAGE=$(FINAL)); \
 	  scripts/check_view_lib.py $(VIEWS)/tiadc_cal_$$corner.lib $(VIEW_CHECKS)/block_$$corner.ports \
-	    $(VIEW_CHECKS)/model_$$corner.ports > $(VIEW_CHECKS)/lib_compare_$$corner.log 2>&1 \
+	    $(VIEW_CHECKS)/model_$$corner.ports --bound $(VIEW_CHECKS)/bound_$$corner.ports \
+	    > $(VIEW_CHECKS)/lib_compare_$$corner.log 2>&1 \
 	    || { tail -30 $(VIEW_CHECKS)/lib_compare_$$corner.log; exit 1; }; \
 	  echo "$$corner: `grep -h '^largest' $(VIEW_CHECKS)/lib_compare_$$corner.log`"; tail -2 $(VIEW_CHECKS)/lib_compare_$$corner.log; \
 	done
