@@ -1,8 +1,6 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(BUILD_DIR)
 set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
-set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set_thread_count $::env(THREADS)
 
 read_db $build/$::env(VIEW_STAGE).odb
@@ -16,10 +14,8 @@ if {$view eq "lef"} {
 # with several corners loaded, the fast model would take the slow clock-to-output
 set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $names $view] cells memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$memories.lib
-}
+source flow/libraries.tcl
+read_corner_libraries $view
 
 # the constraints without the slow library's driving cell, which would enter every arc of the model
 set ::clock_tree_built 1

@@ -1,18 +1,14 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(BUILD_DIR)
 set views $::env(VIEWS_DIR)
 set check $::env(CHECK_DIR)
 set corner $::env(CORNER)
-set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
 # the routed block under the delivered constraints, as its model is timed
 read_db $build/$::env(VIEW_STAGE).odb
 set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $names $corner] cells memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$memories.lib
-}
+source flow/libraries.tcl
+read_corner_libraries $corner
 read_spef $views/tiadc_cal.$corner.spef
 puts "views loaded from here"
 read_sdc $check/model_$corner.sdc

@@ -1,11 +1,11 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set signoff_report $::env(SIGNOFF_REPORT)
 set check $::env(CHECK_DIR)
-set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set tolerance 0.005
 
 proc fail {message} {
@@ -17,10 +17,8 @@ proc fail {message} {
 source flow/lef.tcl
 set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $names $corner] cells memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$memories.lib
-}
+source flow/libraries.tcl
+read_corner_libraries $corner
 puts "views loaded from here"
 read_verilog $views/tiadc_cal.v
 link_design tiadc_cal
@@ -90,9 +88,7 @@ close $in
 close $seen
 
 # against the sign-off's figures, from the run that extracted the delivered parasitics
-# The sign-off reads other copies of the cell and memory Liberty than the kit's, which the views and this session
-# read, so its figures differ. A scene may read worse here, never better. The sign-off gives no total negative
-# slack, only that no slack is negative.
+# The sign-off gives no total negative slack, only that no slack is negative.
 if {![file exists $signoff_report]} { fail "missing $signoff_report" }
 set in [open $signoff_report]
 set text [read $in]
@@ -112,14 +108,6 @@ proc compare {names figures expected} {
   return [expr {[llength $misses] ? "FAIL [join $misses {, }] beyond $::tolerance ns" : "PASS"}]
 }
 
-proc no_better {names figures limits} {
-  set misses {}
-  foreach name $names view $figures limit $limits {
-    if {$view - $limit > $::tolerance} { lappend misses $name }
-  }
-  return [expr {[llength $misses] ? "FAIL [join $misses {, }] better by more than $::tolerance ns" : "PASS"}]
-}
-
 # a miss against the sign-off's figures that the pending list names leaves the check open
 set listed 0
 set in [open tb/pending]
@@ -132,7 +120,7 @@ puts [format "%-6s %-6s %-11s %9s %9s %9s  %s" mode corner source "wns ns" "tns 
 puts [format "%-6s %-6s %-11s %9.3f %9.3f %9.3f" $mode $corner view {*}$figures]
 set against_source [compare {wns tns hold} $figures $reference]
 puts [format "%-6s %-6s %-11s %9.3f %9.3f %9.3f  %s" $mode $corner constraints {*}$reference $against_source]
-set against_signoff [no_better {wns hold} [list [lindex $figures 0] [lindex $figures 2]] $signoff]
+set against_signoff [compare {wns hold} [list [lindex $figures 0] [lindex $figures 2]] $signoff]
 if {$listed && $against_signoff ne "PASS"} { set against_signoff "LISTED [string range $against_signoff 5 end]" }
 puts [format "%-6s %-6s %-11s %9.3f %9s %9.3f  %s" $mode $corner sign-off $signoff_wns - $signoff_hold $against_signoff]
 puts [format "ports: largest slack difference %.4f ns" $worst_port]
