@@ -25,9 +25,9 @@ ci-flow: $(BUILD)/7_global.odb $(BUILD)/7_global.func.checked $(BUILD)/7_global.
 early: $(BUILD)/7_global.def
 	signoff run signoff/tiadc_cal.toml --early $(BUILD)/7_global.def
 
-SIGNOFF_OUT := $(BUILD)/signoff/tiadc_cal
-SIGNOFF_SPEF = SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+# the delivered configuration: release 1.0 with the lane trim and fill
+SIGNOFF_CONFIG := signoff/tiadc_cal_eco.toml
+SIGNOFF_OUT := $(BUILD)/signoff/tiadc_cal-eco
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
 # that run, and the lane report on the same
@@ -36,12 +36,13 @@ signoff: gds
 	$(MAKE) checks
 	$(MAKE) views PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) views-check PARASITICS_DIR=$(SIGNOFF_OUT)
-	$(MAKE) lane-report LANE_SPEF="$(SIGNOFF_SPEF)"
+	$(MAKE) lane-report PARASITICS_DIR=$(SIGNOFF_OUT)
 
 # what every landing must pass: the sign-off's source checks, the flow through placement with its gates,
 # equivalence of the placed netlist with the RTL, and the early sign-off on the placed design
 ci:
 	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -136,10 +137,14 @@ include flow/backend.mk
 # lane trim after release 1.0
 include flow/trim.mk
 
-# lane and core clock figures on the final layout, by default on the flow's own extraction
-LANE_SPEF ?= SPEF_SLOW=$(BUILD)/$(FINAL).slow.spef SPEF_TYP=$(BUILD)/$(FINAL).spef SPEF_FAST=$(BUILD)/$(FINAL).fast.spef
+# lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
+# and with the kit's release, both of which must pass
+LANE_SPEF = SPEF_SLOW=$(PARASITICS_DIR)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(PARASITICS_DIR)/parasitics/typ_1p20V_25C.spef \
+  SPEF_FAST=$(PARASITICS_DIR)/parasitics/fast_1p32V_m40C.spef
 
-lane-report: $(BUILD)/$(FINAL).def $(BUILD)/$(FINAL).spef
-	DESIGN=$(BUILD)/$(FINAL).def $(LANE_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \
-	  > $(BUILD)/lane_report.log 2>&1 || { tail -40 $(BUILD)/lane_report.log; exit 1; }
-	tail -40 $(BUILD)/lane_report.log
+lane-report: $(BUILD)/$(FINAL).def $(PARASITICS_RUN)
+	@failed=0; for libraries in signoff kit; do \
+	  LIBRARIES=$$libraries DESIGN=$(BUILD)/$(FINAL).def $(LANE_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) \
+	    scripts/lane_report.tcl > $(BUILD)/lane_report_$$libraries.log 2>&1 || failed=1; \
+	  sed -n '/^libraries:/p;/^lane /,$$p' $(BUILD)/lane_report_$$libraries.log; \
+	done; exit $$failed

@@ -1,5 +1,6 @@
 KLAYOUT ?= klayout
-FINAL := 13_eco
+RELEASE_1_0 := 13_eco
+FINAL := 14_trim
 VIEWS := $(BUILD)/views
 BACKEND_COMMON := $(LAYOUT_COMMON) $(SHIFT_SDC) flow/scenes.tcl flow/extraction.tcl $(CAPTURE_WIRE_HOOK) \
   $(EXTRACTION_RULES_HOOK)
@@ -10,16 +11,16 @@ cts: $(BUILD)/9_cts.odb $(BUILD)/9_cts.png
 
 route: $(BUILD)/11_route.odb
 
-gds: $(BUILD)/tiadc_cal.gds $(BUILD)/$(FINAL).png
+gds: $(BUILD)/tiadc_cal_eco.gds $(BUILD)/$(FINAL).png
 
 VIEW_CORNERS := slow typ fast
 VIEW_CHECKS := $(BUILD)/views_check
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal.$(corner).spef)
-VIEW_GDS ?= $(BUILD)/tiadc_cal.gds
+VIEW_GDS ?= $(BUILD)/tiadc_cal_eco.gds
 
 views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.v $(VIEW_SPEFS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal_$(corner).lib $(VIEWS)/tiadc_cal.func.$(corner).sdc \
-  $(VIEWS)/tiadc_cal.shift.$(corner).sdc) $(VIEWS)/tiadc_cal.lanes.rpt
+  $(VIEWS)/tiadc_cal.shift.$(corner).sdc) $(VIEWS)/tiadc_cal.lanes.rpt $(VIEWS)/tiadc_cal.lanes_kit.rpt
 
 # clock trees, then routing in two steps, fill and the last repair on extracted wires
 define backend_step
@@ -46,10 +47,14 @@ $(BUILD)/13_eco.def $(BUILD)/13_eco.v $(BUILD)/13_eco.spef: $(BUILD)/13_eco.odb
 $(BUILD)/9_cts.png: $(BUILD)/9_cts.odb
 $(BUILD)/$(FINAL).png: $(BUILD)/$(FINAL).odb
 
-# stream out, with the cells' layouts merged in
-$(BUILD)/tiadc_cal.gds: $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def flow/stream_gds.py
-	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design_def=$(BUILD)/$(FINAL).def -rd out_gds=$@ > $(BUILD)/gds.log 2>&1 \
+# stream out, with the cells' layouts merged in: release 1.0's layout, and the trimmed one that the fill starts from
+$(BUILD)/tiadc_cal.gds: $(BUILD)/$(RELEASE_1_0).odb $(BUILD)/$(RELEASE_1_0).def flow/stream_gds.py
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design_def=$(BUILD)/$(RELEASE_1_0).def -rd out_gds=$@ > $(BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+$(BUILD)/$(FINAL).gds: $(BUILD)/$(FINAL).odb flow/stream_gds.py
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design_def=$(BUILD)/$(FINAL).def -rd out_gds=$@ > $(BUILD)/$(FINAL).gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(FINAL).gds.log; exit 1; }
 
 # hand-off views, one timing corner a session
 $(BUILD)/tiadc_cal.model.sdc: $(FUNC_SDC)
@@ -78,7 +83,6 @@ $(VIEWS)/tiadc_cal.v: $(BUILD)/$(FINAL).odb
 # The slack figures of the same run are what the constraints check compares with. A run of the sign-off empties
 # its folder first, so only the build's own folder is filled here. Another PARASITICS_DIR, such as the out folder
 # of a whole run, is read as it is, and the views refuse it if its DEF is not the final layout's.
-SIGNOFF_CONFIG ?= signoff/tiadc_cal.toml
 PARASITICS_OWN := $(BUILD)/parasitics
 PARASITICS_DIR ?= $(PARASITICS_OWN)
 PARASITICS_RUN := $(PARASITICS_DIR)/report.json
@@ -115,16 +119,23 @@ endef
 $(eval $(call view_sdc,func))
 $(eval $(call view_sdc,shift))
 
-# lane timing on the delivered parasitics, the sign-off's
+# lane timing on the delivered parasitics, the sign-off's, with the sign-off's libraries and with the kit's release
 # The report fails while the lane window is a listed miss, and the view records that verdict. Its exit status goes
 # to lane_view.py, which fails the target on a crash or on a miss that is not listed.
 LANE_VIEW_SPEF := SPEF_SLOW=$(VIEWS)/tiadc_cal.slow.spef SPEF_TYP=$(VIEWS)/tiadc_cal.typ.spef SPEF_FAST=$(VIEWS)/tiadc_cal.fast.spef
+LANE_VIEW_signoff := lanes
+LANE_VIEW_kit := lanes_kit
 
-$(VIEWS)/tiadc_cal.lanes.rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_report.tcl scripts/lane_view.py tb/pending
+define lane_view
+$(VIEWS)/tiadc_cal.$(LANE_VIEW_$(1)).rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_report.tcl flow/libraries.tcl \
+  scripts/lane_view.py tb/pending
 	@mkdir -p $(VIEW_CHECKS)
-	DESIGN=$(BUILD)/$(FINAL).def $(LANE_VIEW_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl \
-	  > $(VIEW_CHECKS)/lanes.log 2>&1; scripts/lane_view.py $(VIEW_CHECKS)/lanes.log $$? $@ \
+	LIBRARIES=$(1) DESIGN=$(BUILD)/$(FINAL).def $(LANE_VIEW_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) \
+	  scripts/lane_report.tcl > $(VIEW_CHECKS)/$(LANE_VIEW_$(1)).log 2>&1; scripts/lane_view.py $(VIEW_CHECKS)/$(LANE_VIEW_$(1)).log $$$$? $$@ \
 	  --parasitics "tiadc_cal.slow.spef, tiadc_cal.typ.spef, tiadc_cal.fast.spef (the sign-off's extraction)"
+endef
+$(eval $(call lane_view,signoff))
+$(eval $(call lane_view,kit))
 
 # checks of the delivered views
 # Each writes its log in views_check and fails the target. The constraints must load without a warning after

@@ -21,18 +21,13 @@ if {[file extension $design] eq ".odb"} {
 }
 
 # corners
+source flow/libraries.tcl
 set corners {slow typ fast}
 define_corners {*}$corners
-foreach {corner cells memories} {
-  slow slow_1p08V_125C slow_1p08V_125C
-  typ typ_1p20V_25C typ_1p20V_25C
-  fast fast_1p32V_m40C fast_1p32V_m55C
-} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-  foreach macro $macro_masters {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$memories.lib
-  }
+foreach corner $corners {
+  read_corner_libraries $corner -corner $corner
 }
+puts "libraries: $library_set"
 
 read_sdc $sdc
 set_propagated_clock [all_clocks]

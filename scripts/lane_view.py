@@ -34,7 +34,11 @@ def main():
 
     with open(options.output, "w") as out:
         out.write("tiadc_cal lane and core clock timing, final layout\n")
-        out.write(f"parasitics: {options.parasitics}\n\n")
+        out.write(f"parasitics: {options.parasitics}\n")
+        libraries = next((line for line in lines if line.startswith("libraries: ")), None)
+        if libraries is None:
+            sys.exit(f"lane report: no libraries line in {options.log}")
+        out.write(libraries + "\n\n")
         out.write("\n".join(lines[start:]) + "\n\n")
         out.write(f"verdict: {verdict}\n")
     print(f"lane report: {verdict}")
