@@ -37,6 +37,11 @@ run_layout = BUILD_DIR=$(BUILD) $(3) $(LAYOUT) -exit -no_splash -threads $(THREA
 run_picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) $(3) $(PICTURE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
 
+# extraction as the sign-off runs it, with OpenRCX in OpenROAD
+# laypnr's own extraction of the R08 layout differs from the sign-off's parasitics, which OpenROAD's matches exactly
+run_extraction = BUILD_DIR=$(BUILD) $(3) $(PICTURE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+
 # equivalence of the last netlist of the CI flow with the RTL
 # the checker refuses a path through a symbolic link, so the folder is resolved
 EQUIV_NETLIST = $(BUILD)/8_detail.v
