@@ -21,3 +21,45 @@ $(FILL_DENSITY): $(FILL_GDS_OUT) flow/density_table.py
 	  || { cat $@.new; mv $@.new $(basename $@).failed.rpt; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# Fill's effect on timing: the layout extracted as the sign-off extracts it, once as it is and once with the fill of
+# Metal1 to TopMetal1 as grounded metal, then timed in both modes at the slow and fast corners and in the lane report.
+# The table fails when a lane figure moves by more than 5 ps.
+FILL_EFFECT := $(BUILD)/fill_effect
+FILL_EFFECT_RUN = DESIGN=$(FILL_DEF) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_CAP_SCALE="$(EXTRACT_CAP_SCALE)"
+
+.PHONY: fill-effect
+fill-effect: $(FILL_EFFECT)/fill_effect.rpt
+
+$(FILL_EFFECT)/fill.boxes: $(FILL_GDS_OUT) scripts/fill_shapes.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/fill_shapes.py $< $@
+
+$(FILL_EFFECT)/nofill.spef: $(FILL_DEF) scripts/fill_effect.tcl flow/extraction.tcl
+	@mkdir -p $(@D)
+	$(call run_extraction,scripts/fill_effect.tcl,$(FILL_EFFECT)/nofill.extract.log,$(FILL_EFFECT_RUN) STEP=extract SPEF=$@)
+
+$(FILL_EFFECT)/fill.spef: $(FILL_DEF) $(FILL_EFFECT)/fill.boxes scripts/fill_effect.tcl flow/extraction.tcl
+	$(call run_extraction,scripts/fill_effect.tcl,$(FILL_EFFECT)/fill.extract.log,$(FILL_EFFECT_RUN) STEP=extract SPEF=$@ \
+	  FILL_BOXES=$(FILL_EFFECT)/fill.boxes)
+
+$(FILL_EFFECT)/%.slack: $(FILL_EFFECT)/%.spef scripts/fill_effect.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@rm -f $@.new
+	@for mode in func shift; do for corner in slow fast; do \
+	  log=$(FILL_EFFECT)/$*.$$mode.$$corner.log; \
+	  $(call run_layout,scripts/fill_effect.tcl,$$log,$(FILL_EFFECT_RUN) STEP=timing MODE=$$mode CORNER=$$corner \
+	    SPEF=$(FILL_EFFECT)/$*.$$corner.spef); \
+	  grep '^slack ' $$log >> $@.new; \
+	done; done
+	mv $@.new $@
+
+# the lane report fails while lane 3 is a listed miss, so its table is read whatever its status
+$(FILL_EFFECT)/%.lanes: $(FILL_EFFECT)/%.spef scripts/lane_report.tcl
+	-DESIGN=$(FILL_DEF) SPEF_SLOW=$(FILL_EFFECT)/$*.slow.spef SPEF_TYP=$< SPEF_FAST=$(FILL_EFFECT)/$*.fast.spef \
+	  $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl > $@ 2>&1
+
+$(FILL_EFFECT)/fill_effect.rpt: $(foreach case,nofill fill,$(FILL_EFFECT)/$(case).slack $(FILL_EFFECT)/$(case).lanes) \
+  scripts/fill_effect_table.py
+	scripts/fill_effect_table.py $(FILL_EFFECT) > $@.new || { cat $@.new; mv $@.new $(basename $@).failed.rpt; exit 1; }
+	mv $@.new $@
+	cat $@
