@@ -1,17 +1,21 @@
 # metal, active and poly fill of the streamed layout, with its density before and after
-# FILL_KEEPOUT is the margin in um around the lane capture branches and data nets, on their own metal layers and
-# those just above and below, where no fill is drawn.
+# FILL_KEEPOUT is the margin in um around the lane capture branches and data nets where no fill is drawn, on their
+# own metal layers and FILL_KEEPOUT_LAYERS layers above and below. With 4 um over one layer, fill two layers away
+# from the capture wires moved lanes 1 and 2 by up to 18 ps at the slow corner. At 10 um over two layers no lane
+# figure moves by more than 1 ps.
 FILL_GDS_IN ?= $(BUILD)/tiadc_cal.gds
 FILL_DEF ?= $(BUILD)/$(FINAL).def
 FILL_GDS_OUT ?= $(BUILD)/tiadc_cal.filled.gds
-FILL_KEEPOUT ?= 4.0
+FILL_KEEPOUT ?= 10
+FILL_KEEPOUT_LAYERS ?= 2
 FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
 
 .PHONY: fill
 fill: $(FILL_GDS_OUT) $(FILL_DENSITY)
 
 $(FILL_GDS_OUT): $(FILL_GDS_IN) $(FILL_DEF) flow/fill_gds.py
-	$(PYTHON_EXE) flow/fill_gds.py $(FILL_GDS_IN) $(FILL_DEF) $@ --keepout $(FILL_KEEPOUT) --threads $(THREADS) \
+	$(PYTHON_EXE) flow/fill_gds.py $(FILL_GDS_IN) $(FILL_DEF) $@ --keepout $(FILL_KEEPOUT) \
+	  --keepout-layers $(FILL_KEEPOUT_LAYERS) --threads $(THREADS) \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 	tail -12 $(basename $@).log
 

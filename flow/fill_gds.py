@@ -365,7 +365,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("out")
-    parser.add_argument("--keepout", type=float, default=4.0, help="margin around the lane nets and cells, um")
+    parser.add_argument("--keepout", type=float, default=10.0, help="margin around the lane nets and cells, um")
+    parser.add_argument("--keepout-layers", type=int, default=2, help="metal layers above and below the lane nets kept clear")
     parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
     started = time.time()
@@ -406,21 +407,21 @@ def main():
             if index is not None and not view.bbox_per_layer(index).empty():
                 macro_outlines.setdefault(layer, pya.Region()).insert(component_box(design, macros, name))
 
-    # lane keep-out: the nets' shapes on their own layer and those just above and below, and the cells on Metal1
-    # and Metal2, each grown by the margin
+    # lane keep-out: the nets' shapes on their own layer and on the given number of layers above and below, and the
+    # cells on Metal1 and Metal2, each grown by the margin
     lanes, lane_nets, lane_cells = lane_selection(design)
     shapes = net_shapes(options.def_file, lane_nets)
     margin = micron(options.keepout)
     for position, layer in enumerate(metals):
         region = pya.Region()
-        for neighbour in metals[max(0, position - 1):position + 2]:
+        for neighbour in metals[max(0, position - options.keepout_layers):position + options.keepout_layers + 1]:
             region += shapes[neighbour]
         keepouts[layer] = region.sized(margin)
     cells = pya.Region([component_box(design, macros, name) for name in lane_cells]).sized(margin)
     keepouts["Metal1"] += cells
     keepouts["Metal2"] += cells
     print(f"lanes {', '.join(map(str, lanes))}: {len(lane_nets)} nets and {len(lane_cells)} cells kept {options.keepout} um "
-          f"clear of fill on their layers and those next to them")
+          f"clear of fill on their layers and {options.keepout_layers} above and below")
 
     with tempfile.TemporaryDirectory() as folder:
         work = folder
