@@ -33,6 +33,8 @@ class FillLayer:
 # rule's least spacing plus a little and widens until the layer's density comes down to its target, so that the
 # upper metals get no more fill than they need. Activ and Metal1 cannot reach their targets and take the densest fill.
 # The tiles of Metal1 are 2.0 um high so that one row fits between the rails of a row of filler cells.
+# GatPoly has no fill. The cells keep it above the kit's floor of 15%, and the free places outside them go to Activ,
+# which is short of its own floor without fill.
 layer_settings = [
     FillLayer("Activ", [(4.9, 4.9), (4.9, 2.0), (2.0, 2.0), (1.2, 1.2)], 0.45, 0.42, 0.45),
     FillLayer("Metal1", [(4.9, 4.9), (4.9, 2.0), (2.0, 2.0), (4.9, 1.2), (1.2, 1.2)], 0.45, 0.42, 0.45),
@@ -255,7 +257,7 @@ def layer_region(name, datatype=drawing, near=None):
 def allowed_region(settings):
     name = settings.name
     inside = die.sized(-micron(settings.clearance))
-    if name in ("Activ", "GatPoly"):
+    if name == "Activ":
         # no device layer over a cell, so only the shapes next to the free area count
         free = inside - cell_outlines
         near = free.sized(micron(2.0))
