@@ -1,0 +1,69 @@
+# metal, active and poly fill of the streamed layout, with its density before and after
+# FILL_KEEPOUT is the margin in um around the lane capture branches and data nets where no fill is drawn, on their
+# own metal layers and FILL_KEEPOUT_LAYERS layers above and below. With 4 um over one layer, fill two layers away
+# from the capture wires moved lanes 1 and 2 by up to 18 ps at the slow corner. At 10 um over two layers no lane
+# figure moves by more than 1 ps.
+FILL_GDS_IN ?= $(BUILD)/tiadc_cal.gds
+FILL_DEF ?= $(BUILD)/$(FINAL).def
+FILL_GDS_OUT ?= $(BUILD)/tiadc_cal.filled.gds
+FILL_KEEPOUT ?= 10
+FILL_KEEPOUT_LAYERS ?= 2
+FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
+
+.PHONY: fill
+fill: $(FILL_GDS_OUT) $(FILL_DENSITY)
+
+$(FILL_GDS_OUT): $(FILL_GDS_IN) $(FILL_DEF) flow/fill_gds.py
+	$(PYTHON_EXE) flow/fill_gds.py $(FILL_GDS_IN) $(FILL_DEF) $@ --keepout $(FILL_KEEPOUT) \
+	  --keepout-layers $(FILL_KEEPOUT_LAYERS) --threads $(THREADS) \
+	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	tail -12 $(basename $@).log
+
+# the table fails the target when a layer is outside the kit's limits after fill, and is kept beside it to read
+$(FILL_DENSITY): $(FILL_GDS_OUT) flow/density_table.py
+	$(PYTHON_EXE) flow/density_table.py $(FILL_GDS_IN) $(FILL_GDS_OUT) --threads $(THREADS) > $@.new 2>&1 \
+	  || { cat $@.new; mv $@.new $(basename $@).failed.rpt; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Fill's effect on timing: the layout extracted as the sign-off extracts it, once as it is and once with the fill of
+# Metal1 to TopMetal1 as grounded metal, then timed in both modes at the slow and fast corners and in the lane report.
+# The table fails when a lane figure moves by more than 5 ps.
+FILL_EFFECT := $(BUILD)/fill_effect
+FILL_EFFECT_RUN = DESIGN=$(FILL_DEF) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_CAP_SCALE="$(EXTRACT_CAP_SCALE)"
+
+.PHONY: fill-effect
+fill-effect: $(FILL_EFFECT)/fill_effect.rpt
+
+$(FILL_EFFECT)/fill.boxes: $(FILL_GDS_OUT) scripts/fill_shapes.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/fill_shapes.py $< $@
+
+$(FILL_EFFECT)/nofill.spef: $(FILL_DEF) scripts/fill_effect.tcl flow/extraction.tcl
+	@mkdir -p $(@D)
+	$(call run_extraction,scripts/fill_effect.tcl,$(FILL_EFFECT)/nofill.extract.log,$(FILL_EFFECT_RUN) STEP=extract SPEF=$@)
+
+$(FILL_EFFECT)/fill.spef: $(FILL_DEF) $(FILL_EFFECT)/fill.boxes scripts/fill_effect.tcl flow/extraction.tcl
+	$(call run_extraction,scripts/fill_effect.tcl,$(FILL_EFFECT)/fill.extract.log,$(FILL_EFFECT_RUN) STEP=extract SPEF=$@ \
+	  FILL_BOXES=$(FILL_EFFECT)/fill.boxes)
+
+$(FILL_EFFECT)/%.slack: $(FILL_EFFECT)/%.spef scripts/fill_effect.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@rm -f $@.new
+	@for mode in func shift; do for corner in slow fast; do \
+	  log=$(FILL_EFFECT)/$*.$$mode.$$corner.log; \
+	  $(call run_layout,scripts/fill_effect.tcl,$$log,$(FILL_EFFECT_RUN) STEP=timing MODE=$$mode CORNER=$$corner \
+	    SPEF=$(FILL_EFFECT)/$*.$$corner.spef); \
+	  grep '^slack ' $$log >> $@.new; \
+	done; done
+	mv $@.new $@
+
+# the lane report fails while lane 3 is a listed miss, so its table is read whatever its status
+$(FILL_EFFECT)/%.lanes: $(FILL_EFFECT)/%.spef scripts/lane_report.tcl
+	-DESIGN=$(FILL_DEF) SPEF_SLOW=$(FILL_EFFECT)/$*.slow.spef SPEF_TYP=$< SPEF_FAST=$(FILL_EFFECT)/$*.fast.spef \
+	  $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl > $@ 2>&1
+
+$(FILL_EFFECT)/fill_effect.rpt: $(foreach case,nofill fill,$(FILL_EFFECT)/$(case).slack $(FILL_EFFECT)/$(case).lanes) \
+  scripts/fill_effect_table.py
+	scripts/fill_effect_table.py $(FILL_EFFECT) > $@.new || { cat $@.new; mv $@.new $(basename $@).failed.rpt; exit 1; }
+	mv $@.new $@
+	cat $@
