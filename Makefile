@@ -134,8 +134,9 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # clock trees, routing, GDS and views
 include flow/backend.mk
 
-# lane trim after release 1.0
+# lane trim after release 1.0, and fill of the delivered layout
 include flow/trim.mk
+include flow/fill.mk
 
 # lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
 # and with the kit's release, both of which must pass

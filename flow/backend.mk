@@ -67,9 +67,11 @@ $(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/tiadc_cal.model.sdc $(V
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lib_$*.log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) VIEW=$* VIEW_STAGE=$(FINAL))
 	flow/view_lib.py $(VIEW_CHECKS)/written_$*.lib $(VIEW_CHECKS)/block_$*.ports $@
 
-$(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl
+# the abstract obstructs TopMetal2 only between the channels that the fill leaves for the chip's straps
+$(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl $(TM2_CHANNELS) flow/view_lef_channels.py
 	@mkdir -p $(@D) $(VIEW_CHECKS)
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lef.log,VIEWS_DIR=$(VIEWS) VIEW=lef VIEW_STAGE=$(FINAL))
+	flow/view_lef_channels.py $@ $(TM2_CHANNELS)
 
 $(VIEWS)/tiadc_cal.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
@@ -155,8 +157,9 @@ views-check-netlist: $(VIEWS)/tiadc_cal.v $(VIEWS)/tiadc_cal.lef
 	  > $(VIEW_CHECKS)/netlist.log 2>&1 || { tail -20 $(VIEW_CHECKS)/netlist.log; exit 1; }
 	tail -2 $(VIEW_CHECKS)/netlist.log
 
-views-check-abstract: $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.gds
+views-check-abstract: $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.gds $(TM2_CHANNELS)
 	$(PYTHON_EXE) scripts/check_view_abstract.py $(VIEWS)/tiadc_cal.lef $(BUILD)/$(FINAL).def $(VIEWS)/tiadc_cal.gds \
+	  --channels $(TM2_CHANNELS) \
 	  > $(VIEW_CHECKS)/abstract.log 2>&1 || { tail -20 $(VIEW_CHECKS)/abstract.log; exit 1; }
 	tail -5 $(VIEW_CHECKS)/abstract.log
 

@@ -3,21 +3,30 @@
 # own metal layers and FILL_KEEPOUT_LAYERS layers above and below. With 4 um over one layer, fill two layers away
 # from the capture wires moved lanes 1 and 2 by up to 18 ps at the slow corner. At 10 um over two layers no lane
 # figure moves by more than 1 ps.
-FILL_GDS_IN ?= $(BUILD)/tiadc_cal.gds
+# The kit's TopMetal2 density of 25% needs fill on that layer too, although the chip runs its supply straps on it
+# across the block. TopMetal2 fill therefore leaves TM2_CHANNELS free, one channel of TM2_CHANNEL_WIDTH um for each of
+# TM2_STRAPS straps of each net, and the abstract obstructs TopMetal2 only between them.
+FILL_GDS_IN ?= $(BUILD)/$(FINAL).gds
 FILL_DEF ?= $(BUILD)/$(FINAL).def
-FILL_GDS_OUT ?= $(BUILD)/tiadc_cal.filled.gds
+FILL_GDS_OUT ?= $(BUILD)/tiadc_cal_eco.gds
 FILL_KEEPOUT ?= 10
 FILL_KEEPOUT_LAYERS ?= 2
 FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
+TM2_CHANNELS := $(BUILD)/tm2_channels.txt
+TM2_STRAPS ?= 6
+TM2_CHANNEL_WIDTH ?= 30
 
 .PHONY: fill
 fill: $(FILL_GDS_OUT) $(FILL_DENSITY)
 
-$(FILL_GDS_OUT): $(FILL_GDS_IN) $(FILL_DEF) flow/fill_gds.py
+$(TM2_CHANNELS): $(FILL_DEF) flow/tm2_channels.py
+	flow/tm2_channels.py $(FILL_DEF) $@ --straps $(TM2_STRAPS) --width $(TM2_CHANNEL_WIDTH)
+
+$(FILL_GDS_OUT): $(FILL_GDS_IN) $(FILL_DEF) $(TM2_CHANNELS) flow/fill_gds.py
 	$(PYTHON_EXE) flow/fill_gds.py $(FILL_GDS_IN) $(FILL_DEF) $@ --keepout $(FILL_KEEPOUT) \
-	  --keepout-layers $(FILL_KEEPOUT_LAYERS) --threads $(THREADS) \
+	  --keepout-layers $(FILL_KEEPOUT_LAYERS) --tm2-channels $(TM2_CHANNELS) --threads $(THREADS) \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
-	tail -12 $(basename $@).log
+	tail -13 $(basename $@).log
 
 # the table fails the target when a layer is outside the kit's limits after fill, and is kept beside it to read
 $(FILL_DENSITY): $(FILL_GDS_OUT) flow/density_table.py
@@ -57,12 +66,18 @@ $(FILL_EFFECT)/%.slack: $(FILL_EFFECT)/%.spef scripts/fill_effect.tcl $(FUNC_SDC
 	done; done
 	mv $@.new $@
 
-# the lane report fails while lane 3 is a listed miss, so its table is read whatever its status
-$(FILL_EFFECT)/%.lanes: $(FILL_EFFECT)/%.spef scripts/lane_report.tcl
-	-DESIGN=$(FILL_DEF) SPEF_SLOW=$(FILL_EFFECT)/$*.slow.spef SPEF_TYP=$< SPEF_FAST=$(FILL_EFFECT)/$*.fast.spef \
-	  $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl > $@ 2>&1
+# the lane report with the sign-off's libraries and with the kit's; the table judges the figures, so a lane out of
+# its window with fill is read as moved, whatever the report's status
+define fill_lanes
+$(FILL_EFFECT)/%.$(2): $(FILL_EFFECT)/%.spef scripts/lane_report.tcl flow/libraries.tcl
+	-LIBRARIES=$(1) DESIGN=$(FILL_DEF) SPEF_SLOW=$(FILL_EFFECT)/$$*.slow.spef SPEF_TYP=$$< SPEF_FAST=$(FILL_EFFECT)/$$*.fast.spef \
+	  $(PICTURE) -exit -no_splash -threads $(THREADS) scripts/lane_report.tcl > $$@ 2>&1
+endef
+$(eval $(call fill_lanes,signoff,lanes))
+$(eval $(call fill_lanes,kit,lanes_kit))
 
-$(FILL_EFFECT)/fill_effect.rpt: $(foreach case,nofill fill,$(FILL_EFFECT)/$(case).slack $(FILL_EFFECT)/$(case).lanes) \
+$(FILL_EFFECT)/fill_effect.rpt: $(foreach case,nofill fill,$(FILL_EFFECT)/$(case).slack $(FILL_EFFECT)/$(case).lanes \
+  $(FILL_EFFECT)/$(case).lanes_kit) \
   scripts/fill_effect_table.py
 	scripts/fill_effect_table.py $(FILL_EFFECT) > $@.new || { cat $@.new; mv $@.new $(basename $@).failed.rpt; exit 1; }
 	mv $@.new $@
