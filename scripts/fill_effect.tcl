@@ -14,15 +14,9 @@ if {![file exists $::env(DESIGN)]} { fail "missing $::env(DESIGN)" }
 # timing of one mode at one corner, one corner a session as the sign-off times them
 if {$step eq "timing"} {
   set mode $::env(MODE)
-  set corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $::env(CORNER)]
-  set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $::env(CORNER)]
-  set libs [list $platform/lib/sg13g2_stdcell_$corner.lib]
-  foreach master $macro_masters {
-    set lib $platform/lib/${master}_$memory_corner.lib
-    lappend libs [expr {[file exists $lib] ? $lib : "$kit/sg13g2_sram/lib/${master}_$memory_corner.lib"}]
-  }
   if {![file exists $::env(SPEF)]} { fail "missing $::env(SPEF)" }
-  foreach lib $libs { read_liberty $lib }
+  source flow/libraries.tcl
+  read_corner_libraries $::env(CORNER)
   source flow/lef.tcl
   read_def $::env(DESIGN)
 

@@ -51,7 +51,8 @@ parser.add_argument("--limit", type=float, default=0.005, help="largest move of 
 options = parser.parse_args()
 
 slacks = {case: read_slacks(f"{options.folder}/{case}.slack") for case in ("nofill", "fill")}
-lanes = {case: read_lanes(f"{options.folder}/{case}.lanes") for case in ("nofill", "fill")}
+libraries = {"lanes": "sign-off's libraries", "lanes_kit": "kit's libraries"}
+lanes = {(case, suffix): read_lanes(f"{options.folder}/{case}.{suffix}") for case in ("nofill", "fill") for suffix in libraries}
 
 print("worst slack in ns, without and with fill")
 print(f"{'mode':6s} {'corner':6s} {'setup':>8s} {'filled':>8s} {'change':>8s} {'hold':>8s} {'filled':>8s} {'change':>8s}")
@@ -61,19 +62,20 @@ for mode in modes:
         print(f"{mode:6s} {corner:6s} {setup:8.3f} {setup_fill:8.3f} {setup_fill - setup:+8.3f} "
               f"{hold:8.3f} {hold_fill:8.3f} {hold_fill - hold:+8.3f}")
 
-print()
-print("lane figures in ns, without fill / with fill; the largest change is in ps")
-print(f"{'lane':4s} {'corner':6s} " + " ".join(f"{name:>15s}" for name in lane_figures) + f" {'change ps':>10s}")
 moved = []
-for lane, corner in sorted(lanes["nofill"]):
-    if corner not in corners:
-        continue
-    before, after = lanes["nofill"][lane, corner], lanes["fill"][lane, corner]
-    change = max(abs(after[name] - before[name]) for name in lane_figures)
-    cells = " ".join(f"{before[name]:7.3f}/{after[name]:<7.3f}" for name in lane_figures)
-    print(f"{lane:<4d} {corner:6s} {cells} {1000 * change:10.1f}")
-    if change > options.limit:
-        moved.append(f"lane {lane} {corner}")
+for suffix, label in libraries.items():
+    print()
+    print(f"lane figures in ns with the {label}, without fill / with fill; the largest change is in ps")
+    print(f"{'lane':4s} {'corner':6s} " + " ".join(f"{name:>15s}" for name in lane_figures) + f" {'change ps':>10s}")
+    for lane, corner in sorted(lanes["nofill", suffix]):
+        if corner not in corners:
+            continue
+        before, after = lanes["nofill", suffix][lane, corner], lanes["fill", suffix][lane, corner]
+        change = max(abs(after[name] - before[name]) for name in lane_figures)
+        cells = " ".join(f"{before[name]:7.3f}/{after[name]:<7.3f}" for name in lane_figures)
+        print(f"{lane:<4d} {corner:6s} {cells} {1000 * change:10.1f}")
+        if change > options.limit:
+            moved.append(f"lane {lane} {corner} ({label})")
 print()
 if moved:
     fail(f"lane figures move by more than {1000 * options.limit:.0f} ps with fill: {', '.join(moved)}")
