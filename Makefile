@@ -37,6 +37,7 @@ signoff: gds
 	$(MAKE) views PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) views-check PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) lane-report PARASITICS_DIR=$(SIGNOFF_OUT)
+	$(MAKE) fill-effect
 
 # what every landing must pass: the sign-off's source checks, the flow through placement with its gates,
 # equivalence of the placed netlist with the RTL, and the early sign-off on the placed design

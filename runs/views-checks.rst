@@ -223,15 +223,44 @@ is written::
   lane report: no lane table in build/demo/lanes_crash.log (exit 1, last line 'FAIL missing build/no_such.def')
   lane report: FAIL 5 rows out of budget, and tb/pending lists no lane_report row
 
+Delivered layout of run R09
+---------------------------
+
+The views of release 1.1 are written from the trimmed and filled layout (``build/14_trim.def``,
+``build/tiadc_cal_eco.gds``) and the sign-off's parasitics of the delivered configuration
+(``signoff/tiadc_cal_eco.toml``). Three things changed since the R08 views above.
+
+- The views and their timing checks read the libraries that the sign-off reads (``flow/libraries.tcl``). The
+  constraints check then compares both ways again, within 5 ps, and every scene equals the sign-off's: func +1.004 /
+  +0.306, +1.488 / +0.183 and +1.463 / +0.108 ns at slow, typical and fast, shift +23.022 / +0.334, +23.669 / +0.188
+  and +23.896 / +0.093 ns (WNS / hold WNS).
+- The GDS carries fill, TopMetal2 fill included, with 12 channels left free for the chip's straps, and the abstract
+  obstructs TopMetal2 between them. The abstract check takes the channels (``--channels``): TopMetal2 may carry only
+  fill, none of it in a channel and all of it under an obstruction, no obstruction may reach into a channel, and every
+  metal of the GDS, fill included, must lie under an obstruction or a pin.
+- The lane report is written twice, with the sign-off's libraries (``tiadc_cal.lanes.rpt``) and with the kit's
+  release (``tiadc_cal.lanes_kit.rpt``), and both pass.
+
+The first abstract of the delivered layout failed the new check on a real fault. Its TopMetal2 obstructions were
+written with six significant digits, so the band above the channel at 1,068.158 um began at 1,068.16 um::
+
+  FAIL TopMetal2 obstruction in a channel, first at (0,1068.158;1837.44,1170.68)
+  FAIL TopMetal2 fill outside the obstructions, first at (3,1098.158;1830.9,1200.68)
+  FAIL 2 findings
+
+``flow/view_lef_channels.py`` now writes them to the nanometre, and the check passes. With the R09 files, the netlist
+check counts 445 ports, 41,426 cells, 73,867 fill cells and 41,977 nets, the SPEF check 41,945 nets and 985,802
+capacitances in each corner's file, and the model check 836 judged arcs at each corner, the largest difference 2.5,
+1.4 and 1.1 ps at slow, typical and fast.
+
 Open and unchecked
 ------------------
 
-- The views and their checks read the kit's Liberty and the sign-off reads other copies, so the delivered timing is
-  up to 72 ps lower than the sign-off's. Only the parasitics are the sign-off's.
 - A pin with arcs to two clocks is judged against its worse clock only, and the other arc fails as not judged. No
   delivered pin has two.
-- The flow's two-corner report still reads shift hold at fast 18 ps better than a one-corner session, and the ECO's
-  hold repair sees that figure. The views no longer compare with it.
+- Release 1.0's two-corner report still reads shift hold at fast 18 ps better than a one-corner session, and its
+  ECO's hold repair saw that figure. The trim's own timing is taken one corner and mode a session on the sign-off's
+  parasitics and libraries and equals the sign-off's.
 - With ``PARASITICS_DIR`` set to R08's copy, the first version of the rule found that run older than the checked-out
   configuration and ran ``--only parasitics,slack`` again into the copy. Its SPEF files came out equal but for the
   date, with the same slack figures. Since commit 70fa379 only ``build/parasitics`` is filled by make.

@@ -54,6 +54,7 @@ slacks = {case: read_slacks(f"{options.folder}/{case}.slack") for case in ("nofi
 libraries = {"lanes": "sign-off's libraries", "lanes_kit": "kit's libraries"}
 lanes = {(case, suffix): read_lanes(f"{options.folder}/{case}.{suffix}") for case in ("nofill", "fill") for suffix in libraries}
 
+negative = []
 print("worst slack in ns, without and with fill")
 print(f"{'mode':6s} {'corner':6s} {'setup':>8s} {'filled':>8s} {'change':>8s} {'hold':>8s} {'filled':>8s} {'change':>8s}")
 for mode in modes:
@@ -61,6 +62,8 @@ for mode in modes:
         (setup, hold), (setup_fill, hold_fill) = slacks["nofill"][mode, corner], slacks["fill"][mode, corner]
         print(f"{mode:6s} {corner:6s} {setup:8.3f} {setup_fill:8.3f} {setup_fill - setup:+8.3f} "
               f"{hold:8.3f} {hold_fill:8.3f} {hold_fill - hold:+8.3f}")
+        if min(setup_fill, hold_fill) < 0:
+            negative.append(f"{mode} at {corner}")
 
 moved = []
 for suffix, label in libraries.items():
@@ -77,6 +80,8 @@ for suffix, label in libraries.items():
         if change > options.limit:
             moved.append(f"lane {lane} {corner} ({label})")
 print()
+if negative:
+    fail(f"negative slack with fill: {', '.join(negative)}")
 if moved:
     fail(f"lane figures move by more than {1000 * options.limit:.0f} ps with fill: {', '.join(moved)}")
 print(f"PASS no lane figure moves by more than {1000 * options.limit:.0f} ps with fill")
