@@ -82,3 +82,15 @@ $(FILL_EFFECT)/fill_effect.rpt: $(foreach case,nofill fill,$(FILL_EFFECT)/$(case
 	scripts/fill_effect_table.py $(FILL_EFFECT) > $@.new || { cat $@.new; mv $@.new $(basename $@).failed.rpt; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# a window of the filled layout around lane 3's capture branch, Metal3 and Metal4 with their fill, for the records
+FILL_PICTURE_BOX ?= 0 440 320 640
+
+.PHONY: fill-picture
+fill-picture: $(BUILD)/fill_window.png
+
+$(BUILD)/fill_window.png: $(FILL_GDS_OUT) flow/picture_fill.py
+	$(KLAYOUT) -zz -r flow/picture_fill.py -rd gds=$(FILL_GDS_OUT) -rd out=$@ -rd "box_um=$(FILL_PICTURE_BOX)" -rd pixels=1000 \
+	  > $(BUILD)/fill_window.log 2>&1 || { tail -20 $(BUILD)/fill_window.log; exit 1; }
+
+gds: $(BUILD)/fill_window.png
