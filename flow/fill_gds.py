@@ -456,6 +456,16 @@ def main():
                 source.read(path)
     if len(source.top_cells()) != 1:
         fail(f"the fill left {len(source.top_cells())} top cells")
+
+    # every fill shape on the kit's manufacturing grid of 5 nm
+    grid = micron(0.005)
+    for settings in layer_settings:
+        index = source.find_layer(numbers[settings.name], filler)
+        if index is None:
+            continue
+        off_grid = pya.Region(source.top_cell().begin_shapes_rec(index)).grid_check(grid, grid)
+        if not off_grid.is_empty():
+            fail(f"{off_grid.count()} corners of {settings.name} fill off the 5 nm grid, first at {off_grid.bbox()}")
     source.write(options.out)
     print(f"wrote {options.out} in {time.time() - started:.0f} s")
 

@@ -50,7 +50,8 @@ def channels(def_path, straps, width):
         fail(f"channels of {width} um do not fit a pitch of {pitch:.2f} um")
     rows = []
     for index in range(2 * straps):
-        centre = bottom + (index + 0.5) * pitch
+        # on the 10 nm grid, so that the fill that lines up with the channel's edges stays on the kit's 5 nm grid
+        centre = round(bottom + (index + 0.5) * pitch, 2)
         rows.append(("VDD" if index % 2 == 0 else "VSS", round(centre - width / 2, 3), round(centre + width / 2, 3)))
     return die, rows
 
@@ -60,7 +61,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("out")
     parser.add_argument("--straps", type=int, default=6, help="chip straps of each net across the block")
-    parser.add_argument("--width", type=float, default=30.0, help="channel width, um")
+    parser.add_argument("--width", type=float, default=30.0, help="channel width, um, a multiple of 0.01")
     options = parser.parse_args()
     die, rows = channels(options.def_file, options.straps, options.width)
     with open(options.out, "w") as out:
