@@ -17,6 +17,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_CHECKS := $(BUILD)/views_check
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal.$(corner).spef)
 VIEW_GDS ?= $(BUILD)/tiadc_cal_eco.gds
+TM2_CHANNELS := $(BUILD)/tm2_channels.txt
 
 views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.v $(VIEW_SPEFS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal_$(corner).lib $(VIEWS)/tiadc_cal.func.$(corner).sdc \

@@ -12,7 +12,6 @@ FILL_GDS_OUT ?= $(BUILD)/tiadc_cal_eco.gds
 FILL_KEEPOUT ?= 10
 FILL_KEEPOUT_LAYERS ?= 2
 FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
-TM2_CHANNELS := $(BUILD)/tm2_channels.txt
 TM2_STRAPS ?= 6
 TM2_CHANNEL_WIDTH ?= 30
 
