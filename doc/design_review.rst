@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W11 are weaknesses of the
-design as built, and S1 to S5 are the mutants that survived the testbench before the checks added for them. Each row
+design as built, S1 to S5 are the mutants that survived the testbench before the checks added for them, and H1 to H6
+come from reading the hand-off of release 1.0 against what chip integration takes. Each row
 names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
 taps. Layout figures name the run that gave them.
@@ -49,124 +50,16 @@ taps. Layout figures name the run that gave them.
      - Cells are 2.1 to 2.4 times slower at the slow corner, so a capture branch of 1.2 ns at slow gives about 0.5 ns
        at fast, below the 0.6 ns window.
      - serious
-     - Open and listed. Five branch designs were tried: cells alone, a wire of least length on any layer, the wire
-       held to Metal3 and Metal4, that wire with its length set lane by lane, and the same wire between inverters.
-       On the sign-off's parasitics the buffer branch keeps a ratio of 2.04 to 2.09 and the inverter branch 1.82 to
-       1.87 against the window's 2.0, so no design leaves margin at both corners on every lane. The target is not
-       relaxed. W5 remains.
+     - Fixed by the lane trim (H1). Five branch designs were tried: cells alone, a wire of least length on any
+       layer, the wire held to Metal3 and Metal4, that wire with its length set lane by lane, and the same wire between
+       inverters. On the sign-off's parasitics the inverter branch keeps a ratio of 1.82 to 1.87 against the window's
+       2.0, and the router's turns move a lane by up to 60 ps between layouts, so no length chosen before routing
+       lands every lane. After the final route the trim resizes and clones leaves, lane by lane.
      - Lane report on the sign-off's parasitics, run R05: fails (lane 0 0.485 ns and lane 2 0.584 ns at fast,
        lanes 1 and 3 1.208 and 1.203 ns at slow). Run R06: fails (every lane 0.458 to 0.521 ns at fast). Run R07:
        fails (lane 1 0.581 ns at fast, data spread 0.305 to 0.468 ns on every lane). Run R08: fails (lane 3
-       0.600 ns at fast, lanes 0 to 2 inside the window, data spread 0.008 ns or less)
-   * - R6
-     - After a core reset at D = 255 half of the first block holds stale or unknown replicas, and a lane reset during
-       capture puts invalid words into a block.
-     - serious
-     - Fixed. The replica is zero until ready, a block is armed only with a valid stream and a ready replica, and it
-       is dropped if the stream falls.
-     - ``datapath_tb`` at 3, 4 and 6 taps (ready timing, D = 255): passes. ``calib_tb`` (valid falling during
-       capture and in the last word): passes. ``test=resets`` (core reset, dither from the seeds, every word
-       bit-exact): passes
-   * - R7
-     - A ring reset inside the crossing window clears the held write data while the core still writes it.
-     - serious
-     - Fixed. Request and hold register are cleared only by the returning acknowledge. D is clamped to 4 to 255.
-     - ``ring_tb`` (ring reset at 110 offsets of a write, every address read back): passes. ``test=resets`` (ring
-       reset at 48 offsets of a write, old or new value only): passes. ``test=ring`` (DELAY clamp): passes
-   * - R8
-     - Offsets act at edge 2 and taps at edge 4, so a single commit edge mixes coefficient sets in two or three output
-       words and in the first captured words.
-     - minor
-     - Fixed. The commit reaches the equalizer through its own delay, and taps switch for the first window of new
-       words only (word w at 3 and 4 taps, w + 1 at 5 and 6). Capture is armed 16 cycles ahead of its first word and
-       dropped by a commit. W2 remains.
-     - ``datapath_tb`` at 3, 4 and 6 taps (an early tap switch fails): passes. ``calib_tb`` (commits in the guard
-       cycles): passes. ``test=commit`` (one update of all 17 coefficients, a single switch word): passes
-   * - R9
-     - The latency was counted from edge 1, giving seven cycles where the acquisition path expects eight.
-     - minor
-     - Fixed. Edge 0 is the FIFO read and the output register loads at edge 8.
-     - ``datapath_tb`` at 3, 4 and 6 taps (7 cycles from ``rx_word``): passes. ``test=datapath`` (the replica of
-       cycle k - 7 - D - t_p in every word at the pins): passes
-   * - R10
-     - The centroid of a bank's registers lies in the bus column, so one gate per bank falls into it.
-     - minor
-     - Fixed. One clock gate per memory, and every gate placed at the centroid of its registers.
-     - Clock-gate placement: none of the 45 gates lies in the bus column of the routed layout. Floorplan check in
-       CI (only bus stages, buffers and inverters in the column): passes
-   * - 1
-     - With only a gain mismatch on phase 1, its converged dither gain removes all residual dither, so the taps get
-       no error and the spur stays.
-     - serious
-     - Fixed. The tap error uses the full dither response. The subtracted dither is added back through the taps and
-       gains in use, and phase p is compared with phase 0 at each lag.
-     - ``lms_tb`` at 3, 4 and 6 taps (update law): passes. ``model/converge.py`` (gain spur -40.0 to -50.4 dBc).
-       ``test=converge`` (output gains within 1% of phase 0): passes
-   * - 2
-     - After one lane reset the other FIFOs fill while holding frame words, overflow and restart alignment at the same
-       occupancy forever.
-     - serious
-     - Fixed. Every alignment, retries included, flushes both sides of all four FIFOs and waits until all lanes are out
-       of reset and writing.
-     - ``lane_tb`` (96 lane resets): passes. ``test=resets`` (every lane reset alone, valid back within 84
-       cycles): passes
-   * - 3
-     - A lane drifts by 0.2 cycle within the FIFO margin, the replica becomes one cycle off without a realignment, and
-       the gain goes to zero with the dither left in the output.
-     - serious
-     - Fixed. Trims are checked in every processed block and move after four consecutive wins of a neighbour. The
-       range is -2 to +2.
-     - ``lms_tb`` at 3, 4 and 6 taps (tracking counts and moves): passes. ``test=track`` (trim 1 follows a drift of
-       0.375 cycle, then the loop is checked): passes (W6, W10)
-   * - 4
-     - After a realignment the acquisition block holds samples from which the dither has already been removed, so
-       the trim is chosen by noise.
-     - serious
-     - Fixed. The subtracted dither is added back to the correlation at the trim in use before the comparison.
-     - ``lms_tb`` at 3, 4 and 6 taps (R0 with add-back): passes. ``test=track`` (realignment with the loop
-       converged): passes (W6, W10)
-   * - 5
-     - A block captured before a realignment is the first analysed after it and sets the trims from the old latency.
-     - serious
-     - Fixed. Blocks carry an epoch tag. Alignment, DELAY and TRIM writes and trim changes start a new epoch, and
-       results of a block with an old tag are discarded.
-     - ``calib_tb`` (stale tag, epoch changes in capture and guard cycles): passes. ``lms_tb`` (stale tags, epoch
-       events): passes. ``test=track`` (lane 2 reset inside a capture): passes (W6, W10)
-   * - 6
-     - Each side sees the other's pointer about two words late, so a start at 3 or 5 has almost no margin on one side
-       and full or empty flags drop valid.
-     - serious
-     - Fixed. While streaming both sides run every cycle. Drift is judged from the synchronized level with limits at
-       real occupancy 0 and 7.
-     - ``lane_tb``: passes. ``test=drift`` (drift across core edges both ways, valid held): passes
-   * - M1
-     - The dither seeds of phases 1 and 2 were one register step apart, so their levels were correlated by 0.4. The
-       phase 2 gain was biased and two taps settled near -400 instead of 0.
-     - serious
-     - Fixed. The phase 2 seed is 23'h3C3C3C. The ranges of the off-centre taps in the closed-loop vectors now lie
-       within -40 to +43, margins included.
-     - ``model/converge.py``, ``tests/gen_vectors.py`` (closed-loop ranges)
-   * - M2
-     - The correction subtracts the dither in whole LSB, so the residual correlation is a staircase in the gain. The
-       gain rests anywhere on a step and the taps, whose add-back uses the gain, move with it.
-     - minor
-     - Open. Fractional bits in the corrected sample, or an add-back of the subtracted integers, would remove it.
-     - ``model/converge.py``
-   * - M3
-     - The input signal adds about 35.8 S to each block correlation. At the reset steps a tone above about 100 LSB
-       makes the trim acquisition, which decides from one block, unreliable, and the taps jitter by several percent.
-     - minor
-     - Open. The steps are set over the ring to suit the input level. Acquisition from one block stays limited to
-       small inputs.
-     - ``model/converge.py``. No top-level run acquires with a large tone
-   * - W1
-     - The aligner samples each lane's synchronized reset as data, so a lane reset can reach one of its flops at any
-       time. Its safety rests on an argument (every late flop sees a word written before the reset, and the next cycle
-       restarts alignment), because no tool checks reset-domain crossings.
-     - minor
-     - Open. The argument and the testbench stand in for a check.
-     - ``lane_tb`` (96 lane resets at spread release times): passes. ``test=resets`` (every lane reset alone
-       during traffic): passes
+       0.600 ns at fast). Run R09: passes, every lane 0.626 to 0.645 ns at fast and 1.133 to 1.185 ns at slow with
+       the kit's libraries, and 0.677 to 0.715 ns and 1.073 to 1.111 ns with the sign-off's
    * - W2
      - At a commit the window that straddles it is filtered with the old taps, although it holds words corrected with
        the new offsets and gains. This concerns output word w - 1 at 3 and 4 taps, and words w - 1 and w at 5 and 6.
@@ -193,13 +86,14 @@ taps. Layout figures name the run that gave them.
        with 2 ohm vias against the kit's 20 ohm, so lengths tuned on the flow's view ran up to 2.29 ns at the slow
        corner at sign-off. The ECO's hold buffers on some lane data bits widen the data spread to 0.32 to 0.40 ns.
      - serious
-     - Partly fixed. The flow extracts with the kit's cut resistances and the sign-off's corner scaling. Its capture
-       wires carry about 12% more capacitance than the sign-off's, so its lane figures lie up to 0.07 ns above. The
-       ECO's hold repair is kept off the lane pin nets and their input buffers, which fixes the data spread. The
-       lengths must still be set again whenever the placement changes.
+     - Fixed. The flow extracts with the kit's cut resistances and the sign-off's corner scaling, and the ECO's
+       hold repair is kept off the lane pin nets and their input buffers, which fixes the data spread. The lengths
+       still follow the placement, but the last step is now the lane trim on the routed database (H1), judged on the
+       sign-off's own parasitics.
      - Lane report on the sign-off's parasitics after each sign-off, run R05: spread fails on lanes 1 to 3. Run R07:
        spread fails on every lane, and the flow's lane figures lie up to 0.07 ns above the sign-off's. Run R08:
-       spread 0.008 ns or less on every lane, lane 3 at 0.600 ns at the fast corner
+       spread 0.008 ns or less on every lane, lane 3 at 0.600 ns at the fast corner. Run R09: passes on both library
+       releases, spread 0.009 ns or less
    * - W6
      - ``test=track`` failed. Tap 1 of phase 1 read 4093 twelve periods after tracking moved trim 1, against 4015.7
        from the model (limit 51), and while it failed the coverage and mutants checks could not judge.
@@ -218,10 +112,10 @@ taps. Layout figures name the run that gave them.
      - ``lms_tb`` at 3, 4 and 6 taps (every coefficient against the model): passes. Equivalence of the placed
        netlist: passes
    * - W8
-     - No metal density fill has been drawn. The layout has filler cells only.
+     - No metal density fill was drawn. The layout had filler cells only, and the density rules were not checked.
      - serious
-     - Open.
-     - DRC in the sign-off, run R05: passes without the density rules, which were not checked
+     - Fixed (H3). The delivered GDS carries the project's fill on Activ, Metal1 to Metal5 and both top metals.
+     - DRC with the density rules in the sign-off of the delivered configuration, run R09
    * - W9
      - Nothing holds the transport register east of the bus column. In the first routed run 35 of its 48 sample bits,
        all 16 replica bits and 12 bits of the output register lie west of the column, so where the samples cross it
@@ -320,3 +214,63 @@ taps. Layout figures name the run that gave them.
        beyond the 84 that the interface allows.
      - ``test=resets`` (a lane reset asserted in each of the 64 words of a frame, each return checked against
        84 cycles): passes. The mutant fails after 86 to 93 cycles.
+   * - H1
+     - Lane 3's earliest capture insertion at the fast corner is 0.600 ns on the sign-off's parasitics of release
+       1.0, under the 0.6 ns of the window. The wire lengths are set before routing, and the router's turns move a
+       lane by up to 60 ps between layouts against a band of 40 to 70 ps.
+     - serious
+     - Fixed by a trim after the final route (``make trim``), in up to three rounds on the sign-off's parasitics.
+       Round 1 clones a leaf of lanes 0 and 3 and resizes a leaf of lane 2. Round 2 resizes three leaves, chosen by
+       timing every size option at both corners. Round 3 found nothing to gain. The capture wires keep their turns.
+     - Lane report on the sign-off's parasitics, run R09: passes on every lane at both corners with both library
+       releases, 15 ps or more inside each end of the window
+   * - H2
+     - The delivered lane report, SPEF and timing models came from the flow's scaled extraction, about 12% more
+       capacitance than the sign-off's at slow. The delivered lane report failed lane 2 at 1.263 ns while the
+       sign-off's parasitics passed it.
+     - serious
+     - Fixed. The delivered SPEF is the sign-off's extraction of the final layout, and the models, constraints and
+       lane report are written from it with the sign-off's libraries (H6). The SPEF check compares each delivered
+       file with the sign-off's own.
+     - ``make views-check`` on the sign-off's run of the delivered layout, run R09: passes, WNS and hold of every
+       mode and corner equal to the sign-off's. It fails on the fast SPEF checked as slow and on a report of
+       another layout (runs/views-checks.rst)
+   * - H3
+     - No metal, active or poly fill was drawn and density was never checked. The integration notes left the fill
+       to the chip, which would put metal over signed-off wires, the capture branches included.
+     - serious
+     - Fixed. ``flow/fill_gds.py`` fills the streamed layout in its top cell, keeps 10 um clear of the lane capture
+       branches and data nets on their layers and two above and below, and leaves 12 TopMetal2 channels free for
+       the chip's straps. ``[decks] density = true`` in the delivered configuration. The fill's effect is bounded
+       by an extraction with the fill as grounded metal.
+     - Density table and the sign-off's density rules, run R09: pass. Fill effect, run R09: every lane figure
+       within 1 ps
+   * - H4
+     - The models read the reset pins 0.20 to 1.29 ns and ``scan_in[2]`` to ``scan_in[6]`` 0.21 to 0.54 ns better
+       than the block, because their bounds (``set_max_delay -ignore_clock_latency``) leave out the clock insertion
+       while a model arc counts from the clock pin.
+     - serious
+     - Fixed. The models leave out the arcs that only such a bound times, and the delivered ``func`` constraints
+       state the bound and name those inputs. The model check fails an optimistic arc even if it is listed.
+     - ``make views-check``, run R09: passes with 836 arcs judged at each corner. It fails on an arc made 50 ps
+       optimistic and on constraints without the reset bound (runs/views-checks.rst)
+   * - H5
+     - The ECO's hold repair runs in a two-corner session that reads shift hold at fast 18 ps better than the
+       sign-off's one-corner timing.
+     - minor
+     - Fixed for the trim. Release 1.0's repair stays as built, since its scripts are frozen. The trim judges hold
+       one corner and mode a session on the sign-off's parasitics and libraries and stops the build under
+       ``ECO_HOLD_MARGIN`` (0.05 ns). Those sessions give the sign-off's slacks to the picosecond, so no repair was
+       needed.
+     - ``build/14_trim.timing.rpt``, run R09: shift hold at fast +0.093 ns, as in the sign-off
+   * - H6
+     - The flow, the lane report and the views read the kit's release of the cell and memory libraries, while the
+       sign-off reads the platform's copies, an earlier release. On one layout they place a capture branch up to
+       90 ps apart and read hold up to 70 ps apart at the fast corner. Release 1.0's lane miss was a miss on the
+       kit's release only.
+     - serious
+     - Fixed. The views and the trim's timing read the sign-off's libraries (``flow/libraries.tcl``). The lane
+       window is judged on both releases, and the trim chooses by the worse. The flow up to release 1.0 keeps the
+       kit's release.
+     - Lane report on both releases, run R09: passes. ``make views-check``, run R09: every mode and corner equal to
+       the sign-off's

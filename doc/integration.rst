@@ -136,8 +136,8 @@ pins through these arcs. The block's constraint files are not needed at the chip
 state what the block was signed off against, and the chip's paths must leave the block at least the budgets above. Nothing inside the block
 relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chip may treat them as asynchronous.
 
-The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.604 ns at the
-slow corner with 0.266 ns of skew (run R08, on the sign-off's parasitics), so the chip balances its own registers on
+The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.585 ns at the
+slow corner with 0.259 ns of skew (run R09, on the sign-off's parasitics and libraries), so the chip balances its own registers on
 ``bus_in``, ``bus_out``, ``dither_code`` and ``sample_data`` against the block pin plus that insertion.
 
 Lane data window
@@ -150,10 +150,10 @@ the end of a capture branch designed for 0.6 to 1.2 ns of insertion from the clo
 pin-to-flop data delays of a lane are held within 0.3 ns of each other. The lane timing report (below) gives these
 figures for every lane and corner.
 
-In run R08 the setup slack to the window is 1.383 ns or more and the hold slack 0.234 ns or more at both corners, on
-the sign-off's parasitics, and the data spread is 0.008 ns or less. The capture insertion of lane 3 at the fast corner
-is 0.600 ns, less than a picosecond below the designed 0.6 ns, which is listed under Open items. The window at the
-pins holds in spite of it.
+In run R09, on the sign-off's parasitics, the setup slack to the window is 1.410 ns or more and the hold slack
+0.246 ns or more at both corners with either library release, and the data spread is 0.009 ns or less. Every lane's
+capture insertion lies inside 0.6 to 1.2 ns at both corners, 15 ps or more from each end with the kit's libraries,
+after the trim of the capture branches described in the specification.
 
 Passing bus
 ~~~~~~~~~~~
@@ -343,8 +343,9 @@ The trigger bus stages have no reset.
 Supply
 ------
 
-The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins are all on TopMetal1, and nothing of the
-block lies on TopMetal2. The positions below are those of the frozen outline.
+The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins are all on TopMetal1. On TopMetal2 the
+block carries only fill, and leaves 12 channels free across its width for the chip's straps (see Metal density and
+fill). The positions below are those of the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +372,7 @@ The straps of the two nets alternate every 37.8 um. Inside the block they join t
 stack, and the Metal5 straps over the memories and the Metal5 sides of the ring.
 
 The chip feeds the block from its own TopMetal2 straps, which run from west to east across the block (the preferred
-direction of TopMetal2) and are spread over its whole height. Each ``VDD`` strap of the chip lands TopVia2 on every
+direction of TopMetal2) inside the 12 channels that the fill leaves, ``VDD`` and ``VSS`` alternating from the south. Each ``VDD`` strap of the chip lands TopVia2 on every
 ``VDD`` pin it crosses, and each ``VSS`` strap on every ``VSS`` pin. A TopVia2 cut is 0.9 um square with 1.06 um
 spacing and 0.5 um enclosure on both metals, so a 2.2 um strap takes one column of cuts and a TopMetal2 strap of
 width W takes (W - 1.9) / 1.96 + 1 cuts per crossing, rounded down. A 10 um strap thus lands 5 cuts of 2.2 ohm, or
@@ -414,35 +415,105 @@ chip's grid down to the TopMetal1 pins.
 Metal density and fill
 ----------------------
 
-The block contains filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free place of its rows and no decap
-cells. No metal fill, active fill or poly fill is drawn on any layer, and the density rules of the kit's DRC deck were
-not checked on the block. The chip's fill must therefore cover the block, on the merged layout with the block's own
-shapes in place. The abstract obstructs Metal1 to TopMetal1 over the whole block, so a fill step that works from the
-abstract leaves the block empty.
+The delivered GDS is filled. ``flow/fill_gds.py`` draws fill boxes on the kit's filler datatype (22) of Activ,
+Metal1 to Metal5, TopMetal1 and TopMetal2 in the block's top cell, keeping the kit's spacing to every shape of the
+layout. Activ fill stays off every placed cell, and metal fill stays off the memories on the layers their layouts
+use. GatPoly needs no fill. No fill is drawn within 10 um of the lane capture branches and the lane data nets, from the
+pins through their input buffers to the capture flops, on their own metal layers and on two layers above and below.
+The chip's fill must keep out of the block on every layer.
+
+TopMetal2 is the chip's layer, but the kit's density rules need 25% of it inside the block too. Its fill therefore
+leaves 12 channels free across the whole width of the block for the chip's supply straps, and the abstract obstructs
+TopMetal2 only between them. Each channel is 30 um high, so it holds a strap of up to 20 um with 5 um to the fill on
+both sides, the kit's spacing for wide TopMetal2. The channels lie at the crossings that the drop estimate under Static IR drop assumes, with
+the nets alternating from the south. The chip's TopMetal2 straps over the block must lie inside them.
+
+.. list-table:: TopMetal2 channels, from the south edge of the die (um)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - Channels
+     - Centres
+   * - ``VDD``
+     - 42.94 to 72.94 and every 205.04 um above, six in all
+     - 57.94, 262.98, 468.03, 673.07, 878.11, 1,083.16
+   * - ``VSS``
+     - 145.46 to 175.46 and every 205.04 um above, six in all
+     - 160.46, 365.51, 570.55, 775.59, 980.64, 1,185.68
+
+``build/tm2_channels.txt`` lists them for the layout it is made from (``flow/tm2_channels.py``). Density per layer of
+the delivered layout (run R09, ``flow/density_table.py``), in percent of the die and over its 800 um windows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 14 14 18 18 20
 
    * - Layer
-     - Global density
-     - Any 800 x 800 um window
+     - Before fill
+     - After fill
+     - Windows after fill
+     - Global limit
+     - Window limit
    * - Activ
-     - 35% to 55%
-     - 25% to 65%
+     - 31.2
+     - 39.8
+     - 37.4 to 41.9
+     - 35 to 55
+     - 25 to 65
    * - GatPoly
-     - 15% or more
+     - 21.5
+     - 21.5
      -
-   * - Metal1 to Metal5
-     - 35% to 60%
-     - 25% to 75%
-   * - TopMetal1, TopMetal2
-     - 25% to 70%
+     - 15 or more
+     -
+   * - Metal1
+     - 25.9
+     - 36.4
+     - 29.6 to 38.4
+     - 35 to 60
+     - 25 to 75
+   * - Metal2
+     - 13.2
+     - 38.2
+     - 30.8 to 40.4
+     - 35 to 60
+     - 25 to 75
+   * - Metal3
+     - 15.4
+     - 42.7
+     - 36.7 to 43.1
+     - 35 to 60
+     - 25 to 75
+   * - Metal4
+     - 16.3
+     - 41.5
+     - 33.1 to 44.1
+     - 35 to 60
+     - 25 to 75
+   * - Metal5
+     - 11.8
+     - 42.4
+     - 34.8 to 43.6
+     - 35 to 60
+     - 25 to 75
+   * - TopMetal1
+     - 6.8
+     - 37.0
+     -
+     - 25 to 70
+     -
+   * - TopMetal2
+     - 0.0
+     - 38.5
+     -
+     - 25 to 70
      -
 
-The TopMetal1 straps cover 2.2 / 37.8 = 5.8% of the core, so TopMetal1 fill is needed between them. The block was
-extracted and timed without fill. Fill on Metal2 to Metal5 adds coupling capacitance to the block's wires, which the
-chip's sign-off must include.
+Metal1 keeps only 1.4 points above its floor, because the cell rows leave little room between rails. The block was
+signed off without the fill in its parasitics, since the sign-off extracts from the database, where fill does not
+appear. The fill's effect is bounded by an extraction of the layout with the fill of Metal1 to TopMetal1 as grounded
+metal (``make fill-effect``), which is its upper bound, timed as the sign-off times (see the run record R09).
 
 Test
 ----
@@ -530,9 +601,8 @@ hold registers as they are, as in functional mode.
 Open items
 ----------
 
-The sign-off passes on the released layout (run R08), but the project's own lane report does not, and the items
-below stay open. Each is listed in the project with its figure, as a miss of an own check or as a row of the design
-review.
+The delivered layout is release 1.0 with the lane trim and the fill (run R09). The items below stay open, each as a
+row of the design review.
 
 .. list-table::
    :header-rows: 1
@@ -541,32 +611,11 @@ review.
    * - Item
      - Figure
      - Listed as
-   * - Lane capture insertion
-     - on the sign-off's parasitics lane 3 reaches 0.600 ns at the fast corner, less than a picosecond below 0.6 ns,
-       and lanes 0 to 2 lie inside 0.6 to 1.2 ns at both corners (run R08). On the flow's extraction of the delivered
-       report lane 2 reads 1.263 ns at the slow corner instead. The window at the pins holds. The capture wire
-       lengths must be set again whenever the placement changes.
-     - lane report miss, review R5 and W5
-   * - Reset pins in the timing models
-     - the reset bound leaves out the clock insertion while the models' recovery arcs count from the clock pin, so
-       against a model the reset wire reads 0.20 to 1.29 ns optimistic, and resets that end on a synchronizer bypass
-       held off by ``test_mode`` have no arc (run R08)
-     - miss of the views check
-   * - ``scan_in`` in the timing models
-     - in ``func`` the arcs from ``scan_in[2]`` to ``scan_in[6]`` into capture flops on the lane clocks read 0.21 to
-       0.54 ns optimistic, and ``scan_in`` carries nothing in that mode (run R08)
-     - miss of the views check
-   * - Shift hold at the fast corner in the flow's report
-     - +0.065 ns in one-corner sessions, as the sign-off times it, against +0.083 ns in the flow's two-corner report
-       (run R08)
-     - miss of the views check
    * - Static IR drop at the chip's crossings
      - 0.128% with the block fed over all its TopMetal1 pins (run R08), and the same 0.128% on ``VDD`` and 0.113% on
-       ``VSS`` at the crossings of an assumed TopMetal2 grid with ideal vias. The chip's own grid is not modelled.
+       ``VSS`` at the crossings of an assumed TopMetal2 grid with ideal vias, the grid whose channels the TopMetal2
+       fill leaves free. The chip's own grid is not modelled.
      - review W11
-   * - Metal density
-     - no fill drawn, density rules not checked
-     - review W8
    * - Lane reset sampled as data by the aligner
      - safe by argument and by ``lane_tb`` (96 lane resets), with no tool check of reset-domain crossings
      - review W1
@@ -579,14 +628,20 @@ review.
    * - Gain staircase and trim acquisition with large inputs
      - taps move with the gain step, and acquisition is unreliable with inputs above about 100 LSB at the reset steps
      - review M2 and M3
+   * - Fill in the block's timing
+     - the sign-off times the block without its fill. The bound of run R09 (fill as grounded metal) is in the run
+       record, with every target held under it.
+     - review H3
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout, after the ECO of the routed and filled database, into
+``make views`` writes the views of the delivered layout, release 1.0 after the lane trim and with its fill, into
 ``build/views``. ``make views-check`` checks each of them against the layout that it came from. Constraints,
 parasitics and timing models come in one file for each corner: ``slow`` is 1.08 V and 125 C with the maximum RC,
-``typ`` is 1.20 V and 25 C with the nominal RC, and ``fast`` is 1.32 V and -40 C with the minimum RC.
+``typ`` is 1.20 V and 25 C with the nominal RC, and ``fast`` is 1.32 V and -40 C with the minimum RC. Every timing
+view is written from the sign-off's own extraction of the final layout and with the cell and memory libraries that the
+sign-off reads, so that each figure it gives is the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -596,31 +651,36 @@ parasitics and timing models come in one file for each corner: ``slow`` is 1.08 
      - Content
      - Check and tolerance
    * - ``tiadc_cal.gds``
-     - layout with the cells and memories merged, signal pins with their labels, TopMetal1 supply straps
-     - die size and every pin shape equal to the LEF's and the DEF's, nothing on TopVia2 or TopMetal2
+     - layout with the cells and memories merged, signal pins with their labels, TopMetal1 supply straps, and the
+       fill of Activ, Metal1 to Metal5 and both top metals
+     - die size and every pin shape equal to the LEF's and the DEF's, nothing on TopVia2, only fill on TopMetal2,
+       none of it in a channel
    * - ``tiadc_cal.lef``
-     - abstract with 445 signal pins on Metal2 to Metal4, ``VDD`` and ``VSS`` as 52 TopMetal1 shapes, and
-       obstructions over the whole block on Metal1 to TopMetal1
-     - size, pin names, directions, layers and shapes equal to the DEF's and the GDS's, no obstruction or pin on
-       TopVia2 or TopMetal2, every metal shape of the GDS under an obstruction or a pin
+     - abstract with 445 signal pins on Metal2 to Metal4, ``VDD`` and ``VSS`` as 52 TopMetal1 shapes, obstructions
+       over the whole block on Metal1 to TopMetal1, and on TopMetal2 between the 12 channels
+     - size, pin names, directions, layers and shapes equal to the DEF's and the GDS's, no pin on TopMetal2, no
+       obstruction in a channel, every metal shape of the GDS, fill included, under an obstruction or a pin
    * - ``tiadc_cal.v``
      - routed, scanned netlist as signed off, with the fill cells as ``FILLER_*`` instances
      - every instance, master and connection equal to the DEF's, ports equal to the LEF's signal pins, every fill
        cell and no other named ``FILLER_``
    * - ``tiadc_cal.slow.spef``, ``tiadc_cal.typ.spef``, ``tiadc_cal.fast.spef``
-     - the flow's extraction of the final layout, with capacitance at 1.12, 1 and 0.88 times nominal
-     - line by line equal to the nominal extraction, each capacitance scaled within 10\ :sup:`-5`
+     - the sign-off's extraction of the final layout, with its capacitance factor of 1.12, 1 and 0.88 written into
+       the values
+     - line by line equal to the sign-off's file of the corner, from a run on the same DEF
    * - ``tiadc_cal_slow.lib``, ``tiadc_cal_typ.lib``, ``tiadc_cal_fast.lib``
      - timing models of the ``func`` mode
-     - every port's setup and hold arcs and clock-to-output arcs within 10 ps of the block's own timing, the lane
-       inputs' setup and hold arcs against their own lane clock pin
+     - every arc within 10 ps of the block's own timing and none optimistic, the lane inputs' setup and hold arcs
+       against their own lane clock pin, an input without an arc only where the delivered constraints bound it
    * - ``tiadc_cal.MODE.CORNER.sdc``, for ``func`` and ``shift`` at each corner
      - constraints with every port budget as a number
      - no warning when read with the netlist and SPEF of the corner, every port's setup and hold slack within 5 ps
-       of the source constraints, WNS, TNS and hold WNS within 5 ps of the flow's report at slow and fast
-   * - ``tiadc_cal.lanes.rpt``
-     - lane and ``core_clk`` timing report on the delivered parasitics, with its verdict
-     - written by ``make views``, which fails if the report ends without its table and verdict
+       of the source constraints, WNS and hold WNS within 5 ps of the sign-off's
+   * - ``tiadc_cal.lanes.rpt``, ``tiadc_cal.lanes_kit.rpt``
+     - lane and ``core_clk`` timing report on the delivered parasitics, with the sign-off's libraries and with the
+       kit's release, each with its verdict
+     - written by ``make views``, which fails if a report ends without its table and verdict, or with a miss that
+       is not listed
 
 Constraints
 ~~~~~~~~~~~
@@ -633,7 +693,7 @@ for ``-min``. An output delay loses the early arrival for ``-max`` and the late 
 clock reconvergence credit of the path to that output, so outputs of a different credit carry different numbers.
 The numbers therefore hold only for this layout and only at their own corner.
 
-.. list-table:: Mean register arrival, late and early, in ns (run R08)
+.. list-table:: Mean register arrival, late and early, in ns (run R09)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -642,17 +702,17 @@ The numbers therefore hold only for this layout and only at their own corner.
      - typ
      - fast
    * - ``core_clk``
-     - 1.548, 1.372
-     - 1.001, 0.877
-     - 0.688, 0.599
+     - 1.528, 1.383
+     - 0.983, 0.890
+     - 0.675, 0.611
    * - ``ring_clk``
-     - 0.679, 0.599
-     - 0.439, 0.385
-     - 0.304, 0.265
+     - 0.667, 0.604
+     - 0.431, 0.390
+     - 0.297, 0.269
    * - ``test_clk`` (``shift``)
-     - 1.475, 1.305
-     - 0.984, 0.774
-     - 0.661, 0.575
+     - 1.456, 1.317
+     - 0.929, 0.841
+     - 0.648, 0.586
 
 The lane inputs keep their window against the lane clock pin, and the crossings keep their bounds
 (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``). Each exception stands under the comment that
@@ -678,24 +738,26 @@ The kit has a fast view of the memories at -55 C only. The fast model, like the 
 the cells at -40 C. No port's worst path passes a memory at any corner, which the check counts, so the memories'
 temperature enters no arc of the fast model.
 
-The models cannot carry a port bound that leaves out the clock insertion. The reset pins have
-``set_max_delay -ignore_clock_latency``, and the models give them recovery arcs, which count from the clock pin. Timed
-against a model, the reset wire therefore reads optimistic by the block's insertion (0.20 to 1.28 ns). The same holds
-for ``scan_in[2]`` to ``scan_in[6]``, which reach capture flops on the lane clocks under the core-to-lane crossing
-bound. These pins are listed as misses. The block itself meets the reset bound with more than 6 ns to spare, and
-``scan_in`` carries nothing in the ``func`` mode, so the chip should take these bounds from the constraints. The
-model writer also leaves out exceptions given with ``-to``, which here are the crossing bounds between clocks. Inside
-the block they only concern paths between registers, and at the ports the comparison shows no other difference.
+The models have no arcs for ``core_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n``, ``ring_rst_n``, or for
+``scan_in[2]`` to ``scan_in[6]`` against the lane clocks. Inside the block only ``set_max_delay 7.5
+-ignore_clock_latency`` times these inputs. That bound leaves out the clock insertion, which a model arc would count
+from the clock pin, so an arc would read the pin up to 1.3 ns better than the block. The delivered ``func``
+constraints state the bound and name these inputs. The resets are asynchronous and released through synchronizers, and
+``scan_in`` carries nothing in the ``func`` mode, so the chip needs no arc for them. A chip flow that lists inputs
+without checks will show these eleven. The model writer also leaves out exceptions given with ``-to``, which here are
+the crossing bounds between clocks. Inside the block they only concern paths between registers, and at the ports the
+comparison shows no other difference.
 
 Parasitics, netlist and abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three SPEF files are the flow's extraction with the sign-off's capacitance factors (``EXTRACT_CAP_SCALE``)
-written into the values under ``*C_UNIT 1 PF``, since some readers accept only 1, 10 or 100 there. Resistance is
-nominal in all three, as in the flow's timing. The sign-off extracts afresh, and its files lie under
-``build/signoff``.
+The three SPEF files are the sign-off's extraction of the final layout, from ``signoff run ... --only
+parasitics,slack`` on the delivered configuration (``PARASITICS_DIR``), or from the whole sign-off in ``make
+signoff``. Each corner's capacitance factor is written into the values under ``*C_UNIT 1 PF``, because some readers
+accept only 1, 10 or 100 there. Resistance is nominal in all three, as in the sign-off's timing. The fill is not in
+them (see Metal density and fill).
 
-The netlist keeps its 73,865 fill cells (run R08), so that it matches the GDS for layout-versus-schematic at the chip. They
+The netlist keeps its 73,867 fill cells (run R09), so that it matches the GDS for layout-versus-schematic at the chip. They
 have no signal pins and each has a Liberty cell, so timing reads them without effect. Supply connections are not
 written.
 
@@ -707,15 +769,15 @@ pins through them has not been tried.
 Lane report
 ~~~~~~~~~~~
 
-``make views`` also runs the lane report on the delivered parasitics and writes it, with its verdict, as
-``tiadc_cal.lanes.rpt``. While the lane capture window is a listed miss, the report ends in ``FAIL`` and the view
-records that. ``make views`` fails if the report ends without its table and closing verdict, as after a crash, or
-with a miss that ``tb/pending`` does not list.
+``make views`` also runs the lane report on the delivered parasitics, once with the sign-off's libraries and once with
+the kit's release, and writes each with its verdict (``tiadc_cal.lanes.rpt`` and ``tiadc_cal.lanes_kit.rpt``).
+``make views`` fails if a report ends without its table and closing verdict, as after a crash, or with a miss that
+``tb/pending`` does not list.
 
 Results
 ~~~~~~~
 
-In the release run R08 every check passes, except three misses that are listed in ``tb/pending``.
+In run R09 every check of the views passes, and nothing is listed in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -724,24 +786,22 @@ In the release run R08 every check passes, except three misses that are listed i
    * - Check
      - Result
    * - constraints
-     - every port within 0.1 ps of the source in all six files, WNS, TNS and hold WNS equal to the flow's report,
-       except ``shift`` hold at fast (listed below)
+     - every port within 0.1 ps of the source in all six files, WNS and hold WNS equal to the sign-off's in every
+       mode and corner (func +1.004 / +0.306 ns at slow, shift +23.896 / +0.093 ns at fast)
    * - timing models
-     - largest difference 2.5 ps (slow), 1.4 ps (typ) and 1.1 ps (fast), with the reset pins and ``scan_in[2]`` to
-       ``scan_in[6]`` listed
+     - 836 arcs judged at each corner, largest difference 2.5 ps (slow), 1.4 ps (typ) and 1.1 ps (fast), none
+       optimistic, 21 port checks without an arc under a delivered bound
    * - abstract
-     - 1,837.44 x 1,243.62 um in LEF, DEF and GDS, 497 pin shapes equal, TopMetal2 free
+     - 1,837.44 x 1,243.62 um in LEF, DEF and GDS, 497 pin shapes equal, 12 TopMetal2 channels free of fill and
+       obstructions, every fill shape under the abstract
    * - parasitics
-     - 41,943 nets and 1,402,053 capacitances in each file, all equal to the scaled nominal values
+     - 41,945 nets and 985,802 capacitances in each file, equal to the sign-off's
    * - netlist
-     - 41,424 cells and 73,865 fill cells, 41,975 nets, all equal to the DEF
-   * - lane report
-     - written, ``FAIL 1 rows out of budget`` (lane 2 at the slow corner on the flow's extraction), listed
+     - 41,426 cells and 73,867 fill cells, 41,977 nets, all equal to the DEF
+   * - lane reports
+     - written, both ``PASS``
 
-The ``shift`` hold WNS at fast is +0.065 ns with the delivered constraints, and also with the source constraints in
-a session of one corner, as the sign-off times it. The flow's report, which times both corners in one session, gives
-+0.083 ns, because the reference pins resolve to a different early arrival there. That miss of the flow's report is
-listed too. The checks were each seen to fail on a deliberately wrong input, on the layout at commit 00361cd.
+The checks were each seen to fail on a deliberately wrong input or on a real fault (``runs/views-checks.rst``).
 
 Lane timing report
 ------------------
@@ -771,13 +831,13 @@ cell at the clock pin, and a capture flop with no cell between the pin and its c
 report also gives the skew and highest insertion of ``core_clk`` over every register and memory clock pin, against
 0.6 ns and 2.7 ns.
 
-``make lane-report`` runs the report on the final layout with the flow's own extraction for every corner.
-``make signoff`` runs the sign-off and then the lane report on the sign-off's parasitics of each corner, which is the
-form that the chip takes. The output is ``build/lane_report.log``.
+``make lane-report`` runs the report on the final layout and the sign-off's parasitics of each corner, from
+``PARASITICS_DIR``, once with the sign-off's libraries and once with the kit's release, and fails unless both pass.
+``make signoff`` runs it after the sign-off on that run's parasitics, which is the form that the chip takes. The
+outputs are ``build/lane_report_signoff.log`` and ``build/lane_report_kit.log``.
 
-Run R05 gives the figures below on the sign-off's parasitics. No lane meets its window at both corners, and lanes 1
-to 3 exceed the data spread; both misses are open (see the specification). ``core_clk`` has 0.375 ns of skew and
-1.618 ns of insertion at the slow corner.
+Run R09 gives the figures below with the kit's libraries, the later of the two releases at slow and the earlier at
+fast on every lane:
 
 .. list-table::
    :header-rows: 1
@@ -793,68 +853,147 @@ to 3 exceed the data spread; both misses are open (see the specification). ``cor
      - Verdict
    * - 0
      - slow
-     - 4
-     - 0.883 to 0.999
-     - 0.143
-     - 1.166
-     - 0.541
+     - 34
+     - 0.900 to 1.134
+     - 0.003
+     - 1.445
+     - 0.294
      - pass
    * - 0
      - fast
-     - 2
-     - 0.485 to 0.551
-     - 0.056
-     - 1.167
-     - 0.764
-     - fail, insertion
+     - 12
+     - 0.626 to 0.842
+     - 0.001
+     - 1.410
+     - 0.423
+     - pass
+   * - 1
+     - slow
+     - 8
+     - 0.913 to 1.138
+     - 0.005
+     - 1.458
+     - 0.291
+     - pass
+   * - 1
+     - fast
+     - 5
+     - 0.628 to 0.858
+     - 0.001
+     - 1.412
+     - 0.407
+     - pass
+   * - 2
+     - slow
+     - 20
+     - 0.920 to 1.133
+     - 0.009
+     - 1.467
+     - 0.294
+     - pass
+   * - 2
+     - fast
+     - 3
+     - 0.627 to 0.822
+     - 0.002
+     - 1.410
+     - 0.444
+     - pass
+   * - 3
+     - slow
+     - 17
+     - 0.937 to 1.185
+     - 0.005
+     - 1.482
+     - 0.246
+     - pass
+   * - 3
+     - fast
+     - 14
+     - 0.645 to 0.898
+     - 0.001
+     - 1.429
+     - 0.367
+     - pass
+
+With the sign-off's libraries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 20 12 12 12 14
+
+   * - Lane
+     - Corner
+     - Skew (ps)
+     - Insertion (ns)
+     - Spread (ns)
+     - Setup (ns)
+     - Hold (ns)
+     - Verdict
+   * - 0
+     - slow
+     - 32
+     - 0.965 to 1.098
+     - 0.002
+     - 1.513
+     - 0.334
+     - pass
+   * - 0
+     - fast
+     - 10
+     - 0.678 to 0.759
+     - 0.001
+     - 1.464
+     - 0.509
+     - pass
    * - 1
      - slow
      - 7
-     - 1.070 to 1.208
-     - 0.398
-     - 0.934
-     - 0.476
-     - fail, insertion and spread
+     - 0.964 to 1.073
+     - 0.004
+     - 1.513
+     - 0.360
+     - pass
    * - 1
      - fast
      - 4
-     - 0.606 to 0.687
-     - 0.168
-     - 1.115
-     - 0.683
+     - 0.696 to 0.774
+     - 0.001
+     - 1.482
+     - 0.494
      - pass
    * - 2
      - slow
-     - 5
-     - 1.042 to 1.178
-     - 0.397
-     - 0.910
-     - 0.503
-     - fail, spread
+     - 19
+     - 0.982 to 1.103
+     - 0.008
+     - 1.532
+     - 0.327
+     - pass
    * - 2
-     - fast
-     - 2
-     - 0.584 to 0.661
-     - 0.168
-     - 1.094
-     - 0.707
-     - fail, insertion
-   * - 3
-     - slow
-     - 6
-     - 1.066 to 1.203
-     - 0.319
-     - 0.951
-     - 0.524
-     - fail, insertion and spread
-   * - 3
      - fast
      - 3
-     - 0.601 to 0.680
-     - 0.130
-     - 1.116
-     - 0.716
+     - 0.677 to 0.751
+     - 0.002
+     - 1.463
+     - 0.517
+     - pass
+   * - 3
+     - slow
+     - 15
+     - 0.991 to 1.111
+     - 0.005
+     - 1.539
+     - 0.325
+     - pass
+   * - 3
+     - fast
+     - 12
+     - 0.715 to 0.802
+     - 0.001
+     - 1.501
+     - 0.467
      - pass
 
-``core_clk`` has 0.311 ns skew and 1.605 ns insertion at the slow corner over 4,771 sinks, the 7 memory clock pins
-included.
+``core_clk`` has 0.259 ns of skew and 1.585 ns of insertion at the slow corner over 4,772 sinks, the 7 memory clock
+pins included, with the sign-off's libraries, and 0.266 ns and 1.604 ns with the kit's.

@@ -1016,11 +1016,70 @@ parasitics of the final layout (run R08) the data spread is 0.008 ns or less on 
      - 0.003
      - fast insertion
 
-The lane window stays a listed miss. With the latest slow insertion at 1.80 to 1.87 times the earliest fast one, a
-lane fits only if its fast insertion falls within a band 40 to 70 ps wide above 0.6 ns. The same wire length gave
-results up to 60 ps apart between layouts, because about two thirds of a capture wire's resistance is in the vias of
-the router's turns, which the least length does not set. Each new layout therefore needs its lengths set again, and
-no length leaves every lane a margin that survives the next layout.
+With the latest slow insertion at 1.80 to 1.87 times the earliest fast one, a lane fits only if its fast insertion
+falls within a band 40 to 70 ps wide above 0.6 ns. The same wire length gave results up to 60 ps apart between
+layouts, because about two thirds of a capture wire's resistance is in the vias of the router's turns, which the least
+length does not set. No length chosen before routing can therefore land every lane, and the last placement is made by
+a trim after the final route.
+
+Lane trim
+~~~~~~~~~
+
+The trim is an ECO on the routed database of release 1.0 (``flow/trim.tcl``, ``make trim``), in three rounds at most.
+It changes only the capture branch cells: a leaf may be resized (``sg13g2_inv_16``, ``sg13g2_inv_8``) or get a clone
+beside it on the same capture wire, which takes over some of its flops. The clone puts one more inverter input at the
+end of the wire, so it adds wire delay, whose slow to fast ratio is the lowest of any element (about 1.6 in place). A
+smaller leaf takes load off the wire and moves the lane earlier at both corners. The capture wire keeps its wire, and
+the router only joins the changed leaf pins to it, so the turns that set the lane's delay stay as they were.
+
+Round 1 applies the committed edits (``eco/trim_round1.edits``). Each later round reads the sign-off's parasitics of the
+round before (a ``signoff run --only slack`` with its own folder), times every size of the head, the leaves and the
+clone of every lane at the slow and fast corners (``flow/trim_options.tcl``, one corner a session), and takes the
+option with the larger smaller margin inside 0.6 to 1.2 ns, keeping the current sizes unless a change gains 5 ps or
+more (``flow/trim_choose.py``). Every option is timed with the kit's libraries and with the platform's copies that the
+sign-off reads, and judged on the worse of the two. The two releases place a branch up to 90 ps apart, and the kit's
+gives the later slow and the earlier fast insertion on every lane.
+
+On the sign-off's parasitics of the delivered layout (run R09), with the kit's libraries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 15 15 15 15
+
+   * - Lane
+     - Branch (head / leaf 0 / leaf 1 / clone)
+     - Slow, latest (ns)
+     - Fast, earliest (ns)
+     - Skew, slow (ps)
+     - Data spread (ns)
+   * - 0
+     - ``inv_16`` / ``inv_16`` / ``inv_8`` / ``inv_8``
+     - 1.134
+     - 0.626
+     - 34
+     - 0.003
+   * - 1
+     - ``inv_16`` / ``inv_16`` / ``inv_16`` / none
+     - 1.138
+     - 0.628
+     - 8
+     - 0.005
+   * - 2
+     - ``inv_16`` / ``inv_16`` / ``inv_8`` / none
+     - 1.133
+     - 0.627
+     - 20
+     - 0.009
+   * - 3
+     - ``inv_16`` / ``inv_8`` / ``inv_16`` / ``inv_16``
+     - 1.185
+     - 0.645
+     - 17
+     - 0.005
+
+Every lane keeps 15 ps or more inside each end of the window. With the sign-off's libraries the same layout gives
+0.677 to 0.715 ns at fast and 1.073 to 1.111 ns at slow. The clones take four flops each from leaf 0, and the trim
+adds 2 cells, resizes 3 and reroutes 9 nets, which the ECO's sign-off configuration holds as goals.
 
 The capture flops are clocked about 0.5 ns later than the FIFO flops of their lane. A chain that enters them does so
 through a lock-up latch on the FIFO branch, and in shift mode their data pins capture nothing.

@@ -16,3 +16,20 @@ tiadc_cal,setup_slack_ns,1.00445
 tiadc_cal,synth_cells,34121
 tiadc_cal,timed_endpoints,26763
 tiadc_cal,wire_length_um,2.31414e+06
+tiadc_cal-eco,bench_bus_latency_cycles,2
+tiadc_cal-eco,bench_cycles,40394
+tiadc_cal-eco,bench_cycles_per_block,768
+tiadc_cal-eco,bench_samples_per_cycle,4
+tiadc_cal-eco,cell_area_um2,688792
+tiadc_cal-eco,core_area_um2,2.15342e+06
+tiadc_cal-eco,die_area_um2,2.28508e+06
+tiadc_cal-eco,excepted_endpoints,608
+tiadc_cal-eco,exceptions,15
+tiadc_cal-eco,hold_slack_ns,0.093471
+tiadc_cal-eco,max_delays_ns,7.5
+tiadc_cal-eco,period_ns,7.5
+tiadc_cal-eco,power_mw,68.6979
+tiadc_cal-eco,setup_slack_ns,1.00445
+tiadc_cal-eco,synth_cells,34121
+tiadc_cal-eco,timed_endpoints,26763
+tiadc_cal-eco,wire_length_um,2.31419e+06
