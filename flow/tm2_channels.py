@@ -11,13 +11,19 @@ def fail(message):
     sys.exit(1)
 
 
-def supply_extent(text, scale):
-    """Lowest top and highest bottom of the TopMetal1 pin shapes of VDD and VSS, and the die, in um."""
+def supply_pins(def_path):
+    """The die and the TopMetal1 shapes of the VDD and VSS pins, as placed, in um."""
+    path = Path(def_path)
+    if not path.is_file():
+        fail(f"missing {path}")
+    text = path.read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
-    if not die or not pins:
-        fail("no DIEAREA or PINS section")
-    spans = {}
+    if not units or not die or not pins:
+        fail(f"no UNITS, DIEAREA or PINS section in {path}")
+    scale = float(units.group(1))
+    shapes = {}
     for net in ("VDD", "VSS"):
         pin = re.search(rf"^\s*- {net} \+ NET {net} .*?;", pins.group(1), re.M | re.S)
         if not pin:
@@ -25,35 +31,33 @@ def supply_extent(text, scale):
         place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", pin.group(0))
         if not place:
             fail(f"{net} pin is not placed unrotated")
-        y0 = int(place.group(2))
-        rects = [(y0 + int(b), y0 + int(d)) for layer, a, b, c, d
-                 in re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", pin.group(0))
-                 if layer == "TopMetal1"]
-        if not rects:
+        x0, y0 = (int(value) for value in place.groups())
+        rects = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", pin.group(0))
+        shapes[net] = [[(x0 + int(a)) / scale, (y0 + int(b)) / scale, (x0 + int(c)) / scale, (y0 + int(d)) / scale]
+                       for layer, a, b, c, d in rects if layer == "TopMetal1"]
+        if not shapes[net]:
             fail(f"{net} has no TopMetal1 shape")
-        spans[net] = (min(low for low, _ in rects) / scale, max(high for _, high in rects) / scale)
-    bottom = max(span[0] for span in spans.values())
-    top = min(span[1] for span in spans.values())
-    return [int(value) / scale for value in die.groups()], bottom, top
+    return [int(value) / scale for value in die.groups()], shapes
+
+
+def strap_rows(shapes, straps):
+    """The chip's straps, the nets alternating from the south with VDD first, at an even pitch over the height that
+    the pins of both nets span, each centre on the 10 nm grid so that fill lined up with a channel's edge stays on
+    the kit's 5 nm grid."""
+    bottom = max(min(shape[1] for shape in shapes[net]) for net in shapes)
+    top = min(max(shape[3] for shape in shapes[net]) for net in shapes)
+    pitch = (top - bottom) / (2 * straps)
+    return pitch, [("VDD" if index % 2 == 0 else "VSS", round(bottom + (index + 0.5) * pitch, 2))
+                   for index in range(2 * straps)]
 
 
 def channels(def_path, straps, width):
-    """One channel for each strap, the nets alternating from the south with VDD first, at an even pitch over the
-    height of the pins."""
-    text = Path(def_path).read_text()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    if not units:
-        fail(f"no UNITS in {def_path}")
-    die, bottom, top = supply_extent(text, float(units.group(1)))
-    pitch = (top - bottom) / (2 * straps)
+    """One channel of the given width around each strap."""
+    die, shapes = supply_pins(def_path)
+    pitch, rows = strap_rows(shapes, straps)
     if width >= pitch:
         fail(f"channels of {width} um do not fit a pitch of {pitch:.2f} um")
-    rows = []
-    for index in range(2 * straps):
-        # on the 10 nm grid, so that the fill that lines up with the channel's edges stays on the kit's 5 nm grid
-        centre = round(bottom + (index + 0.5) * pitch, 2)
-        rows.append(("VDD" if index % 2 == 0 else "VSS", round(centre - width / 2, 3), round(centre + width / 2, 3)))
-    return die, rows
+    return die, [(net, round(centre - width / 2, 3), round(centre + width / 2, 3)) for net, centre in rows]
 
 
 def main():
