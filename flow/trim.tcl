@@ -40,7 +40,7 @@ foreach edit $edits {
       lappend touched_nets [$input getNet] [$output getNet]
     }
     clone {
-      # the flops farthest from the other leaf go to the clone
+      # the uppermost flops of the leaf go to the clone
       regexp {^(lane\d)_capture_leaf\d$} $name -> lane
       set index 0
       while {[$block findInst ${lane}_capture_leaf$index] ne "NULL"} { incr index }
