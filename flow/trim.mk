@@ -12,8 +12,10 @@ TRIM_FINAL := 14_trim
 # each option is judged on the worse of the kit's library release and the sign-off's
 TRIM_LIBRARIES := kit signoff
 
+# the delivered GDS waits for the trim's hold judgement too
 .PHONY: trim
 trim: $(BUILD)/$(TRIM_FINAL).odb $(BUILD)/$(TRIM_FINAL).timing.rpt
+gds: $(BUILD)/$(TRIM_FINAL).timing.rpt
 
 # rounds
 $(BUILD)/14_trim1.stamp: $(BUILD)/13_eco.odb FORCE
@@ -30,7 +32,7 @@ $(TRIM)/round$(1)/report.json: $(BUILD)/14_trim$(1).odb
 	  || { tail -20 $(TRIM)/round$(1).log; exit 1; }
 	grep -E '^(PASS|FAIL|figures)' $(TRIM)/round$(1).log
 
-$(TRIM)/round$(1).options.%: $(TRIM)/round$(1)/report.json flow/trim_options.tcl flow/corner_load.tcl
+$(TRIM)/round$(1).options.%: $(TRIM)/round$(1)/report.json flow/trim_options.tcl flow/corner_load.tcl flow/libraries.tcl
 	$$(call run_layout,flow/trim_options.tcl,$$@.log,CORNER=$$(word 1,$$(subst _, ,$$*)) LIBRARIES=$$(word 2,$$(subst _, ,$$*)) \
 	  TRIM_DB=$(BUILD)/14_trim$(1).odb TRIM_SPEF=$(TRIM)/round$(1)/parasitics/$$(TRIM_SPEF_$$(word 1,$$(subst _, ,$$*))) TRIM_OUT=$$@)
 endef
@@ -67,7 +69,7 @@ TRIM_SCENES := func_slow func_fast shift_slow shift_fast
 scene_mode = $(word 1,$(subst _, ,$(1)))
 scene_corner = $(word 2,$(subst _, ,$(1)))
 
-$(BUILD)/$(TRIM_FINAL).timing.rpt: $(TRIM)/round3/report.json flow/trim_timing.tcl flow/corner_load.tcl
+$(BUILD)/$(TRIM_FINAL).timing.rpt: $(TRIM)/round3/report.json flow/trim_timing.tcl flow/corner_load.tcl flow/libraries.tcl
 	$(foreach scene,$(TRIM_SCENES),$(call run_layout,flow/trim_timing.tcl,$(TRIM)/timing_$(scene).log,\
 	  MODE=$(call scene_mode,$(scene)) CORNER=$(call scene_corner,$(scene)) TRIM_DB=$(BUILD)/14_trim3.odb \
 	  TRIM_SPEF=$(TRIM)/round3/parasitics/$(TRIM_SPEF_$(call scene_corner,$(scene))) TIMING_OUT=$(TRIM)/timing_$(scene).rpt);)
