@@ -109,4 +109,16 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 0, LVS clean
      - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst`` and ``r08-release.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R08's on the sign-off's. ``signoff.csv`` holds the figures of the final layout, recorded at commit ed2f6a9 and compared by R08's record check.
+   * - R09
+     - 2fd70f3
+     - whole sign-off of the delivered configuration from a clean checkout: PASS, and PASS with --release (release 1.1)
+     - 3
+     - 34,121
+     - 41,420
+     - +1.004 / 0 (sign-off)
+     - +0.108 (fast), +0.093 (shift fast)
+     - none short of tracks
+     - 0 with the density rules, LVS clean
+     - 2,153,417
+
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst`` and ``r09-release-1-1.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, and those of the delivered layout (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's.
