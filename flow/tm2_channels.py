@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""TopMetal2 channels over the block for the chip's supply straps, from the TopMetal1 supply pins of the DEF."""
 import argparse
 import re
 import sys

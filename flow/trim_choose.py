@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Pick each lane's capture branch sizes from the option tables of the slow and fast corners."""
 import argparse
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Add TopMetal2 obstructions between the chip's strap channels to the block's abstract."""
 import argparse
 import re
 import sys
