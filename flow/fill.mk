@@ -1,17 +1,18 @@
-# metal, active and poly fill of the streamed layout, with its density before and after
-# FILL_KEEPOUT is the margin in um around the lane capture branches and data nets where no fill is drawn, on their
-# own metal layers and FILL_KEEPOUT_LAYERS layers above and below. With 4 um over one layer, fill two layers away
-# from the capture wires moved lanes 1 and 2 by up to 18 ps at the slow corner. At 10 um over two layers no lane
-# figure moves by more than 1 ps.
-# The kit's TopMetal2 density of 25% needs fill on that layer too, although the chip runs its supply straps on it
-# across the block. TopMetal2 fill therefore leaves TM2_CHANNELS free, one channel of TM2_CHANNEL_WIDTH um for each of
-# TM2_STRAPS straps of each net, and the abstract obstructs TopMetal2 only between them.
+# fill of the streamed layout
 FILL_GDS_IN ?= $(BUILD)/$(FINAL).gds
 FILL_DEF ?= $(BUILD)/$(FINAL).def
 FILL_GDS_OUT ?= $(BUILD)/tiadc_cal_eco.gds
+FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
+
+# keep-out around the lane capture branches and data nets, on their own metal layers and those around them
+# With 4 um over one layer, fill two layers away from the capture wires moved lanes 1 and 2 by up to 18 ps at the
+# slow corner. At 10 um over two layers no lane figure moves by more than 1 ps.
 FILL_KEEPOUT ?= 10
 FILL_KEEPOUT_LAYERS ?= 2
-FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
+
+# TopMetal2 channels for the chip's supply straps
+# The kit's TopMetal2 density of 25% needs fill on that layer too, although the chip runs its straps on it across the
+# block, so the fill leaves one channel for each strap and the abstract obstructs TopMetal2 only between them.
 TM2_STRAPS ?= 6
 TM2_CHANNEL_WIDTH ?= 30
 

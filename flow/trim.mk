@@ -1,7 +1,4 @@
-# lane trim, an ECO on the release 1.0 layout
-# Round 1 applies the committed edits. Each later round reads the sign-off's parasitics of the round before,
-# times every size option of the branch cells at the slow and fast corners and applies the choice. There are
-# three rounds at most, and the third round's layout is the delivered one.
+# lane trim on the release 1.0 layout
 TRIM := $(BUILD)/trim
 TRIM_CONFIG := signoff/tiadc_cal_eco.toml
 TRIM_COMMON := $(LAYOUT_COMMON) flow/trim.tcl
@@ -18,6 +15,8 @@ trim: $(BUILD)/$(TRIM_FINAL).odb $(BUILD)/$(TRIM_FINAL).timing.rpt
 gds: $(BUILD)/$(TRIM_FINAL).timing.rpt
 
 # rounds
+# Round 1 applies the committed edits, and each later round the choice made on the sign-off's parasitics of the
+# round before. The third round's layout is the delivered one.
 $(BUILD)/14_trim1.stamp: $(BUILD)/13_eco.odb FORCE
 	$(call stamp,$(TRIM_COMMON) eco/trim_round1.edits $(BUILD)/13_eco.odb)
 

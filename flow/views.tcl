@@ -12,8 +12,6 @@ if {$view eq "lef"} {
 
 # one corner in the session
 # with several corners loaded, the fast model would take the slow clock-to-output
-set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $names $view] cells memories
 source flow/libraries.tcl
 read_corner_libraries $view
 

@@ -5,8 +5,6 @@ set corner $::env(CORNER)
 
 # the routed block under the delivered constraints, as its model is timed
 read_db $build/$::env(VIEW_STAGE).odb
-set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $names $corner] cells memories
 source flow/libraries.tcl
 read_corner_libraries $corner
 read_spef $views/tiadc_cal.$corner.spef
