@@ -4,14 +4,6 @@
 name = ["g_lane*.u_lane.capture_word*"]
 reason = "capture flops sit at the end of the lane's designed capture delay, and the lane inputs are timed against the clock pin"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tiadc_cal.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tiadc_cal.shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
@@ -20,19 +12,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# the scan ports' budget in functional mode, where they carry nothing
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 3.75]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 3.75]
-load_ff = 20.0
 
 # lane FIFOs
 [[crossing]]

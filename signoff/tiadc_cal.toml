@@ -1,4 +1,4 @@
-include = ["signoff/tiadc_cal.limits.toml", "signoff/tiadc_cal.design.toml"]
+include = ["signoff/tiadc_cal.limits.toml", "signoff/tiadc_cal.design.toml", "signoff/tiadc_cal.grade533.toml"]
 design = "design.json"
 
 [files]
