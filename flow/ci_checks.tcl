@@ -1,12 +1,13 @@
 # gates of the CI flow on a placed database, in one mode
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/libraries.tcl
 set build $::env(BUILD_DIR)
 set mode $::env(MODE)
 set_thread_count $::env(THREADS)
 read_db $build/$::env(STAGE).odb
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [flow_library $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty [flow_library $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
 }
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

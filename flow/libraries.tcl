@@ -21,3 +21,16 @@ proc read_corner_libraries {corner args} {
     read_liberty {*}$args $file
   }
 }
+
+# the flow's own steps
+# Synthesis and layout read the kit's release unless the build sets FLOW_LIBRARIES=signoff, as the 640 MS/s grade
+# does, so that the grade is placed and timed on what its sign-off reads.
+set flow_library_set [expr {[info exists ::env(FLOW_LIBRARIES)] ? $::env(FLOW_LIBRARIES) : "kit"}]
+if {$flow_library_set ni {signoff kit}} { error "FLOW_LIBRARIES is signoff or kit, not $flow_library_set" }
+
+proc flow_library {file} {
+  set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+  set copy $platform/lib/[file tail $file]
+  if {$::flow_library_set eq "signoff" && [file exists $copy]} { return $copy }
+  return $file
+}

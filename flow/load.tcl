@@ -1,4 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/libraries.tcl
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
@@ -10,9 +11,9 @@ if {[info exists from_db]} {
 } else {
   source flow/lef.tcl
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [flow_library $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty [flow_library $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
 }
 if {![info exists from_db]} {
   read_verilog $build/synth.v

@@ -1,8 +1,8 @@
 # both corners and both modes, as the sign-off times them
 # the first mode replaces the loaded one, so the functional constraints are read again as written
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set fast_libs [list [flow_library $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
 foreach master $macro_masters {
-  lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend fast_libs [flow_library $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib]
 }
 set slow_names [lmap lib [get_libs *] { get_name $lib }]
 foreach lib $fast_libs { read_liberty $lib }
