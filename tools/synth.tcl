@@ -2,14 +2,15 @@ lassign $argv out_dir rtl_list threads
 set rtl_files [split [string trim [read [open $rtl_list]]] "\n"]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/libraries.tcl
 set macros {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 set_thread_count $threads
 
 # libraries, the macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [flow_library $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty [flow_library $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib]
 }
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
