@@ -9,9 +9,17 @@ SHIFT_SDC := constraints/tiadc_cal.shift.sdc
 include flow/settings.mk
 include tools/tools.mk
 
+# the 640 MS/s grade's own settings, in a build folder of its own (make grade640)
+GRADE ?= 533
+ifeq ($(GRADE),640)
+include flow/grade640.mk
+endif
+EARLY_CONFIG ?= signoff/tiadc_cal.toml
+
 export THREADS PLATFORM_DIR $(SETTINGS)
 
-.PHONY: all synth place ci ci-flow early picture signoff clean FORCE checks reset-xcheck scan-sim lane-report
+.PHONY: all synth place ci ci-flow early picture signoff clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
+  classes-533
 
 all: place
 
@@ -23,7 +31,15 @@ place: $(BUILD)/8_detail.odb $(BUILD)/8_detail.func.timing.rpt $(BUILD)/8_detail
 ci-flow: $(BUILD)/7_global.odb $(BUILD)/7_global.func.checked $(BUILD)/7_global.shift.checked $(BUILD)/8_detail.floorplan.checked
 
 early: $(BUILD)/7_global.def
-	signoff run signoff/tiadc_cal.toml --early $(BUILD)/7_global.def
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/7_global.def --out $(BUILD)/signoff/$(basename $(notdir $(EARLY_CONFIG))).early
+
+# the 640 MS/s grade through detailed placement, with its endpoint classes, the estimates on them and the early
+# sign-off
+GRADE_BUILD ?= $(BUILD)/640
+GRADE_REPORTS = $(foreach variant,classes repaired.classes memory_clock.classes,$(GRADE_BUILD)/8_detail.$(variant).rpt)
+
+grade640:
+	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) place $(GRADE_REPORTS) early
 
 # the delivered configuration: release 1.0 with the lane trim and fill
 SIGNOFF_CONFIG := signoff/tiadc_cal_eco.toml
@@ -39,11 +55,12 @@ signoff: gds
 	$(MAKE) lane-report PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) fill-effect
 
-# what every landing must pass: the sign-off's source checks, the flow through placement with its gates,
-# equivalence of the placed netlist with the RTL, and the early sign-off on the placed design
+# what every landing must pass: the sign-off's source checks of both grades, the flow through placement with its
+# gates, equivalence of the placed netlist with the RTL, and the early sign-off on the placed design
 ci:
 	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants
 	signoff run $(SIGNOFF_CONFIG) --only lock,design
+	signoff run signoff/tiadc_cal_640.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -77,14 +94,14 @@ FORCE:
 
 # synthesis
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC))
+	$(call stamp,$(RTL) tools/synth.tcl flow/libraries.tcl $(FUNC_SDC))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	printf '%s\n' $(RTL) > $(BUILD)/rtl.f
 	$(call run_synth)
 
 # layout steps, each from the database of the one before
-LAYOUT_COMMON := flow/load.tcl flow/lef.tcl flow/settings.mk $(FUNC_SDC)
+LAYOUT_COMMON := flow/load.tcl flow/lef.tcl flow/libraries.tcl flow/settings.mk $(FUNC_SDC)
 
 define step
 $(BUILD)/$(1).stamp: $(2) FORCE
@@ -101,7 +118,7 @@ $(eval $(call step,4_keepouts,$(BUILD)/3_pins.odb,flow/keepouts.tcl))
 $(eval $(call step,5_scan,$(BUILD)/4_keepouts.odb,flow/scan_replace.tcl))
 $(eval $(call step,6_grid,$(BUILD)/5_scan.odb,flow/grid.tcl))
 $(eval $(call step,7_global,$(BUILD)/6_grid.odb,flow/global_place.tcl flow/scan_stitch.tcl))
-$(eval $(call step,8_detail,$(BUILD)/7_global.odb,flow/detail_place.tcl))
+$(eval $(call step,8_detail,$(BUILD)/7_global.odb,flow/detail_place.tcl flow/read_registers.tcl flow/reset_tree.tcl))
 
 $(BUILD)/7_global.def $(BUILD)/7_global.noscan.v: $(BUILD)/7_global.odb
 	@touch $@
@@ -128,6 +145,17 @@ $(BUILD)/%.func.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(FUNC_SDC)
 $(BUILD)/%.shift.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(SHIFT_SDC)
 	$(call run_layout,flow/report_timing.tcl,$(BUILD)/$*.shift.timing.log,STAGE=$* MODE=shift)
 
+# endpoints by class, as placed, after a timing repair and with the memory clock pins early
+$(BUILD)/%.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.classes.log,STAGE=$*)
+
+$(BUILD)/%.repaired.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.repaired.classes.log,STAGE=$* REPAIR_SETUP=1 CLASSES_VARIANT=repaired)
+
+$(BUILD)/%.memory_clock.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.memory_clock.classes.log,STAGE=$* \
+	  MEMORY_CLOCK_ADVANCE_NS=$(MEMORY_CLOCK_ADVANCE_NS) CLASSES_VARIANT=memory_clock)
+
 # layout picture
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(BUILD)/$*.picture.log,STAGE=$*)
@@ -143,6 +171,18 @@ include flow/fill.mk
 # and with the kit's release, both of which must pass
 LANE_SPEF = SPEF_SLOW=$(PARASITICS_DIR)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(PARASITICS_DIR)/parasitics/typ_1p20V_25C.spef \
   SPEF_FAST=$(PARASITICS_DIR)/parasitics/fast_1p32V_m40C.spef
+
+# endpoint classes of release 1.1 at 7.5 ns on the sign-off's libraries, as placed and as signed off, against which
+# the 640 MS/s grade's placement is read
+classes-533: $(BUILD)/8_detail.signoff_libraries.classes.rpt $(BUILD)/$(FINAL).routed.classes.rpt
+
+$(BUILD)/8_detail.signoff_libraries.classes.rpt: $(BUILD)/8_detail.odb flow/report_classes.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_classes.tcl,$(BUILD)/8_detail.signoff_libraries.classes.log,STAGE=8_detail \
+	  FLOW_LIBRARIES=signoff CLASSES_VARIANT=signoff_libraries)
+
+$(BUILD)/$(FINAL).routed.classes.rpt: $(BUILD)/$(FINAL).odb $(PARASITICS_RUN) flow/report_classes.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$(FINAL).routed.classes.log,STAGE=$(FINAL) \
+	  SPEF=$(PARASITICS_DIR)/parasitics/slow_1p08V_125C.spef FLOW_LIBRARIES=signoff CLASSES_VARIANT=routed)
 
 lane-report: $(BUILD)/$(FINAL).def $(PARASITICS_RUN)
 	@failed=0; for libraries in signoff kit; do \

@@ -1,6 +1,14 @@
 set from_db 7_global.odb
 source flow/load.tcl
 
+# the 640 MS/s grade's read registers and reset trees
+if {[info exists ::env(READ_REGISTERS_AT_PINS)] && $::env(READ_REGISTERS_AT_PINS)} {
+  source flow/read_registers.tcl
+}
+if {[info exists ::env(RESET_TREE_MIN)] && $::env(RESET_TREE_MIN) > 0} {
+  source flow/reset_tree.tcl
+}
+
 # port buffers
 # Every port that switches gets a buffer of its own, placed at the pin. The tool leaves the clock ports
 # to their trees, and scan_en and test_mode are buffered too because the layout holds no case analysis.
