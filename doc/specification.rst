@@ -1256,7 +1256,7 @@ No unit testbench reads the vectors in ``tests/cases``. The top-level testbench 
 at 3 taps under the sign-off's bench check, one run per ``test`` plusarg. All nine runs pass, with 6.1 s of simulation
 together. A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
 therefore an extra bench of the sign-off configuration, which the coverage and mutants checks run and the gate-level
-simulation does not. The cycle counts below are from the sign-off's checks on the testbench of commit bb9c2cd.
+simulation does not. The cycle counts below are from the sign-off's checks at 7.5 ns on the testbench of commit bb9c2cd.
 
 .. list-table::
    :header-rows: 1
@@ -1300,7 +1300,8 @@ simulation does not. The cycle counts below are from the sign-off's checks on th
    * - ``resets``
      - 31,900
      - every lane reset alone, a lane reset asserted in each word of a frame, core reset alone, a core reset pulse
-       between two edges with ``test_mode`` at 1, ring reset at 48 core-cycle offsets of a write
+       between two edges with ``test_mode`` at 1, ring reset at every core-cycle offset of a write within 9 ring
+       cycles of its last byte (48 offsets at 7.5 ns)
      - passes. Every return within 84 cycles, ``STATUS`` 8000 after the pulse
    * - ``drift``
      - 5,200
