@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W11 are weaknesses of the
-design as built, S1 to S5 are the mutants that survived the testbench before the checks added for them, and H1 to H6
+design as built, S1 to S6 are the mutants that survived the testbench before the checks added for them, and H1 to H6
 come from reading the hand-off of release 1.0 against what chip integration takes. Each row
 names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
@@ -214,6 +214,18 @@ taps. Layout figures name the run that gave them.
        beyond the 84 that the interface allows.
      - ``test=resets`` (a lane reset asserted in each of the 64 words of a frame, each return checked against
        84 cycles): passes. The mutant fails after 86 to 93 cycles.
+   * - S6
+     - Mutant: the condition ``step == first + 7'd1`` inverted in the logic of ``u_lms.tie``, so that the tie flag
+       of the trim decision is taken in every step of a phase but its first two, from the margin and whichever
+       sums word is then read.
+     - minor
+     - Not equivalent, now caught. The flag is 1 only when the correlations of the two neighbours are exactly
+       equal, which no run gave, and it was 0 in both designs. ``test=resets`` now ends with 12 acquisitions on a
+       constant input c. A block's correlations at the trim, one cycle later and one earlier are then c S,
+       c (S - L511) and c (S - L0), so each result follows from the replica levels of its first and last words,
+       and the trims are written so that the neighbours tie above the trim wherever a trim of -2 to +2 does so.
+     - ``test=resets``: passes at 7.5 ns and 6.25 ns (20 and 19 trims moved, 25 and 20 kept on a tie). The
+       mutant fails 4 of the 12 acquisitions at 7.5 ns.
    * - H1
      - Lane 3's earliest capture insertion at the fast corner is 0.600 ns on the sign-off's parasitics of release
        1.0, under the 0.6 ns of the window. The wire lengths are set before routing, and the router's turns move a

@@ -1256,7 +1256,8 @@ No unit testbench reads the vectors in ``tests/cases``. The top-level testbench 
 at 3 taps under the sign-off's bench check, one run per ``test`` plusarg. All nine runs pass, with 6.1 s of simulation
 together. A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
 therefore an extra bench of the sign-off configuration, which the coverage and mutants checks run and the gate-level
-simulation does not. The cycle counts below are from the sign-off's checks at 7.5 ns on the testbench of commit bb9c2cd.
+simulation does not. The cycle counts below are from the sign-off's checks at 7.5 ns on the testbench of commit bb9c2cd,
+and for ``resets`` of commit eaac2b2.
 
 .. list-table::
    :header-rows: 1
@@ -1298,11 +1299,13 @@ simulation does not. The cycle counts below are from the sign-off's checks at 7.
      - passes since the update law skips blocks in which a trim neighbour wins. Before that, tap 1 of phase 1 read
        4093 twelve periods after tracking moved trim 1, against 4015.7 from the model (limit 51)
    * - ``resets``
-     - 31,900
+     - 59,400
      - every lane reset alone, a lane reset asserted in each word of a frame, core reset alone, a core reset pulse
        between two edges with ``test_mode`` at 1, ring reset at every core-cycle offset of a write within 9 ring
-       cycles of its last byte (48 offsets at 7.5 ns)
-     - passes. Every return within 84 cycles, ``STATUS`` 8000 after the pulse
+       cycles of its last byte (48 offsets at 7.5 ns), then 12 acquisitions on a constant input, each foretold
+       from the replica levels of the block's first and last words, with trims written so that the neighbours tie
+     - passes. Every return within 84 cycles, ``STATUS`` 8000 after the pulse, 20 trims moved and 25 kept on a
+       tie
    * - ``drift``
      - 5,200
      - every lane swept by +1, -1 and 0 cycle in 1/16-cycle steps, drift and frame errors
