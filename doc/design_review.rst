@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W11 are weaknesses of the
-design as built, S1 to S6 are the mutants that survived the testbench before the checks added for them, and H1 to H6
-come from reading the hand-off of release 1.0 against what chip integration takes. Each row
+design as built, S1 to S6 are the mutants that survived the testbench before the checks added for them, H1 to H6
+come from reading the hand-off of release 1.0 against what chip integration takes, and D1 from comparing this table
+with its earlier versions. Each row
 names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
-taps. Layout figures name the run that gave them.
+taps and at 7.5 ns unless the row gives the period. Layout figures name the run that gave them.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +61,122 @@ taps. Layout figures name the run that gave them.
        fails (lane 1 0.581 ns at fast, data spread 0.305 to 0.468 ns on every lane). Run R08: fails (lane 3
        0.600 ns at fast). Run R09: passes, every lane 0.626 to 0.645 ns at fast and 1.133 to 1.185 ns at slow with
        the kit's libraries, and 0.677 to 0.715 ns and 1.073 to 1.111 ns with the sign-off's
+   * - R6
+     - After a core reset at D = 255 half of the first block holds stale or unknown replicas, and a lane reset during
+       capture puts invalid words into a block.
+     - serious
+     - Fixed. The replica is zero until ready, a block is armed only with a valid stream and a ready replica, and it
+       is dropped if the stream falls.
+     - ``datapath_tb`` at 3, 4 and 6 taps (ready timing, D = 255) and ``calib_tb`` (valid falling during capture
+       and in the last word), ``make units``, run R10: pass. ``test=resets`` (core reset, dither from the seeds,
+       every word bit-exact), run R10: passes at 7.5 ns and 6.25 ns
+   * - R7
+     - A ring reset inside the crossing window clears the held write data while the core still writes it.
+     - serious
+     - Fixed. Request and hold register are cleared only by the returning acknowledge. D is clamped to 4 to 255.
+     - ``ring_tb`` (ring reset at 110 offsets of a write, every address read back), ``make units``, run R10:
+       passes. ``test=resets`` (ring reset at every core-cycle offset within 9 ring cycles of a write, 48 at 7.5 ns
+       and 58 at 6.25 ns, old or new value only) and ``test=ring`` (DELAY clamp), run R10: pass at both periods
+   * - R8
+     - Offsets act at edge 2 and taps at edge 4, so a single commit edge mixes coefficient sets in two or three output
+       words and in the first captured words.
+     - minor
+     - Fixed. The commit reaches the equalizer through its own delay, and taps switch for the first window of new
+       words only (word w at 3 and 4 taps, w + 1 at 5 and 6). Capture is armed 16 cycles ahead of its first word and
+       dropped by a commit. W2 remains.
+     - ``datapath_tb`` at 3, 4 and 6 taps (an early tap switch fails) and ``calib_tb`` (commits in the guard
+       cycles), ``make units``, run R10: pass. ``test=commit`` (one update of all 17 coefficients, a single switch
+       word), run R10: passes at 7.5 ns and 6.25 ns
+   * - R9
+     - The latency was counted from edge 1, giving seven cycles where the acquisition path expects eight.
+     - minor
+     - Fixed. Edge 0 is the FIFO read and the output register loads at edge 8.
+     - ``datapath_tb`` at 3, 4 and 6 taps (7 cycles from ``rx_word``), ``make units``, run R10: passes.
+       ``test=datapath`` (the replica of cycle k - 7 - D - t_p in every word at the pins), run R10: passes at
+       7.5 ns and 6.25 ns
+   * - R10
+     - The centroid of a bank's registers lies in the bus column, so one gate per bank falls into it.
+     - minor
+     - Fixed. One clock gate per memory, and every gate placed at the centroid of its registers.
+     - Clock-gate placement on the routed layout of run R09: none of the 45 gates lies in the bus column. Floorplan
+       check in CI on each landing's placement (only bus stages, buffers and inverters in the column): passes
+   * - 1
+     - With only a gain mismatch on phase 1, its converged dither gain removes all residual dither, so the taps get
+       no error and the spur stays.
+     - serious
+     - Fixed. The tap error uses the full dither response. The subtracted dither is added back through the taps and
+       gains in use, and phase p is compared with phase 0 at each lag.
+     - ``lms_tb`` at 3, 4 and 6 taps (update law), ``make units``, run R10: passes. ``model/converge.py`` (gain
+       spur -40.0 to -50.4 dBc). ``test=converge`` (output gains within 1% of phase 0), run R10: passes at 7.5 ns
+       and 6.25 ns
+   * - 2
+     - After one lane reset the other FIFOs fill while holding frame words, overflow and restart alignment at the same
+       occupancy forever.
+     - serious
+     - Fixed. Every alignment, retries included, flushes both sides of all four FIFOs and waits until all lanes are out
+       of reset and writing.
+     - ``lane_tb`` (96 lane resets), ``make units``, run R10: passes. ``test=resets`` (every lane reset alone,
+       valid back within 84 cycles), run R10: passes at 7.5 ns and 6.25 ns
+   * - 3
+     - A lane drifts by 0.2 cycle within the FIFO margin, the replica becomes one cycle off without a realignment, and
+       the gain goes to zero with the dither left in the output.
+     - serious
+     - Fixed. Trims are checked in every processed block and move after four consecutive wins of a neighbour. The
+       range is -2 to +2.
+     - ``lms_tb`` at 3, 4 and 6 taps (tracking counts and moves), ``make units``, run R10: passes. ``test=track``
+       (trim 1 follows a drift of 0.375 cycle, then the loop is checked), run R10: passes at 7.5 ns and 6.25 ns
+       (W6, W10)
+   * - 4
+     - After a realignment the acquisition block holds samples from which the dither has already been removed, so
+       the trim is chosen by noise.
+     - serious
+     - Fixed. The subtracted dither is added back to the correlation at the trim in use before the comparison.
+     - ``lms_tb`` at 3, 4 and 6 taps (R0 with add-back), ``make units``, run R10: passes. ``test=track``
+       (realignment with the loop converged), run R10: passes at 7.5 ns and 6.25 ns (W6, W10)
+   * - 5
+     - A block captured before a realignment is the first analysed after it and sets the trims from the old latency.
+     - serious
+     - Fixed. Blocks carry an epoch tag. Alignment, DELAY and TRIM writes and trim changes start a new epoch, and
+       results of a block with an old tag are discarded.
+     - ``calib_tb`` (stale tag, epoch changes in capture and guard cycles) and ``lms_tb`` (stale tags, epoch
+       events), ``make units``, run R10: pass. ``test=track`` (lane 2 reset inside a capture), run R10: passes at
+       7.5 ns and 6.25 ns (W6, W10)
+   * - 6
+     - Each side sees the other's pointer about two words late, so a start at 3 or 5 has almost no margin on one side
+       and full or empty flags drop valid.
+     - serious
+     - Fixed. While streaming both sides run every cycle. Drift is judged from the synchronized level with limits at
+       real occupancy 0 and 7.
+     - ``lane_tb``, ``make units``, run R10: passes. ``test=drift`` (drift across core edges both ways, valid
+       held), run R10: passes at 7.5 ns. At 6.25 ns it fails on the aligner's late start, listed
+   * - M1
+     - The dither seeds of phases 1 and 2 were one register step apart, so their levels were correlated by 0.4. The
+       phase 2 gain was biased and two taps settled near -400 instead of 0.
+     - serious
+     - Fixed. The phase 2 seed is 23'h3C3C3C. The ranges of the off-centre taps in the closed-loop vectors now lie
+       within -40 to +43, margins included.
+     - ``model/converge.py``, ``tests/gen_vectors.py`` (closed-loop ranges)
+   * - M2
+     - The correction subtracts the dither in whole LSB, so the residual correlation is a staircase in the gain. The
+       gain rests anywhere on a step and the taps, whose add-back uses the gain, move with it.
+     - minor
+     - Open. Fractional bits in the corrected sample, or an add-back of the subtracted integers, would remove it.
+     - ``model/converge.py``
+   * - M3
+     - The input signal adds about 35.8 S to each block correlation. At the reset steps a tone above about 100 LSB
+       makes the trim acquisition, which decides from one block, unreliable, and the taps jitter by several percent.
+     - minor
+     - Open. The steps are set over the ring to suit the input level. Acquisition from one block stays limited to
+       small inputs.
+     - ``model/converge.py``. No top-level run acquires with a large tone
+   * - W1
+     - The aligner samples each lane's synchronized reset as data, so a lane reset can reach one of its flops at any
+       time. Its safety rests on an argument (every late flop sees a word written before the reset, and the next cycle
+       restarts alignment), because no tool checks reset-domain crossings.
+     - minor
+     - Open. The argument and the testbench stand in for a check.
+     - ``lane_tb`` (96 lane resets at spread release times), ``make units``, run R10: passes. ``test=resets``
+       (every lane reset alone during traffic), run R10: passes at 7.5 ns and 6.25 ns
    * - W2
      - At a commit the window that straddles it is filtered with the old taps, although it holds words corrected with
        the new offsets and gains. This concerns output word w - 1 at 3 and 4 taps, and words w - 1 and w at 5 and 6.
@@ -286,3 +403,11 @@ taps. Layout figures name the run that gave them.
        kit's release.
      - Lane report on both releases, run R09: passes. ``make views-check``, run R09: every mode and corner equal to
        the sign-off's
+   * - D1
+     - Commit 2fd70f3 deleted 15 rows of this table (R6 to R10, cases 1 to 6, M1 to M3 and W1) while its
+       introduction still named them, and its message spoke only of the rows it added.
+     - minor
+     - Fixed. The rows were restored from the version before that commit, with their coverage brought up to date.
+       Before a rewritten document is committed, its headings and row ids are compared with the previous version.
+     - Row ids of this table against the version before 2fd70f3: every id present, in the same order, with S6,
+       H1 to H6 and D1 added
