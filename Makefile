@@ -36,7 +36,8 @@ early: $(BUILD)/7_global.def
 # the 640 MS/s grade through detailed placement, with its endpoint classes, the estimates on them and the early
 # sign-off
 GRADE_BUILD ?= $(BUILD)/640
-GRADE_REPORTS = $(foreach variant,classes repaired.classes memory_clock.classes,$(GRADE_BUILD)/8_detail.$(variant).rpt)
+GRADE_REPORTS = $(foreach variant,classes repaired.classes memory_clock.classes kit_libraries.classes,\
+  $(GRADE_BUILD)/8_detail.$(variant).rpt)
 
 grade640:
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) place $(GRADE_REPORTS) early
@@ -145,12 +146,16 @@ $(BUILD)/%.func.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(FUNC_SDC)
 $(BUILD)/%.shift.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(SHIFT_SDC)
 	$(call run_layout,flow/report_timing.tcl,$(BUILD)/$*.shift.timing.log,STAGE=$* MODE=shift)
 
-# endpoints by class, as placed, after a timing repair and with the memory clock pins early
+# endpoints by class, as placed, after a timing repair, with the memory clock pins early and on the kit's libraries
 $(BUILD)/%.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
 	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.classes.log,STAGE=$*)
 
 $(BUILD)/%.repaired.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
 	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.repaired.classes.log,STAGE=$* REPAIR_SETUP=1 CLASSES_VARIANT=repaired)
+
+$(BUILD)/%.kit_libraries.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.kit_libraries.classes.log,STAGE=$* FLOW_LIBRARIES=kit \
+	  CLASSES_VARIANT=kit_libraries)
 
 $(BUILD)/%.memory_clock.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
 	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.memory_clock.classes.log,STAGE=$* \
@@ -166,6 +171,9 @@ include flow/backend.mk
 # lane trim after release 1.0, and fill of the delivered layout
 include flow/trim.mk
 include flow/fill.mk
+
+# unit testbenches
+include tb/unit/units.mk
 
 # lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
 # and with the kit's release, both of which must pass
