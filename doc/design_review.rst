@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
-review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W11 are weaknesses of the
+review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W12 are weaknesses of the
 design as built, S1 to S6 are the mutants that survived the testbench before the checks added for them, H1 to H6
-come from reading the hand-off of release 1.0 against what chip integration takes, and D1 from comparing this table
-with its earlier versions. Each row
+come from reading the hand-off of release 1.0 against what chip integration takes, G1 to G3 from the review of the
+640 MS/s grade's plan, and D1 from comparing this table with its earlier versions. Each row
 names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
 taps and at 7.5 ns unless the row gives the period. Layout figures name the run that gave them.
@@ -86,7 +86,7 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        dropped by a commit. W2 remains.
      - ``datapath_tb`` at 3, 4 and 6 taps (an early tap switch fails) and ``calib_tb`` (commits in the guard
        cycles), ``make units``, run R10: pass. ``test=commit`` (one update of all 17 coefficients, a single switch
-       word), run R10: passes at 7.5 ns and 6.25 ns
+       word), run R10: passes at 7.5 ns and 6.25 ns (G3)
    * - R9
      - The latency was counted from edge 1, giving seven cycles where the acquisition path expects eight.
      - minor
@@ -125,7 +125,7 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        range is -2 to +2.
      - ``lms_tb`` at 3, 4 and 6 taps (tracking counts and moves), ``make units``, run R10: passes. ``test=track``
        (trim 1 follows a drift of 0.375 cycle, then the loop is checked), run R10: passes at 7.5 ns and 6.25 ns
-       (W6, W10)
+       (W6, W10, G3)
    * - 4
      - After a realignment the acquisition block holds samples from which the dither has already been removed, so
        the trim is chosen by noise.
@@ -148,7 +148,7 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - Fixed. While streaming both sides run every cycle. Drift is judged from the synchronized level with limits at
        real occupancy 0 and 7.
      - ``lane_tb``, ``make units``, run R10: passes. ``test=drift`` (drift across core edges both ways, valid
-       held), run R10: passes at 7.5 ns. At 6.25 ns it fails on the aligner's late start, listed
+       held), run R10: passes at 7.5 ns. At 6.25 ns it fails on the aligner's late start (W12), listed
    * - M1
      - The dither seeds of phases 1 and 2 were one register step apart, so their levels were correlated by 0.4. The
        phase 2 gain was biased and two taps settled near -400 instead of 0.
@@ -259,6 +259,18 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - IR check in the sign-off, run R06: 0.089% (1.07 mV), fed over all TopMetal1 pins. Layout at commit 00361cd:
        0.094% (1.12 mV) fed over all pins, 0.112% (1.35 mV) fed at 6 straps per net 205 um apart. Run R08: 0.128%
        (1.53 mV) on VDD both ways, 0.093% on VSS fed over all pins and 0.113% fed at the straps
+   * - W12
+     - The aligner starts from its registered ``held`` flags, one cycle after the interface's start condition (all
+       four lanes held, every level at least 2) holds. A lane whose frame word reaches its head one cycle after the
+       others' then starts every lane one word fuller, and the last lane to capture a word takes 5.219 cycles to
+       edge 1 against the interface's 4 to 5. For a lane that runs two words early through the search the
+       interface's 4 to 5 cycles do not hold even under its own start rule.
+     - serious
+     - Open for the 640 MS/s grade's closure, since the RTL is frozen: start on the condition as the interface
+       states it, or settle the interface's latency together with the RTL. ``test=drift`` at 7.5 ns passes only
+       because of where its schedule lands.
+     - ``test=drift``, run R10: fails at 6.25 ns, listed. A scratch copy of the bench that delays its lane 2 part
+       by 5 to 36 cycles fails the same way at 7.5 ns
    * - S1
      - Mutant: the test pin (``SCE``) of the clock gate of ``u_capture.g_read[1].data``, the read data register of
        the second memory of bank 0, stuck at 1. The register then loads at every edge.
@@ -400,14 +412,47 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - serious
      - Fixed. The views and the trim's timing read the sign-off's libraries (``flow/libraries.tcl``). The lane
        window is judged on both releases, and the trim chooses by the worse. The flow up to release 1.0 keeps the
-       kit's release.
+       kit's release, and the 640 MS/s grade's flow reads the sign-off's (``FLOW_LIBRARIES=signoff``).
      - Lane report on both releases, run R09: passes. ``make views-check``, run R09: every mode and corner equal to
-       the sign-off's
+       the sign-off's. The grade's placement, run R10: func setup at slow -0.333 ns on the sign-off's libraries
+       and -0.546 ns on the kit's
+   * - G1
+     - The constraints wrote all 15 crossing bounds as 7.5 ns, and nothing held them to the period. At 6.25 ns a lane
+       write pointer going 2, 3, 4 (Gray 0011, 0010, 0110) with bit 0 on a 7.2 ns path and bit 2 on a 0.4 ns path
+       shows both changes to one core edge, which samples 0111 (count 5). The level reads one high, a stale entry
+       reaches ``sample_data`` at the empty end, and a false drift error drops ``sample_valid`` for up to 84 cycles at
+       the full end.
+     - serious
+     - Fixed. Every crossing bound is the variable ``CROSSING_NS``, which the grade's ``func`` mode and build set to
+       6.25 ns, and the grade's limits bound the longest ``set_max_delay`` to 6.25 ns.
+     - Early sign-off of ``tiadc_cal_640`` on the grade's placement, run R10: passes (sdc, constrained, exceptions,
+       ``max_delays_ns`` 6.25). The crossings check of a whole run waits for the grade's routed layout
+   * - G2
+     - The size bar lets synthesis reach 90,000 cells, and the block-period bar passes up to 1,024 cycles, while the
+       design needs about 34,000 cells and 768 cycles.
+     - minor
+     - None. Both are the specification's bars, as in the 533 MS/s grade. The grade's record gives its size against
+       release 1.1's and the bench keeps 768 cycles.
+     - Run R10: 34,845 synthesized cells against 34,121 (+2.1%). Bench ``test=workload`` at 6.25 ns: 768 cycles per
+       block
+   * - G3
+     - The testbench was written at 7.5 ns. At 6.25 ns on release 1.1's RTL three of its nine runs failed: commit,
+       track and drift.
+     - serious
+     - Fixed in the bench for commit and track, whose schedules assumed a ratio of ``ring_clk`` to ``core_clk``:
+       commit's update poll started from a read that, at 6.25 ns, already held the update, and track's lane moves
+       began after a ring read and ended after the next poll. The coefficient read limit, the realign bound and the
+       ring reset sweep of the passing runs held the same kind of assumption and now count in ring cycles at the
+       run's period or from the cycle in which the event acted. At 7.5 ns every run checks what it checked
+       before. Drift fails on the RTL (W12) and stays listed for the grade's closure.
+     - Bench of run R10: nine runs and ``test=scan`` pass at 7.5 ns. At 6.25 ns all pass but ``test=drift``,
+       which is listed in ``tb/pending`` with the grade's coverage and mutants checks, which need every run to
+       pass. Each changed check failed once under its fault switch (runs/r10-grade-640-qualification.rst)
    * - D1
      - Commit 2fd70f3 deleted 15 rows of this table (R6 to R10, cases 1 to 6, M1 to M3 and W1) while its
        introduction still named them, and its message spoke only of the rows it added.
      - minor
      - Fixed. The rows were restored from the version before that commit, with their coverage brought up to date.
        Before a rewritten document is committed, its headings and row ids are compared with the previous version.
-     - Row ids of this table against the version before 2fd70f3: every id present, in the same order, with S6,
-       H1 to H6 and D1 added
+     - Row ids of this table against the version before 2fd70f3: every id present, in the same order, with W12,
+       S6, H1 to H6, G1 to G3 and D1 added
