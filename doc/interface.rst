@@ -36,7 +36,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 133.3 MHz (7.5 ns)
+     - Core clock, 133.3 MHz (7.5 ns), or 160 MHz (6.25 ns) in the 640 MS/s grade
    * - ``core_rst_n``
      - in
      - 1
@@ -46,7 +46,7 @@ Ports
      - in
      - 1
      -
-     - Forwarded clock of lane N (N = 0 to 3), 133.3 MHz, asynchronous to ``core_clk``
+     - Forwarded clock of lane N (N = 0 to 3), at the core clock's frequency, asynchronous to ``core_clk``
    * - ``laneN_rst_n``
      - in
      - 1

@@ -251,7 +251,8 @@ Clocks, resets and modes
      - tester, on all six clock ports
      - shift mode only
 
-The functional mode ``func`` uses the first six clocks with ``scan_en`` and ``test_mode`` at 0. The scan shift mode
+The 640 MS/s grade runs the core and lane clocks at 6.25 ns and leaves the other two as they are. The functional
+mode ``func`` uses the first six clocks with ``scan_en`` and ``test_mode`` at 0. The scan shift mode
 ``shift`` defines one clock, ``test_clk``, on all six clock ports, because the chip drives every clock pin from its
 test clock during shift, and has ``scan_en`` and ``test_mode`` at 1. Setup uncertainty is 0.25 ns on the core and lane
 clocks and 1.0 ns on ``ring_clk``. Hold uncertainty is 0.05 ns everywhere. Shift mode uses 0.25 ns and 0.05 ns.
@@ -1104,8 +1105,10 @@ its pin.
      - A 13 x 14 Booth product and its compression take about 4.4 ns of the 6.9 ns, so the product and the sum of
        products take separate stages.
    * - Memory read to register
-     - 7.5 - 0.25 - 5.45 x 1.05 = 1.53 ns for wire, setup and skew. After 0.6 ns skew, 0.1 ns setup and about 0.3 ns
-       for 150 um of wire and a buffer, about 0.5 ns remain (estimate).
+     - 7.5 - 0.25 - 5.43 = 1.82 ns for wire, setup and skew, where 5.43 ns is the capture memories' clock to output
+       with the 5% derate (5.17 ns in the Liberty at a few femtofarads, 5.55 ns with derate for the sums memory).
+       After 0.6 ns skew, the scan flop's 0.34 ns setup and about 0.3 ns for 150 um of wire and a buffer, about
+       0.6 ns remain (estimate).
    * - Lane capture
      - With insertion L and pin-to-flop data delay d, setup slack is 1.2 - 0.25 + L - d - t_setup before derate (about
        0.85 + L - d - t_setup after it) and hold slack is 1.2 - 0.05 - L + d - t_hold.
@@ -1143,6 +1146,94 @@ slacks are below, in ns, with TNS 0 everywhere.
      - +0.352
      - +0.192
      - +0.118
+
+The 640 MS/s grade
+------------------
+
+A second grade serves a converter of 640 MS/s with the same RTL, outline, floorplan, memories, pins, power grid and
+scan architecture. Its sign-off configuration is ``signoff/tiadc_cal_640.toml`` (name ``tiadc_cal_640``) with the
+design file ``design_640.json``, and ``make grade640`` builds it in ``build/640``. Both grades read the same
+constraint files, in which the period, the passing bus's budget and the crossing bound are variables that each
+configuration's ``func`` mode and each grade's build set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock
+     - 533 MS/s
+     - 640 MS/s
+     - Uncertainty, setup and hold
+   * - ``core_clk``, ``lane0_clk`` to ``lane3_clk``
+     - 7.5 ns
+     - 6.25 ns
+     - 0.25 ns, 0.05 ns
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - 1.0 ns, 0.05 ns
+   * - ``test_clk`` (shift)
+     - 50 ns
+     - 50 ns
+     - 0.25 ns, 0.05 ns
+
+Everything that the interface document counts in core cycles holds at both periods: four samples per cycle, eight
+cycles from the FIFO read to the pins, exactly two cycles on the passing bus, an analysis period of 256 x ``TAPS``
+cycles (768 at 3 taps), ``sample_valid`` back within 84 cycles of a reset, realign or error, and the update deadlines
+and windows of the calibration loop. The ring keeps its own clock, so whatever the ring carries takes the same time
+in nanoseconds and more core cycles at the faster grade, about 6.4 core cycles per ring cycle against 5.3. That covers
+the latency of a register access, the time between a write to ``CTRL`` and the core cycle in which it acts, and the
+reach of a ring reset into a write in flight. The lane inputs' window at the pins and the output budgets are set by the
+converter and the chip, not by the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Path
+     - 533 MS/s
+     - 640 MS/s
+   * - Logic stage at slow
+     - 7.5 - 0.25 = 7.25 ns, about 6.9 ns after derate
+     - 6.25 - 0.25 = 6.0 ns, about 5.7 ns after derate
+   * - Equalizer products
+     - 4.4 ns of 6.9 ns
+     - 4.4 ns of 5.7 ns, still one stage each for the product and the sum
+   * - Memory read to register
+     - 7.25 - 5.43 = 1.82 ns for wire, setup and skew
+     - 6.0 - 5.43 = 0.57 ns (0.45 ns for the sums memory), of which the scan flop's setup takes 0.34 ns. The read
+       register is placed at the data pin with no buffer on its net, and the memory's clock pin must not arrive later
+       than the register's.
+   * - Lane capture
+     - set by the 1.2 ns window at the pins and the insertion L, as above
+     - unchanged, because the window does not depend on the period. The latest input arrival is the period less
+       1.2 ns (5.05 ns).
+   * - ``sample_data``, ``sample_valid``
+     - 7.5 - 3.4 - 0.25 = 3.85 ns
+     - 6.25 - 3.4 - 0.25 = 2.6 ns
+   * - ``dither_code``
+     - 7.5 - 3.0 - 0.25 = 4.25 ns
+     - 6.25 - 3.0 - 0.25 = 3.0 ns
+   * - ``bus_in``, ``bus_out``
+     - 7.5 - 3.75 - 0.25 = 3.5 ns between pin and flop
+     - 6.25 - 3.125 - 0.25 = 2.875 ns between pin and flop
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - half a period, 3.75 ns
+     - half a period, 3.125 ns
+   * - Ring ports
+     - 40 - 16 - 1.0 = 23 ns
+     - unchanged
+   * - Crossings
+     - ``set_max_delay -ignore_clock_latency`` of 7.5 ns
+     - 6.25 ns, one period of the launching lane clock, so that two bits of a Gray-coded pointer never arrive a
+       core edge apart
+   * - Reset recovery
+     - synthesis's buffer chain, 5.8 ns in release 1.1
+     - a buffer tree from each synchronizer, placed like a clock tree (2.55 ns at placement)
+
+The grade places each memory's read registers at its data pins and builds a kept buffer tree for every reset of more
+than 64 pins. These settings are the grade's own, and release 1.1 is built without them. The testbench runs at either
+period with every check in the same units as this document and the interface document.
 
 Test
 ----
@@ -1220,7 +1311,8 @@ top-level testbench (``tb/tiadc_cal_tb.sv``) is written from this document and t
 output word against its own scoreboard, and prints the workload figures ``samples_per_cycle``, ``cycles_per_block``
 and ``bus_latency_cycles``. Behaviour that depends on ``TAPS`` is tested in unit testbenches at 3, 4 and 6 taps,
 because the sign-off testbench cannot override parameters. Each unit testbench has a build option that skews one of
-its expectations and must then fail.
+its expectations and must then fail. ``make units`` runs every unit testbench at its taps and every skewed build, and
+fails where a run fails or a skewed build passes.
 
 .. list-table::
    :header-rows: 1
@@ -1253,8 +1345,9 @@ its expectations and must then fail.
 
 No unit testbench reads the vectors in ``tests/cases``. The top-level testbench checks its own reference against them
 (dither codes and 600 datapath records), compares the calibration state of the closed loop with the model's, and runs
-at 3 taps under the sign-off's bench check, one run per ``test`` plusarg. All nine runs pass, with 6.1 s of simulation
-together. A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
+at 3 taps under the sign-off's bench check, one run per ``test`` plusarg, at the first clock's period of each grade.
+At 7.5 ns all nine runs pass, with 7.4 s of simulation together. At 6.25 ns all but ``drift`` pass (8.9 s), which
+fails on the aligner's late start (design review, W12) and is listed for the 640 MS/s grade. A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
 therefore an extra bench of the sign-off configuration, which the coverage and mutants checks run and the gate-level
 simulation does not. The cycle counts below are from the sign-off's checks at 7.5 ns on the testbench of commit bb9c2cd,
 and for ``resets`` of commit eaac2b2.
