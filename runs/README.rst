@@ -121,4 +121,16 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 0 with the density rules, LVS clean
      - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst`` and ``r09-release-1-1.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, and those of the delivered layout (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's.
+   * - R10
+     - e325bd6
+     - 640 MS/s grade (6.25 ns) through detailed placement, bench at both periods
+     - 3
+     - 34,845
+     - 40,296
+     - -0.333 / -1.131 (placement)
+     - -0.482 (placement, not repaired)
+     - not routed
+     - not routed
+     - 2,153,417
+
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst`` and ``r10-grade-640-qualification.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, and R10's on the grade's placement with ideal clocks and the sign-off's libraries. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, and those of the delivered layout (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's.

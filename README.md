@@ -39,8 +39,8 @@ Figures are from run R09 at commit 2fd70f3 unless the row says otherwise.
 | Static IR drop 2.5% per rail | 0.128% (1.53 mV) on the worse rail, fed over all TopMetal1 pins of the block | R09 |
 | DRC, with the density rules, and LVS clean | 0 markers, LVS clean; density Activ 39.8%, Metal1 to Metal5 36.4 to 42.7%, TopMetal1 37.0%, TopMetal2 38.5% | R09 |
 | Equivalence of the netlist with the RTL | placed netlist proved equal to the RTL (`make equiv`, in CI); final netlist proved equal to the synthesized one (sign-off) | R09, CI |
-| Mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 19 of 20 | R09 |
-| Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches | R09 |
+| Mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 20 of 20 at 7.5 ns; the 640 MS/s grade cannot be judged while `test=drift` fails (listed) | R10 |
+| Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches at 7.5 ns; the 640 MS/s grade as above | R10 |
 | Power on the workload | 68.7 mW, 13.6 mW of it in the memories | R09 |
 | Hand-off views checked against the layout | SDC, models, abstract, SPEF, netlist and both lane reports within their tolerances, every timing figure equal to the sign-off's | R09, `make views-check` (`runs/views-checks.rst`) |
 | Fill bounded in its timing effect | with the fill as grounded metal, func setup at slow +0.862 ns (from +1.004), hold +0.019 ns or better, every lane figure within 1 ps | R09, `make fill-effect` |
@@ -64,6 +64,12 @@ Open, each a row of the review table (`doc/design_review.rst`):
 - the sign-off times the block without its fill, whose effect is bounded by the project's own extraction (H3);
 - the flow up to release 1.0 reads the kit's release of the cell libraries and the sign-off an earlier one; the views
   and the trim read the sign-off's, and the lane window is judged on both (H6).
+- the 640 MS/s grade (core and lane clocks at 6.25 ns, `signoff/tiadc_cal_640.toml`) is qualified but not built past
+  placement and not signed off. Its testbench passes at 6.25 ns but for `test=drift`, which fails on the aligner's
+  start a cycle after the interface's condition (W12); that run and the grade's coverage and mutants checks, which
+  need every run to pass, stand in `tb/pending`. The trial placement of run R10 gives func setup at slow -0.333 ns,
+  TNS -1.131 ns, on 6 endpoints of the correlator and LMS, with the memory inputs and that class the tightest after
+  routing by estimate (G1 to G3).
 
 ## Release 1.1
 
@@ -94,7 +100,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the lock and design checks of the
-delivered configuration, the flow through placement with its gates (unconstrained endpoints, constraints that match
+delivered configuration, the lock, design and bench checks of the 640 MS/s grade, the flow through placement with its gates (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies, floorplan, outline and scan targets), equivalence of the placed netlist
 with the RTL, the early sign-off on the placed design and the reset X check. `make place` builds through detailed
 placement, `make trim` through routing, release 1.0's ECO and the lane trim, and `make gds views` through the fill,
@@ -103,7 +109,9 @@ the GDS and the hand-off views, which are written from a run of the sign-off's p
 checks` runs the own checks (reset X check, scan shift simulation), `make lane-report` gives the lane and core clock
 figures on both library releases, `make fill-effect` bounds the fill's effect on timing, and `make signoff` rebuilds
 everything, runs the whole sign-off of the delivered configuration and then the own checks, the views and their checks
-on the parasitics of that run, the lane report on the same and the fill's bound.
+on the parasitics of that run, the lane report on the same and the fill's bound. `make units` runs the unit testbenches at their taps with
+their skewed builds, `make grade640` builds the 640 MS/s grade through placement in `build/640` with its endpoint
+classes and early sign-off, and `make classes-533` gives the same classes for release 1.1.
 
 The project needs the machine's `signoff` command (the project's sign-off), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD for pictures and the lane report, KLayout, Verilator,
@@ -122,5 +130,5 @@ committed files. The tools, their versions and which of them runs each step are 
 | `flow/`, `tools/` | layout scripts and settings, the lane trim and the fill; tool include and synthesis script |
 | `eco/` | the committed first round of the lane trim |
 | `scripts/` | own checks: floorplan and scan targets, reset X check, scan shift simulation, lane report |
-| `signoff/` | sign-off configurations (release 1.0 and the delivered one) and the locked limits |
+| `signoff/` | sign-off configurations (release 1.0, the delivered one and the 640 MS/s grade) and the locked limits |
 | `runs/` | run table and records |
