@@ -11,8 +11,8 @@ FLOW_LIBRARIES = signoff
 READ_REGISTERS_AT_PINS ?= 1
 RESET_TREE_MIN ?= 64
 
-# placement estimates
-# the memory clock pins ahead of the registers' by this much, and the timing repair that follows the clock tree
+# placement estimate
+# the memory clock pins modelled ahead of the registers' by this much in one of the endpoint class reports
 MEMORY_CLOCK_ADVANCE_NS ?= 0.3
 
 SETTINGS += PERIOD_NS BUS_NS CROSSING_NS FLOW_LIBRARIES READ_REGISTERS_AT_PINS RESET_TREE_MIN

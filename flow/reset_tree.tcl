@@ -1,5 +1,5 @@
 # reset distribution
-# Synthesis buffers a synchronized reset as a chain, about 17 buffers deep to the far registers, which took 5.8 ns
+# Synthesis buffers a synchronized reset as a chain, 16 buffers deep to the far registers, which took 5.8 ns
 # of the cycle in release 1.1. Each reset that reaches more than RESET_TREE_MIN pins loses that chain and gets a tree
 # instead: the pins are split in halves across the wider side until eight or fewer remain, a buffer at the centre of
 # each group, and so on up to one buffer at the centre of the whole, which the synchronizer drives. The tree is kept
