@@ -1180,7 +1180,9 @@ configuration's ``func`` mode and each grade's build set.
 Everything that the interface document counts in core cycles holds at both periods: four samples per cycle, eight
 cycles from the FIFO read to the pins, exactly two cycles on the passing bus, an analysis period of 256 x ``TAPS``
 cycles (768 at 3 taps), ``sample_valid`` back within 84 cycles of a reset, realign or error, and the update deadlines
-and windows of the calibration loop. The ring keeps its own clock, so whatever the ring carries takes the same time
+and windows of the calibration loop. The interface's 4 to 5 cycles from a lane's capture edge to edge 1 in the least
+filled lane are the exception: the aligner starts a cycle late in some lane phases at either period (design review,
+W12), and the bench's ``drift`` run meets such a phase at 6.25 ns. The ring keeps its own clock, so whatever the ring carries takes the same time
 in nanoseconds and more core cycles at the faster grade, about 6.4 core cycles per ring cycle against 5.3. That covers
 the latency of a register access, the time between a write to ``CTRL`` and the core cycle in which it acts, and the
 reach of a ring reset into a write in flight. The lane inputs' window at the pins and the output budgets are set by the
