@@ -100,18 +100,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the lock and design checks of the
-delivered configuration, the lock, design and bench checks of the 640 MS/s grade, the flow through placement with its gates (unconstrained endpoints, constraints that match
-nothing, illegal macros, unconnected supplies, floorplan, outline and scan targets), equivalence of the placed netlist
-with the RTL, the early sign-off on the placed design and the reset X check. `make place` builds through detailed
-placement, `make trim` through routing, release 1.0's ECO and the lane trim, and `make gds views` through the fill,
-the GDS and the hand-off views, which are written from a run of the sign-off's parasitics and slack checks in
-`build/parasitics` (`PARASITICS_DIR`). `make views-check` checks the views against the layout and that run, `make
-checks` runs the own checks (reset X check, scan shift simulation), `make lane-report` gives the lane and core clock
-figures on both library releases, `make fill-effect` bounds the fill's effect on timing, and `make signoff` rebuilds
-everything, runs the whole sign-off of the delivered configuration and then the own checks, the views and their checks
-on the parasitics of that run, the lane report on the same and the fill's bound. `make units` runs the unit testbenches at their taps with
-their skewed builds, `make grade640` builds the 640 MS/s grade through placement in `build/640` with its endpoint
-classes and early sign-off, and `make classes-533` gives the same classes for release 1.1.
+delivered configuration, the lock, design and bench checks of the 640 MS/s grade, the flow through placement with its
+gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan,
+outline and scan targets), equivalence of the placed netlist with the RTL, the early sign-off on the placed design and
+the reset X check. `make place` builds through detailed placement, `make trim` through routing, release 1.0's ECO and
+the lane trim, and `make gds views` through the fill, the GDS and the hand-off views, which are written from a run of
+the sign-off's parasitics and slack checks in `build/parasitics` (`PARASITICS_DIR`). `make views-check` checks the
+views against the layout and that run, `make checks` runs the own checks (reset X check, scan shift simulation), `make
+lane-report` gives the lane and core clock figures on both library releases, `make fill-effect` bounds the fill's
+effect on timing, and `make signoff` rebuilds everything, runs the whole sign-off of the delivered configuration and
+then the own checks, the views and their checks on the parasitics of that run, the lane report on the same and the
+fill's bound. `make units` runs the unit testbenches at their taps with their skewed builds, `make grade640` builds
+the 640 MS/s grade through placement in `build/640` with its endpoint classes and early sign-off, and `make
+classes-533` gives the same classes for release 1.1.
 
 The project needs the machine's `signoff` command (the project's sign-off), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD for pictures and the lane report, KLayout, Verilator,
