@@ -275,9 +275,20 @@ The same checks of ``tiadc_cal`` pass::
 Release 1.1 was rebuilt from the edited constraints and flow with ``make gds`` in R09's build folder, where every
 step ran again because its inputs' content had changed. Its netlist after synthesis, placed DEF, release 1.0's
 ``13_eco.def`` and the final ``14_trim.def`` and ``14_trim.v`` are byte for byte those of R09, and the filled GDS
-compares equal to R09's in KLayout's layout comparison.
+compares equal to R09's in KLayout's layout comparison. ``make signoff`` then ran in a clean clone of commit 4201203
+with an empty build folder, in 58 minutes at 4 threads, and ended with exit status 0. The delivered configuration's
+sign-off passed every check, its final DEF, netlist and filled GDS came out as R09's again, and the own checks, views
+and their checks, lane report and fill bound passed::
 
-CI adds ``signoff run signoff/tiadc_cal_640.toml --only lock,design,bench``.
+  PASS  drc          3 of 3 items passed, 1939 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        10 of 10 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS tiadc_cal-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+CI adds ``signoff run signoff/tiadc_cal_640.toml --only lock,design,bench``. ``.ci/run`` at commit 4201203 passed
+from a clean clone with an empty home folder in 8 min 39 s, the grade's bench open on the listed drift run only.
 
 Trial placement at 6.25 ns
 --------------------------
@@ -295,7 +306,8 @@ the global placement::
   PASS  sdc          27 of 27 items passed, 47 s
   figures: timed_endpoints=26753 exceptions=15 excepted_endpoints=606 max_delays_ns=6.25
 
-Synthesis gave 34,845 cells (the sign-off's size check), 724 or 2.1% more than release 1.1's 34,121, and placement
+``make grade640`` in a clean clone at commit 4201203 gave the same placed DEF and the same four class reports, byte
+for byte. Synthesis gave 34,845 cells (the sign-off's size check), 724 or 2.1% more than release 1.1's 34,121, and placement
 40,296 instances. The grade's own settings, the read registers at their memory's pins and the reset trees, are part of
 that build. The same build without them (``make grade640 GRADE_BUILD=build/640-base READ_REGISTERS_AT_PINS=0
 RESET_TREE_MIN=0``) is the baseline below.
