@@ -39,8 +39,8 @@ Figures are from run R09 at commit 2fd70f3 unless the row says otherwise.
 | Static IR drop 2.5% per rail | 0.128% (1.53 mV) on the worse rail, fed over all TopMetal1 pins of the block | R09 |
 | DRC, with the density rules, and LVS clean | 0 markers, LVS clean; density Activ 39.8%, Metal1 to Metal5 36.4 to 42.7%, TopMetal1 37.0%, TopMetal2 38.5% | R09 |
 | Equivalence of the netlist with the RTL | placed netlist proved equal to the RTL (`make equiv`, in CI); final netlist proved equal to the synthesized one (sign-off) | R09, CI |
-| Mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 20 of 20 at 7.5 ns; the 640 MS/s grade cannot be judged while `test=drift` fails (listed) | R10 |
-| Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches at 7.5 ns; the 640 MS/s grade as above | R10 |
+| Mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 20 of 20 at 7.5 ns; the 640 MS/s grade cannot be judged while `test=drift` fails (listed) | R10, commit 07daf46 |
+| Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches at 7.5 ns; the 640 MS/s grade as above | R10, commit 07daf46 |
 | Power on the workload | 68.7 mW, 13.6 mW of it in the memories | R09 |
 | Hand-off views checked against the layout | SDC, models, abstract, SPEF, netlist and both lane reports within their tolerances, every timing figure equal to the sign-off's | R09, `make views-check` (`runs/views-checks.rst`) |
 | Fill bounded in its timing effect | with the fill as grounded metal, func setup at slow +0.862 ns (from +1.004), hold +0.019 ns or better, every lane figure within 1 ps | R09, `make fill-effect` |
