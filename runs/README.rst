@@ -122,7 +122,7 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 2,153,417
 
    * - R10
-     - e325bd6
+     - 4201203
      - 640 MS/s grade (6.25 ns) through detailed placement, bench at both periods
      - 3
      - 34,845

@@ -48,13 +48,15 @@ Figures are from run R09 at commit 2fd70f3 unless the row says otherwise.
 ## Status
 
 Closed: the specification, the reference model and the RTL of every unit; unit testbenches for every unit (TAPS-
-dependent ones at 3, 4 and 6 taps); the top-level testbench with all nine runs and the scan window passing, coverage
-met and a bit-exact check of the calibration state against the model; the mutants check (review rows S1 to S5 answer
-every survivor); constraints by mode; the flow from synthesis to GDS with designed clock trees, scan chains with
-lock-up latches and an ECO stage; the lane trim and the fill as ECOs on the routed database, with their own sign-off
-configuration; hand-off views on the sign-off's parasitics and libraries with their own checks; a whole sign-off of
-the delivered configuration from a clean checkout that passes (R09); CI through placement with equivalence and the
-early sign-off.
+dependent ones at 3, 4 and 6 taps); the top-level testbench with all nine runs and the scan window passing at 7.5 ns,
+coverage met and a bit-exact check of the calibration state against the model; the mutants check (review rows S1 to S6
+answer every survivor); constraints by mode; the flow from synthesis to GDS with designed clock trees, scan chains
+with lock-up latches and an ECO stage; the lane trim and the fill as ECOs on the routed database, with their own
+sign-off configuration; hand-off views on the sign-off's parasitics and libraries with their own checks; a whole
+sign-off of the delivered configuration from a clean checkout that passes (R09, and again at commit 4201203 in R10);
+CI through placement with equivalence and the early sign-off. For the 640 MS/s grade: its sign-off configuration and
+shared constraints, the testbench qualified at both periods with every bench fault fixed, `make units`, and a trial
+placement with its endpoint classes and two placement fixes (R10).
 
 Open, each a row of the review table (`doc/design_review.rst`):
 
