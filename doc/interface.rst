@@ -174,13 +174,16 @@ An alignment runs after core reset, after a lane reset, after every error, after
      - Both counts of all four FIFOs are held at zero and no word is written.
      - Every lane is out of reset and every writer has stopped (4 to 5 cycles without a lane reset).
    * - Wake
-     - All four writers start at entry 0.
+     - All four writers start at entry 0. Each lane is searched as below from the cycle in which its level is first
+       at least 1.
      - Every writer reports that it runs (4 to 5 cycles).
    * - Search
      - Each lane is popped while its level is at least 1 and its oldest word has frame bit 0. A lane whose oldest word
        has frame bit 1 is held.
-     - All four lanes are held and every level is at least 2 (start). A held lane whose level exceeds 4 first ends
-       the search as failed, and alignment restarts at the flush without an error bit.
+     - All four lanes are held, every level is at least 2 and the least is exactly 2 (start). A lane counts as held
+       from the cycle in which its frame word reaches the head. The search fails, and alignment restarts at the flush
+       without an error bit, when a held lane's level exceeds 3 first, or when all four lanes are held with every
+       level at 3 or more.
    * - Stream
      - All four FIFOs are read every cycle.
      - An error, a lane reset or a realign.
@@ -189,7 +192,9 @@ In the start cycle the held frame words are selected, and at the next edge (edge
 ``rx_valid`` high. The first word with ``sample_valid`` high after an alignment is therefore word 0 of a frame. The
 ALIGNS register counts every start. With all four sources streaming, ``sample_valid`` is high again within 84 core
 cycles (one 64-word frame plus 20) after the last lane or core reset is released at its pin, after the realign write
-reaches the core domain, or after an error. A lane skew of more than two words never passes the start rule.
+reaches the core domain, or after an error, and up to one frame later where a search fails on a backlog (below).
+Lanes whose capture edges for the same word lie within one core cycle of each other always pass the start rule, and
+lanes two or more cycles apart never do. Between one and two cycles the outcome depends on where the core edges fall.
 
 While streaming, every lane word is written and one word of every lane is read in every core cycle whatever the
 levels. A word selected in the cycle before edge *e* is registered at edge *e* with ``rx_valid`` high unless one of
@@ -217,12 +222,20 @@ these holds in that cycle:
      -
 
 Every one of them restarts alignment at the flush, and the word concerned is never marked valid. No error bit is set in
-a cycle in which a realign or a lane reset is seen. A lane that starts at real occupancy 3 or 4 has more than two
-words of drift in each direction before an error, and a lane that starts at 5 has more than one word towards the early
-side and four towards the late side. Lanes whose capture edges lie within one core cycle of each other start at 3
-or 4. From a start, the latency from the lane edge that captures a word to edge 1 is q + 1 to q + 2 core cycles in
-a lane that starts at real occupancy q, so 4 to 5 cycles in the least filled lane, and it then moves only with the
-drift of the lane clock.
+a cycle in which a realign or a lane reset is seen, although an error in the cycle before may still set its bit at
+the same edge. Every lane starts at real occupancy 3 or 4, and the least filled at 3, so each has more than two
+words of drift in each direction before an error. From a start, the latency from the lane edge that captures a word
+to edge 1 is q + 1 to q + 2 core cycles in a lane that starts at real occupancy q, so 4 to 5 cycles in the least
+filled lane, and it then moves only with the drift of the lane clock. These figures hold with the lane clock at the
+core frequency. A lane clock that differs by a small amount moves the latency by q times the difference in period.
+
+The search reads one word a cycle while one is written, so it keeps a lane's level where it stood when that lane's
+search began. Each lane is therefore searched from its first word, during the wake, and a writer that starts a cycle
+late leaves no backlog in the others. A lane whose clock runs fast while the search lasts, or crosses a core edge
+towards early, still reaches its frame word with a backlog, and by then every other lane has filled to the same
+level. Starting there would put the least filled lane at real occupancy 4 or more, so such a search fails and the
+next one begins with empty FIFOs. The same holds for a lane that is held more than a word ahead of the least filled
+one.
 
 Dither and replica
 ------------------
