@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W12 are weaknesses of the
 design as built, S1 to S6 are the mutants that survived the testbench before the checks added for them, H1 to H6
 come from reading the hand-off of release 1.0 against what chip integration takes, G1 to G3 from the review of the
-640 MS/s grade's plan, and D1 from comparing this table with its earlier versions. Each row
+640 MS/s grade's plan, D1 from comparing this table with its earlier versions, and A1 to A8 from a review of the
+interface's alignment rules and the aligner before the grade's fix. Each row
 names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
 taps and at 7.5 ns unless the row gives the period. Layout figures name the run that gave them.
@@ -266,11 +267,12 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        edge 1 against the interface's 4 to 5. For a lane that runs two words early through the search the
        interface's 4 to 5 cycles do not hold even under its own start rule.
      - serious
-     - Open for the 640 MS/s grade's closure, since the RTL is frozen: start on the condition as the interface
-       states it, or settle the interface's latency together with the RTL. ``test=drift`` at 7.5 ns passes only
-       because of where its schedule lands.
-     - ``test=drift``, run R10: fails at 6.25 ns, listed. A scratch copy of the bench that delays its lane 2 part
-       by 5 to 36 cycles fails the same way at 7.5 ns
+     - Fixed in the 640 MS/s grade's RTL, a patch of release 1.1's (``eco/aligner_start.patch``) with the start
+       rule of A1 to A4, after the interface was changed. Release 1.1 keeps the fault, listed in the README and the
+       integration notes. ``test=drift`` at 7.5 ns passes on release 1.1 only because of where its schedule lands.
+     - ``test=drift``, run R10: fails at 6.25 ns on release 1.1. A scratch copy of the bench that delays its lane 2
+       part by 5 to 36 cycles fails the same way at 7.5 ns. Run R11: every run of the bench passes at 6.25 and 7.5 ns
+       on the grade's RTL, and ``make align`` passes there and fails on release 1.1, listed
    * - S1
      - Mutant: the test pin (``SCE``) of the clock gate of ``u_capture.g_read[1].data``, the read data register of
        the second memory of bank 0, stuck at 1. The register then loads at every edge.
@@ -446,8 +448,77 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        run's period or from the cycle in which the event acted. At 7.5 ns every run checks what it checked
        before. Drift fails on the RTL (W12) and stays listed for the grade's closure.
      - Bench of run R10: nine runs and ``test=scan`` pass at 7.5 ns. At 6.25 ns all pass but ``test=drift``,
-       which is listed in ``tb/pending`` with the grade's coverage and mutants checks, which need every run to
-       pass. Each changed check failed once under its fault switch (runs/r10-grade-640-qualification.rst)
+       which was listed then with the grade's coverage and mutants checks, which need every run to pass. Each
+       changed check failed once under its fault switch (the record of run R10). Run R11: every run
+       passes at both periods on the grade's RTL, and the three rows are gone
+   * - A1
+     - The lanes sit 90 degrees apart with no word skew, and one lane's edge falls where its writer sees the new
+       ``lane_run`` a cycle later than the others (exactly on a core edge, or up to the wire delay of ``lane_run``
+       after one). The other three lanes then search at level 2, and the registered start finds every lane at level
+       3, so the last lane to capture a word takes 5.25 cycles to edge 1 (5.219 after a realign), W12's figure.
+     - serious
+     - Fixed in the grade's RTL. The start comes in the cycle in which the last frame word reaches its head, and
+       each lane is searched from its first word, during the wake too, so a late writer leaves no backlog in the
+       others. Release 1.1 keeps the fault.
+     - ``make align`` (16 common phases at offset 0, starts after a reset and after a realign): passes at 7.5 and
+       6.25 ns on the grade's RTL. ``make align-release-1.1``: fails at both periods, 227 latency misses up to 5.875
+       cycles, listed
+   * - A2
+     - With the same late writer, a lane 1.125 to 2 cycles early is over the hold limit at the registered start, so
+       the search fails on every frame and the lanes never start, against the 84 cycles of the interface.
+     - serious
+     - Fixed in the grade's RTL by the same start. The interface now says that lanes within one cycle of each other
+       always start, lanes two or more cycles apart never do, and between one and two cycles it depends on where the
+       core edges fall. The hold limit is one word above the least filled lane, which the bench's ``drift`` run at
+       6.25 ns needs: with two words, a start at a two-word skew leaves the early lanes less than two words of early
+       drift, and the run counts an extra alignment.
+     - ``make align`` (each lane's offset from -3 to +8 cycles in 1/8 steps at 8 common phases; every skew of one
+       word or less must start within 77 cycles to edge 1): passes at both periods
+   * - A3
+     - Skews of 2 to 2.875 cycles passed the start rule, against "a lane skew of more than two words never passes".
+       The levels show only the core cycle in which each frame word was counted, so no rule on them can tell 2.0
+       from 2.9 cycles.
+     - minor
+     - Interface worded as in A2, with the undecided band stated. The testbench accepts either outcome there but
+       holds a start to every check of a start.
+     - ``make align``: no start at two words or more, passes. Release 1.1 starts at 172 such offsets a period
+   * - A4
+     - A lane whose phase crosses a core edge towards early during the search, or whose clock runs fast while the
+       search lasts, reaches its frame word with a backlog, and every other lane has filled to the same level by then.
+       Under the interface's own start rule the least filled lane starts at real occupancy 4, and the last lane takes
+       5.05 cycles (6.05 on release 1.1).
+     - serious
+     - Fixed in the grade's RTL: when all four lanes are held and none is at the start level, the search fails and
+       the next begins with empty FIFOs. A look-ahead read of the word after the head would start at once, but needs
+       a second read port on every FIFO. A retry costs up to a frame beyond the 84 cycles, which the interface states.
+     - ``test=drift`` at 6.25 ns, whose lane 2 comes back from its dry run with a backlog (the search at core cycle
+       4420 fails, and the start at 4492 meets 4 to 5 cycles): passes on the grade's RTL. A phase step during the
+       search is not in a committed test
+   * - A5
+     - The 84 cycles from a release to ``sample_valid`` had no margin on release 1.1 (84.0 after a realign or error).
+     - minor
+     - None needed. The grade's RTL reaches edge 1 within 75 cycles of the release in the sweep, so ``sample_valid``
+       within 82.
+     - ``make align`` (edge 1 within 77 cycles for every skew of one word or less): passes, worst 75.0 cycles
+   * - A6
+     - A lane clock slower than the core clock by 47 ps a word starts at 5.012 cycles. The interface's figures hold
+       only at equal frequency.
+     - minor
+     - Interface: the figures hold with the lane clock at the core frequency, and an offset moves the latency by q
+       times the difference in period.
+     - Not covered by a committed test. The sweep runs every lane at the core frequency
+   * - A7
+     - After a core reset every writer is released by the same synchronizer chain, so A1 shows only at exact
+       coincidence. A testbench that starts every case with a core reset would miss most of it.
+     - minor
+     - The aligner sweep alternates starts after a reset and after a realign.
+     - ``make align``: both kinds of start in every sweep, passes
+   * - A8
+     - An error in the cycle before a realign sets its STATUS bit at the edge at which the realign is seen, which the
+       sentence "no error bit is set in a cycle in which a realign or a lane reset is seen" did not allow for.
+     - minor
+     - Interface worded to allow it.
+     - Not covered by a committed test
    * - D1
      - Commit 2fd70f3 deleted 15 rows of this table (R6 to R10, cases 1 to 6, M1 to M3 and W1) while its
        introduction still named them, and its message spoke only of the rows it added.
