@@ -2,7 +2,13 @@ BUILD ?= build
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+RTL := $(RTL_SOURCES)
+
+# the 640 MS/s grade's RTL: a copy of release 1.1's with the grade's patches applied, which its design file names
+GRADE_RTL_DIR := build/640/rtl
+GRADE_PATCHES := eco/aligner_start.patch
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_SOURCES))
 FUNC_SDC := constraints/tiadc_cal.func.sdc
 SHIFT_SDC := constraints/tiadc_cal.shift.sdc
 
@@ -18,8 +24,9 @@ EARLY_CONFIG ?= signoff/tiadc_cal.toml
 
 export THREADS PLATFORM_DIR $(SETTINGS)
 
-.PHONY: all synth place ci ci-flow early picture signoff clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
-  classes-533
+PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-align
+.PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
+  grade640-rtl classes-533
 
 all: place
 
@@ -42,6 +49,8 @@ GRADE_REPORTS = $(foreach variant,classes repaired.classes memory_clock.classes 
 grade640:
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) place $(GRADE_REPORTS) early
 
+grade640-rtl: $(GRADE_RTL)
+
 # the delivered configuration: release 1.0 with the lane trim and fill
 SIGNOFF_CONFIG := signoff/tiadc_cal_eco.toml
 SIGNOFF_OUT := $(BUILD)/signoff/tiadc_cal-eco
@@ -56,16 +65,30 @@ signoff: gds
 	$(MAKE) lane-report PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) fill-effect
 
-# what every landing must pass: the sign-off's source checks of both grades, the flow through placement with its
-# gates, equivalence of the placed netlist with the RTL, and the early sign-off on the placed design
+# what every landing must pass: the sign-off's source checks of both grades, the aligner's sweep on the grade's
+# RTL and its listed miss on release 1.1's, the flow through placement with its gates, equivalence of the placed
+# netlist with the RTL, and the early sign-off on the placed design of each grade
+# The four groups share no build folder, so they run side by side.
 ci:
-	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants
-	signoff run $(SIGNOFF_CONFIG) --only lock,design
-	signoff run signoff/tiadc_cal_640.toml --only lock,design,bench
+	$(MAKE) grade640-rtl
+	$(MAKE) -j 4 ci-source-533 ci-source-640 ci-layout ci-align
+
+ci-source-533:
+	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS)
+
+ci-source-640:
+	signoff run signoff/tiadc_cal_640.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) reset-xcheck
+	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) ci-flow early
+
+ci-align:
+	$(MAKE) align align-release-1.1
 
 # own checks
 checks: reset-xcheck scan-sim
@@ -93,8 +116,22 @@ endef
 
 FORCE:
 
+# the grade's RTL copy, made again whenever release 1.1's RTL or a patch changes
+$(GRADE_RTL_DIR).stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RTL_SOURCES) $(GRADE_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_RTL_DIR)/patched: $(GRADE_RTL_DIR).stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(RTL_SOURCES) $(@D)
+	for patch in $(GRADE_PATCHES); do patch --quiet --directory=$(@D) --strip=2 --input=$(abspath $$patch) || exit 1; done
+	touch $@
+
+$(GRADE_RTL): $(GRADE_RTL_DIR)/patched
+
 # synthesis
-$(BUILD)/synth.stamp: FORCE
+$(BUILD)/synth.stamp: $(RTL) FORCE
 	$(call stamp,$(RTL) tools/synth.tcl flow/libraries.tcl $(FUNC_SDC))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -172,8 +209,9 @@ include flow/backend.mk
 include flow/trim.mk
 include flow/fill.mk
 
-# unit testbenches
+# unit testbenches, and the aligner's sweep on the grade's RTL and on release 1.1's
 include tb/unit/units.mk
+include tb/align/align.mk
 
 # lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
 # and with the kit's release, both of which must pass

@@ -772,12 +772,12 @@ Lane report
 ``make views`` also runs the lane report on the delivered parasitics, once with the sign-off's libraries and once with
 the kit's release, and writes each with its verdict (``tiadc_cal.lanes.rpt`` and ``tiadc_cal.lanes_kit.rpt``).
 ``make views`` fails if a report ends without its table and closing verdict, as after a crash, or with a miss that
-``tb/pending`` does not list.
+``signoff/pending`` does not list.
 
 Results
 ~~~~~~~
 
-In run R09 every check of the views passes, and nothing is listed in ``tb/pending``.
+In run R09 every check of the views passes, and nothing was listed then.
 
 .. list-table::
    :header-rows: 1

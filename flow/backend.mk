@@ -131,7 +131,7 @@ LANE_VIEW_kit := lanes_kit
 
 define lane_view
 $(VIEWS)/tiadc_cal.$(LANE_VIEW_$(1)).rpt: $(BUILD)/$(FINAL).odb $(VIEW_SPEFS) scripts/lane_report.tcl flow/libraries.tcl \
-  scripts/lane_view.py tb/pending
+  scripts/lane_view.py signoff/pending
 	@mkdir -p $(VIEW_CHECKS)
 	LIBRARIES=$(1) DESIGN=$(BUILD)/$(FINAL).def $(LANE_VIEW_SPEF) $(PICTURE) -exit -no_splash -threads $(THREADS) \
 	  scripts/lane_report.tcl > $(VIEW_CHECKS)/$(LANE_VIEW_$(1)).log 2>&1; scripts/lane_view.py $(VIEW_CHECKS)/$(LANE_VIEW_$(1)).log $$$$? $$@ \

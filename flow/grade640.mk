@@ -17,3 +17,6 @@ MEMORY_CLOCK_ADVANCE_NS ?= 0.3
 
 SETTINGS += PERIOD_NS BUS_NS CROSSING_NS FLOW_LIBRARIES READ_REGISTERS_AT_PINS RESET_TREE_MIN
 EARLY_CONFIG = signoff/tiadc_cal_640.toml
+
+# synthesis and every check of the grade read the patched copy of the RTL
+RTL := $(GRADE_RTL)

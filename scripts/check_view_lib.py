@@ -95,7 +95,7 @@ def main():
     parser.add_argument("block")
     parser.add_argument("model")
     parser.add_argument("--bound", required=True, help="port timing of the block under the delivered constraints")
-    parser.add_argument("--pending", default="tb/pending")
+    parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
     failures = []

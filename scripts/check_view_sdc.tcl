@@ -110,7 +110,7 @@ proc compare {names figures expected} {
 
 # a miss against the sign-off's figures that the pending list names leaves the check open
 set listed 0
-set in [open tb/pending]
+set in [open signoff/pending]
 while {[gets $in line] >= 0} {
   if {[lindex $line 0] eq "views_sdc:${mode}_$corner"} { set listed 1 }
 }
@@ -130,7 +130,7 @@ if {[llength $port_misses] || $against_source ne "PASS" || [string match FAIL* $
   exit 1
 }
 if {[string match LISTED* $against_signoff]} {
-  puts "OPEN $mode $corner, the miss against the sign-off's figures is listed in tb/pending"
+  puts "OPEN $mode $corner, the miss against the sign-off's figures is listed in signoff/pending"
 } else {
   puts PASS
 }

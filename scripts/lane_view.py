@@ -9,7 +9,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("status", type=int)
     parser.add_argument("output")
-    parser.add_argument("--pending", default="tb/pending")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--parasitics", required=True)
     options = parser.parse_args()
 
@@ -27,7 +27,7 @@ def main():
     elif options.status == 1 and re.fullmatch(r"FAIL \d+ rows out of budget", last):
         listed = [line for line in open(options.pending) if line.split()[:1] == ["lane_report"]]
         if not listed:
-            sys.exit(f"lane report: {last}, and tb/pending lists no lane_report row")
+            sys.exit(f"lane report: {last}, and signoff/pending lists no lane_report row")
         verdict = f"{last}, listed in {options.pending}"
     else:
         sys.exit(f"lane report: exit {options.status}, last line {last!r}, which is no verdict")

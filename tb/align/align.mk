@@ -1,0 +1,84 @@
+# aligner testbench on the lane path alone, at both core periods
+BUILD ?= build
+THREADS ?= 4
+VERILATOR ?= verilator
+ALIGN_RTL ?= $(BUILD)/640/rtl
+PENDING ?= signoff/pending
+
+.PHONY: align align-release-1.1 align-skewed
+
+ALIGN_MK := $(lastword $(MAKEFILE_LIST))
+ALIGN_DIR = $(BUILD)/align
+ALIGN_PERIODS := 7.5 6.25
+ALIGN_CHECKS := start first latency stream skew lanes
+ALIGN_MODULES := cal_sync cal_reset_sync cal_clock_gate cal_async_fifo cal_lane_rx cal_lane_align
+ALIGN_TB := tb/models/sg13g2_slgcp_1.sv tb/align/align_tb.sv
+ALIGN_VERILATOR = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
+
+# one build folder for each RTL folder
+align_sources = $(addprefix $(1)/,$(addsuffix .sv,$(ALIGN_MODULES)))
+ALIGN_BUILD = $(ALIGN_DIR)/$(subst /,_,$(patsubst /%,%,$(ALIGN_RTL)))
+ALIGN_RELEASE = $(ALIGN_DIR)/release-1.1
+ALIGN_SKEWED = $(ALIGN_BUILD)-skewed
+
+# build: folder, RTL folder, options
+define align_build
+$(1)/run: $(2)/cal_lane_align.sv $(wildcard $(call align_sources,$(2))) $(ALIGN_TB) $(ALIGN_MK)
+	@mkdir -p $(1)
+	$(ALIGN_VERILATOR) --Mdir $(1) -o run --top-module align_tb $(3) $(ALIGN_TB) $(call align_sources,$(2)) \
+	  > $(1).build.log 2>&1 || { tail -20 $(1).build.log; exit 1; }
+endef
+
+$(eval $(call align_build,$(ALIGN_BUILD),$(ALIGN_RTL),))
+$(eval $(call align_build,$(ALIGN_RELEASE),rtl,))
+$(eval $(call align_build,$(ALIGN_SKEWED),$(ALIGN_RTL),-DALIGN_WRONG))
+
+# sweep that must pass: period
+define align_pass
+align: $(ALIGN_BUILD)/$(1).passed
+$(ALIGN_BUILD)/$(1).passed: $(ALIGN_BUILD)/run
+	@$(ALIGN_BUILD)/run +period_ns=$(1) > $(ALIGN_BUILD)/$(1).log 2>&1 \
+	  || { grep -m 8 '^FAIL' $(ALIGN_BUILD)/$(1).log; \
+	       grep ' ns: ' $(ALIGN_BUILD)/$(1).log || tail -20 $(ALIGN_BUILD)/$(1).log; \
+	       echo "align at $(1) ns: fails"; exit 1; }
+	@grep -qx 'align_tb PASSED' $(ALIGN_BUILD)/$(1).log \
+	  || { tail -20 $(ALIGN_BUILD)/$(1).log; echo "align at $(1) ns: no pass line"; exit 1; }
+	@grep ' ns: ' $(ALIGN_BUILD)/$(1).log
+	@echo "align at $(1) ns: passes"
+	@touch $$@
+endef
+
+$(foreach period,$(ALIGN_PERIODS),$(eval $(call align_pass,$(period))))
+
+# Release 1.1 starts a cycle late in some lane phases, so the sweep must fail on it with the testbench's own fail
+# line at both periods, and the miss must be listed in the pending file under its own key.
+align-release-1.1: $(ALIGN_RELEASE)/run
+	@for period in $(ALIGN_PERIODS); do \
+	  log=$(ALIGN_RELEASE)/$$period.log; \
+	  if $(ALIGN_RELEASE)/run +period_ns=$$period > $$log 2>&1; then \
+	    grep ' ns: ' $$log; echo "align-release-1.1 at $$period ns: passes, so the late start goes unseen"; exit 1; \
+	  fi; \
+	  grep -qx 'align_tb FAILED' $$log || { tail -20 $$log; echo "align-release-1.1 at $$period ns: no fail line"; exit 1; }; \
+	  grep -m 3 '^FAIL' $$log; grep ' ns: ' $$log; \
+	  echo "align-release-1.1 at $$period ns: fails"; \
+	done
+	@row=$$(awk '$$1 == "align-tb-release-1.1"' $(PENDING) 2>/dev/null); \
+	if [ -z "$$row" ]; then echo "align-release-1.1: $(PENDING) holds no row align-tb-release-1.1"; exit 1; fi; \
+	echo "$$row"; \
+	echo "align-release-1.1: listed miss"
+
+# skewed build, one run for each check at the first period, which must fail on that check
+define align_fail
+align-skewed: $(ALIGN_SKEWED)/$(1).failed
+$(ALIGN_SKEWED)/$(1).failed: $(ALIGN_SKEWED)/run
+	@if $(ALIGN_SKEWED)/run +period_ns=$(firstword $(ALIGN_PERIODS)) +wrong=$(1) > $(ALIGN_SKEWED)/$(1).log 2>&1; then \
+	  echo "align-skewed $(1): passes"; exit 1; fi
+	@grep -qx 'align_tb FAILED' $(ALIGN_SKEWED)/$(1).log \
+	  || { tail -20 $(ALIGN_SKEWED)/$(1).log; echo "align-skewed $(1): no fail line"; exit 1; }
+	@grep -m 1 '^FAIL .*: $(1): ' $(ALIGN_SKEWED)/$(1).log \
+	  || { grep -m 3 '^FAIL' $(ALIGN_SKEWED)/$(1).log; echo "align-skewed $(1): fails on another check"; exit 1; }
+	@echo "align-skewed $(1): fails as it must"
+	@touch $$@
+endef
+
+$(foreach check,$(ALIGN_CHECKS),$(eval $(call align_fail,$(check))))
