@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10 come from the first
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W12 are weaknesses of the
-design as built, S1 to S6 are the mutants that survived the testbench before the checks added for them, H1 to H6
+design as built, S1 to S7 are the mutants that survived the testbench before the checks added for them, H1 to H6
 come from reading the hand-off of release 1.0 against what chip integration takes, G1 to G3 from the review of the
 640 MS/s grade's plan, D1 from comparing this table with its earlier versions, and A1 to A8 from a review of the
 interface's alignment rules and the aligner before the grade's fix. Each row
@@ -357,6 +357,19 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        and the trims are written so that the neighbours tie above the trim wherever a trim of -2 to +2 does so.
      - ``test=resets``: passes at 7.5 ns and 6.25 ns (20 and 19 trims moved, 25 and 20 kept on a tie). The
        mutant fails 4 of the 12 acquisitions at 7.5 ns.
+   * - S7
+     - Mutants of the 640 MS/s grade's RTL: ``stage2`` of a lane's write-side reset synchronizer stuck at 1
+       (``g_lane[0]`` in control logic, ``g_lane[3]`` over all modules). The writer is then never reset, yet the
+       aligner restarts on the lane's reset, stops the writer through ``lane_run`` two lane edges later and holds the
+       flush until the lane is out of reset, so the FIFO writes at most two words that the flush discards. No run of
+       the top-level testbench sees it.
+     - minor
+     - Answered by a new check in the aligner testbench: no FIFO write from the lane edge after a lane's reset pin
+       falls until it rises. The sign-off's mutants check runs only the top-level testbench, so the grade's figures
+       keep these two survivors (27 of 30, 19 of 20, both above the bars).
+     - ``make align`` (96 lane resets, ``writes`` check): passes on the grade's RTL. On a scratch copy with lane 1's
+       ``stage2`` stuck at 1, 24 of 3,728 configurations fail the ``writes`` check at each period, all of them lane
+       1's reset runs
    * - H1
      - Lane 3's earliest capture insertion at the fast corner is 0.600 ns on the sign-off's parasitics of release
        1.0, under the 0.6 ns of the window. The wire lengths are set before routing, and the router's turns move a
@@ -461,7 +474,7 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        each lane is searched from its first word, during the wake too, so a late writer leaves no backlog in the
        others. Release 1.1 keeps the fault.
      - ``make align`` (16 common phases at offset 0, starts after a reset and after a realign): passes at 7.5 and
-       6.25 ns on the grade's RTL. ``make align-release-1.1``: fails at both periods, 227 latency misses up to 5.875
+       6.25 ns on the grade's RTL. ``make align-release-1.1``: fails at both periods, 359 latency misses up to 5.938
        cycles, listed
    * - A2
      - With the same late writer, a lane 1.125 to 2 cycles early is over the hold limit at the registered start, so
@@ -492,8 +505,10 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        the next begins with empty FIFOs. A look-ahead read of the word after the head would start at once, but needs
        a second read port on every FIFO. A retry costs up to a frame beyond the 84 cycles, which the interface states.
      - ``test=drift`` at 6.25 ns, whose lane 2 comes back from its dry run with a backlog (the search at core cycle
-       4420 fails, and the start at 4492 meets 4 to 5 cycles): passes on the grade's RTL. A phase step during the
-       search is not in a committed test
+       4420 fails, and the start at 4492 meets 4 to 5 cycles): passes on the grade's RTL. ``make align``: 768 phase
+       steps of 0.125 to 0.375 cycle around the frame word, 12 of which retry and reach edge 1 within 77 + 64
+       cycles, passes. A word that the last lane captured before its own step may take less than 4 cycles by up to
+       the step, which the testbench counts apart
    * - A5
      - The 84 cycles from a release to ``sample_valid`` had no margin on release 1.1 (84.0 after a realign or error).
      - minor
@@ -511,8 +526,10 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - After a core reset every writer is released by the same synchronizer chain, so A1 shows only at exact
        coincidence. A testbench that starts every case with a core reset would miss most of it.
      - minor
-     - The aligner sweep alternates starts after a reset and after a realign.
-     - ``make align``: both kinds of start in every sweep, passes
+     - The aligner testbench alternates starts after a reset and after a realign, and resets each lane alone in
+       mid-stream.
+     - ``make align``: both kinds of start in every sweep and 96 lane resets of 2 to 5 cycles, with no FIFO write
+       while a lane's reset pin is low, passes
    * - A8
      - An error in the cycle before a realign sets its STATUS bit at the edge at which the realign is seen, which the
        sentence "no error bit is set in a cycle in which a realign or a lane reset is seen" did not allow for.

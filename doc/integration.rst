@@ -633,6 +633,26 @@ row of the design review.
        record, with every target held under it.
      - review H3
 
+Known fault of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's aligner starts a cycle late in some lane phases (review rows W12 and A1 to A3). It starts from its
+registered ``held`` flags, a cycle after the start condition, and it still accepts a lane two words ahead of the
+others. The 640 MS/s grade's RTL carries the fix. Release 1.1 is not corrected by a functional ECO.
+
+The fault shows at an alignment, after a core reset, a lane reset, a realign or an error, when the last lane's frame
+word reaches its FIFO head a cycle after the others', or when one lane's writer starts a cycle late because its clock
+edge falls on a core edge. In the aligner testbench (``make align-release-1.1``) this is 359 of 3,728 configurations
+at either period, and a further 172 start with lanes two or more words apart. Every lane then starts a word fuller.
+The last lane to capture a word takes 5 to 6 core cycles to edge 1 instead of 4 to 5 (up to 5.938 there), so
+for as long as that alignment lasts each sample reaches ``sample_data``, and the acquisition path behind it, one core
+cycle later after its conversion than the interface states: 12 to 13 cycles from the lane edge that captures it
+instead of 11 to 12. The samples, their order and the 8 cycles from the FIFO read to the pins are unchanged, each
+lane has a word less of drift before an early error, and the calibration takes up the extra cycle in the per-phase
+dither trim at its next acquisition. An
+acquisition path that relies on a fixed delay from conversion to pins sees that delay move by one cycle from one
+alignment to the next.
+
 Hand-off views
 --------------
 
