@@ -4,10 +4,12 @@ SIMULATOR := poppy
 EQUIV := eqcheck
 PICTURE := openroad
 
-# clock tree: the capture wire's least length and the bound on tree skew use the layout tool's own options
+# clock tree: the capture wire's least length and the bound on tree skew use the layout tool's own options, and so
+# does building a clock pin's set latency as skew (the memory clock pins of the 640 MS/s grade)
 CAPTURE_WIRE_HOOK := tools/capture_wire.tcl
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
-export CAPTURE_WIRE_HOOK CTS_TOOL_ARGS
+CTS_LATENCY_ARGS := -latency_as_skew
+export CAPTURE_WIRE_HOOK CTS_TOOL_ARGS CTS_LATENCY_ARGS
 
 # routing and ECO: the estimates read the extraction rules through the layout tool's own command
 EXTRACTION_RULES_HOOK := tools/extraction_rules.tcl
