@@ -25,10 +25,11 @@ EARLY_CONFIG ?= signoff/tiadc_cal.toml
 export THREADS PLATFORM_DIR $(SETTINGS)
 
 PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-align
-.PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
+.PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one grade640-gds clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
   grade640-rtl classes-533
 
-all: place
+# both grades to their filled GDS: release 1.0, release 1.1 and the 640 MS/s grade
+all: gds grade640-gds
 
 synth: $(BUILD)/synth.v
 
@@ -51,14 +52,23 @@ grade640:
 
 grade640-rtl: $(GRADE_RTL)
 
-# the delivered configuration: release 1.0 with the lane trim and fill
-SIGNOFF_CONFIG := signoff/tiadc_cal_eco.toml
-SIGNOFF_OUT := $(BUILD)/signoff/tiadc_cal-eco
+# the grade's layout to its filled GDS, with its class reports after the tree and on the routed layout
+grade640-gds:
+	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) gds $(GRADE_BUILD)/9_cts.classes.rpt
+
+# the delivered configuration: release 1.0 with the lane trim and fill, or the grade's own
+SIGNOFF_CONFIG ?= signoff/tiadc_cal_eco.toml
+SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
+
+# the whole sign-off of the delivered configuration and then of the grade, one at a time
+signoff:
+	$(MAKE) signoff-one
+	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) signoff-one
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
 # that run, and the lane report on the same
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+signoff-one: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
 	$(MAKE) checks
 	$(MAKE) views PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) views-check PARASITICS_DIR=$(SIGNOFF_OUT)
@@ -91,10 +101,10 @@ ci-align:
 	$(MAKE) align align-release-1.1
 
 # own checks
-checks: reset-xcheck scan-sim
+checks: reset-xcheck scan-sim $(BUILD)/8_detail.floorplan.checked
 
 reset-xcheck: $(BUILD)/synth.v $(BUILD)/8_detail.v
-	scripts/reset_xcheck.py --work $(BUILD)/reset_xcheck_rtl
+	scripts/reset_xcheck.py --work $(BUILD)/reset_xcheck_rtl $(RESET_XCHECK_RTL)
 	scripts/reset_xcheck.py --netlist $(BUILD)/synth.v --work $(BUILD)/reset_xcheck_synth
 	scripts/reset_xcheck.py --netlist $(BUILD)/8_detail.v --work $(BUILD)/reset_xcheck_placed
 
@@ -172,8 +182,9 @@ $(BUILD)/%.shift.checked: $(BUILD)/%.odb flow/ci_checks.tcl $(SHIFT_SDC)
 	$(call run_layout,flow/ci_checks.tcl,$(BUILD)/$*.shift.checks.log,STAGE=$* MODE=shift)
 	touch $@
 
-$(BUILD)/%.floorplan.checked: $(BUILD)/%.odb scripts/check_floorplan.tcl flow/settings.mk
-	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$*.floorplan.log,STAGE=$*)
+$(BUILD)/%.floorplan.checked: $(BUILD)/%.odb scripts/check_floorplan.tcl flow/settings.mk signoff/pending
+	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$*.floorplan.log,STAGE=$* $(FLOORPLAN_LISTED))
+	@grep '^OPEN' $(BUILD)/$*.floorplan.log || true
 	touch $@
 
 # timing in each mode
@@ -183,7 +194,11 @@ $(BUILD)/%.func.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(FUNC_SDC)
 $(BUILD)/%.shift.timing.rpt: $(BUILD)/%.odb flow/report_timing.tcl $(SHIFT_SDC)
 	$(call run_layout,flow/report_timing.tcl,$(BUILD)/$*.shift.timing.log,STAGE=$* MODE=shift)
 
-# endpoints by class, as placed, after a timing repair, with the memory clock pins early and on the kit's libraries
+# endpoints by class, as placed, after a timing repair, with the memory clock pins early and on the kit's libraries,
+# and after the clock tree on its propagated clocks
+$(BUILD)/9_cts.classes.rpt: $(BUILD)/9_cts.odb flow/report_classes.tcl $(FUNC_SDC)
+	$(call run_layout,flow/report_classes.tcl,$(BUILD)/9_cts.classes.log,STAGE=9_cts PROPAGATED=1)
+
 $(BUILD)/%.classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl $(FUNC_SDC)
 	$(call run_layout,flow/report_classes.tcl,$(BUILD)/$*.classes.log,STAGE=$*)
 

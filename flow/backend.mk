@@ -1,6 +1,7 @@
 KLAYOUT ?= klayout
 RELEASE_1_0 := 13_eco
-FINAL := 14_trim
+FINAL ?= 14_trim
+FINAL_GDS ?= $(BUILD)/tiadc_cal_eco.gds
 VIEWS := $(BUILD)/views
 BACKEND_COMMON := $(LAYOUT_COMMON) $(SHIFT_SDC) flow/scenes.tcl flow/extraction.tcl $(CAPTURE_WIRE_HOOK) \
   $(EXTRACTION_RULES_HOOK)
@@ -11,12 +12,12 @@ cts: $(BUILD)/9_cts.odb $(BUILD)/9_cts.png
 
 route: $(BUILD)/11_route.odb
 
-gds: $(BUILD)/tiadc_cal_eco.gds $(BUILD)/$(FINAL).png
+gds: $(FINAL_GDS) $(BUILD)/$(FINAL).png
 
 VIEW_CORNERS := slow typ fast
 VIEW_CHECKS := $(BUILD)/views_check
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal.$(corner).spef)
-VIEW_GDS ?= $(BUILD)/tiadc_cal_eco.gds
+VIEW_GDS ?= $(FINAL_GDS)
 TM2_CHANNELS := $(BUILD)/tm2_channels.txt
 
 views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.v $(VIEW_SPEFS) \

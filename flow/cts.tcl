@@ -124,10 +124,32 @@ global_connect
 source $::env(CAPTURE_WIRE_HOOK)
 detailed_placement
 
+# memory clocks early by their own balance
+# Each memory's clock pin is asked to arrive earlier than the registers by half the difference between the worst
+# slack into its inputs and the worst slack of its reads at this placement, up to MEMORY_CLOCK_EARLY_MAX_NS. A read
+# leaves about 0.3 ns at 6.25 ns, while the inputs have a nanosecond or more and gain hold from the same advance.
+set tree_args {}
+if {[info exists ::env(MEMORY_CLOCK_EARLY_MAX_NS)] && $::env(MEMORY_CLOCK_EARLY_MAX_NS) > 0.0} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set read [tcl::mathfunc::min {*}[lmap pin [get_pins $name/*_DOUT*] { get_property $pin slack_max }]]
+    set inputs [tcl::mathfunc::min {*}[lmap pin [get_pins -filter "direction == input" $name/*] {
+      expr {[string match *_CLK [get_name $pin]] ? [continue] : [get_property $pin slack_max]}
+    }]]
+    set early [expr {min($::env(MEMORY_CLOCK_EARLY_MAX_NS), max(0.0, ($inputs - $read) / 2.0))}]
+    set_clock_latency [expr {-$early}] [get_pins -quiet [list $name/A_CLK $name/B_CLK]]
+    puts [format "memory clock %s: read %.3f inputs %.3f, %.3f ns early" $name $read $inputs $early]
+  }
+  set tree_args $::env(CTS_LATENCY_ARGS)
+}
+
 # trees for the core clock, the lanes' FIFO branches and the ring clock
 # IHP's fanout limit of 8 holds on clock nets too, so a leaf drives at most eight sinks
 set_cts_config -skip_nets [lmap net $capture_nets { $net getName }]
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_TOOL_ARGS) \
+  {*}$tree_args
 report_cts -out_file $build/9_cts.cts.rpt
 
 # The tree builder balances the lane pin net against the FIFO branch and puts buffers ahead of the

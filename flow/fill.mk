@@ -1,7 +1,7 @@
 # fill of the streamed layout
 FILL_GDS_IN ?= $(BUILD)/$(FINAL).gds
 FILL_DEF ?= $(BUILD)/$(FINAL).def
-FILL_GDS_OUT ?= $(BUILD)/tiadc_cal_eco.gds
+FILL_GDS_OUT ?= $(FINAL_GDS)
 FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
 
 # keep-out around the lane capture branches and data nets, on their own metal layers and those around them

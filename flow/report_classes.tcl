@@ -20,9 +20,11 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set_propagated_clock [all_clocks]
 } else {
+  if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} { set ::clock_tree_built 1 }
   read_sdc constraints/tiadc_cal.func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+  if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} { set_propagated_clock [all_clocks] }
 }
 
 # the memory clock pins earlier than the registers' by this much, modelled on ideal clocks
@@ -94,7 +96,7 @@ proc class_of {start end start_clock end_clock} {
     return "memory read $start_instance"
   }
   if {[string match *RM_IHPSG13* [get_property [get_cells $end_instance] ref_name]]} {
-    return "memory inputs"
+    return "memory inputs $end_instance"
   }
   if {[get_property $end lib_pin_name] eq "RESET_B"} { return "reset recovery" }
   if {[string match u_equalizer.* $end_instance]} { return "equalizer" }
@@ -151,6 +153,44 @@ set removal_failing [llength [lsearch -all -inline -regexp $removal_slacks {^-}]
 puts $report ""
 puts $report [format "reset removal: failing %d of %d, worst %.3f" $removal_failing [llength $removal_slacks] \
   [tcl::mathfunc::min {*}$removal_slacks]]
+
+# delay of the hold buffers along a path, from the arrivals at their pins
+proc hold_delay {end} {
+  set delay 0.0
+  set previous ""
+  foreach pin [[$end path] pins] {
+    set instance [instance_of $pin]
+    if {[string match hold* $instance] && [get_property $pin direction] eq "output" && $previous ne ""} {
+      set delay [expr {$delay + [get_property $pin arrival_max_rise] - [get_property $previous arrival_max_rise]}]
+    }
+    set previous $pin
+  }
+  return $delay
+}
+
+# each memory's clock against its read registers', the worst slack on either side, and the hold buffers on the
+# worst input path
+puts $report ""
+puts $report [format "%-34s %9s %9s %9s %9s %9s %9s" memory clock_ns registers_ns early_ns read_ns inputs_ns hold_ns]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} { continue }
+  set name [$inst getName]
+  set clock_pin [lindex [get_pins -quiet [list $name/A_CLK $name/B_CLK]] end]
+  set register_arrivals {}
+  foreach pin [get_pins -quiet $name/*_DOUT*] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set clock [get_pins -quiet [get_full_name [get_property $load instance]]/CLK]
+      if {[llength $clock]} { lappend register_arrivals [get_property $clock arrival_max_rise] }
+    }
+  }
+  set mean [expr {[llength $register_arrivals] ? [tcl::mathfunc::double [::tcl::mathop::+ {*}$register_arrivals]] / [llength $register_arrivals] : 0.0}]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set read_class [expr {[dict exists $classes "memory read $name"] ? [dict get $classes "memory read $name" worst] : "NaN"}]
+  set input_class [expr {[dict exists $classes "memory inputs $name"] ? [dict get $classes "memory inputs $name" worst] : "NaN"}]
+  set hold [expr {[dict exists $classes "memory inputs $name"] ? [hold_delay [dict get $classes "memory inputs $name" path]] : 0.0}]
+  puts $report [format "%-34s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $arrival $mean [expr {$mean - $arrival}] \
+    $read_class $input_class $hold]
+}
 close $report
 
 # worst path of each class, with capacitance, slew and fanout on every stage

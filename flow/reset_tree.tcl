@@ -105,6 +105,16 @@ dict for {root_name root} $roots {
     if {[llength $pins] == 1} { break }
   }
   [lindex $pins 0] connect $root
+
+  # top beside the synchronizer, so that the long wires hang on the tree's strongest buffer
+  set top [[lindex $pins 0] getInst]
+  set source [driver_of $root]
+  if {$source ne "NULL"} {
+    $top setLocation {*}[centre [lindex [$source getITerms] 0]]
+    set source_name [$source getName]
+  } else {
+    set source_name "a port"
+  }
   foreach object $kept { $object setDoNotTouch 1 }
-  puts "reset tree on $root_name: [llength $buffers] buffers removed, $count placed in $level levels"
+  puts "reset tree on $root_name from $source_name: [llength $buffers] buffers removed, $count placed in $level levels"
 }

@@ -1,6 +1,7 @@
 # lane trim on the release 1.0 layout
 TRIM := $(BUILD)/trim
-TRIM_CONFIG := signoff/tiadc_cal_eco.toml
+TRIM_CONFIG ?= signoff/tiadc_cal_eco.toml
+TRIM_ROUND1_EDITS ?= eco/trim_round1.edits
 TRIM_COMMON := $(LAYOUT_COMMON) flow/trim.tcl
 TRIM_SPEF_slow := slow_1p08V_125C.spef
 TRIM_SPEF_fast := fast_1p32V_m40C.spef
@@ -9,19 +10,21 @@ TRIM_FINAL := 14_trim
 # each option is judged on the worse of the kit's library release and the sign-off's
 TRIM_LIBRARIES := kit signoff
 
-# the delivered GDS waits for the trim's hold judgement too
+# the delivered GDS waits for the trim's hold judgement too, where the trim gives the final layout
 .PHONY: trim
 trim: $(BUILD)/$(TRIM_FINAL).odb $(BUILD)/$(TRIM_FINAL).timing.rpt
+ifeq ($(FINAL),$(TRIM_FINAL))
 gds: $(BUILD)/$(TRIM_FINAL).timing.rpt
+endif
 
 # rounds
 # Round 1 applies the committed edits, and each later round the choice made on the sign-off's parasitics of the
 # round before. The third round's layout is the delivered one.
 $(BUILD)/14_trim1.stamp: $(BUILD)/13_eco.odb FORCE
-	$(call stamp,$(TRIM_COMMON) eco/trim_round1.edits $(BUILD)/13_eco.odb)
+	$(call stamp,$(TRIM_COMMON) $(TRIM_ROUND1_EDITS) $(BUILD)/13_eco.odb)
 
 $(BUILD)/14_trim1.odb: $(BUILD)/14_trim1.stamp
-	$(call run_layout,flow/trim.tcl,$(BUILD)/14_trim1.log,TRIM_FROM=13_eco.odb TRIM_STAGE=14_trim1 TRIM_EDITS=eco/trim_round1.edits)
+	$(call run_layout,flow/trim.tcl,$(BUILD)/14_trim1.log,TRIM_FROM=13_eco.odb TRIM_STAGE=14_trim1 TRIM_EDITS=$(TRIM_ROUND1_EDITS))
 
 # the sign-off's parasitics and slack of a round, and the size options at each corner
 define trim_measure

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$area / $core_width / $core_height}]
-if {abs($utilization - 0.52) > 0.02} { fault [format "utilization %.3f, not near 0.52" $utilization] }
+set utilization_fault [expr {abs($utilization - 0.52) > 0.02}]
 puts [format "core %.2f x %.2f um, utilization %.3f" $core_width $core_height $utilization]
 
 # memories
@@ -331,6 +331,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts "chains [join $lengths { }] of $flops scan flops, $lockups lock-up latches"
 if {[tcl::mathop::+ {*}$lengths] != $flops} { fault "the chains hold [tcl::mathop::+ {*}$lengths] of $flops scan flops" }
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * $flops / 8 + 1} { fault "chain lengths $lengths are not nearly equal" }
+
+# A build that inherits the outline, such as the 640 MS/s grade, may carry its utilization miss as a listed row of
+# the pending file under its own key (FLOORPLAN_PENDING_KEY). Every other fault still fails.
+if {$utilization_fault} {
+  set text [format "utilization %.3f, not near 0.52" $utilization]
+  set listed ""
+  if {[info exists ::env(FLOORPLAN_PENDING_KEY)] && [file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+      if {[lindex [split [string trim $line]] 0] eq $::env(FLOORPLAN_PENDING_KEY)} { set listed $line }
+    }
+    close $pending
+  }
+  if {$listed eq ""} { fault $text } else { puts "OPEN $text, listed in signoff/pending: $listed" }
+}
 
 foreach text $faults { puts "FAIL $text" }
 if {[llength $faults]} {

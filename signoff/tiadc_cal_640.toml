@@ -2,14 +2,18 @@ include = ["signoff/tiadc_cal_640.limits.toml", "signoff/tiadc_cal.design.toml"]
 name = "tiadc_cal_640"
 design = "design_640.json"
 
-# the grade is built in a folder of its own, and only through detailed placement so far
+# the grade is built in a folder of its own, to its lane trim of the routed layout and its filled GDS
 [vars]
-layout = "8_detail"
+layout = "14_trim"
 
 [files]
 synth = "build/640/synth.v"
 def = "build/640/$layout.def"
-gds = "build/640/tiadc_cal.gds"
+gds = "build/640/tiadc_cal_640.gds"
+
+# the GDS carries the fill of Activ, Metal1 to Metal5 and both top metals
+[decks]
+density = true
 
 # modes of the 640 MS/s grade: core and lane clocks at 6.25 ns, the passing bus at half a cycle each side, and every
 # crossing bounded by one core period
