@@ -169,27 +169,29 @@ proc hold_delay {end} {
 }
 
 # each memory's clock against its read registers', the worst slack on either side, and the hold buffers on the
-# worst input path
-puts $report ""
-puts $report [format "%-34s %9s %9s %9s %9s %9s %9s" memory clock_ns registers_ns early_ns read_ns inputs_ns hold_ns]
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} { continue }
-  set name [$inst getName]
-  set clock_pin [lindex [get_pins -quiet [list $name/A_CLK $name/B_CLK]] end]
-  set register_arrivals {}
-  foreach pin [get_pins -quiet $name/*_DOUT*] {
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-      set clock [get_pins -quiet [get_full_name [get_property $load instance]]/CLK]
-      if {[llength $clock]} { lappend register_arrivals [get_property $clock arrival_max_rise] }
+# worst input path, once the clocks are built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  puts $report ""
+  puts $report [format "%-34s %9s %9s %9s %9s %9s %9s" memory clock_ns registers_ns early_ns read_ns inputs_ns hold_ns]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} { continue }
+    set name [$inst getName]
+    set clock_pin [lindex [get_pins -quiet [list $name/A_CLK $name/B_CLK]] end]
+    set register_arrivals {}
+    foreach pin [get_pins -quiet $name/*_DOUT*] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set clock [get_pins -quiet [get_full_name [get_property $load instance]]/CLK]
+        if {[llength $clock]} { lappend register_arrivals [get_property $clock arrival_max_rise] }
+      }
     }
+    set mean [expr {[llength $register_arrivals] ? [tcl::mathfunc::double [::tcl::mathop::+ {*}$register_arrivals]] / [llength $register_arrivals] : 0.0}]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set read_class [expr {[dict exists $classes "memory read $name"] ? [dict get $classes "memory read $name" worst] : "NaN"}]
+    set input_class [expr {[dict exists $classes "memory inputs $name"] ? [dict get $classes "memory inputs $name" worst] : "NaN"}]
+    set hold [expr {[dict exists $classes "memory inputs $name"] ? [hold_delay [dict get $classes "memory inputs $name" path]] : 0.0}]
+    puts $report [format "%-34s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $arrival $mean [expr {$mean - $arrival}] \
+      $read_class $input_class $hold]
   }
-  set mean [expr {[llength $register_arrivals] ? [tcl::mathfunc::double [::tcl::mathop::+ {*}$register_arrivals]] / [llength $register_arrivals] : 0.0}]
-  set arrival [get_property $clock_pin arrival_max_rise]
-  set read_class [expr {[dict exists $classes "memory read $name"] ? [dict get $classes "memory read $name" worst] : "NaN"}]
-  set input_class [expr {[dict exists $classes "memory inputs $name"] ? [dict get $classes "memory inputs $name" worst] : "NaN"}]
-  set hold [expr {[dict exists $classes "memory inputs $name"] ? [hold_delay [dict get $classes "memory inputs $name" path]] : 0.0}]
-  puts $report [format "%-34s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $arrival $mean [expr {$mean - $arrival}] \
-    $read_class $input_class $hold]
 }
 close $report
 

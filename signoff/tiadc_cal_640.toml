@@ -11,10 +11,6 @@ synth = "build/640/synth.v"
 def = "build/640/$layout.def"
 gds = "build/640/tiadc_cal_640.gds"
 
-# the GDS carries the fill of Activ, Metal1 to Metal5 and both top metals
-[decks]
-density = true
-
 # modes of the 640 MS/s grade: core and lane clocks at 6.25 ns, the passing bus at half a cycle each side, and every
 # crossing bounded by one core period
 [[mode]]
