@@ -33,3 +33,20 @@ tiadc_cal-eco,setup_slack_ns,1.00445
 tiadc_cal-eco,synth_cells,34121
 tiadc_cal-eco,timed_endpoints,26763
 tiadc_cal-eco,wire_length_um,2.31419e+06
+tiadc_cal_640,bench_bus_latency_cycles,2
+tiadc_cal_640,bench_cycles,41305
+tiadc_cal_640,bench_cycles_per_block,768
+tiadc_cal_640,bench_samples_per_cycle,4
+tiadc_cal_640,cell_area_um2,697488
+tiadc_cal_640,core_area_um2,2.15342e+06
+tiadc_cal_640,die_area_um2,2.28508e+06
+tiadc_cal_640,excepted_endpoints,722
+tiadc_cal_640,exceptions,15
+tiadc_cal_640,hold_slack_ns,0.088898
+tiadc_cal_640,max_delays_ns,6.25
+tiadc_cal_640,period_ns,6.25
+tiadc_cal_640,power_mw,81.9565
+tiadc_cal_640,setup_slack_ns,0.222491
+tiadc_cal_640,synth_cells,34868
+tiadc_cal_640,timed_endpoints,26758
+tiadc_cal_640,wire_length_um,2.36675e+06
