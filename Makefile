@@ -76,8 +76,8 @@ signoff-one: gds
 	$(MAKE) fill-effect
 
 # what every landing must pass: the sign-off's source checks of both grades, the aligner's sweep on the grade's
-# RTL and its listed miss on release 1.1's, the flow through placement with its gates, equivalence of the placed
-# netlist with the RTL, and the early sign-off on the placed design of each grade
+# RTL and its listed miss on release 1.1's, and for each grade the flow through placement with its gates,
+# equivalence of the placed netlist with the RTL and the early sign-off on the placed design
 # The four groups share no build folder, so they run side by side.
 ci:
 	$(MAKE) grade640-rtl
@@ -95,7 +95,7 @@ ci-layout:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) reset-xcheck
-	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) ci-flow early
+	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) ci-flow equiv early
 
 ci-align:
 	$(MAKE) align align-release-1.1
