@@ -5,9 +5,9 @@ The plan was reviewed against the requirements by working concrete cases through
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W12 are weaknesses of the
 design as built, S1 to S7 are the mutants that survived the testbench before the checks added for them, H1 to H6
 come from reading the hand-off of release 1.0 against what chip integration takes, G1 to G3 from the review of the
-640 MS/s grade's plan, D1 from comparing this table with its earlier versions, and A1 to A8 from a review of the
-interface's alignment rules and the aligner before the grade's fix. Each row
-names the test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
+640 MS/s grade's plan and G4 to G6 from its closure, D1 from comparing this table with its earlier versions, and A1
+to A8 from a review of the interface's alignment rules and the aligner before the grade's fix. Each row names the
+test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
 taps and at 7.5 ns unless the row gives the period. Layout figures name the run that gave them.
 
@@ -464,6 +464,31 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        which was listed then with the grade's coverage and mutants checks, which need every run to pass. Each
        changed check failed once under its fault switch (the record of run R10). Run R11: every run
        passes at both periods on the grade's RTL, and the three rows are gone
+   * - G4
+     - The plan asked only that a memory's clock pin arrive no later than its read registers'. Read slack and input
+       slack differ by 0.5 to 3 ns from one memory to the next, and an advance beyond about 0.3 ns breaks core_clk's
+       skew of 0.6 ns, which counts the memory pins (0.671 ns at 0.5 ns, run R11).
+     - minor
+     - Each memory's clock is built early by half its own balance of input and read slack at placement, at most
+       0.3 ns (``MEMORY_CLOCK_EARLY_MAX_NS``). The specification's grade section gives the rule.
+     - Run R11: reads 0.06 to 0.11 ns better than with the tree's own placement of the memory clocks, every memory's
+       inputs 1.0 ns or more at slow, core_clk skew 0.419 ns with the memory pins (lane report)
+   * - G5
+     - The grade's capture branches cannot keep release 1.1's wires: the placement differs, and on the kit's
+       libraries the window leaves each lane only about 1.13 to 1.2 ns at slow, while a routed wire of the same least
+       length varied by up to 60 ps from one run to the next.
+     - minor
+     - The grade sets its own capture wires from its routed lane reports and has a lane trim of its own, whose first
+       round is committed (``eco/grade640_trim_round1.edits``) and whose later rounds size on the sign-off's
+       parasitics, as release 1.1's.
+     - Lane report of run R11 on both releases: every lane inside at both corners
+   * - G6
+     - The grade keeps release 1.1's outline, sized at 52% for release 1.1's netlist, while the grade's netlist,
+       synthesized at 6.25 ns, is 0.8% larger. The floorplan check's band of 0.50 to 0.54 then fails at 0.542.
+     - minor
+     - None in the layout: the outline is the released one by the plan. The miss stands in ``signoff/pending`` as
+       ``floorplan-640-utilization``, which the check reads, and every other fault of the check still fails.
+     - Floorplan check of the grade, run R11 and CI: listed miss, the rest passes
    * - A1
      - The lanes sit 90 degrees apart with no word skew, and one lane's edge falls where its writer sees the new
        ``lane_run`` a cycle later than the others (exactly on a core edge, or up to the wire delay of ``lane_run``
@@ -504,11 +529,11 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - Fixed in the grade's RTL: when all four lanes are held and none is at the start level, the search fails and
        the next begins with empty FIFOs. A look-ahead read of the word after the head would start at once, but needs
        a second read port on every FIFO. A retry costs up to a frame beyond the 84 cycles, which the interface states.
-     - ``test=drift`` at 6.25 ns, whose lane 2 comes back from its dry run with a backlog (the search at core cycle
-       4420 fails, and the start at 4492 meets 4 to 5 cycles): passes on the grade's RTL. ``make align``: 768 phase
-       steps of 0.125 to 0.375 cycle around the frame word, 12 of which retry and reach edge 1 within 77 + 64
-       cycles, passes. A word that the last lane captured before its own step may take less than 4 cycles by up to
-       the step, which the testbench counts apart
+     - ``make align``: 768 phase steps of 0.125 to 0.375 cycle around the frame word, 12 of which fail the search on
+       a backlog and reach edge 1 within 77 + 64 cycles, passes. A word that the last lane captured before its own
+       step may take less than 4 cycles by up to the step, which the testbench counts apart. ``test=drift`` at
+       6.25 ns, in which lane 2 comes back from its dry run two words behind (its search at core cycle 4359 fails on
+       the hold limit, and the next starts at 4421 with every lane at level 2): passes on the grade's RTL
    * - A5
      - The 84 cycles from a release to ``sample_valid`` had no margin on release 1.1 (84.0 after a realign or error).
      - minor

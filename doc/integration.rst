@@ -598,6 +598,43 @@ after the six resets.
 A core reset alone therefore also clears the write side of every lane, and a ring reset alone leaves the request and
 hold registers as they are, as in functional mode.
 
+The 640 MS/s grade
+------------------
+
+Release 1.2 is the block for a 640 MS/s converter. Its pins, outline, supply, scan and register map are release
+1.1's, and the chip top connects it the same way. These items differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - 640 MS/s grade
+   * - ``core_clk``, ``lane0_clk`` to ``lane3_clk``
+     - 6.25 ns; ``ring_clk`` and the test clock as in release 1.1
+   * - ``bus_in``, ``bus_out``
+     - 3.125 ns input and output delay; every other budget as in release 1.1
+   * - Crossings
+     - bounded by ``set_max_delay`` of 6.25 ns
+   * - Aligner
+     - the start rule of the interface document: every lane starts at real occupancy 3 or 4, so the last lane to
+       capture a word takes 4 to 5 cycles to edge 1 in every lane phase, and lanes two or more cycles apart never
+       start. A search that fails on a backlog can add up to a frame to the 84 cycles before ``sample_valid``.
+   * - core_clk inside the block
+     - 1.643 ns insertion and 0.419 ns skew at the slow corner, memory clock pins included (run R11, sign-off's
+       parasitics and libraries); each memory's clock pin arrives up to 0.36 ns before its registers'
+   * - Lane capture
+     - every lane inside 0.6 to 1.2 ns at both corners on both library releases (fast 0.618 ns, slow 1.180 ns at the
+       ends, kit's release)
+   * - Static IR drop
+     - 0.118% (1.41 mV) on the workload at 6.25 ns, fed over all TopMetal1 pins
+   * - Power
+     - 82.0 mW on the workload, 15.7 mW of it in the memories
+   * - Views
+     - ``build/640/views``, written and checked as release 1.1's; the typical corner's constraints read 38 ps less
+       setup than the sign-off on the sample stream's output budget (listed as ``views_sdc:func_typ``), which errs
+       on the safe side
+
 Open items
 ----------
 

@@ -398,7 +398,11 @@ FIFO is not flow-controlled while streaming. The read side keeps its own count a
 level (synchronized write count minus read count, modulo 16) to the aligner.
 
 ``cal_lane_align`` runs all four writers from one ``lane_run`` flop and steps through flush, wake, search and stream as
-the interface document describes. Its start level ``START_LEVEL`` is 2, which is a real occupancy of 3. The writer of
+the interface document describes. Its start level ``START_LEVEL`` is 2, which is a real occupancy of 3. In the
+640 MS/s grade's RTL the start comes in the cycle in which the last frame word reaches its head, with the least
+filled lane at ``START_LEVEL`` and no lane above ``START_LEVEL + 1``, each lane is searched from the wake on, and a
+search in which every lane is held above ``START_LEVEL`` fails. Release 1.1 starts from its registered ``held`` flags
+a cycle later, with a hold limit of ``START_LEVEL + 2``, and searches only after the wake. The writer of
 a lane is reset by ``cal_reset_sync`` in the lane clock with ``laneN_rst_n`` AND ``core_rst_n`` as input, so a core
 reset restarts both counts together.
 
@@ -1150,11 +1154,14 @@ slacks are below, in ns, with TNS 0 everywhere.
 The 640 MS/s grade
 ------------------
 
-A second grade serves a converter of 640 MS/s with the same RTL, outline, floorplan, memories, pins, power grid and
-scan architecture. Its sign-off configuration is ``signoff/tiadc_cal_640.toml`` (name ``tiadc_cal_640``) with the
-design file ``design_640.json``, and ``make grade640`` builds it in ``build/640``. Both grades read the same
-constraint files, in which the period, the passing bus's budget and the crossing bound are variables that each
-configuration's ``func`` mode and each grade's build set.
+A second grade serves a converter of 640 MS/s with the same outline, floorplan, memories, pins, power grid and scan
+architecture. Its RTL is release 1.1's with one patch, ``eco/aligner_start.patch``, which gives the aligner the start
+rule of the interface document (design review, W12 and A1 to A4). ``make grade640-rtl`` applies it to a copy in
+``build/640/rtl``, which the grade's design file ``design_640.json`` names, and ``rtl/`` stays release 1.1's. The
+sign-off configuration is ``signoff/tiadc_cal_640.toml`` (name ``tiadc_cal_640``). ``make grade640-gds`` builds the
+grade in ``build/640`` to its filled GDS, and ``make signoff`` signs it off after the 533 MS/s grade. Both grades read
+the same constraint files, in which the period, the passing bus's budget and the crossing bound are variables that
+each configuration's ``func`` mode and each grade's build set.
 
 .. list-table::
    :header-rows: 1
@@ -1180,9 +1187,8 @@ configuration's ``func`` mode and each grade's build set.
 Everything that the interface document counts in core cycles holds at both periods: four samples per cycle, eight
 cycles from the FIFO read to the pins, exactly two cycles on the passing bus, an analysis period of 256 x ``TAPS``
 cycles (768 at 3 taps), ``sample_valid`` back within 84 cycles of a reset, realign or error, and the update deadlines
-and windows of the calibration loop. The interface's 4 to 5 cycles from a lane's capture edge to edge 1 in the least
-filled lane are the exception: the aligner starts a cycle late in some lane phases at either period (design review,
-W12), and the bench's ``drift`` run meets such a phase at 6.25 ns. The ring keeps its own clock, so whatever the ring carries takes the same time
+and windows of the calibration loop, and the interface's 4 to 5 cycles from a lane's capture edge to edge 1 in the
+least filled lane on the grade's RTL. The ring keeps its own clock, so whatever the ring carries takes the same time
 in nanoseconds and more core cycles at the faster grade, about 6.4 core cycles per ring cycle against 5.3. That covers
 the latency of a register access, the time between a write to ``CTRL`` and the core cycle in which it acts, and the
 reach of a ring reset into a write in flight. The lane inputs' window at the pins and the output budgets are set by the
@@ -1233,9 +1239,39 @@ converter and the chip, not by the period.
      - synthesis's buffer chain, 5.8 ns in release 1.1
      - a buffer tree from each synchronizer, placed like a clock tree (2.55 ns at placement)
 
-The grade places each memory's read registers at its data pins and builds a kept buffer tree for every reset of more
-than 64 pins. These settings are the grade's own, and release 1.1 is built without them. The testbench runs at either
-period with every check in the same units as this document and the interface document.
+The grade's layout differs from release 1.1's in these settings of its own (``flow/grade640.mk``), each taken from
+an endpoint class of its placement or routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Class
+     - Setting
+     - Reason
+   * - Memory reads
+     - Each memory's read registers sit at its data pins, with the buffers of synthesis removed and the nets kept
+       from later repair.
+     - 0.57 ns for wire, setup and skew
+   * - Memory clocks
+     - Each memory's clock pin is built earlier than its registers by half the difference between its worst input
+       slack and its worst read slack at placement, at most 0.3 ns.
+     - core_clk's 0.6 ns of skew counts the memory pins, and its registers spread over about 0.3 ns
+   * - Reset recovery
+     - Every reset of more than 64 pins gets a kept buffer tree (buffers of 4, 8 and 16 from the pins up), whose top
+       sits beside its synchronizer.
+     - synthesis's chain took 4.6 ns at placement
+   * - Lane capture
+     - The capture wires are 2,890, 2,720, 2,790 and 2,760 um for lanes 0 to 3, and the grade's lane trim adds a
+       leaf on lanes 1 and 3 in its first round (``eco/grade640_trim_round1.edits``) and sizes the branch cells in
+       two more rounds.
+     - the window of 0.6 to 1.2 ns on both library releases leaves about 35 ps at each end on the kit's
+   * - Correlator and LMS
+     - none beyond the flow's repair after the clock tree
+     - the 26 x 14 multiplier meets 6.25 ns after repair
+
+The figures of the grade's runs are in the README's table for release 1.2. The testbench runs at either period with
+every check in the same units as this document and the interface document.
 
 Test
 ----
@@ -1348,8 +1384,8 @@ fails where a run fails or a skewed build passes.
 No unit testbench reads the vectors in ``tests/cases``. The top-level testbench checks its own reference against them
 (dither codes and 600 datapath records), compares the calibration state of the closed loop with the model's, and runs
 at 3 taps under the sign-off's bench check, one run per ``test`` plusarg, at the first clock's period of each grade.
-At 7.5 ns all nine runs pass, with 7.4 s of simulation together. At 6.25 ns all but ``drift`` pass (8.9 s), which
-fails on the aligner's late start (design review, W12) and is listed for the 640 MS/s grade. A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
+At 7.5 ns all nine runs pass, with 7.4 s of simulation together. At 6.25 ns all nine pass on the 640 MS/s grade's
+RTL, and all but ``drift`` on release 1.1's, which fails on the aligner's late start (design review, W12). A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
 therefore an extra bench of the sign-off configuration, which the coverage and mutants checks run and the gate-level
 simulation does not. The cycle counts below are from the sign-off's checks at 7.5 ns on the testbench of commit bb9c2cd,
 and for ``resets`` of commit eaac2b2.
