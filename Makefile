@@ -52,7 +52,7 @@ grade640:
 
 grade640-rtl: $(GRADE_RTL)
 
-# the grade's layout to its filled GDS, with its class reports after the tree and on the routed layout
+# the grade's layout to its filled GDS, with its class report after the clock tree
 grade640-gds:
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) gds $(GRADE_BUILD)/9_cts.classes.rpt
 
@@ -78,7 +78,7 @@ signoff-one: gds
 # what every landing must pass: the sign-off's source checks of both grades, the aligner's sweep on the grade's
 # RTL and its listed miss on release 1.1's, and for each grade the flow through placement with its gates,
 # equivalence of the placed netlist with the RTL and the early sign-off on the placed design
-# The four groups share no build folder, so they run side by side.
+# The four groups write to no common folder, so they run side by side.
 ci:
 	$(MAKE) grade640-rtl
 	$(MAKE) -j 4 ci-source-533 ci-source-640 ci-layout ci-align
