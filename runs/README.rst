@@ -132,5 +132,73 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - not routed
      - not routed
      - 2,153,417
+   * - R11a
+     - working tree after 2e1373c
+     - 640 MS/s grade through the ECO stage, first candidate RTL
+     - 3
+     - 34,948
+     - not recorded
+     - +0.085 / 0 (sign-off parasitics)
+     - +0.086
+     - 0 (1 gcell edge over the adjusted capacity, with free tracks)
+     - 0 (router)
+     - 2,153,417
+   * - R11b
+     - working tree after 2e1373c
+     - as R11a, the patch without the search during the wake
+     - 3
+     - not recorded
+     - not recorded
+     - +0.173 / 0 (sign-off parasitics)
+     - +0.089
+     - not recorded
+     - 0 (router)
+     - 2,153,417
+   * - R11c
+     - bb8b005 and settings after it
+     - as R11b, final patch, memory clocks up to 0.5 ns early
+     - 3
+     - 34,868
+     - not recorded
+     - +0.198 / 0 (sign-off parasitics)
+     - +0.092
+     - not recorded
+     - 0 (router)
+     - 2,153,417
+   * - R11d
+     - working tree after 80fb1b8
+     - as R11c, memory clocks up to 0.3 ns early, the grade's capture wires
+     - 3
+     - 34,868
+     - not recorded
+     - +0.222 / 0 (sign-off parasitics)
+     - +0.089
+     - 0 (4 gcell edges over the adjusted capacity, with free tracks)
+     - 0 (router)
+     - 2,153,417
+   * - R11e
+     - 544bb18
+     - R11d with the grade's lane trim; whole sign-off of tiadc_cal_640
+     - 3
+     - 34,868
+     - 41,989
+     - +0.222 / 0 (sign-off)
+     - +0.089
+     - 0
+     - 0 (sign-off DRC with density)
+     - 2,153,417
+   * - R11f
+     - 544bb18 with MEMORY_CLOCK_EARLY_MAX_NS=0
+     - R11d without the memory clock fix, through the ECO stage, class tables only
+     - 3
+     - 34,868
+     - not recorded
+     - +0.174 / 0 (flow's extraction)
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst`` and ``r10-grade-640-qualification.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, and R10's on the grade's placement with ideal clocks and the sign-off's libraries. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, and those of the delivered layout (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's.
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst`` and ``r11-release-1-2.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's as each row says. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working
+tree named. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, those of the delivered layout (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's, and those of the
+640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502.
