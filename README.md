@@ -63,7 +63,7 @@ unless the row says otherwise. The sign-off's figures are those of its whole run
 | FIFO read to output pins 8 cycles | exactly 8 | bench test=datapath at 6.25 ns, R11 |
 | 4 to 5 cycles from the last lane's capture edge to edge 1, every lane phase | 4.062 to 5.000 cycles over 3,728 configurations at each period (steps and lane resets included) | `make align` at 7.5 and 6.25 ns, R11 |
 | Every run of the testbench at the grade's period | all nine and the scan window pass at 6.25 ns, and at 7.5 ns on the same RTL | R11 |
-| Calibration state bit-exact with the reference model | TRIM and all coefficients equal after the run's updates | bench test=state at 6.25 ns, R11 |
+| Calibration state bit-exact with the reference model | the run's comparison of TRIM and every coefficient with the model passes | bench test=state at 6.25 ns, R11 |
 | Size: 60,000 cells at most | 34,868 cells after synthesis, 41,989 placed | R11, sign-off |
 | Release 1.1's outline | die 1,837.44 x 1,243.62 um (2,285,077 um2), core 1,797.12 x 1,198.26 um; placed utilization 0.542, over the floorplan check's band of 0.50 to 0.54 (listed) | R11 |
 | Setup at every corner with OCV, both modes | func +0.222 / +1.500 / +1.474 ns, shift +23.24 / +23.78 / +23.98 ns at slow / typ / fast, TNS 0 | R11, sign-off |
