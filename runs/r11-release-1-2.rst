@@ -455,6 +455,11 @@ less the slow corner's latest insertion; the sizes are the head, the two leaves 
      - 0.036 / 0.063
      - 16/16/16/8
 
+A first try chose round 1 by the trim's own measurement of R11d, with no committed edits. It failed: the trim's
+options only resize the branch cells, which can shorten a lane but not lengthen it, and lane 3 needed 20 ps more at
+fast, so the choice was ``0 edits`` with lane 3 still at ``-0.020``. Round 1 therefore comes from committed edits,
+as in release 1.1, which add a clone leaf to lengthen the lane.
+
 Round 1's clones (``eco/grade640_trim_round1.edits``) over-shot lane 1 at slow, as release 1.1's did, and round 2
 took both clones back by one size (``lane1_capture_leaf0`` to ``sg13g2_inv_8``, ``lane3_capture_leaf2`` to
 ``sg13g2_inv_8``). Round 3 chose no edit.
