@@ -57,7 +57,8 @@ def main():
         return min(low, high), low, high, legal
 
     # Of the options within GAIN of the best smaller margin, the one with the fewest changed cells is taken, so
-    # that a lane is left alone unless a change gains more than that.
+    # that a lane is left alone unless a change gains more than that. Ties go to the larger margin, then to the
+    # larger other margin, then to the sizes' text, since the tables come in no fixed order.
     edits = []
     print(f"{'lane':<5} {'sizes':<12} {'fast low ns':>11} {'slow high ns':>12}  choice")
     for lane in sorted({key[0] for key in slow}):
@@ -71,7 +72,8 @@ def main():
 
         def rank(key):
             changes = sum(a != b for a, b in zip(key[1].split("/"), sizes))
-            return (changes, -judge(key)[0])
+            _, low, high, _ = judge(key)
+            return (changes, -min(low, high), -max(low, high), key[1])
 
         best = min((key for key in options if judge(key)[0] >= top - args.gain), key=rank)
         _, low, high, _ = judge(current)
