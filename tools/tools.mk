@@ -46,7 +46,7 @@ run_extraction = BUILD_DIR=$(BUILD) $(3) $(PICTURE) -exit -no_splash -threads $(
 
 # equivalence of the last netlist of the CI flow with the RTL
 # the checker refuses a path through a symbolic link, so the folder is resolved
-EQUIV_NETLIST = $(BUILD)/8_detail.v
+EQUIV_NETLIST ?= $(BUILD)/8_detail.v
 EQUIV_DIR = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/equiv
 EQUIV_CLOCKS = core_clk, lane0_clk, lane1_clk, lane2_clk, lane3_clk, ring_clk
 EQUIV_RESETS = core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0, ring_rst_n: 0
@@ -56,7 +56,7 @@ empty :=
 space := $(empty) $(empty)
 
 .PHONY: equiv
-equiv: $(BUILD)/8_detail.odb $(BUILD)/synth.v
+equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 
 # reference, which must hold no undriven net or z, since the job lets any x pass
@@ -96,3 +96,24 @@ equiv: $(BUILD)/8_detail.odb $(BUILD)/synth.v
 # check, where only exit 0 passes
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h -o 'Verdict: [A-Z]* (exit [0-9]*)' $(EQUIV_DIR)/run.log
+
+# registers whose next state differs between two synthesized netlists, compared register by register
+# The checker ends with no answer and lists the points that differ. tools/register_diff.py accepts only that end,
+# with every point a register's data pin and none undecided. Arguments: old netlist, new netlist, folder, list.
+REGISTER_DIFF_BUDGET = 600
+run_register_diff = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/old.v && cp $(2) $(3)/in/new.v && \
+  { echo "input_paths: ['in/old.v', 'in/new.v']"; \
+    echo "verilog_design1_top: 'tiadc_cal'"; \
+    echo "verilog_design2_top: 'tiadc_cal'"; \
+    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+    echo "registers: paired"; \
+    echo "clock: [$(EQUIV_CLOCKS)]"; \
+    echo "control_rule: off"; \
+    echo "search: points"; \
+    echo "max_reported_differences: 1000"; \
+    echo "threads: $(THREADS)"; \
+    echo "budget_wall_s: $(REGISTER_DIFF_BUDGET)"; \
+    echo "report_json: 'report.json'"; \
+    echo "log_file: 'diff.log'"; } > $(3)/job.yaml && \
+  ( cd $(3) && $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit ) && \
+  tools/register_diff.py $(3)/report.json $$(cat $(3)/exit) > $(4).new && mv $(4).new $(4)
