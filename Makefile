@@ -13,6 +13,13 @@ FUNC_SDC := constraints/tiadc_cal.func.sdc
 SHIFT_SDC := constraints/tiadc_cal.shift.sdc
 
 include flow/settings.mk
+
+# release 1.3, the aligner's fix as a functional ECO of release 1.1, in a build folder of its own
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.3)
+include flow/eco_align.mk
+endif
+
 include tools/tools.mk
 
 # the 640 MS/s grade's own settings, in a build folder of its own (make grade640)
@@ -20,16 +27,19 @@ GRADE ?= 533
 ifeq ($(GRADE),640)
 include flow/grade640.mk
 endif
+
+CHECK_STAGE ?= 8_detail
+FLOORPLAN_CHECKED ?= $(BUILD)/8_detail.floorplan.checked
 EARLY_CONFIG ?= signoff/tiadc_cal.toml
 
 export THREADS PLATFORM_DIR $(SETTINGS)
 
 PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-align
 .PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one grade640-gds clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
-  grade640-rtl classes-533
+  grade640-rtl classes-533 release13-gds
 
-# both grades to their filled GDS: release 1.0, release 1.1 and the 640 MS/s grade
-all: gds grade640-gds
+# both grades to their filled GDS: release 1.0, release 1.1, release 1.3 and the 640 MS/s grade
+all: gds release13-gds grade640-gds
 
 synth: $(BUILD)/synth.v
 
@@ -56,13 +66,23 @@ grade640-rtl: $(GRADE_RTL)
 grade640-gds:
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) gds $(GRADE_BUILD)/9_cts.classes.rpt
 
-# the delivered configuration: release 1.0 with the lane trim and fill, or the grade's own
+# release 1.3 from release 1.1's final layout, to its filled GDS
+RELEASE13_BUILD ?= $(BUILD)/eco_align
+
+release13-gds: gds grade640-rtl
+	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) gds
+
+# the configuration signed off by signoff-one: release 1.1 (the lane trim of release 1.0, with fill), release 1.3 or
+# the grade
 SIGNOFF_CONFIG ?= signoff/tiadc_cal_eco.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 
-# the whole sign-off of the delivered configuration and then of the grade, one at a time
+# Releases 1.0 and 1.1 rebuilt with their own checks, then the whole sign-off of release 1.3, the delivered
+# block, and of the grade, one at a time.
 signoff:
-	$(MAKE) signoff-one
+	$(MAKE) gds checks
+	$(MAKE) release13-gds
+	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) signoff-one
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) signoff-one
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
@@ -101,15 +121,15 @@ ci-align:
 	$(MAKE) align align-release-1.1
 
 # own checks
-checks: reset-xcheck scan-sim $(BUILD)/8_detail.floorplan.checked
+checks: reset-xcheck scan-sim $(FLOORPLAN_CHECKED)
 
-reset-xcheck: $(BUILD)/synth.v $(BUILD)/8_detail.v
+reset-xcheck: $(BUILD)/synth.v $(BUILD)/$(CHECK_STAGE).v
 	scripts/reset_xcheck.py --work $(BUILD)/reset_xcheck_rtl $(RESET_XCHECK_RTL)
 	scripts/reset_xcheck.py --netlist $(BUILD)/synth.v --work $(BUILD)/reset_xcheck_synth
-	scripts/reset_xcheck.py --netlist $(BUILD)/8_detail.v --work $(BUILD)/reset_xcheck_placed
+	scripts/reset_xcheck.py --netlist $(BUILD)/$(CHECK_STAGE).v --work $(BUILD)/reset_xcheck_placed
 
-scan-sim: $(BUILD)/8_detail.v
-	scripts/scan_shift_sim.py $(BUILD)/8_detail.v --work $(BUILD)/scan_shift
+scan-sim: $(BUILD)/$(CHECK_STAGE).v
+	scripts/scan_shift_sim.py $(BUILD)/$(CHECK_STAGE).v --work $(BUILD)/scan_shift
 
 
 clean:

@@ -1,0 +1,82 @@
+# release 1.3: the aligner's fix as a functional ECO of release 1.1's final layout
+# The patched RTL is synthesized with release 1.1's settings at 7.5 ns, and the fan-in cones of the registers whose
+# next state differs are carried into release 1.1's trimmed layout.
+RELEASE_1_1_BUILD := build
+RELEASE_1_1_FINAL := 14_trim
+ECO_STAGE := 15_align
+
+# new cells start at the mean of their neighbours, and fill this far around them is taken out for legalization
+ECO_WINDOW ?= 20
+ECO_PLACE_ROUNDS ?= 20
+
+# fanout limit of the kit's cells, the buffer that takes new loads off a kept net over it, and the setup margin of
+# the new cells' sizing on estimated wires
+ECO_MAX_FANOUT ?= 8
+ECO_FANOUT_BUFFER ?= sg13g2_buf_4
+ECO_SETUP_MARGIN ?= 1.2
+
+SETTINGS += ECO_WINDOW ECO_PLACE_ROUNDS ECO_MAX_FANOUT ECO_FANOUT_BUFFER ECO_SETUP_MARGIN
+
+RTL := $(GRADE_RTL)
+FINAL := $(ECO_STAGE)
+FINAL_GDS = $(BUILD)/tiadc_cal_eco_align.gds
+SIGNOFF_CONFIG = signoff/tiadc_cal_eco_align.toml
+SIGNOFF_OUT = build/signoff/tiadc_cal_eco_align
+RESET_XCHECK_RTL = --rtl-dir $(GRADE_RTL_DIR)
+CHECK_STAGE := $(ECO_STAGE)
+
+# the ECO keeps release 1.1's floorplan, pins and scan chains, whose placement check stands for it
+FLOORPLAN_CHECKED := $(RELEASE_1_1_BUILD)/8_detail.floorplan.checked
+EQUIV_NETLIST := $(BUILD)/$(ECO_STAGE).v
+
+# the patch: the cones of the changed registers in the new netlist, and what the old one loses
+ECO_LIBERTY = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACRO_MASTERS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+$(BUILD)/patch.txt: $(BUILD)/changed_registers.txt $(RELEASE_1_1_BUILD)/synth.v $(BUILD)/synth.v flow/eco_cones.py
+	flow/eco_cones.py --old $(RELEASE_1_1_BUILD)/synth.v --new $(BUILD)/synth.v --registers $< \
+	  --liberty $(ECO_LIBERTY) --patch $@ --report $(BUILD)/patch.rpt
+
+# the patch on release 1.1's final layout: cells in and out and placed, the changed nets routed alone with every other
+# wire held, their wires spliced into the placed layout, and fill again
+ECO_COMMON = $(LAYOUT_COMMON) flow/eco_align.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
+
+$(BUILD)/$(ECO_STAGE).stamp: $(BUILD)/patch.txt $(RELEASE_1_1_BUILD)/$(RELEASE_1_1_FINAL).odb FORCE
+	$(call stamp,$(ECO_COMMON) $(BUILD)/patch.txt $(RELEASE_1_1_BUILD)/$(RELEASE_1_1_FINAL).odb)
+
+$(BUILD)/$(ECO_STAGE).odb: $(BUILD)/$(ECO_STAGE).stamp
+	$(call run_layout,flow/eco_align.tcl,$(BUILD)/$(ECO_STAGE).place.log,ECO_FROM=../$(RELEASE_1_1_FINAL).odb \
+	  ECO_STAGE=$(ECO_STAGE) ECO_PATCH=$(BUILD)/patch.txt)
+	grep '^eco:' $(BUILD)/$(ECO_STAGE).place.log
+	$(call run_layout,flow/eco_route.tcl,$(BUILD)/$(ECO_STAGE).route.log,ECO_STAGE=$(ECO_STAGE))
+	grep -E '^eco:|Number of violations' $(BUILD)/$(ECO_STAGE).route.log | tail -2
+	flow/eco_splice.py $(BUILD)/$(ECO_STAGE).placed.def $(BUILD)/$(ECO_STAGE).routed.def $(BUILD)/$(ECO_STAGE).rerouted \
+	  $(BUILD)/$(ECO_STAGE).spliced.def
+	$(call run_layout,flow/eco_finish.tcl,$(BUILD)/$(ECO_STAGE).log,ECO_STAGE=$(ECO_STAGE))
+
+$(BUILD)/$(ECO_STAGE).def $(BUILD)/$(ECO_STAGE).v: $(BUILD)/$(ECO_STAGE).odb
+
+# the cells that the sign-off's [frozen] table lets go are the ones removed
+gds: $(BUILD)/$(ECO_STAGE).except.checked
+
+$(BUILD)/$(ECO_STAGE).except.checked: $(BUILD)/$(ECO_STAGE).odb $(SIGNOFF_CONFIG) scripts/check_frozen_except.py
+	scripts/check_frozen_except.py $(SIGNOFF_CONFIG) $(BUILD)/$(ECO_STAGE).removed
+	touch $@
+
+# registers whose next state differs
+$(BUILD)/changed_registers.txt: $(RELEASE_1_1_BUILD)/synth.v $(BUILD)/synth.v tools/register_diff.py
+	$(call run_register_diff,$(RELEASE_1_1_BUILD)/synth.v,$(BUILD)/synth.v,$(realpath $(BUILD))/register_diff,$(abspath $@))
+	grep -vc '^#' $@
+
+# the aligner's region before and after the ECO, for the run records
+ECO_PICTURE_BOX ?= 40 440 480 760
+ECO_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACRO_MASTERS),$(KIT_LIB)/sg13g2_sram/lef/$(macro).lef)
+ECO_PICTURE_DEF_before = $(RELEASE_1_1_BUILD)/$(RELEASE_1_1_FINAL).def
+ECO_PICTURE_DEF_after = $(BUILD)/$(ECO_STAGE).def
+
+gds: $(BUILD)/eco_region_before.png $(BUILD)/eco_region_after.png
+
+$(BUILD)/eco_region_%.png: $(BUILD)/$(ECO_STAGE).odb flow/picture_eco.py
+	$(KLAYOUT) -zz -r flow/picture_eco.py -rd "lefs=$(ECO_PICTURE_LEFS)" -rd def_file=$(ECO_PICTURE_DEF_$*) \
+	  -rd removed=$(BUILD)/$(ECO_STAGE).removed -rd new_prefix=eco_align_ -rd "box_um=$(ECO_PICTURE_BOX)" -rd width_px=1200 \
+	  -rd out=$@ > $(BUILD)/eco_region_$*.log 2>&1 || { tail -20 $(BUILD)/eco_region_$*.log; exit 1; }
