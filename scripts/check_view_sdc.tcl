@@ -112,7 +112,7 @@ proc compare {names figures expected} {
 set listed 0
 set in [open signoff/pending]
 while {[gets $in line] >= 0} {
-  if {[lindex $line 0] eq "views_sdc:${mode}_$corner"} { set listed 1 }
+  if {[lindex $line 0] eq "views-sdc-$mode-$corner"} { set listed 1 }
 }
 close $in
 
