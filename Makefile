@@ -95,8 +95,8 @@ signoff-one: gds
 	$(MAKE) lane-report PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) fill-effect
 
-# what every landing must pass: the sign-off's source checks of both grades, the aligner's sweep on the grade's
-# RTL and its listed miss on release 1.1's, and for each grade the flow through placement with its gates,
+# what every landing must pass: the sign-off's source checks of both grades and of release 1.3, the aligner's sweep
+# on the patched RTL and its listed miss on release 1.1's, and for each grade the flow through placement with its gates,
 # equivalence of the placed netlist with the RTL and the early sign-off on the placed design
 # The four groups write to no common folder, so they run side by side.
 ci:
@@ -106,6 +106,7 @@ ci:
 ci-source-533:
 	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS)
+	signoff run signoff/tiadc_cal_eco_align.toml --only lock,design,bench -j $(THREADS)
 
 ci-source-640:
 	signoff run signoff/tiadc_cal_640.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
