@@ -101,6 +101,9 @@ proc class_of {start end start_clock end_clock} {
   if {[get_property $end lib_pin_name] eq "RESET_B"} { return "reset recovery" }
   if {[string match u_equalizer.* $end_instance]} { return "equalizer" }
   if {[string match u_correlator.* $end_instance] || [string match u_lms.* $end_instance]} { return "correlator and LMS" }
+  if {[string match u_align.* $end_instance] || [string match g_lane*.u_lane.u_fifo.read_count* $end_instance]} {
+    return "aligner and FIFO reads"
+  }
   return "rest"
 }
 
