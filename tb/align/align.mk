@@ -5,12 +5,12 @@ VERILATOR ?= verilator
 ALIGN_RTL ?= $(BUILD)/640/rtl
 PENDING ?= signoff/pending
 
-.PHONY: align align-release-1.1 align-skewed
+.PHONY: align align-release-1.1 align-skewed align-gate align-gate-release-1.1
 
 ALIGN_MK := $(lastword $(MAKEFILE_LIST))
 ALIGN_DIR = $(BUILD)/align
 ALIGN_PERIODS := 7.5 6.25
-ALIGN_CHECKS := start first latency stream skew lanes retry drop status writes
+ALIGN_CHECKS := start first latency stream skew lanes retry drop status writes rate error
 ALIGN_MODULES := cal_sync cal_reset_sync cal_clock_gate cal_async_fifo cal_lane_rx cal_lane_align
 ALIGN_TB := tb/models/sg13g2_slgcp_1.sv tb/align/align_tb.sv
 ALIGN_VERILATOR = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
@@ -82,3 +82,50 @@ $(ALIGN_SKEWED)/$(1).failed: $(ALIGN_SKEWED)/run
 endef
 
 $(foreach check,$(ALIGN_CHECKS),$(eval $(call align_fail,$(check))))
+
+# Gate level: the short set at the first period on a netlist of the whole block, with the kit's cells (their
+# register outputs delayed as in the project's other netlist runs), scan_en and test_mode at 0.
+ALIGN_NETLIST ?= $(BUILD)/eco_align/15_align.v
+ALIGN_RELEASE_NETLIST ?= $(BUILD)/14_trim.v
+ALIGN_GATE_PERIOD := $(firstword $(ALIGN_PERIODS))
+align_gate_dir = $(ALIGN_DIR)/gate/$(subst /,_,$(patsubst /%,%,$(basename $(1))))
+align_gate_list = python3 -B -c 'import sys; sys.path.insert(0, "scripts"); import simulation; \
+  simulation.write_list(sys.argv[1] + "/sources.f", ["+define+ALIGN_GATE"] + simulation.model_entries(True) \
+  + simulation.cell_models(sys.argv[1]) + sys.argv[2:])' $(abspath $(1)) $(abspath $(2)) $(abspath tb/align/align_tb.sv)
+
+# run: folder, netlist; the exit code and the time in seconds are kept beside the log
+define align_gate_run
+	@test -f $(2) || { echo "align-gate: no netlist $(2)"; exit 1; }
+	@mkdir -p $(1)
+	@$(call align_gate_list,$(1),$(2))
+	@start=$$(date +%s); \
+	$(SIM) $(SIM_GATE_FLAGS) -f $(1)/sources.f --top align_tb +period_ns=$(ALIGN_GATE_PERIOD) > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/exit; echo "$$(( $$(date +%s) - start )) s" > $(1)/time
+endef
+
+ALIGN_GATE_BUILD = $(call align_gate_dir,$(ALIGN_NETLIST))
+ALIGN_GATE_RELEASE = $(call align_gate_dir,$(ALIGN_RELEASE_NETLIST))
+
+align-gate:
+	$(call align_gate_run,$(ALIGN_GATE_BUILD),$(ALIGN_NETLIST))
+	@grep ' ns: ' $(ALIGN_GATE_BUILD)/run.log || tail -20 $(ALIGN_GATE_BUILD)/run.log
+	@grep -m 8 '^FAIL' $(ALIGN_GATE_BUILD)/run.log || true
+	@echo "align-gate on $(ALIGN_NETLIST): $$(cat $(ALIGN_GATE_BUILD)/time)"
+	@test "$$(cat $(ALIGN_GATE_BUILD)/exit)" = 0 && grep -qx 'align_tb PASSED' $(ALIGN_GATE_BUILD)/run.log \
+	  || { echo "align-gate on $(ALIGN_NETLIST): fails"; exit 1; }
+	@echo "align-gate on $(ALIGN_NETLIST): passes"
+
+# Release 1.1's final netlist must fail as its RTL does, on the testbench's own fail line, and the miss is the
+# listed one of its RTL.
+align-gate-release-1.1:
+	$(call align_gate_run,$(ALIGN_GATE_RELEASE),$(ALIGN_RELEASE_NETLIST))
+	@grep ' ns: ' $(ALIGN_GATE_RELEASE)/run.log || tail -20 $(ALIGN_GATE_RELEASE)/run.log
+	@echo "align-gate-release-1.1 on $(ALIGN_RELEASE_NETLIST): $$(cat $(ALIGN_GATE_RELEASE)/time)"
+	@if grep -qx 'align_tb PASSED' $(ALIGN_GATE_RELEASE)/run.log; then \
+	  echo "align-gate-release-1.1: passes, so the late start goes unseen"; exit 1; fi
+	@grep -qx 'align_tb FAILED' $(ALIGN_GATE_RELEASE)/run.log \
+	  || { tail -20 $(ALIGN_GATE_RELEASE)/run.log; echo "align-gate-release-1.1: no fail line"; exit 1; }
+	@grep -m 3 '^FAIL' $(ALIGN_GATE_RELEASE)/run.log
+	@row=$$(awk '$$1 == "align-tb-release-1.1"' $(PENDING) 2>/dev/null); \
+	if [ -z "$$row" ]; then echo "align-gate-release-1.1: $(PENDING) holds no row align-tb-release-1.1"; exit 1; fi; \
+	echo "align-gate-release-1.1: fails, listed miss"
