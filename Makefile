@@ -78,11 +78,12 @@ SIGNOFF_CONFIG ?= signoff/tiadc_cal_eco.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 
 # Releases 1.0 and 1.1 rebuilt with their own checks, then the whole sign-off of release 1.3, the delivered
-# block, and of the grade, one at a time.
+# block, with the aligner testbench on its final netlist and on release 1.1's, and of the grade, one at a time.
 signoff:
 	$(MAKE) gds checks
 	$(MAKE) release13-gds
 	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) signoff-one
+	$(MAKE) align-gate align-gate-release-1.1
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) signoff-one
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of

@@ -195,6 +195,8 @@ cycles (one 64-word frame plus 20) after the last lane or core reset is released
 reaches the core domain, or after an error, and up to one frame later where a search fails on a backlog (below).
 Lanes whose capture edges for the same word lie within one core cycle of each other always pass the start rule, and
 lanes two or more cycles apart never do. Between one and two cycles the outcome depends on where the core edges fall.
+This start rule holds in release 1.3, the delivered 533 MS/s block, and in the 640 MS/s grade. Release 1.1 starts a
+cycle late in some lane phases, a fault that release 1.3 fixes (integration notes, "Known fault of release 1.1").
 
 While streaming, every lane word is written and one word of every lane is read in every core cycle whatever the
 levels. A word selected in the cycle before edge *e* is registered at edge *e* with ``rx_valid`` high unless one of
@@ -227,7 +229,8 @@ the same edge. Every lane starts at real occupancy 3 or 4, and the least filled 
 words of drift in each direction before an error. From a start, the latency from the lane edge that captures a word
 to edge 1 is q + 1 to q + 2 core cycles in a lane that starts at real occupancy q, so 4 to 5 cycles in the least
 filled lane, and it then moves only with the drift of the lane clock. These figures hold with the lane clock at the
-core frequency. A lane clock that differs by a small amount moves the latency by q times the difference in period.
+core frequency. With a lane clock whose period differs by a small amount the latency is two core cycles plus q - 1
+to q lane periods.
 
 The search reads one word a cycle while one is written, so it keeps a lane's level where it stood when that lane's
 search began. Each lane is therefore searched from its first word, during the wake, and a writer that starts a cycle

@@ -399,7 +399,7 @@ level (synchronized write count minus read count, modulo 16) to the aligner.
 
 ``cal_lane_align`` runs all four writers from one ``lane_run`` flop and steps through flush, wake, search and stream as
 the interface document describes. Its start level ``START_LEVEL`` is 2, which is a real occupancy of 3. In the
-640 MS/s grade's RTL the start comes in the cycle in which the last frame word reaches its head, with the least
+patched RTL of release 1.3 and of the 640 MS/s grade the start comes in the cycle in which the last frame word reaches its head, with the least
 filled lane at ``START_LEVEL`` and no lane above ``START_LEVEL + 1``, each lane is searched from the wake on, and a
 search in which every lane is held above ``START_LEVEL`` fails. Release 1.1 starts from its registered ``held`` flags
 a cycle later, with a hold limit of ``START_LEVEL + 2``, and searches only after the wake. The writer of
@@ -1272,6 +1272,27 @@ an endpoint class of its placement or routing:
 
 The figures of the grade's runs are in the README's table for release 1.2. The testbench runs at either period with
 every check in the same units as this document and the interface document.
+
+Release 1.3
+-----------
+
+Release 1.3 is the delivered 533 MS/s block with the aligner's start of the interface document. It is release 1.1's
+final layout (the lane trim and fill of release 1.0) with a functional ECO, and not a new implementation, so that
+every lane branch, the clock trees and every pin stay as trimmed and signed off. The patch is the grade's
+(``eco/aligner_start.patch``), on the same RTL copy in ``build/640/rtl``, which the design file
+``design_eco_align.json`` names at 7.5 ns. The sign-off configuration is ``signoff/tiadc_cal_eco_align.toml`` (name
+``tiadc_cal_eco_align``), and ``make release13-gds`` builds the release in ``build/eco_align``
+(``flow/eco_align.mk``).
+
+The patched RTL is synthesized with release 1.1's settings, and the equivalence checker compares the new netlist with
+release 1.1's register by register. The registers whose next state differs are the four lanes' FIFO read counts and
+six of the aligner's (``held``, ``lane_run``, ``searching``, ``streaming``, ``rx_valid`` and ``align_done``), 25 in
+all. The fan-in cones of those 25 registers in the new netlist, back to registers, macros and ports, form the patch
+(``flow/eco_cones.py``). In the layout each of the 25 data pins moves to its new cone, and the gates left without a load
+are removed. The new cells are placed in free sites beside the aligner with every kept cell locked, resized alone, and
+their nets are routed in a session in which every other wire is held, so no kept cell or wire moves. An ECO that
+changes metal only would need spare cells, which release 1.1 does not have, and its GDS carries Activ and poly fill,
+so the change is made on all layers and the fill is drawn again by the same script.
 
 Test
 ----
