@@ -117,3 +117,20 @@ run_register_diff = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/old.v && 
     echo "log_file: 'diff.log'"; } > $(3)/job.yaml && \
   ( cd $(3) && $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit ) && \
   tools/register_diff.py $(3)/report.json $$(cat $(3)/exit) > $(4).new && mv $(4).new $(4)
+
+# the patch applied to the old synthesized netlist, proved equal to the new one register by register; only exit 0
+# passes. Arguments: new netlist, patched netlist, folder.
+run_patch_check = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/new.v && cp $(2) $(3)/in/patched.v && \
+  { echo "input_paths: ['in/new.v', 'in/patched.v']"; \
+    echo "verilog_design1_top: 'tiadc_cal'"; \
+    echo "verilog_design2_top: 'tiadc_cal'"; \
+    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+    echo "registers: paired"; \
+    echo "clock: [$(EQUIV_CLOCKS)]"; \
+    echo "control_rule: off"; \
+    echo "threads: $(THREADS)"; \
+    echo "budget_wall_s: $(REGISTER_DIFF_BUDGET)"; \
+    echo "report_json: 'report.json'"; \
+    echo "log_file: 'check.log'"; } > $(3)/job.yaml && \
+  { ( cd $(3) && $(EQUIV) --config job.yaml > run.log 2>&1 ) || { tail -20 $(3)/run.log; exit 1; }; } && \
+  grep -h -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(3)/run.log
