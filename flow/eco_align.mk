@@ -15,7 +15,15 @@ ECO_MAX_FANOUT ?= 8
 ECO_FANOUT_BUFFER ?= sg13g2_buf_4
 ECO_SETUP_MARGIN ?= 1.2
 
-SETTINGS += ECO_WINDOW ECO_PLACE_ROUNDS ECO_MAX_FANOUT ECO_FANOUT_BUFFER ECO_SETUP_MARGIN
+# new wires kept this far from the lane nets' shapes on these of their layers, and on the given number of layers above
+# and below them, and new cells kept out of the bands of the lane capture wires
+ECO_LANE_KEEPOUT ?= 0.5
+ECO_LANE_KEEPOUT_LAYERS ?= Metal2 Metal3 Metal4
+ECO_LANE_KEEPOUT_ADJACENT ?= 0
+ECO_LANE_BANDS ?= 1
+
+SETTINGS += ECO_WINDOW ECO_PLACE_ROUNDS ECO_MAX_FANOUT ECO_FANOUT_BUFFER ECO_SETUP_MARGIN ECO_LANE_KEEPOUT \
+  ECO_LANE_KEEPOUT_LAYERS ECO_LANE_KEEPOUT_ADJACENT ECO_LANE_BANDS
 
 RTL := $(GRADE_RTL)
 FINAL := $(ECO_STAGE)
@@ -29,13 +37,18 @@ CHECK_STAGE := $(ECO_STAGE)
 FLOORPLAN_CHECKED := $(RELEASE_1_1_BUILD)/8_detail.floorplan.checked
 EQUIV_NETLIST := $(BUILD)/$(ECO_STAGE).v
 
-# the patch: the cones of the changed registers in the new netlist, and what the old one loses
 ECO_LIBERTY = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACRO_MASTERS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(BUILD)/patch.txt: $(BUILD)/changed_registers.txt $(RELEASE_1_1_BUILD)/synth.v $(BUILD)/synth.v flow/eco_cones.py
-	flow/eco_cones.py --old $(RELEASE_1_1_BUILD)/synth.v --new $(BUILD)/synth.v --registers $< \
-	  --liberty $(ECO_LIBERTY) --patch $@ --report $(BUILD)/patch.rpt
+# the patch: the cones of the changed registers in the new netlist, cut where the old one keeps the same function
+# under a name that the layout has, and what the old one loses; the old netlist with the patch must equal the new
+$(BUILD)/patch.txt: $(BUILD)/changed_registers.txt $(RELEASE_1_1_BUILD)/synth.v $(BUILD)/synth.v \
+  $(RELEASE_1_1_BUILD)/$(RELEASE_1_1_FINAL).v flow/eco_cones.py
+	flow/eco_cones.py --old $(RELEASE_1_1_BUILD)/synth.v --new $(BUILD)/synth.v \
+	  --layout $(RELEASE_1_1_BUILD)/$(RELEASE_1_1_FINAL).v --registers $< --liberty $(ECO_LIBERTY) --patch $@.new \
+	  --patched $(BUILD)/patched.v --report $(BUILD)/patch.rpt
+	$(call run_patch_check,$(BUILD)/synth.v,$(BUILD)/patched.v,$(realpath $(BUILD))/patch_check)
+	mv $@.new $@
 
 # the patch on release 1.1's final layout: cells in and out and placed, the changed nets routed alone with every other
 # wire held, their wires spliced into the placed layout, and fill again

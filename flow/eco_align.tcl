@@ -3,8 +3,8 @@ source flow/load.tcl
 set stage $::env(ECO_STAGE)
 
 # patch
-# Each cell of the new cones comes with its pins, and each pin with a net that is new, a port, or the net that a
-# kept register or macro pin drives. The changed registers' data pins then move to the new cones.
+# Each cell of the new cones comes with its pins, and each pin with a net that is new, a port, a kept net by name,
+# or the net that a kept register or macro pin drives. The changed registers' data pins then move to the new cones.
 set cells {}
 set data {}
 set in [open $::env(ECO_PATCH)]
@@ -49,6 +49,12 @@ proc patch_net {reference} {
       foreach iterm [[[lindex $loads 0] getInst] getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
       }
+    }
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+      if {$net eq "NULL"} { error "no net $name" }
+      return $net
     }
     pin {
       set inst [$block findInst $name]
@@ -332,24 +338,46 @@ proc legalize_new {} {
   if {[llength [blocked_cells $added]]} { error "new cells under held wires after $::env(ECO_PLACE_ROUNDS) rounds" }
 }
 set blockages {}
+
+# The lane capture wires run in bands beside the lane pins. New cells stay out of them, so that new wires cross
+# them only to reach kept cells there.
+if {$::env(ECO_LANE_BANDS)} {
+  foreach net [$block getNets] {
+    if {![regexp {^lane\d_capture_wire} [$net getName]] || [$net getWire] eq "NULL"} continue
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      set x0 [expr {min($x0, [$shape xMin])}]; set y0 [expr {min($y0, [$shape yMin])}]
+      set x1 [expr {max($x1, [$shape xMax])}]; set y1 [expr {max($y1, [$shape yMax])}]
+    }
+    lappend blockages [odb::dbBlockage_create $block [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]]
+  }
+}
 legalize_new
 
 # sizes of the new cells
 # The new cells come in at the sizes that synthesis gave them, for a netlist without wires. With the kept cells
 # untouched, setup repair may only resize new ones, on wires estimated from their legal places, and the margin
-# covers the detours of routing round held wires. Every net is held too, since the repair otherwise puts a hold
-# delay on a new net. Larger cells are legalized again.
+# covers the detours of routing round held wires. Larger cells are legalized again.
 set ::clock_tree_built 1
 source flow/scenes.tcl
 estimate_parasitics -placement
 puts "eco: func slow setup before sizing [format %.3f [sta::worst_slack -max -scene func_slow]] ns"
 set kept_names [lmap inst [$block getInsts] { expr {[dict exists $added_names [$inst getName]] ? [continue] : [$inst getName]} }]
+set kept_nets [lmap net [$block getNets] { expr {[string match eco_align_* [$net getName]] ? [continue] : [$net getName]} }]
 set_dont_touch [get_cells $kept_names]
-set_dont_touch [get_nets *]
+set_dont_touch [get_nets $kept_nets]
 repair_timing -setup -sequence size -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-unset_dont_touch [get_nets *]
+unset_dont_touch [get_nets $kept_nets]
 unset_dont_touch [get_cells $kept_names]
-puts "eco: func slow setup after sizing [format %.3f [sta::worst_slack -max -scene func_slow]] ns"
+
+# the repair may still put a delay cell on a new net to keep hold, which the patch does not hold
+set extra {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![dict exists $added_names [$inst getName]]} { lappend extra [$inst getName] }
+}
+if {[llength $extra]} { remove_buffers {*}$extra }
+puts "eco: func slow setup after sizing [format %.3f [sta::worst_slack -max -scene func_slow]] ns, [llength $extra] cells of the repair taken out"
 legalize_new
 
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }

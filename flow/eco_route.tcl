@@ -8,10 +8,29 @@ source flow/lef.tcl
 read_def $build/$stage.placed.def
 set block [ord::get_db_block]
 
+# lane nets
+# each lane clock from its pin through its tree and capture branch, and each data and frame pin through its input
+# buffer to the capture flops
+set lane_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^(lane\d_clk|lane\d_capture.*|clknet_.*lane\d_clk)$} [$net getName]]} { dict set lane_nets [$net getName] 1 }
+}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^lane\d_(data|frame)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  dict set lane_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { dict set lane_nets [[$output getNet] getName] 1 }
+    }
+  }
+}
+
 # held wires
 # Every routed net that the patch leaves alone becomes a special net with its wires as special shapes, which the
 # router neither moves nor routes again. Only the changed nets, which have no wire, are routed here.
 set held {}
+set lane_shapes {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   set wire [$net getWire]
@@ -41,8 +60,33 @@ foreach net [$block getNets] {
     }
   }
   lappend held $net
+  if {[dict exists $lane_nets [$net getName]]} { dict set lane_shapes [$net getName] $shapes }
 }
 puts "eco: [llength $held] nets held"
+
+# keep-out around the lane nets
+# A new wire beside a capture wire adds coupling to it: a first route moved lanes 1 and 2 by up to 21 ps. The router
+# keeps new wires this far from every capture branch shape on the shape's own layer and the given number of layers
+# above and below it, Metal1 aside, where the cells' pins lie.
+set tech [ord::get_db_tech]
+set margin [expr {int($::env(ECO_LANE_KEEPOUT) * [$tech getDbUnitsPerMicron])}]
+set metals [lmap number {1 2 3 4 5} { $tech findLayer Metal$number }]
+set obstructions 0
+dict for {name shapes} $lane_shapes {
+  foreach item $shapes {
+    if {[lindex $item 0] ne "box"} continue
+    lassign $item kind layer x0 y0 x1 y1
+    if {[$layer getName] ni $::env(ECO_LANE_KEEPOUT_LAYERS)} continue
+    set position [lsearch $metals $layer]
+    for {set other [expr {$position - $::env(ECO_LANE_KEEPOUT_ADJACENT)}]} {$other <= $position + $::env(ECO_LANE_KEEPOUT_ADJACENT)} {incr other} {
+      if {$other < 1 || $other >= [llength $metals]} continue
+      odb::dbObstruction_create $block [lindex $metals $other] [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+      incr obstructions
+    }
+  }
+}
+puts "eco: $obstructions keep-out boxes around [dict size $lane_shapes] lane nets"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)

@@ -39,11 +39,11 @@ except = [
   "hold13020", "hold13033", "hold13039", "rebuffer3238"
 ]
 
-# ceilings from the patch before layout: 293 cone cells and 10 fanout buffers in, the 133 swept gates out, no kept
-# cell resized or moved, and 582 nets routed again (146 kept nets whose pins change, 303 new and the 133 removed)
+# ceilings from the patch before layout: 141 cone cells and 1 fanout buffer in, the 133 swept gates out, no kept
+# cell resized or moved, and 379 nets routed again (104 kept nets whose pins change, 142 new and the 133 removed)
 [[goal]]
 figure = "cells_added"
-max = 303
+max = 142
 
 [[goal]]
 figure = "cells_removed"
@@ -59,7 +59,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 582
+max = 379
 
 # release 1.1's aligner, the patch taken back out of the built RTL copy, must fail the aligner testbench
 [[fault]]
