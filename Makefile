@@ -84,12 +84,12 @@ signoff:
 	$(MAKE) release13-gds
 	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) signoff-one
 	$(MAKE) align-gate align-gate-release-1.1
-	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) signoff-one
+	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) signoff-one SIGNOFF_FLAGS=
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
-# that run, and the lane report on the same
+# that run, and the lane report on the same; SIGNOFF_FLAGS=--record writes the run's figures for the record check
 signoff-one: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) views PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) views-check PARASITICS_DIR=$(SIGNOFF_OUT)
