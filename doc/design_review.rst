@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases through
 review and cases 1 to 6 from a second one. M1 to M3 were found by the reference model, W1 to W12 are weaknesses of the
 design as built, S1 to S7 are the mutants that survived the testbench before the checks added for them, H1 to H6
 come from reading the hand-off of release 1.0 against what chip integration takes, G1 to G3 from the review of the
-640 MS/s grade's plan and G4 to G6 from its closure, D1 from comparing this table with its earlier versions, and A1
-to A8 from a review of the interface's alignment rules and the aligner before the grade's fix. Each row names the
+640 MS/s grade's plan and G4 to G6 from its closure, D1 from comparing this table with its earlier versions, A1 to A8
+from a review of the interface's alignment rules and the aligner before the grade's fix, and E1 to E5 from the
+functional ECO of release 1.3. Each row names the
 test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
 taps and at 7.5 ns unless the row gives the period. Layout figures name the run that gave them.
@@ -268,11 +269,25 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        interface's 4 to 5 cycles do not hold even under its own start rule.
      - serious
      - Fixed in the 640 MS/s grade's RTL, a patch of release 1.1's (``eco/aligner_start.patch``) with the start
-       rule of A1 to A4, after the interface was changed. Release 1.1 keeps the fault, listed in the README and the
+       rule of A1 to A4, after the interface was changed, and in release 1.3 by the same patch carried into release
+       1.1's final layout as a functional ECO (E1 to E5). Release 1.1 keeps the fault, listed in the README and the
        integration notes. ``test=drift`` at 7.5 ns passes on release 1.1 only because of where its schedule lands.
      - ``test=drift``, run R10: fails at 6.25 ns on release 1.1. A scratch copy of the bench that delays its lane 2
        part by 5 to 36 cycles fails the same way at 7.5 ns. Run R11: every run of the bench passes at 6.25 and 7.5 ns
-       on the grade's RTL, and ``make align`` passes there and fails on release 1.1, listed
+       on the grade's RTL, and ``make align`` passes there and fails on release 1.1, listed. Run R12: release 1.3's
+       sign-off runs the bench on the patched RTL and its gate simulation on the ECO's final netlist at 7.5 ns, and
+       ``make align-gate`` passes on that netlist and fails on release 1.1's
+   * - W13
+     - The lane trim's choice between options of equal margin and equal change count depended on the order of a
+       Python set, which changes from run to run. Lane 3 of the 640 MS/s grade has such a pair in its first measured
+       round (16/16/8/16 and 16/16/16/8, both 0.032 ns inside the fast end), and a rebuild took the other one than R11
+       did, 0.047 instead of 0.068 ns inside the slow end.
+     - serious
+     - Fixed. Ties go to the larger margin, then to the larger other margin, then to the sizes' text. The rule takes
+       R11's option every time and gives release 1.1's rounds their old edits.
+     - Six runs of the old script on R11's tables: five took 16/16/8/16. The new script on the same tables, three
+       times: 16/16/16/8. Run R12's rebuild from a clean clone: the grade's final DEF and netlist byte-identical to
+       R11's, release 1.1's to R09's
    * - S1
      - Mutant: the test pin (``SCE``) of the clock gate of ``u_capture.g_read[1].data``, the read data register of
        the second memory of bank 0, stuck at 1. The register then loads at every edge.
@@ -358,18 +373,26 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - ``test=resets``: passes at 7.5 ns and 6.25 ns (20 and 19 trims moved, 25 and 20 kept on a tie). The
        mutant fails 4 of the 12 acquisitions at 7.5 ns.
    * - S7
-     - Mutants of the 640 MS/s grade's RTL: ``stage2`` of a lane's write-side reset synchronizer stuck at 1
-       (``g_lane[0]`` in control logic, ``g_lane[3]`` over all modules). The writer is then never reset, yet the
-       aligner restarts on the lane's reset, stops the writer through ``lane_run`` two lane edges later and holds the
-       flush until the lane is out of reset, so the FIFO writes at most two words that the flush discards. No run of
-       the top-level testbench sees it.
+     - Mutants of the patched RTL (640 MS/s grade and release 1.3): ``stage2`` of a lane's write-side reset
+       synchronizer stuck at 1 (``g_lane[0]`` in control logic, ``g_lane[3]`` over all modules). The writer is then
+       never reset by a lane reset, yet the aligner restarts on the lane's reset, stops the writer through
+       ``lane_run`` two lane edges later and holds the flush until the lane is out of reset, so the FIFO writes at most
+       two words that the flush discards. No run of the top-level testbench sees it.
      - minor
-     - Answered by a new check in the aligner testbench: no FIFO write from the lane edge after a lane's reset pin
-       falls until it rises. The sign-off's mutants check runs only the top-level testbench, so the grade's figures
-       keep these two survivors (27 of 30, 19 of 20, both above the bars).
-     - ``make align`` (96 lane resets, ``writes`` check): passes on the grade's RTL. On a scratch copy with lane 1's
-       ``stage2`` stuck at 1, 24 of 3,728 configurations fail the ``writes`` check at each period, all of them lane
-       1's reset runs
+     - Answered by a check in the aligner testbench: no FIFO write from the lane edge after a lane's reset pin falls
+       until it rises. The sign-off counts only benches of the whole block that reach no further than its ports, as
+       ``[[extra_bench]]``, so the figures keep these two survivors. At the ports a lane reset cannot show it: with
+       lane 1's ``stage2`` stuck, 1,536 lane-reset runs and the full sweep gave the same ``rx_valid``,
+       ``align_done``, error and reset-seen bits, and ``rx_word`` differed only while ``rx_valid`` was low. A core
+       reset pulse shorter than a core cycle in functional mode can show it, since the stuck synchronizer also keeps
+       the core reset from that lane's writer: in a scratch bench of the top's ports, ``sample_valid`` came back 83.5
+       to 131.5 cycles after such a pulse, against 19.5 to 75.5 without the fault (0.3 s a run). Such a bench is not
+       committed, and the two survivors stay.
+     - ``make align`` (96 lane resets, ``writes`` check): passes on the patched RTL. With lane 1's ``stage2`` stuck at
+       1, 24 of the 4,496 configurations a period fail the ``writes`` check, every lane-reset run of lane 1 (RTL,
+       1.4 s for those 96 runs alone); on the synthesized netlist with the same fault, the gate-level set fails in
+       21 s. The locked testbench pulses the core reset only with ``test_mode`` high, which bypasses the
+       synchronizer
    * - H1
      - Lane 3's earliest capture insertion at the fast corner is 0.600 ns on the sign-off's parasitics of release
        1.0, under the 0.6 ns of the window. The wire lengths are set before routing, and the router's turns move a
@@ -542,11 +565,16 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - ``make align`` (edge 1 within 77 cycles for every skew of one word or less): passes, worst 75.0 cycles
    * - A6
      - A lane clock slower than the core clock by 47 ps a word starts at 5.012 cycles. The interface's figures hold
-       only at equal frequency.
+       only at equal frequency, and its first wording for another frequency (q times the difference) is one
+       difference too high at the low end for a slow lane, because the level counts the words written a core cycle
+       back.
      - minor
-     - Interface: the figures hold with the lane clock at the core frequency, and an offset moves the latency by q
-       times the difference in period.
-     - Not covered by a committed test. The sweep runs every lane at the core frequency
+     - Interface: the figures hold with the lane clock at the core frequency. With a lane clock whose period differs
+       by a small amount the latency is two core cycles plus q - 1 to q lane periods.
+     - ``make align``: 720 configurations a period with all lanes or one lane T/128, T/160 (47 ps at 7.5 ns) and
+       T/640 slow or fast at 24 common phases, the ``rate`` check holding each lane to that figure from its real
+       occupancy at the start, passes at 7.5 and 6.25 ns (least filled lane 4.003 to 5.013 cycles). A build that
+       expects the latency not moved by the difference fails (``make align-skewed``, ``rate``)
    * - A7
      - After a core reset every writer is released by the same synchronizer chain, so A1 shows only at exact
        coincidence. A testbench that starts every case with a core reset would miss most of it.
@@ -560,7 +588,12 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        sentence "no error bit is set in a cycle in which a realign or a lane reset is seen" did not allow for.
      - minor
      - Interface worded to allow it.
-     - Not covered by a committed test
+     - ``make align``: 48 configurations a period put a frame error 3 cycles before to 2 cycles after the cycle in
+       which a realign or a lane's reset is seen, on every lane. The ``error`` check wants ``err_frame`` exactly when
+       the error comes first (24 of 48), no other error bit, the reset lane's own bit, and ``rx_valid`` high up to the
+       first of the two. Passes at 7.5 and 6.25 ns. A build that expects no bit from the cycle before fails
+       (``make align-skewed``, ``error``). The testbench holds the interface's "may" as "must", and it causes frame
+       errors only
    * - D1
      - Commit 2fd70f3 deleted 15 rows of this table (R6 to R10, cases 1 to 6, M1 to M3 and W1) while its
        introduction still named them, and its message spoke only of the rows it added.
@@ -569,3 +602,51 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        Before a rewritten document is committed, its headings and row ids are compared with the previous version.
      - Row ids of this table against the version before 2fd70f3: every id present, in the same order, with W12,
        S6, H1 to H6, G1 to G3 and D1 added
+   * - E1
+     - The aligner sits beside the lane receivers, and the capture wires of lanes 0 to 3 run in bands of about
+       250 x 80 um west of it. A plain incremental route of the changed nets also moved 48 other nets, the lane 1
+       clock leaf among them. With every other wire held, new wires beside the capture wires and lane clock nets still
+       added coupling: lane 2's capture wire gained 19 fF and lanes 1 and 2 moved by up to 21 ps.
+     - serious
+     - Fixed. The changed nets are routed in a session of their own in which every other routed net is special
+       wiring, and their wires are spliced into the placed layout. New wires keep 0.5 um from the lane nets (clock
+       pins, trees, capture branches, data pins and their buffers) on those nets' layers, and new cells stay out of
+       the capture wires' bands. Keep-outs of 1 and 2 um, or on the adjacent layers too, moved lane 2 by up to 8 ps
+       or left new pins without access.
+     - Run R12: no net but the changed ones routed again (DEF comparison with release 1.1's), every lane figure
+       within 1 ps of release 1.1's at both corners on both library releases (lane report on the sign-off's
+       parasitics)
+   * - E2
+     - The new netlist's cones of the 25 changed registers hold 293 cells, most of them copies of logic that the old
+       netlist keeps for other registers, such as each lane's level, and five of them reach the lane reset and test
+       pins, whose nets lie among the capture branches. A net of the old cones alone, the old start, matches its
+       successor on every random pattern and differs on rare lane levels.
+     - minor
+     - The cones stop at nets that the old netlist keeps for its unchanged registers and the layout has by name,
+       found by random signatures, and the old netlist with the patch is proved equal to the new one before layout.
+       The patch is 141 cells and touches no port. One buffer takes new loads off a kept net that would pass the
+       fanout limit of 8, which a first sign-off failed at 13.
+     - ``flow/eco_cones.py`` and the proof in ``make`` (exit 0); the same proof on a patch that reused the old start
+       failed on ``u_align.lane_run``. Sign-off of release 1.3: equiv, rtl, electrical and frozen with goals of 142
+       cells in and 133 out pass
+   * - E3
+     - The removed cells are release 1.1's placement changing, which the sign-off's frozen check fails, and a list
+       of them in the configuration can go stale when the patch changes.
+     - minor
+     - Each removed cell is listed under ``[frozen] except``, and the layout step compares the list with the cells
+       that its sweep removed (``scripts/check_frozen_except.py``).
+     - ``make release13-gds``: 133 removed cells, each listed, passes. The same check on a list without ``hold13020``
+       fails on that name
+   * - E4
+     - Setup repair of the new cells, sizing only, put a hold delay cell on a new net, beyond the cells that the patch
+       counts, and holding every net against it also stopped the drivers of new nets from being resized.
+     - minor
+     - Only kept nets and cells are held, and a cell that the repair adds is taken out again before legalization.
+     - Run R12: 142 cells added, the patch's count
+   * - E5
+     - The fill is drawn on the layout that it came from, and a new cell beside a capture branch would change the
+       fill's keep-out there.
+     - minor
+     - The fill of release 1.3 is drawn again by the same script with the same keep-outs on the ECO's layout, and
+       its timing bound is measured again.
+     - Run R12: density of every layer within the kit's limits, fill-bound table of ``make fill-effect``

@@ -1287,12 +1287,17 @@ every lane branch, the clock trees and every pin stay as trimmed and signed off.
 The patched RTL is synthesized with release 1.1's settings, and the equivalence checker compares the new netlist with
 release 1.1's register by register. The registers whose next state differs are the four lanes' FIFO read counts and
 six of the aligner's (``held``, ``lane_run``, ``searching``, ``streaming``, ``rx_valid`` and ``align_done``), 25 in
-all. The fan-in cones of those 25 registers in the new netlist, back to registers, macros and ports, form the patch
-(``flow/eco_cones.py``). In the layout each of the 25 data pins moves to its new cone, and the gates left without a load
-are removed. The new cells are placed in free sites beside the aligner with every kept cell locked, resized alone, and
-their nets are routed in a session in which every other wire is held, so no kept cell or wire moves. An ECO that
-changes metal only would need spare cells, which release 1.1 does not have, and its GDS carries Activ and poly fill,
-so the change is made on all layers and the fill is drawn again by the same script.
+all. The patch is the fan-in cones of those 25 registers in the new netlist (``flow/eco_cones.py``). A cone stops at
+registers and macros, and at a net whose function release 1.1's netlist already has in logic that its unchanged
+registers keep, such as each lane's level, where the layout has that net under the same name. Random signatures find
+the candidates, and the old netlist with the patch applied is proved equal to the new one before any layout work. In
+the layout each of the 25 data pins moves to its new cone, and the gates left without a load are removed.
+
+The new cells are placed in free sites outside the bands of the lane capture wires, with every kept cell locked, and
+only they are resized. Their nets are routed in a session in which every other wire is held and new wires keep
+0.5 um from the lane nets on those nets' layers, so no kept cell or wire moves and the capture branches keep their
+delays. An ECO that changes metal only would need spare cells, which release 1.1 does not have, and its GDS carries
+Activ and poly fill, so the change is made on all layers and the fill is drawn again by the same script.
 
 Test
 ----
