@@ -66,7 +66,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	! grep -E '^(undriven|z) ' $(EQUIV_DIR)/in/findings.txt
 
 # netlist without the scan outputs, and the stages of the same synthesis as hints
-	perl -0777 -pe 's/(module tiadc_cal \(.*?\);)/(my $$ports = $$1) =~ s{\bscan_out\s*,\s*|,\s*scan_out\b}{}; $$ports/se;' \
+	perl -0777 -pe 's/(module tiadc_cal\s*\(.*?\);)/(my $$ports = $$1) =~ s{\bscan_out\s*,\s*|,\s*scan_out\b}{}; $$ports/se;' \
 	  -e 's/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 
