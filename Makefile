@@ -82,7 +82,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 signoff:
 	$(MAKE) gds checks
 	$(MAKE) release13-gds
-	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) signoff-one
+	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) signoff-one equiv
 	$(MAKE) align-gate align-gate-release-1.1
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) signoff-one SIGNOFF_FLAGS=
 
