@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 4
 VERILATOR ?= verilator
-ALIGN_RTL ?= $(BUILD)/640/rtl
+ALIGN_RTL ?= $(GRADE_RTL_DIR)
 PENDING ?= signoff/pending
 
 .PHONY: align align-release-1.1 align-skewed align-gate align-gate-release-1.1
