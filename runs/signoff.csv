@@ -50,3 +50,20 @@ tiadc_cal_640,setup_slack_ns,0.222491
 tiadc_cal_640,synth_cells,34868
 tiadc_cal_640,timed_endpoints,26758
 tiadc_cal_640,wire_length_um,2.36675e+06
+tiadc_cal_eco_align,bench_bus_latency_cycles,2
+tiadc_cal_eco_align,bench_cycles,40394
+tiadc_cal_eco_align,bench_cycles_per_block,768
+tiadc_cal_eco_align,bench_samples_per_cycle,4
+tiadc_cal_eco_align,cell_area_um2,689053
+tiadc_cal_eco_align,core_area_um2,2.15342e+06
+tiadc_cal_eco_align,die_area_um2,2.28508e+06
+tiadc_cal_eco_align,excepted_endpoints,720
+tiadc_cal_eco_align,exceptions,15
+tiadc_cal_eco_align,hold_slack_ns,0.093496
+tiadc_cal_eco_align,max_delays_ns,7.5
+tiadc_cal_eco_align,period_ns,7.5
+tiadc_cal_eco_align,power_mw,68.7369
+tiadc_cal_eco_align,setup_slack_ns,0.428011
+tiadc_cal_eco_align,synth_cells,34066
+tiadc_cal_eco_align,timed_endpoints,26763
+tiadc_cal_eco_align,wire_length_um,2.32222e+06
