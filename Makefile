@@ -130,8 +130,10 @@ reset-xcheck: $(BUILD)/synth.v $(BUILD)/$(CHECK_STAGE).v
 	scripts/reset_xcheck.py --netlist $(BUILD)/synth.v --work $(BUILD)/reset_xcheck_synth
 	scripts/reset_xcheck.py --netlist $(BUILD)/$(CHECK_STAGE).v --work $(BUILD)/reset_xcheck_placed
 
+SCAN_RECORD ?= $(BUILD)/scan_chains.txt
+
 scan-sim: $(BUILD)/$(CHECK_STAGE).v
-	scripts/scan_shift_sim.py $(BUILD)/$(CHECK_STAGE).v --work $(BUILD)/scan_shift
+	scripts/scan_shift_sim.py $(BUILD)/$(CHECK_STAGE).v --record $(SCAN_RECORD) --work $(BUILD)/scan_shift
 
 
 clean:
