@@ -137,7 +137,8 @@ state what the block was signed off against, and the chip's paths must leave the
 relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chip may treat them as asynchronous.
 
 The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.585 ns at the
-slow corner with 0.259 ns of skew (run R09, on the sign-off's parasitics and libraries), so the chip balances its own registers on
+slow corner with 0.259 ns of skew (run R09, on the sign-off's parasitics and libraries; 1.586 and 0.259 ns in
+release 1.3, run R12), so the chip balances its own registers on
 ``bus_in``, ``bus_out``, ``dither_code`` and ``sample_data`` against the block pin plus that insertion.
 
 Lane data window
@@ -150,7 +151,8 @@ the end of a capture branch designed for 0.6 to 1.2 ns of insertion from the clo
 pin-to-flop data delays of a lane are held within 0.3 ns of each other. The lane timing report (below) gives these
 figures for every lane and corner.
 
-In run R09, on the sign-off's parasitics, the setup slack to the window is 1.410 ns or more and the hold slack
+In run R09, on the sign-off's parasitics, and within 1 ps of it in release 1.3 (run R12), the setup slack to the
+window is 1.410 ns or more and the hold slack
 0.246 ns or more at both corners with either library release, and the data spread is 0.009 ns or less. Every lane's
 capture insertion lies inside 0.6 to 1.2 ns at both corners, 15 ps or more from each end with the kit's libraries,
 after the trim of the capture branches described in the specification.
@@ -632,14 +634,46 @@ Release 1.2 is the block for a 640 MS/s converter. Its pins, outline, supply, sc
      - 82.0 mW on the workload, 15.7 mW of it in the memories
    * - Views
      - ``build/640/views``, written and checked as release 1.1's; the typical corner's constraints read 38 ps less
-       setup than the sign-off on the sample stream's output budget (listed as ``views_sdc:func_typ``), which errs
+       setup than the sign-off on the sample stream's output budget (listed as ``views-sdc-func-typ``), which errs
        on the safe side
+
+Changes from release 1.1
+------------------------
+
+Release 1.3 replaces release 1.1 as the delivered block. Its aligner starts as the interface document states, so in
+every lane phase each sample reaches ``sample_data``, and the acquisition path behind it, 11 to 12 core cycles after
+the lane edge that captures it, and the last lane to capture a word takes 4 to 5 cycles to edge 1. The chip top
+connects release 1.3 exactly as release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change from release 1.1 (run R12)
+   * - Netlist
+     - 142 cells added and 133 removed, all of them logic between the lane FIFOs' read side and the aligner; 379 nets
+       routed again; every other cell, its place and the clock trees unchanged
+   * - GDS
+     - the changed cells and nets, and the fill drawn again by the same script with the same keep-outs
+   * - SPEF
+     - the changed nets and their neighbours; every lane figure within 1 ps of release 1.1's
+   * - Liberty
+     - ``core_clk``'s minimum period 0.577, 0.326 and 0.127 ns longer at slow, typ and fast, from the aligner's new
+       paths inside the block; every other arc within 2.2 ps
+   * - LEF, pins, pin order, outline, supply pins
+     - unchanged: the LEF holds the same pins, shapes and obstructions line for line, in another order in the file
+   * - Constraints
+     - the same source constraints; the delivered constraint views follow the sign-off's figures of R12
+   * - Timing
+     - func setup at slow +0.428 ns inside the block, against +1.004 ns; every port's slack, hold and the lane window
+       as before (the delivered constraints give the sign-off's figures within 0.1 ps)
 
 Open items
 ----------
 
-The delivered layout is release 1.0 with the lane trim and the fill (run R09). The items below stay open, each as a
-row of the design review.
+The delivered layout is release 1.3: release 1.0 with the lane trim and the fill (run R09) and the aligner's fix as a
+functional ECO (run R12). The items below stay open, each as a row of the design review.
 
 .. list-table::
    :header-rows: 1
@@ -675,7 +709,7 @@ Known fault of release 1.1
 
 Release 1.1's aligner starts a cycle late in some lane phases (review rows W12 and A1 to A3). It starts from its
 registered ``held`` flags, a cycle after the start condition, and it still accepts a lane two words ahead of the
-others. The 640 MS/s grade's RTL carries the fix. Release 1.1 is not corrected by a functional ECO.
+others. Release 1.3 fixes it in the delivered block, and the 640 MS/s grade's RTL carries the same fix.
 
 The fault shows at an alignment, after a core reset, a lane reset, a realign or an error, when the last lane's frame
 word reaches its FIFO head a cycle after the others', or when one lane's writer starts a cycle late because its clock
@@ -693,8 +727,8 @@ alignment to the next.
 Hand-off views
 --------------
 
-``make views`` writes the views of the delivered layout, release 1.0 after the lane trim and with its fill, into
-``build/views``. ``make views-check`` checks each of them against the layout that it came from. Constraints,
+``make release13-gds`` and then ``make RELEASE=1.3 BUILD=build/eco_align views`` write the views of the delivered
+layout, release 1.3, into ``build/eco_align/views``, and ``make views`` those of release 1.1 into ``build/views``. ``make views-check`` checks each of them against the layout that it came from. Constraints,
 parasitics and timing models come in one file for each corner: ``slow`` is 1.08 V and 125 C with the maximum RC,
 ``typ`` is 1.20 V and 25 C with the nominal RC, and ``fast`` is 1.32 V and -40 C with the minimum RC. Every timing
 view is written from the sign-off's own extraction of the final layout and with the cell and memory libraries that the
@@ -814,7 +848,7 @@ signoff``. Each corner's capacitance factor is written into the values under ``*
 accept only 1, 10 or 100 there. Resistance is nominal in all three, as in the sign-off's timing. The fill is not in
 them (see Metal density and fill).
 
-The netlist keeps its 73,867 fill cells (run R09), so that it matches the GDS for layout-versus-schematic at the chip. They
+The netlist keeps its fill cells (73,843 in release 1.3, run R12), so that it matches the GDS for layout-versus-schematic at the chip. They
 have no signal pins and each has a Liberty cell, so timing reads them without effect. Supply connections are not
 written.
 
