@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Registers whose data pins differ, from eqcheck's report of a points sweep between two netlists."""
-
 import json
 import re
 import sys
