@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the registers that a functional change touches, taken from the new synthesized netlist.
-
-The cones stop at registers, macros and ports, and at nets whose function the old netlist already has under a name
-that the routed database keeps. The patch names each boundary net by the pin that drives it (instance and pin, or
-port) or by that name, so that the layout script finds it in the routed database. The old netlist gives the gates
-that the change leaves without a load, and, with the patch applied, a netlist for the equivalence checker.
-"""
-
 import argparse
 import collections
 import hashlib

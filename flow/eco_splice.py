@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Splice the wires of the changed nets, routed with every other wire held, into the placed layout."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""The cells that a configuration's [frozen] table lets go must be exactly the cells that the ECO removed."""
-
 import sys
 import tomllib
 

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""What differs between the hand-off views of two releases: files equal or not, and for the timing models the
-largest change of any arc's table value, pin by pin."""
-
 import argparse
 import pathlib
 import re
