@@ -198,7 +198,87 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - not recorded
      - 0 (router)
      - 2,153,417
+   * - R12a
+     - working tree before d31d51a
+     - release 1.1's layout with the full cones, plain incremental route; DEF comparison only
+     - 3
+     - 34,066
+     - 41,429
+     - not recorded (48 other nets moved)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,153,417
+   * - R12b
+     - working tree before d31d51a
+     - full cones, every other wire held, no sizing; sign-off slack and electrical
+     - 3
+     - 34,066
+     - 41,429
+     - -0.591 / -1.05
+     - not recorded
+     - not recorded
+     - fanout 13 on a read count output
+     - 2,153,417
+   * - R12c
+     - d31d51a
+     - fanout buffers, sized new cells; whole sign-off but faults, drc, gate simulation and record
+     - 3
+     - 34,066
+     - 41,429
+     - +0.450 / 0
+     - +0.108
+     - not recorded
+     - lanes 1 and 2 up to 21 ps off release 1.1's
+     - 2,153,417
+   * - R12d
+     - working trees before da0ac93
+     - keep-outs around the lane nets, five variants; sign-off parasitics and routing, lane report
+     - 3
+     - 34,066
+     - 41,429
+     - not recorded
+     - not recorded
+     - not recorded
+     - lanes up to 3, 2, 8, 15 ps off, or no pin access
+     - 2,153,417
+   * - R12e
+     - working tree before da0ac93
+     - the patch with reused nets; sign-off slack and electrical, lane report
+     - 3
+     - 34,066
+     - 41,429
+     - +1.004 / 0
+     - +0.108
+     - not recorded
+     - lane 1 early insertion 19 ps off (kit, slow)
+     - 2,153,417
+   * - R12f
+     - da0ac93
+     - new cells out of the capture bands; sign-off parasitics and slack, lane report
+     - 3
+     - 34,066
+     - 41,429
+     - +0.428 / 0
+     - +0.108
+     - not recorded
+     - every lane figure within 1 ps
+     - 2,153,417
+   * - R12
+     - f7dbb05 and 8d690b7
+     - release 1.3 from a clean clone: releases 1.0 and 1.1 rebuilt, the ECO, fill and the whole sign-off of
+       ``tiadc_cal_eco_align``; the grade rebuilt and signed off
+     - 3
+     - 34,066
+     - 41,429
+     - +0.428 / 0
+     - +0.108
+     - not recorded
+     - 0 (sign-off)
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst`` and ``r11-release-1-2.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's as each row says. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working
-tree named. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, those of the delivered layout (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's, and those of the
-640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502.
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst`` and ``r12-release-1-3.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
+holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working
+tree named. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, those of release 1.1 (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's, and those of the
+640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502, and those of release 1.3
+(``tiadc_cal_eco_align``), recorded by R12's release run.

@@ -1,0 +1,414 @@
+R12: release 1.3, the aligner's fix as a functional ECO of release 1.1
+=====================================================================
+
+Release 1.1's final layout, whose DEF and netlist equal R09's, was patched with the aligner's start of the 640 MS/s
+grade, the RTL patch ``eco/aligner_start.patch``, as a functional ECO on all layers. Every kept cell stayed where it
+was, no wire but those of the changed nets moved, the lane capture branches kept their delays within 1 ps, and the
+layout was signed off under its own configuration, ``tiadc_cal_eco_align``. The release run rebuilt releases 1.0 and
+1.1 and the 640 MS/s grade from a clean clone.
+
+.. image:: img/r12_routed.png
+   :alt: Routed layout of release 1.3, which is release 1.1's with 142 cells added beside the aligner
+
+The patch
+---------
+
+The patched RTL copy (``build/640/rtl``) was synthesized with release 1.1's settings at 7.5 ns. The equivalence
+checker compared that netlist with release 1.1's register by register and listed 25 registers whose next state
+differs, with no other point and none undecided:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Why they change
+   * - ``g_lane[0..3].u_lane.u_fifo.read_count[0..3]`` (16)
+     - the FIFOs are popped from ``lane_run`` on, and by the new start
+   * - ``u_align.held[0..3]``
+     - held from the wake on, cleared in the flush
+   * - ``u_align.lane_run``, ``searching``, ``streaming``
+     - a search fails on a backlog, and starts on held or found
+   * - ``u_align.rx_valid``, ``u_align.align_done``
+     - follow the start
+
+The fan-in cones of these registers in the new netlist hold 293 cells. Most of them copy logic that release 1.1 keeps
+for other registers, such as each lane's level, and five of their inputs are the lane reset and test pins, whose nets
+run among the lane capture branches. The patch therefore stops a cone at a net whose function release 1.1's netlist
+already has in logic kept for its unchanged registers, where the routed layout has that net under the same name.
+Candidates come from random signatures of both netlists (16,384 patterns, three quarters of them biased towards rare
+combinations), and the old netlist with the patch applied is then proved equal to the new one::
+
+   cells added (new cones): 141
+   cone inputs: 81 (net 53, pin 28)
+   cells removed from the synthesized netlist (no load left): 128
+   Verdict: EQUIVALENT (exit 0)
+
+A first version reused every matching net, including those that only the old cones used. The proof failed on
+``u_align.lane_run``, and with that register's cone taken whole, on the 16 read counts: the old start signal matched
+its successor on every pattern and differs on rare combinations of lane levels. Only nets that the old netlist keeps
+for its unchanged registers are reused since.
+
+In the layout, 133 cells were removed: 125 of the synthesized netlist's 128, and the 7 hold delays and the buffer that
+the flow had put on the old cones' nets. Of the other three, two buffers had already been taken out by the flow's
+repair, and one inverter also feeds a hold delay that the flow added. One buffer (``sg13g2_buf_4``) takes the new loads
+off a kept net that would otherwise drive more than 8 pins; a first sign-off without it failed electrical with 13 on
+a read count output.
+
+The goals of the configuration come from this count before layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Ceiling
+     - From
+   * - ``cells_added``
+     - 142
+     - 141 cone cells and 1 fanout buffer
+   * - ``cells_removed``
+     - 133
+     - the sweep of release 1.1's final netlist once the 25 data pins move, each cell listed under ``except``
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - every kept cell locked, only new cells sized
+   * - ``nets_rerouted``
+     - 379
+     - 104 kept nets whose pins change, 142 new nets and the 133 nets removed with their drivers
+
+Release 1.1 has no spare cells, and its GDS carries Activ and poly fill, so a change of the metal layers alone was not
+available. It would have needed spare gates of the kinds in this patch (about 140, mostly NAND2, NOR2, O21AI, A21OI,
+inverters and a few XNOR2, AND4 and A22OI, some of them at twice the drive, since the sizing took larger cells for a
+fifth of them), placed beside the aligner and the FIFOs' read side with tied inputs before routing and fill.
+
+Placement and routing
+---------------------
+
+The new cells start at the mean place of the cells they connect to, and are legalized into free sites with every kept
+cell locked. The lane capture wires run in bands of about 250 x 80 um west of the aligner, and new cells stay out of
+them. A new cell whose pins lie under a held Metal2 wire or Via1 cut is legalized again elsewhere (7 rounds before
+sizing and 10 after). Only the new cells are resized, on wires estimated from their legal places: 30 of the 141 took
+a larger size, and the estimate of func setup at slow went from -0.702 to +0.194 ns.
+
+The changed nets are routed in a session of their own, read from the placed DEF, in which every other routed net is
+special wiring that the router neither moves nor routes again, and new wires keep 0.5 um from the lane nets (lane clock
+pins, trees and capture branches, data pins and their buffers) on those nets' own layers. Their wires are then
+spliced into the placed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Nets (DEF against release 1.1's)
+     - Count
+   * - kept nets whose pins change, routed again
+     - 104
+   * - new nets
+     - 142
+   * - nets removed with their drivers
+     - 133
+   * - other nets whose wires changed
+     - 0
+
+.. image:: img/r12_region_before.png
+   :alt: The aligner's region in release 1.1: kept cells as outlines, the 133 cells that the ECO removes in blue, lane
+         capture branch cells in green
+
+.. image:: img/r12_region_after.png
+   :alt: The same region in release 1.3: the 142 new cells in red, in the gaps between the capture wires' bands
+
+Tries
+~~~~~
+
+Each try was judged on the sign-off's parasitics and the lane report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - Change
+     - Result
+   * - R12a
+     - full cones (293 cells), plain incremental route of the changed nets
+     - 48 other nets moved, ``clknet_leaf_6_lane1_clk`` among them
+   * - R12b
+     - every other wire held; no sizing
+     - 0 other nets moved; setup -0.591 ns at slow (4 ends), fanout 13 on a read count output
+   * - R12c
+     - a fanout buffer for each kept net over 8 loads, new cells sized
+     - setup +0.582 ns (sized before legalization) and +0.450 ns (after it); lanes 1 and 2 up to 21 ps off
+       release 1.1's, lane 2's capture wire +19 fF
+   * - R12d
+     - keep-out around the lane nets: 0.5 um on the capture branches, then on every lane net, 1 um, 2 um, and 0.5
+       um on the adjacent layers too
+     - up to 3, 2, 8 ps off; 2 um left new pins without access; adjacent layers up to 15 ps
+   * - R12e
+     - the patch with reused nets (141 cells)
+     - setup +1.004 ns, the release 1.1 figure; lane 1's early insertion at slow on the kit's libraries 19 ps off,
+       from new wires two tracks beside its capture wire
+   * - R12f
+     - new cells out of the capture wires' bands
+     - every lane figure within 1 ps; setup +0.428 ns
+
+R12f is the released layout. Its new cells sit up to 130 um from their first places, which costs setup on the new
+paths but leaves every lane as trimmed.
+
+Timing
+------
+
+Endpoint classes of func setup at the slow corner on the sign-off's parasitics and libraries (``flow/report_classes.tcl``),
+against release 1.1's on R09's layout; the other classes moved by less than 2 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Release 1.1 (ns)
+     - Release 1.3 (ns)
+     - Wire on the worst path (um)
+   * - aligner and FIFO reads
+     - +2.346
+     - +0.427
+     - 183 and 802
+   * - memory read ``u_capture.u_bank0_ram1``, the worst of release 1.1
+     - +1.004
+     - +1.004
+     - 509
+   * - rest
+     - +1.353
+     - +1.338
+     - 693
+
+The 25 changed registers alone (``scripts/class_slack.tcl``, one corner and mode a session on the sign-off's
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode and corner
+     - Release 1.1 setup / hold (ns)
+     - Release 1.3 setup / hold (ns)
+   * - func slow
+     - +2.346 / +0.640
+     - +0.427 / +0.760
+   * - func fast
+     - +5.269 / +0.235
+     - +4.662 / +0.276
+   * - shift slow
+     - +35.650 / +0.640
+     - +35.205 / +0.554
+   * - shift fast
+     - +38.126 / +0.218
+     - +38.045 / +0.117
+
+The new paths run from each lane's synchronized write pointer through its level, which the patch reuses, to the new
+start and the read counts of every lane. With the new cells kept out of the capture wires' bands, the worst of them
+spans 802 um, and it is release 1.3's worst setup path at the slow corner. The hold of the new shift-mode paths, from
+a FIFO entry in its lane clock to ``u_align.held``, is +0.117 ns at the fast corner.
+
+Lanes
+-----
+
+Lane report on the sign-off's parasitics of the release run, with the sign-off's libraries and with the kit's release,
+against release 1.1's layout on its own sign-off parasitics. Insertion is given as earliest to latest capture clock
+arrival; every other figure (skew, spread, setup, hold) moved by 1 ps or less, and typ is not shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 26 26
+
+   * - Lane
+     - Corner
+     - Release 1.1, sign-off's / kit's (ns)
+     - Release 1.3, sign-off's / kit's (ns)
+     - Largest change (ps)
+   * - 0
+     - slow
+     - 0.965-1.098 / 0.900-1.134
+     - 0.965-1.098 / 0.900-1.134
+     - 0
+   * - 0
+     - fast
+     - 0.678-0.759 / 0.626-0.842
+     - 0.678-0.759 / 0.626-0.842
+     - 0
+   * - 1
+     - slow
+     - 0.964-1.073 / 0.913-1.138
+     - 0.964-1.073 / 0.913-1.138
+     - 0
+   * - 1
+     - fast
+     - 0.696-0.774 / 0.628-0.858
+     - 0.696-0.774 / 0.628-0.858
+     - 0
+   * - 2
+     - slow
+     - 0.982-1.103 / 0.920-1.133
+     - 0.982-1.104 / 0.920-1.134
+     - 1
+   * - 2
+     - fast
+     - 0.677-0.751 / 0.627-0.822
+     - 0.677-0.751 / 0.627-0.822
+     - 0
+   * - 3
+     - slow
+     - 0.991-1.111 / 0.937-1.185
+     - 0.991-1.111 / 0.938-1.185
+     - 1
+   * - 3
+     - fast
+     - 0.715-0.802 / 0.645-0.898
+     - 0.715-0.802 / 0.645-0.898
+     - 0
+
+No lane branch net was touched, so the trim's measured round was not run again.
+
+Fill
+----
+
+The fill was drawn again on the ECO's layout by ``flow/fill_gds.py`` with the same keep-outs (10 um over two layers
+around the lane nets, the TopMetal2 channels), and the sign-off's DRC with the density rules passes on the filled GDS.
+The fill's bound on timing (``make fill-effect``: the layout extracted as the sign-off extracts it, once as it is and
+once with the fill of Metal1 to TopMetal1 as grounded metal)::
+
+   mode   corner    setup   filled   change     hold   filled   change
+   func   slow      0.427    0.188   -0.239    0.306    0.325   +0.019
+   func   fast      1.463    1.463   +0.000    0.108    0.109   +0.001
+   shift  slow     23.022   22.949   -0.073    0.334    0.334   +0.000
+   shift  fast     23.896   23.897   +0.001    0.093    0.092   -0.001
+   PASS no lane figure moves by more than 5 ps with fill
+
+Func setup at slow stays at +0.188 ns and hold at fast at +0.109 ns with the fill as grounded metal, and no lane
+figure moves by more than 1 ps. The new paths lose more to the fill than release 1.1's worst did (0.239 against 0.142
+ns), since they run longer wires.
+
+Sign-off
+--------
+
+The release run, from a clean clone with an empty build folder and an empty HOME, at commit f7dbb05:
+
+- ``make gds checks``: releases 1.0 and 1.1 rebuilt, ``synth.v``, ``13_eco.def``, ``14_trim.def`` and ``14_trim.v``
+  byte-identical to R09's and the filled GDS equal to R09's (KLayout's layout comparison); their own checks pass.
+- The 640 MS/s grade built beside it (``make grade640-gds``): ``14_trim.def`` and ``14_trim.v`` byte-identical to
+  R11's, the filled GDS equal.
+- ``make release13-gds``: the patch proof passes, and the ECO's ``15_align.def`` equals the working build's.
+- ``signoff run signoff/tiadc_cal_eco_align.toml --record``::
+
+     PASS  frozen       7 of 7 items passed, 259 s
+     PASS  equiv        6 of 6 items passed, 374 s
+     PASS  slack        42 of 42 items passed, 624 s
+     PASS  drc          3 of 3 items passed, 2841 s
+     PASS  mutants      2 of 2 items passed, 3023 s
+     PASS  goals        10 of 10 items passed, 0 s
+     ERROR faults       0 of 1 items passed, 1 s
+             error release_1_1_aligner: the command fails without the fault
+     N/A   record       17 figures were written to runs/signoff.csv, not compared
+     SIGNOFF FAIL tiadc_cal_eco_align (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record
+
+  The fault's command failed on the clean copy too, since ``make align`` took the build folder that the calling
+  make had passed down. The figures were committed (1e96514) and the folder fixed (b9c005e). The own checks then
+  stopped at the scan shift simulation, which looked for the chain record beside the final netlist; it now reads
+  release 1.1's (8d690b7).
+- At commit 8d690b7 in the same clone, ``signoff run signoff/tiadc_cal_eco_align.toml --release`` on the same
+  build::
+
+     PASS  faults       1 of 1 items passed, 103 s
+     PASS  record       19 of 19 items passed, 0 s
+     SIGNOFF PASS tiadc_cal_eco_align: 32 passed; not applicable: rebuilt, levels
+
+  and its own checks (reset X on the RTL, the synthesized and the final netlist, scan shift of all 8 chains,
+  floorplan and scan targets of release 1.1's placement), views and their checks, both lane reports, the fill bound,
+  the equivalence of the synthesized netlist with the patched RTL (exit 0) and both gate-level aligner sets pass.
+
+Notes of the run: frozen placement allows the 133 listed changes; rtl rests 105 of 17,827 compare points on 20,000
+random cycles (``u_correct.corr_word``, as in R09 and R11); coverage counts the design's own bench, which is what
+binds at a release (99.2% of lines, 98.8% of branches).
+
+Tests
+-----
+
+The locked testbench is unchanged (``signoff lock``: LOCK PASS). The sign-off ran it on the patched RTL at 7.5 ns
+(bench, 17 items) and on the synthesized and the final netlist (gate simulation, 18 items); both pass.
+
+The aligner testbench (``make align``) now has 4,496 configurations a period: the sweep of R11, 720 runs with lane
+clocks off the core frequency (review A6) and 48 runs with a frame error around a realign or a lane reset (A8)::
+
+   7.50 ns: 4496 configurations run, 0 failed (start 0, first 0, latency 0, stream 0, skew 0, lanes 0, retry 0, drop 0, status 0, writes 0, rate 0, error 0)
+   7.50 ns: edge 1 8.187 to 76.000 cycles after the release, last lane's capture edge to edge 1 4.062 to 5.000 cycles
+   7.50 ns: 720 runs off the core frequency, 719 started, 0 failed
+   7.50 ns: least filled lane's capture edge to edge 1 off the core frequency 4.003 to 5.013 cycles, 3.995 to 5.000 less 3 times the difference
+   7.50 ns: 48 frame errors around a realign or lane reset, 24 set err_frame, 0 failed
+   align at 7.5 ns: passes
+
+6.25 ns gives the same counts. ``make align-skewed`` fails each of its 12 checks once, ``rate`` and ``error``
+included. On release 1.1's RTL 642 configurations a period fail (latency 377, skew 172, rate 93, stream 1), listed
+as ``align-tb-release-1.1``. The rate check first allowed a slow lane one period difference under the interface's
+old figure (q times the difference), which 3 of 720 runs needed; the interface now states two core cycles plus q - 1
+to q lane periods, and the check holds exactly that.
+
+The gate-level set (``make align-gate``, 179 configurations at 7.5 ns, the block's ports driven and its register
+outputs probed) passes on release 1.3's final netlist in 13 s and fails on release 1.1's (29 of 179: latency 21, skew
+7, rate 1), as release 1.1's RTL does on the same set.
+
+Release 1.1's aligner, planted as a fault of the configuration (the patch taken back out of the RTL copy), fails the
+aligner testbench. In the release run's whole sign-off the fault check itself failed, because its command ran with
+the build folder that make had passed down and looked for the RTL copy under it; with the folder fixed (commit
+b9c005e) it passes in that environment (143 s), and the ``--release`` run below includes it.
+
+Coverage is 99.2% of lines and 98.8% of branches, mutants 27 of 30 and 19 of 20 in control logic. The survivors are
+rows S1, S4 and S7 of the review; S7 is caught only by the aligner testbench, which the sign-off does not count.
+
+Views
+-----
+
+``make views`` and ``make views-check`` on the release run's whole sign-off (``PARASITICS_DIR``), in
+``build/eco_align/views``: every check passes, the constraints of each mode and corner within 0.1 ps of the sign-off's
+slacks on every port and on WNS and hold, the models within 2.5 ps of the block on the ports that are not listed::
+
+   func   typ    view            1.488     0.000     0.183
+   func   typ    constraints     1.488     0.000     0.183  PASS
+   func   typ    sign-off        1.488         -     0.183  PASS
+   slow: largest difference on the ports that are not listed: 2.5 ps
+
+Against release 1.1's views (``scripts/compare_views.py``): the LEF holds the same lines in another order (its
+database was read from DEF), the netlist and GDS differ by the ECO, and of the 1,720 tables of each model 1,236
+differ, by 2.2 ps or less, but ``core_clk``'s minimum period, which is 0.577 ns longer at slow (0.326 at typ, 0.127
+at fast) from the new paths.
+
+Found along the way
+-------------------
+
+- The lane trim's choice between two options of equal margin and change count depended on the order of a Python
+  set. A rebuild of the grade took lane 3's other option (16/16/8/16, 0.047 ns inside the slow end, against R11's
+  16/16/16/8 at 0.068). Ties now break on the larger other margin, which takes R11's option every time and gives
+  release 1.1's rounds their old edits (review W13).
+- The typical-corner view row of the grade was keyed as a sign-off row and named a wrong cause. The two timers read
+  an output delay with a reference pin differently, which every core_clk output shows at every corner; the row is
+  now ``views-sdc-func-typ``.
+
+Not done or not checked
+-----------------------
+
+- The equivalence checker did not decide the ECO's final netlist against the patched RTL: its search for a relation
+  between the registers ran out of its 420 s budget, and of 900 s with release 1.1's synthesis stages as hints too,
+  and paired by name against the synthesized netlist it stops at the 23 scan lock-up latches, which have no partner.
+  The chain that stands is the patched RTL to the synthesized netlist and the patched old netlist to the synthesized
+  netlist (equivalence checker, exit 0), and the final netlist to the synthesized netlist (the sign-off's equiv).
+- The release run's whole sign-off of release 1.3 failed on its planted fault alone (above); the ``--release`` run
+  on the same build, at commit 8d690b7, is the verdict.
+- The 640 MS/s grade was rebuilt in the same clone to a final DEF and netlist byte-identical to R11's and a GDS equal
+  to it, but its whole sign-off was not run again in R12, for lack of time before the landing. R11's run passed on
+  that layout with the same sign-off version.
+- Releases 1.0 and 1.1 were rebuilt to R09's DEF and netlist, byte for byte, and a GDS equal to R09's; release 1.1's
+  whole sign-off was not run again, and its own checks were (reset X, scan shift, floorplan and scan targets).
+- No bench that counts for the sign-off kills survivor S7; a port-level bench with a core reset pulse shorter than a
+  core cycle would (review S7), and was not written.
+- The new paths lose 1.9 ns of setup at slow against release 1.1's (+0.427 ns, the block's worst): the new cells sit
+  up to 130 um from their first places to stay out of the capture wires' bands, and were only resized. A placement
+  that weighs their paths could take some of it back.
