@@ -36,6 +36,7 @@ CHECK_STAGE := $(ECO_STAGE)
 # the ECO keeps release 1.1's floorplan, pins and scan chains, whose placement check and chain record stand for it
 FLOORPLAN_CHECKED := $(RELEASE_1_1_BUILD)/8_detail.floorplan.checked
 SCAN_RECORD := $(RELEASE_1_1_BUILD)/scan_chains.txt
+
 # The equivalence checker proves the synthesized netlist equal to the patched RTL. On the ECO's final netlist its search
 # for a relation ran out of its budget, and paired by name it stops at the scan lock-up latches, so the sign-off's
 # equivalence of the final netlist with the synthesized one stands in for that link.
