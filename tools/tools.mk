@@ -97,40 +97,31 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h -o 'Verdict: [A-Z]* (exit [0-9]*)' $(EQUIV_DIR)/run.log
 
+# a job of two netlists of the block with their registers paired by name: first and second file, then more keys
+paired_job = echo "input_paths: ['in/$(1)', 'in/$(2)']"; \
+  echo "verilog_design1_top: 'tiadc_cal'"; \
+  echo "verilog_design2_top: 'tiadc_cal'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+  echo "registers: paired"; \
+  echo "clock: [$(EQUIV_CLOCKS)]"; \
+  echo "control_rule: off"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(REGISTER_DIFF_BUDGET)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'check.log'"
+
 # registers whose next state differs between two synthesized netlists, compared register by register
 # The checker ends with no answer and lists the points that differ. tools/register_diff.py accepts only that end,
 # with every point a register's data pin and none undecided. Arguments: old netlist, new netlist, folder, list.
 REGISTER_DIFF_BUDGET = 600
 run_register_diff = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/old.v && cp $(2) $(3)/in/new.v && \
-  { echo "input_paths: ['in/old.v', 'in/new.v']"; \
-    echo "verilog_design1_top: 'tiadc_cal'"; \
-    echo "verilog_design2_top: 'tiadc_cal'"; \
-    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
-    echo "registers: paired"; \
-    echo "clock: [$(EQUIV_CLOCKS)]"; \
-    echo "control_rule: off"; \
-    echo "search: points"; \
-    echo "max_reported_differences: 1000"; \
-    echo "threads: $(THREADS)"; \
-    echo "budget_wall_s: $(REGISTER_DIFF_BUDGET)"; \
-    echo "report_json: 'report.json'"; \
-    echo "log_file: 'diff.log'"; } > $(3)/job.yaml && \
+  { $(call paired_job,old.v,new.v); echo "search: points"; echo "max_reported_differences: 1000"; } > $(3)/job.yaml && \
   ( cd $(3) && $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit ) && \
   tools/register_diff.py $(3)/report.json $$(cat $(3)/exit) > $(4).new && mv $(4).new $(4)
 
 # the patch applied to the old synthesized netlist, proved equal to the new one register by register; only exit 0
 # passes. Arguments: new netlist, patched netlist, folder.
 run_patch_check = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/new.v && cp $(2) $(3)/in/patched.v && \
-  { echo "input_paths: ['in/new.v', 'in/patched.v']"; \
-    echo "verilog_design1_top: 'tiadc_cal'"; \
-    echo "verilog_design2_top: 'tiadc_cal'"; \
-    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
-    echo "registers: paired"; \
-    echo "clock: [$(EQUIV_CLOCKS)]"; \
-    echo "control_rule: off"; \
-    echo "threads: $(THREADS)"; \
-    echo "budget_wall_s: $(REGISTER_DIFF_BUDGET)"; \
-    echo "report_json: 'report.json'"; \
-    echo "log_file: 'check.log'"; } > $(3)/job.yaml && \
+  { $(call paired_job,new.v,patched.v); } > $(3)/job.yaml && \
   { ( cd $(3) && $(EQUIV) --config job.yaml > run.log 2>&1 ) || { tail -20 $(3)/run.log; exit 1; }; } && \
   grep -h -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(3)/run.log
