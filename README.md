@@ -49,7 +49,7 @@ Figures are from run R12, the release run from a clean clone: the whole sign-off
 | core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.259 ns skew, 1.586 ns insertion (sign-off's libraries); 0.266 and 1.605 ns (kit's) | R12, sign-off parasitics |
 | Static IR drop 2.5% per rail | 0.128% (1.53 mV) | R12 |
 | DRC with the density rules, and LVS clean | 0 markers, LVS clean | R12 |
-| Equivalence | final netlist proved equal to the synthesized one (sign-off); the synthesized one to the patched RTL and the old netlist with the patch to the synthesized one (equivalence checker, `make`) | R12 |
+| Equivalence | final netlist proved equal to the synthesized one (sign-off); the synthesized one to the patched RTL and the old netlist with the patch to the synthesized one (equivalence checker, `make`); the final netlist itself undecided by the equivalence checker | R12 |
 | Mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 19 of 20; survivors S1, S4 and S7 of the review | R12 |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches | R12 |
 | Power on the workload | 68.7 mW, 13.6 mW of it in the memories | R12 |
@@ -91,6 +91,11 @@ Figures are from run R11 on the grade's final layout at commit 84c4502, at 6.25 
   testbench on release 1.1's RTL and netlist.
 - Two mutants of a lane's write-side reset synchronizer survive the sign-off's count; the aligner testbench kills
   them, and a port-level bench with a short core reset could (S7).
+- The equivalence checker does not decide release 1.3's final netlist, against the patched RTL (no relation found
+  within 900 s) or paired with the synthesized netlist (the scan lock-up latches have no partner); the sign-off's
+  equivalence of the final netlist with the synthesized one stands for that link (R12).
+- Release 1.3's new aligner paths are its worst at the slow corner (+0.428 ns, release 1.1's worst +1.004 ns), since
+  the new cells are kept out of the lane capture wires' bands and were only resized (review E1, R12).
 
 ## Use
 
