@@ -644,9 +644,11 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - Only kept nets and cells are held, and a cell that the repair adds is taken out again before legalization.
      - Run R12: 142 cells added, the patch's count
    * - E5
-     - The fill is drawn on the layout that it came from, and a new cell beside a capture branch would change the
-       fill's keep-out there.
+     - Release 1.1's fill was drawn on release 1.1's layout; the new cells and wires need fill drawn around them, and
+       its effect on the new paths, which are longer, is not the old one.
      - minor
      - The fill of release 1.3 is drawn again by the same script with the same keep-outs on the ECO's layout, and
        its timing bound is measured again.
-     - Run R12: density of every layer within the kit's limits, fill-bound table of ``make fill-effect``
+     - Run R12: the sign-off's DRC with the density rules passes on the redrawn fill; ``make fill-effect`` gives func
+       setup +0.188 ns at slow and hold +0.109 ns at fast with the fill as grounded metal, and no lane figure moves
+       by more than 1 ps
