@@ -381,18 +381,26 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - minor
      - Answered by a check in the aligner testbench: no FIFO write from the lane edge after a lane's reset pin falls
        until it rises. The sign-off counts only benches of the whole block that reach no further than its ports, as
-       ``[[extra_bench]]``, so the figures keep these two survivors. At the ports a lane reset cannot show it: with
+       ``[[extra_bench]]``, and at the ports a lane reset cannot show it: with
        lane 1's ``stage2`` stuck, 1,536 lane-reset runs and the full sweep gave the same ``rx_valid``,
        ``align_done``, error and reset-seen bits, and ``rx_word`` differed only while ``rx_valid`` was low. A core
        reset pulse shorter than a core cycle in functional mode can show it, since the stuck synchronizer also keeps
-       the core reset from that lane's writer: in a scratch bench of the top's ports, ``sample_valid`` came back 83.5
-       to 131.5 cycles after such a pulse, against 19.5 to 75.5 without the fault (0.3 s a run). Such a bench is not
-       committed, and the two survivors stay.
+       the core reset from that lane's writer, whose write count then does not restart with the read count.
+       ``tests/reset/core_reset_pulse_tb.sv``, a bench of the top's ports only, is an extra bench of release 1.3's and
+       the grade's configurations, which their coverage and mutants checks count. Each of its four runs (``+phases``
+       0 to 3, four sets of lane capture edges within one core cycle) releases every reset off the clock edges, then
+       pulses ``core_rst_n`` low 24 times in functional mode, from 1/64 to 61/64 of a cycle after a core edge and 0.1
+       to 0.83 cycles wide. After each pulse it checks that ``sample_valid`` is 0 at the next falling edge, high again
+       within 84 cycles of the release at the pin (interface, "Alignment"), and then high in each of 150 cycles.
      - ``make align`` (96 lane resets, ``writes`` check): passes on the patched RTL. With lane 1's ``stage2`` stuck at
        1, 24 of the 4,496 configurations a period fail the ``writes`` check, every lane-reset run of lane 1 (RTL,
        1.4 s for those 96 runs alone); on the synthesized netlist with the same fault, the gate-level set fails in
        21 s. The locked testbench pulses the core reset only with ``test_mode`` high, which bypasses the
-       synchronizer
+       synchronizer. ``core_reset_pulse_tb``: passes on the patched RTL at 7.5 and 6.25 ns (74 checks a run,
+       ``sample_valid`` back 39.3 to 59.6 cycles after a release, 0.15 s a run), and on release 1.1's RTL at 7.5 ns.
+       With ``stage2`` stuck at 1 in lane 0, runs 0, 1 and 3 fail (13, 2 and 6 returns 104.1 to 104.6 cycles after
+       the release), and in lane 3 runs 2 and 3 (13 and 2), at both periods. The mutants check of release 1.3's
+       configuration catches both mutants with it (R12g)
    * - H1
      - Lane 3's earliest capture insertion at the fast corner is 0.600 ns on the sign-off's parasitics of release
        1.0, under the 0.6 ns of the window. The wire lengths are set before routing, and the router's turns move a

@@ -1413,8 +1413,11 @@ at 3 taps under the sign-off's bench check, one run per ``test`` plusarg, at the
 At 7.5 ns all nine runs pass, with 7.4 s of simulation together. At 6.25 ns all nine pass on the 640 MS/s grade's
 RTL, and all but ``drift`` on release 1.1's, which fails on the aligner's late start (design review, W12). A tenth run, ``test=scan``, raises ``scan_en``, which selects the scan chains in the scanned netlist. It is
 therefore an extra bench of the sign-off configuration, which the coverage and mutants checks run and the gate-level
-simulation does not. The cycle counts below are from the sign-off's checks at 7.5 ns on the testbench of commit bb9c2cd,
-and for ``resets`` of commit eaac2b2.
+simulation does not. Release 1.3's and the 640 MS/s grade's configurations add a second extra bench,
+``tests/reset/core_reset_pulse_tb.sv``, which drives only the top's ports: with four sets of lane capture edges, 24
+core reset pulses shorter than a core cycle with ``test_mode`` at 0, after each of which ``sample_valid`` must be 0,
+high again within 84 cycles of the release and then high for 150 cycles (design review, S7). The cycle counts below
+are from the sign-off's checks at 7.5 ns on the testbench of commit bb9c2cd, and for ``resets`` of commit eaac2b2.
 
 .. list-table::
    :header-rows: 1

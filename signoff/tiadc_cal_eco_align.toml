@@ -67,3 +67,12 @@ name = "release_1_1_aligner"
 build = "make grade640-rtl && patch --quiet --reverse --strip=2 --directory=build/640/rtl < eco/aligner_start.patch"
 command = "make align"
 says = "align at 7.5 ns: fails"
+
+# survivor S7 of the design review: core reset pulses shorter than a core cycle in functional mode, which a lane
+# writer's reset synchronizer stuck out of reset turns into a late return of sample_valid; ports only, so it counts
+# for coverage and mutants and stays out of the gate-level runs
+[[extra_bench]]
+top = "core_reset_pulse_tb"
+files = ["tests/reset/core_reset_pulse_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]
