@@ -188,7 +188,7 @@ $(eval $(call step,2_macros,$(BUILD)/1_floorplan.odb,flow/macros.tcl))
 $(eval $(call step,3_pins,$(BUILD)/2_macros.odb,flow/pins.tcl))
 $(eval $(call step,4_keepouts,$(BUILD)/3_pins.odb,flow/keepouts.tcl))
 $(eval $(call step,5_scan,$(BUILD)/4_keepouts.odb,flow/scan_replace.tcl))
-$(eval $(call step,6_grid,$(BUILD)/5_scan.odb,flow/grid.tcl))
+$(eval $(call step,6_grid,$(BUILD)/5_scan.odb,flow/grid.tcl flow/supplies.tcl))
 $(eval $(call step,7_global,$(BUILD)/6_grid.odb,flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call step,8_detail,$(BUILD)/7_global.odb,flow/detail_place.tcl flow/read_registers.tcl flow/reset_tree.tcl))
 

@@ -298,30 +298,9 @@ proc blocked_cells {cells} {
 # Fill around the new cells is taken out and drawn again at the end. Every other cell is locked, so that only
 # the new cells move in legalization. A new cell under a held wire gets a blockage over its place and is legalized
 # again, until none is left.
-set window [expr {int($::env(ECO_WINDOW) * $dbu)}]
-set boxes [lmap inst $added {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]
-}]
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
-    }
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
+source flow/place_changed.tcl
+set fill_removed [remove_fill_near $added [expr {int($::env(ECO_WINDOW) * $dbu)}]]
+set locked [lock_others $added]
 proc legalize_new {} {
   global added blockages block
   detailed_placement

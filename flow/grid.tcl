@@ -1,13 +1,7 @@
 set from_db 5_scan.odb
 source flow/load.tcl
 
-# supplies, the memories' own pins included
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
-global_connect
+source flow/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails on Metal1, straps on TopMetal1, which are the block's supply pins

@@ -2,7 +2,7 @@
 TRIM := $(BUILD)/trim
 TRIM_CONFIG ?= signoff/tiadc_cal_eco.toml
 TRIM_ROUND1_EDITS ?= eco/trim_round1.edits
-TRIM_COMMON := $(LAYOUT_COMMON) flow/trim.tcl
+TRIM_COMMON := $(LAYOUT_COMMON) flow/trim.tcl flow/place_changed.tcl
 TRIM_SPEF_slow := slow_1p08V_125C.spef
 TRIM_SPEF_fast := fast_1p32V_m40C.spef
 TRIM_FINAL := 14_trim

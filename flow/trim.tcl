@@ -75,32 +75,9 @@ foreach edit $edits {
 # legal places for the changed cells alone
 # Fill around them is taken out first and drawn again at the end, so that only the new and resized cells
 # move and every other cell keeps its place.
-set window 20.0
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $window * $dbu}] [expr {[$box yMin] - $window * $dbu}] \
-    [expr {[$box xMax] + $window * $dbu}] [expr {[$box yMax] + $window * $dbu}]]
-}
-set removed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
+source flow/place_changed.tcl
+set removed [remove_fill_near $changed [expr {20.0 * $dbu}]]
+set locked [lock_others $changed]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "trim: [llength $changed] cells placed, $removed fill cells taken out"

@@ -1,0 +1,35 @@
+# legal places for changed cells alone, in a layout that is otherwise kept
+
+# fill cells that reach within window (database units) of a changed cell are taken out; returns their count
+proc remove_fill_near {changed window} {
+  set boxes [lmap inst $changed {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] [expr {[$box xMax] + $window}] \
+      [expr {[$box yMax] + $window}]
+  }]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# every placed cell but the changed ones is locked; returns them, to be set PLACED again after legalization
+proc lock_others {changed} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
