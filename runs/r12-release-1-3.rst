@@ -362,7 +362,8 @@ the build folder that make had passed down and looked for the RTL copy under it;
 b9c005e) it passes in that environment (143 s), and the ``--release`` run below includes it.
 
 Coverage is 99.2% of lines and 98.8% of branches, mutants 27 of 30 and 19 of 20 in control logic. The survivors are
-rows S1, S4 and S7 of the review; S7 is caught only by the aligner testbench, which the sign-off does not count.
+rows S1, S4 and S7 of the review; S7 was then caught only by the aligner testbench, which the sign-off does not
+count, and is caught at the ports since R12g (below).
 
 Views
 -----
@@ -392,6 +393,39 @@ Found along the way
   an output delay with a reference pin differently, which every core_clk output shows at every corner; the row is
   now ``views-sdc-func-typ``.
 
+After the release run
+---------------------
+
+R12g, at commit 2426e48 on a new machine: ``tests/reset/core_reset_pulse_tb.sv``, a bench of the top's ports, is an
+extra bench of release 1.3's and the grade's configurations (review S7). Each of its four runs pulses ``core_rst_n``
+24 times for less than a core cycle with ``test_mode`` at 0, and checks that ``sample_valid`` clears, is high again
+within 84 cycles of the release at the pin and then stays high. On the patched RTL it passes at 7.5 and 6.25 ns
+(``sample_valid`` back 39.3 to 59.6 cycles after a release, 0.15 s a run), and on release 1.1's RTL at 7.5 ns. With
+``stage2`` of lane 0's write-side reset synchronizer stuck at 1, three of its runs fail, and with lane 3's two, each
+with returns of 104.1 to 104.6 cycles. ``signoff run CONFIG --only coverage,mutants`` (own ``--out``, 4 threads)::
+
+   tiadc_cal_eco_align
+   PASS  coverage     3 of 3 items passed, 203 s
+   PASS  mutants      2 of 2 items passed, 478 s
+           pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
+           note: survivor 2 (all): ... g_lane[0].u_lane.u_fifo.g_entry[0].u_gate.test_enable stuck at 1 at pin SCE of u_capture.g_read[1].u_data_gate.u_gate
+           note: survivor 28 (all): bit 8 of 'replica_line[stage-1]' stuck at 1 in 'memwr_v2', in the logic of u_dither.replica_line
+   figures: lines_percent=99.193 branches_percent=98.837 mutants_percent=93.333 control_mutants_percent=100
+
+   tiadc_cal_640
+   PASS  bench        17 of 17 items passed, 109 s
+   PASS  coverage     3 of 3 items passed, 157 s
+   PASS  mutants      2 of 2 items passed, 442 s
+           pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
+   figures: ... bench_cycles=41305 ... lines_percent=98.385 branches_percent=97.442 mutants_percent=93.333 control_mutants_percent=100
+
+Both S7 mutants are caught by the new bench in both configurations (``mutants.csv``: number 13, ``g_lane[3]``, by
+``phases=3`` in release 1.3's run and ``phases=2`` in the grade's; number 99, ``g_lane[0]``, by ``phases=0``). The survivors left are S1 and S4. Coverage
+and the bench's figures are unchanged. At a release the sign-off counts the design's own bench alone (27 of 30, 19 of
+20), which still leaves S7.
+
 Not done or not checked
 -----------------------
 
@@ -407,8 +441,8 @@ Not done or not checked
   that layout with the same sign-off version.
 - Releases 1.0 and 1.1 were rebuilt to R09's DEF and netlist, byte for byte, and a GDS equal to R09's; release 1.1's
   whole sign-off was not run again, and its own checks were (reset X, scan shift, floorplan and scan targets).
-- No bench that counts for the sign-off kills survivor S7; a port-level bench with a core reset pulse shorter than a
-  core cycle would (review S7), and was not written.
+- In the release run no bench that counts for the sign-off killed survivor S7; the port-level bench of R12g now does,
+  outside the release's count.
 - The new paths lose 1.9 ns of setup at slow against release 1.1's (+0.427 ns, the block's worst): the new cells sit
   up to 130 um from their first places to stay out of the capture wires' bands, and were only resized. A placement
   that weighs their paths could take some of it back.

@@ -50,7 +50,7 @@ Figures are from run R12, the release run from a clean clone: the whole sign-off
 | Static IR drop 2.5% per rail | 0.128% (1.53 mV) | R12 |
 | DRC with the density rules, and LVS clean | 0 markers, LVS clean | R12 |
 | Equivalence | final netlist proved equal to the synthesized one (sign-off); the synthesized one to the patched RTL and the old netlist with the patch to the synthesized one (equivalence checker, `make`); the final netlist itself undecided by the equivalence checker | R12 |
-| Mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 19 of 20; survivors S1, S4 and S7 of the review | R12 |
+| Mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 19 of 20 (R12, survivors S1, S4 and S7 of the review); 28 of 30, 20 of 20 with the core reset pulse bench, which catches S7 (R12g, commit 2426e48) | R12, R12g |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches | R12 |
 | Power on the workload | 68.7 mW, 13.6 mW of it in the memories | R12 |
 | Hand-off views checked against the layout | every view within its tolerance, the constraints within 0.1 ps of the sign-off at every corner; against release 1.1 only the netlist, GDS, SPEF and timing differ (integration notes) | R12, `make views-check` |
@@ -70,7 +70,7 @@ Figures are from run R11 on the grade's final layout at commit 84c4502, at 6.25 
 | Lane capture skew 150 ps, insertion 0.6 to 1.2 ns, spread 0.3 ns, both corners | every lane inside on both library releases: 0.618 to 1.180 ns (kit's), skew 20 ps or less | R11 |
 | core_clk skew 0.6 ns, insertion 2.7 ns at slow | 0.419 and 1.643 ns | R11 |
 | Static IR drop 2.5% per rail; DRC with density and LVS | 0.118%; 0 markers, LVS clean | R11 |
-| Mutants (26 of 30, 14 of 20); coverage 90% | 27 of 30, 19 of 20; 98.4% of lines, 97.4% of branches | R11 |
+| Mutants (26 of 30, 14 of 20); coverage 90% | 27 of 30, 19 of 20 (R11); 28 of 30, 20 of 20 with the core reset pulse bench (R12g); 98.4% of lines, 97.4% of branches | R11, R12g |
 | Power on the workload | 82.0 mW | R11 |
 | Views checked; fill bounded in its timing effect | every view within its tolerance but the typical corner's constraints (listed); with fill as grounded metal setup +0.173 ns, hold +0.104 ns | R11 |
 
@@ -89,8 +89,8 @@ Figures are from run R11 on the grade's final layout at commit 84c4502, at 6.25 
   (`views-sdc-func-typ`).
 - Release 1.1's aligner fails the aligner testbench (`align-tb-release-1.1`), a row that stays while make runs that
   testbench on release 1.1's RTL and netlist.
-- Two mutants of a lane's write-side reset synchronizer survive the sign-off's count; the aligner testbench kills
-  them, and a port-level bench with a short core reset could (S7).
+- Two mutants of a lane's write-side reset synchronizer (S7) are caught by the core reset pulse bench, an extra bench
+  that a release's count leaves out, so the figures at a release still keep them (R12g).
 - The equivalence checker does not decide release 1.3's final netlist, against the patched RTL (no relation found
   within 900 s) or paired with the synthesized netlist (the scan lock-up latches have no partner); the sign-off's
   equivalence of the final netlist with the synthesized one stands for that link (R12).
