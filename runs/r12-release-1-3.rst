@@ -422,9 +422,9 @@ with returns of 104.1 to 104.6 cycles. ``signoff run CONFIG --only coverage,muta
    figures: ... bench_cycles=41305 ... lines_percent=98.385 branches_percent=97.442 mutants_percent=93.333 control_mutants_percent=100
 
 Both S7 mutants are caught by the new bench in both configurations (``mutants.csv``: number 13, ``g_lane[3]``, by
-``phases=3`` in release 1.3's run and ``phases=2`` in the grade's; number 99, ``g_lane[0]``, by ``phases=0``). The survivors left are S1 and S4. Coverage
-and the bench's figures are unchanged. At a release the sign-off counts the design's own bench alone (27 of 30, 19 of
-20), which still leaves S7.
+``phases=3`` in release 1.3's run and ``phases=2`` in the grade's; number 99, ``g_lane[0]``, by ``phases=0``). The
+survivors left are S1 and S4. Coverage and the bench's figures are unchanged. At a release the sign-off counts the
+design's own bench alone (27 of 30, 19 of 20), which still leaves S7.
 
 Not done or not checked
 -----------------------
