@@ -426,6 +426,28 @@ Both S7 mutants are caught by the new bench in both configurations (``mutants.cs
 survivors left are S1 and S4. Coverage and the bench's figures are unchanged. At a release the sign-off counts the
 design's own bench alone (27 of 30, 19 of 20), which still leaves S7.
 
+R12h, at commit ca33422 in a clean clone with an empty build folder on the new machine: the grade rebuilt (``make
+grade640-gds``, 22 min at 4 threads), then its whole sign-off with the own checks, views, view checks, lane reports
+and fill bound (``make GRADE=640 BUILD=build/640 signoff-one SIGNOFF_FLAGS=``). The configuration at that commit has
+no core reset pulse bench, so its mutants figure is the one without it::
+
+   PASS  slack        42 of 42 items passed, 598 s
+   PASS  lvs          12 of 12 items passed, 1265 s
+   PASS  gatesim      18 of 18 items passed, 3287 s
+   PASS  drc          3 of 3 items passed, 3289 s
+   PASS  mutants      2 of 2 items passed, 3516 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=34868 ... power_mw=81.957 period_ns=6.25 setup_slack_ns=0.22249 hold_slack_ns=0.088898 ...
+   SIGNOFF PASS tiadc_cal_640: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals R11's record. Mutants 27 of 30 and 19 of 20 (survivors S1, S4 and both of S7), coverage 98.4% of
+lines and 97.4% of branches. Reset X on the RTL and both netlists and the scan shift pass; the floorplan check gives
+the listed ``floorplan-640-utilization`` (0.542). Every view check passes but the typical corner's constraints
+against the sign-off (1.462 against 1.500 ns, listed as ``views-sdc-func-typ``). The lane report passes on both
+library releases (sign-off's: insertion 0.689 to 1.114 ns, skew 18 ps or less; core_clk 0.419 ns skew, 1.643 ns
+insertion), and the fill bound is R11's (func setup at slow +0.173 ns, hold at fast +0.104 ns, no lane figure moved
+by more than 1 ps).
+
 Not done or not checked
 -----------------------
 
@@ -437,8 +459,8 @@ Not done or not checked
 - The release run's whole sign-off of release 1.3 failed on its planted fault alone (above); the ``--release`` run
   on the same build, at commit 8d690b7, is the verdict.
 - The 640 MS/s grade was rebuilt in the same clone to a final DEF and netlist byte-identical to R11's and a GDS equal
-  to it, but its whole sign-off was not run again in R12, for lack of time before the landing. R11's run passed on
-  that layout with the same sign-off version.
+  to it, but its whole sign-off was not run again in R12 itself; R12h ran it on a rebuild on another machine (SIGNOFF
+  PASS, every figure equal to R11's record).
 - Releases 1.0 and 1.1 were rebuilt to R09's DEF and netlist, byte for byte, and a GDS equal to R09's; release 1.1's
   whole sign-off was not run again, and its own checks were (reset X, scan shift, floorplan and scan targets).
 - In the release run no bench that counts for the sign-off killed survivor S7; the port-level bench of R12g now does,

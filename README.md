@@ -22,7 +22,7 @@ RTL freeze is declared in the specification. Open items stand in `signoff/pendin
 | Release | Commit | Run | Verdict | Known faults |
 |---|---|---|---|---|
 | 1.3, 533 MS/s, delivered | 8d690b7 (layout of f7dbb05) | R12 | `--release`: SIGNOFF PASS, 32 checks | none |
-| 1.2, 640 MS/s grade | 84c4502 | R11 | SIGNOFF PASS, and `--release` PASS | none |
+| 1.2, 640 MS/s grade | 84c4502 | R11, R12h | SIGNOFF PASS, and `--release` PASS (R11); rebuilt and SIGNOFF PASS again at ca33422 (R12h) | none |
 | 1.1, 533 MS/s | 2fd70f3 | R09 | SIGNOFF PASS, and `--release` PASS | the aligner starts a cycle late in some lane phases (fixed in 1.3) |
 | 1.0, 533 MS/s | ed2f6a9 | R08 | SIGNOFF PASS | lane 3 on the edge of its capture window (fixed in 1.1), the aligner as in 1.1 |
 
