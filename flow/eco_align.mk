@@ -37,6 +37,10 @@ CHECK_STAGE := $(ECO_STAGE)
 FLOORPLAN_CHECKED := $(RELEASE_1_1_BUILD)/8_detail.floorplan.checked
 SCAN_RECORD := $(RELEASE_1_1_BUILD)/scan_chains.txt
 
+# release 1.1's placement check is made by release 1.1's rules, also when release 1.3's checks run first
+$(FLOORPLAN_CHECKED): FORCE
+	$(MAKE) RELEASE=1.1 BUILD=$(RELEASE_1_1_BUILD) $@
+
 # The equivalence checker proves the synthesized netlist equal to the patched RTL. On the ECO's final netlist its search
 # for a relation ran out of its budget, and paired by name it stops at the scan lock-up latches, so the sign-off's
 # equivalence of the final netlist with the synthesized one stands in for that link.
