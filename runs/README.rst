@@ -300,6 +300,18 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 0
      - 0 (sign-off DRC with density), LVS clean
      - 2,153,417
+   * - R12i
+     - 20883a8 and 3126d6a
+     - rebuild after the shared flow scripts, byte-identical to the build of 2426e48 (releases 1.0, 1.1 and 1.3, and
+       the grade); release 1.3's whole sign-off with the core reset pulse bench: SIGNOFF PASS, and PASS with --release
+     - 3
+     - 34,066
+     - 41,429
+     - +0.428 / 0 (sign-off)
+     - +0.108 (fast), +0.093 (shift fast)
+     - not recorded
+     - 0 (sign-off DRC with density), LVS clean
+     - 2,153,417
 
 Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst`` and ``r12-release-1-3.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working

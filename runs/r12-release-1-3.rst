@@ -448,6 +448,45 @@ library releases (sign-off's: insertion 0.689 to 1.114 ns, skew 18 ps or less; c
 insertion), and the fill bound is R11's (func setup at slow +0.173 ns, hold at fast +0.104 ns, no lane figure moved
 by more than 1 ps).
 
+R12i, on the same machine. The fill window and locks of the lane trim and the ECO, the supply connections and the
+ECO's DEF session were each written once (commit 20883a8). A clean clone at that commit and one at 2426e48, each with
+an empty build folder and ``make release13-gds`` at 4 threads, gave byte-identical files at every stage of releases
+1.0 and 1.1 (``synth.v``, every stage's ODB and DEF, ``14_trim.def`` and ``14_trim.v``) and of release 1.3
+(``patch.txt``, ``patched.v``, ``15_align.def``, ``15_align.v``, ``15_align.odb``), and GDS equal in KLayout's
+comparison (``strmcmp``); ``make grade640-gds`` at 20883a8 gave the grade's ``14_trim.def`` and ``14_trim.v``
+byte-identical to R12h's and an equal GDS. In the clone at 20883a8, moved to commit 3126d6a (records only), the whole
+sign-off of release 1.3 with the core reset pulse bench (``make RELEASE=1.3 BUILD=build/eco_align signoff-one``)::
+
+   PASS  frozen       7 of 7 items passed, 323 s
+   PASS  equiv        6 of 6 items passed, 434 s
+   PASS  slack        42 of 42 items passed, 661 s
+   PASS  drc          3 of 3 items passed, 2832 s
+   PASS  mutants      2 of 2 items passed, 3354 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 171 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=34066 ... power_mw=68.737 period_ns=7.5 setup_slack_ns=0.42801 hold_slack_ns=0.093496 ...
+   SIGNOFF PASS tiadc_cal_eco_align: 32 passed; not applicable: rebuilt, levels
+
+Every figure equals R12's record; mutants 28 of 30 and 20 of 20, coverage 99.2% and 98.8%. The equivalence of the
+synthesized netlist with the patched RTL (exit 0), ``make align-gate`` (179 configurations, 0 failed, 21 s) and
+release 1.1's listed miss (29 of 179) repeat R12. The own checks that follow the sign-off in ``signoff-one`` then
+stopped: no rule of release 1.3's make made release 1.1's placement check, which ``make signoff`` had always made
+first. A sub-make now makes it (commit 3777079); with it the own checks pass (reset X, scan shift of all 8 chains,
+floorplan and scan targets), and the views, their checks, the lane reports and the fill bound ran after them on the
+same parasitics: every view check passes (the constraints within 0.1 ps of the sign-off's slacks at every corner,
+the models within 2.5 ps on the ports that are not listed), both lane reports pass with R12's figures (core_clk 0.259
+ns skew and 1.586 ns insertion, 0.266 and 1.605 ns on the kit's libraries), and the fill bound is R12's (func setup
+at slow +0.188 ns, hold at fast +0.109 ns, no lane figure moved by more than 1 ps).
+Then ``signoff run signoff/tiadc_cal_eco_align.toml --release`` on the same build, with its own ``--out``::
+
+   PASS  mutants      2 of 2 items passed, 1940 s
+   PASS  faults       1 of 1 items passed, 141 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tiadc_cal_eco_align: 32 passed; not applicable: rebuilt, levels
+
+At the release bars the mutants count the design's own bench alone: 27 of 30 and 19 of 20, as in R12.
+
 Not done or not checked
 -----------------------
 

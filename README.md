@@ -21,7 +21,7 @@ RTL freeze is declared in the specification. Open items stand in `signoff/pendin
 
 | Release | Commit | Run | Verdict | Known faults |
 |---|---|---|---|---|
-| 1.3, 533 MS/s, delivered | 8d690b7 (layout of f7dbb05) | R12 | `--release`: SIGNOFF PASS, 32 checks | none |
+| 1.3, 533 MS/s, delivered | 8d690b7 (layout of f7dbb05) | R12, R12i | `--release`: SIGNOFF PASS, 32 checks (R12); rebuilt byte for byte, SIGNOFF PASS and `--release` PASS again at 3126d6a (R12i) | none |
 | 1.2, 640 MS/s grade | 84c4502 | R11, R12h | SIGNOFF PASS, and `--release` PASS (R11); rebuilt and SIGNOFF PASS again at ca33422 (R12h) | none |
 | 1.1, 533 MS/s | 2fd70f3 | R09 | SIGNOFF PASS, and `--release` PASS | the aligner starts a cycle late in some lane phases (fixed in 1.3) |
 | 1.0, 533 MS/s | ed2f6a9 | R08 | SIGNOFF PASS | lane 3 on the edge of its capture window (fixed in 1.1), the aligner as in 1.1 |
@@ -50,7 +50,7 @@ Figures are from run R12, the release run from a clean clone: the whole sign-off
 | Static IR drop 2.5% per rail | 0.128% (1.53 mV) | R12 |
 | DRC with the density rules, and LVS clean | 0 markers, LVS clean | R12 |
 | Equivalence | final netlist proved equal to the synthesized one (sign-off); the synthesized one to the patched RTL and the old netlist with the patch to the synthesized one (equivalence checker, `make`); the final netlist itself undecided by the equivalence checker | R12 |
-| Mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 19 of 20 (R12, survivors S1, S4 and S7 of the review); 28 of 30, 20 of 20 with the core reset pulse bench, which catches S7 (R12g, commit 2426e48) | R12, R12g |
+| Mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 19 of 20 at the release bars (R12, survivors S1, S4 and S7 of the review); 28 of 30, 20 of 20 with the core reset pulse bench, which catches S7 (R12g; whole sign-off at 3126d6a, R12i) | R12, R12g, R12i |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.8% of branches | R12 |
 | Power on the workload | 68.7 mW, 13.6 mW of it in the memories | R12 |
 | Hand-off views checked against the layout | every view within its tolerance, the constraints within 0.1 ps of the sign-off at every corner; against release 1.1 only the netlist, GDS, SPEF and timing differ (integration notes) | R12, `make views-check` |
