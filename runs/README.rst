@@ -301,9 +301,10 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 0 (sign-off DRC with density), LVS clean
      - 2,153,417
    * - R12i
-     - 20883a8 and 3126d6a
+     - 20883a8, 3126d6a and daafd9d
      - rebuild after the shared flow scripts, byte-identical to the build of 2426e48 (releases 1.0, 1.1 and 1.3, and
-       the grade); release 1.3's whole sign-off with the core reset pulse bench: SIGNOFF PASS, and PASS with --release
+       the grade); release 1.3's whole sign-off with the core reset pulse bench: SIGNOFF PASS, and PASS with
+       --release; release 1.1's whole sign-off again at daafd9d: SIGNOFF PASS
      - 3
      - 34,066
      - 41,429

@@ -487,6 +487,20 @@ Then ``signoff run signoff/tiadc_cal_eco_align.toml --release`` on the same buil
 
 At the release bars the mutants count the design's own bench alone: 27 of 30 and 19 of 20, as in R12.
 
+In the same clone, moved to commit daafd9d (records only), release 1.1's whole sign-off on its rebuilt layout (``make
+signoff-one``, ``signoff/tiadc_cal_eco.toml``)::
+
+   PASS  slack        42 of 42 items passed, 554 s
+   PASS  mutants      2 of 2 items passed, 3232 s
+   PASS  drc          3 of 3 items passed, 3268 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=34121 ... power_mw=68.698 period_ns=7.5 setup_slack_ns=1.0045 hold_slack_ns=0.093471 ...
+   SIGNOFF PASS tiadc_cal-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure equals R09's record. Its own checks (reset X, scan shift, floorplan and scan targets), views and view
+checks (every one passes), both lane reports and the fill bound (func setup at slow +0.862 ns, hold at fast +0.109
+ns) pass after it.
+
 Not done or not checked
 -----------------------
 
@@ -501,7 +515,8 @@ Not done or not checked
   to it, but its whole sign-off was not run again in R12 itself; R12h ran it on a rebuild on another machine (SIGNOFF
   PASS, every figure equal to R11's record).
 - Releases 1.0 and 1.1 were rebuilt to R09's DEF and netlist, byte for byte, and a GDS equal to R09's; release 1.1's
-  whole sign-off was not run again, and its own checks were (reset X, scan shift, floorplan and scan targets).
+  whole sign-off was not run again in R12 itself, and its own checks were (reset X, scan shift, floorplan and scan
+  targets). R12i ran it on a rebuild on another machine (SIGNOFF PASS, every figure equal to R09's record).
 - In the release run no bench that counts for the sign-off killed survivor S7; the port-level bench of R12g now does,
   outside the release's count.
 - The new paths lose 1.9 ns of setup at slow against release 1.1's (+0.427 ns, the block's worst): the new cells sit
