@@ -251,6 +251,7 @@ include flow/fill.mk
 # unit testbenches, and the aligner's sweep on the grade's RTL and on release 1.1's
 include tb/unit/units.mk
 include tb/align/align.mk
+include tests/reset/reset_pulse.mk
 
 # lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
 # and with the kit's release, both of which must pass

@@ -400,7 +400,9 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        ``sample_valid`` back 39.3 to 59.6 cycles after a release, 0.15 s a run), and on release 1.1's RTL at 7.5 ns.
        With ``stage2`` stuck at 1 in lane 0, runs 0, 1 and 3 fail (13, 2 and 6 returns 104.1 to 104.6 cycles after
        the release), and in lane 3 runs 2 and 3 (13 and 2), at both periods. The mutants checks of release 1.3's
-       and the grade's configurations catch both mutants with it (R12g)
+       and the grade's configurations catch both mutants with it (R12g). ``make units`` runs it at both periods and
+       builds it with ``WRONG_EXPECT``, where ``+wrong=cleared``, ``return`` and ``stream`` each fail on their own
+       check (R12j)
    * - H1
      - Lane 3's earliest capture insertion at the fast corner is 0.600 ns on the sign-off's parasitics of release
        1.0, under the 0.6 ns of the window. The wire lengths are set before routing, and the router's turns move a

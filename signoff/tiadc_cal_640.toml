@@ -1,4 +1,4 @@
-include = ["signoff/tiadc_cal_640.limits.toml", "signoff/tiadc_cal.design.toml"]
+include = ["signoff/tiadc_cal_640.limits.toml", "signoff/tiadc_cal.design.toml", "signoff/tiadc_cal.patched_rtl.toml"]
 name = "tiadc_cal_640"
 design = "design_640.json"
 
@@ -34,12 +34,3 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 3.125]
 load_ff = 20.0
-
-# survivor S7 of the design review: core reset pulses shorter than a core cycle in functional mode, which a lane
-# writer's reset synchronizer stuck out of reset turns into a late return of sample_valid; ports only, so it counts
-# for coverage and mutants and stays out of the gate-level runs
-[[extra_bench]]
-top = "core_reset_pulse_tb"
-files = ["tests/reset/core_reset_pulse_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]

@@ -1,4 +1,4 @@
-include = ["signoff/tiadc_cal.limits.toml", "signoff/tiadc_cal.design.toml", "signoff/tiadc_cal.grade533.toml"]
+include = ["signoff/tiadc_cal.limits.toml", "signoff/tiadc_cal.design.toml", "signoff/tiadc_cal.grade533.toml", "signoff/tiadc_cal.patched_rtl.toml"]
 name = "tiadc_cal_eco_align"
 design = "design_eco_align.json"
 
@@ -67,12 +67,3 @@ name = "release_1_1_aligner"
 build = "make grade640-rtl && patch --quiet --reverse --strip=2 --directory=build/640/rtl < eco/aligner_start.patch"
 command = "make align"
 says = "align at 7.5 ns: fails"
-
-# survivor S7 of the design review: core reset pulses shorter than a core cycle in functional mode, which a lane
-# writer's reset synchronizer stuck out of reset turns into a late return of sample_valid; ports only, so it counts
-# for coverage and mutants and stays out of the gate-level runs
-[[extra_bench]]
-top = "core_reset_pulse_tb"
-files = ["tests/reset/core_reset_pulse_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]

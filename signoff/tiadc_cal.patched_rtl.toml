@@ -1,0 +1,10 @@
+# benches of the configurations on the patched RTL copy: release 1.3 and the 640 MS/s grade
+
+# survivor S7 of the design review: core reset pulses shorter than a core cycle in functional mode, which a lane
+# writer's reset synchronizer stuck out of reset turns into a late return of sample_valid; ports only, so it counts
+# for coverage and mutants and stays out of the gate-level runs
+[[extra_bench]]
+top = "core_reset_pulse_tb"
+files = ["tests/reset/core_reset_pulse_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]

@@ -114,7 +114,8 @@ filled GDS. `make signoff` rebuilds all of it, runs release 1.1's own checks, an
 aligner testbench on release 1.3's final netlist (`make align-gate`) and on release 1.1's between them. Single steps:
 `make release13-gds`, `make RELEASE=1.3 BUILD=build/eco_align views` and the like for release 1.3, `GRADE=640
 BUILD=build/640` for the grade; `make align`, `make align-skewed`, `make align-release-1.1` for the aligner
-testbench; `make units` for the unit testbenches.
+testbench; `make units` for the unit testbenches and the core reset pulse bench, with the skewed runs that must
+fail.
 
 The project needs the machine's `signoff` command (the project's sign-off), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD for pictures and the lane report, KLayout, Verilator,
