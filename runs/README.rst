@@ -313,6 +313,18 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - not recorded
      - 0 (sign-off DRC with density), LVS clean
      - 2,153,417
+   * - R12j
+     - be275b6
+     - the core reset pulse bench with each check seen failing, its own timescale and one include: coverage and
+       mutants of release 1.3's and the grade's configurations unchanged, 28 of 30, 20 of 20 (sources only)
+     - 3
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst`` and ``r12-release-1-3.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working

@@ -478,6 +478,7 @@ same parasitics: every view check passes (the constraints within 0.1 ps of the s
 the models within 2.5 ps on the ports that are not listed), both lane reports pass with R12's figures (core_clk 0.259
 ns skew and 1.586 ns insertion, 0.266 and 1.605 ns on the kit's libraries), and the fill bound is R12's (func setup
 at slow +0.188 ns, hold at fast +0.109 ns, no lane figure moved by more than 1 ps).
+
 Then ``signoff run signoff/tiadc_cal_eco_align.toml --release`` on the same build, with its own ``--out``::
 
    PASS  mutants      2 of 2 items passed, 1940 s
@@ -500,6 +501,31 @@ signoff-one``, ``signoff/tiadc_cal_eco.toml``)::
 Every figure equals R09's record. Its own checks (reset X, scan shift, floorplan and scan targets), views and view
 checks (every one passes), both lane reports and the fill bound (func setup at slow +0.862 ns, hold at fast +0.109
 ns) pass after it.
+
+R12j, at commit be275b6: each of the bench's three checks is seen failing on its own. ``make units`` builds
+it with ``WRONG_EXPECT``, where ``+wrong=cleared``, ``return`` and ``stream`` invert one check each; each run fails
+with that check's error lines, and the eight runs of the plain build at 7.5 and 6.25 ns pass. Two faults of the bench
+came out on the way and are fixed: built without the sign-off's timescale, it took the kit models' 1 ns precision,
+its core and lane edges collided at 7.5 ns and two of its four runs never realigned, so it now sets ``1ns/1ps``
+itself; and in the sign-off's build a passing run ran on from ``$finish`` into the fail lines of the task that ends
+it, which the first coverage run after the change reported (``run phases=0 of core_reset_pulse_tb does not pass``).
+The extra bench is declared once, in ``signoff/tiadc_cal.patched_rtl.toml``, which both configurations include. With
+all of it, ``--only coverage,mutants`` of each configuration::
+
+   tiadc_cal_eco_align
+   PASS  coverage     3 of 3 items passed, 77 s
+   PASS  mutants      2 of 2 items passed, 391 s
+           pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
+
+   tiadc_cal_640
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  mutants      2 of 2 items passed, 401 s
+           pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
+
+Coverage is unchanged (99.193 and 98.837%, 98.385 and 97.442%), and both S7 mutants are caught by the bench as in
+R12g. The whole sign-offs of R12h and R12i ran the bench before these changes.
 
 Not done or not checked
 -----------------------
