@@ -33,8 +33,21 @@ link_design
 set_dont_touch [get_cells -hierarchical *u_gate]
 read_sdc -read_dir /opt/signoff constraints/tiadc_cal.func.sdc
 
+# clock gates inferred on registers with a hold condition, release 1.4 only
+# The enables behind the test-mode reset bypass count as timed only where the reset ports are timed, which the
+# gating constraints add for this synthesis alone.
+set clock_gating [expr {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING)}]
+if {$clock_gating} {
+  read_sdc $::env(CLOCK_GATING_SDC)
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATING_MIN_BITS) -max_bits $::env(CLOCK_GATING_MAX_BITS) \
+    -not_behind_gates -except $::env(CLOCK_GATING_EXCEPT)
+}
+
 synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/synth_cells.rpt
 write_register_record $out_dir/registers.txt
 write_netlist $out_dir/synth.v
+if {$clock_gating} {
+  write_hints $out_dir/hints
+}

@@ -51,6 +51,10 @@ EQUIV_DIR = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/equiv
 EQUIV_CLOCKS = core_clk, lane0_clk, lane1_clk, lane2_clk, lane3_clk, ring_clk
 EQUIV_RESETS = core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0, ring_rst_n: 0
 EQUIV_BUDGET = 420
+
+# with inferred clock gates the job reads the synthesis's hints, which hold its stages, and proves the gates as
+# enables
+EQUIV_HINTS = $(if $(filter 1,$(CLOCK_GATING)),hints,stages)
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -68,7 +72,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 # netlist without the scan outputs, and the stages of the same synthesis as hints
 	perl -0777 -pe 's/(module tiadc_cal\s*\(.*?\);)/(my $$ports = $$1) =~ s{\bscan_out\s*,\s*|,\s*scan_out\b}{}; $$ports/se;' \
 	  -e 's/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(BUILD)/$(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 
 # job
 # golden_x is dont_care because the reference holds x (a read past the end of u_lms.tap_state, and
@@ -88,6 +92,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	  echo "reset: {$(EQUIV_RESETS)}"; \
 	  echo "reset_cycles: 1"; \
 	  echo "hints: ['in/stages']"; \
+	  $(if $(filter 1,$(CLOCK_GATING)),echo "clock_gates: as_enables";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
