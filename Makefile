@@ -22,10 +22,13 @@ endif
 
 include tools/tools.mk
 
-# the 640 MS/s grade's own settings, in a build folder of its own (make grade640)
+# the 640 MS/s grade's own settings, in a build folder of its own (make grade640), and release 1.4's (make grade640lp)
 GRADE ?= 533
 ifeq ($(GRADE),640)
 include flow/grade640.mk
+endif
+ifeq ($(GRADE),640lp)
+include flow/grade640_lp.mk
 endif
 
 CHECK_STAGE ?= 8_detail
@@ -36,7 +39,7 @@ export THREADS PLATFORM_DIR $(SETTINGS)
 
 PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-align
 .PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one grade640-gds clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
-  grade640-rtl classes-533 release13-gds
+  grade640-rtl classes-533 release13-gds grade640lp grade640lp-gds
 
 # both grades to their filled GDS: release 1.0, release 1.1, release 1.3 and the 640 MS/s grade
 all: gds release13-gds grade640-gds
@@ -61,6 +64,16 @@ grade640:
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) place $(GRADE_REPORTS) early
 
 grade640-rtl: $(GRADE_RTL)
+
+# release 1.4, the grade with inferred clock gates, through detailed placement with its endpoint classes and the
+# early sign-off, and to its filled GDS
+GRADE_LP_BUILD ?= $(BUILD)/640lp
+
+grade640lp: grade640-rtl
+	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) place $(GRADE_LP_BUILD)/8_detail.classes.rpt early
+
+grade640lp-gds: grade640-rtl
+	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) gds $(GRADE_LP_BUILD)/9_cts.classes.rpt
 
 # the grade's layout to its filled GDS, with its class report after the clock tree
 grade640-gds:
@@ -166,7 +179,7 @@ $(GRADE_RTL): $(GRADE_RTL_DIR)/patched
 
 # synthesis
 $(BUILD)/synth.stamp: $(RTL) FORCE
-	$(call stamp,$(RTL) tools/synth.tcl flow/libraries.tcl $(FUNC_SDC))
+	$(call stamp,$(RTL) tools/synth.tcl flow/libraries.tcl $(FUNC_SDC) $(SYNTH_SDC))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	printf '%s\n' $(RTL) > $(BUILD)/rtl.f

@@ -25,4 +25,22 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# inferred clock gates open in shift
+# Synthesis ties the test enable of a gate that it infers low, so that gate gets scan_en here, as the wrappers'
+# gates have it from the RTL.
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set test_enable [$inst findITerm SCE]
+  set tied 0
+  foreach iterm [[$test_enable getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+  }
+  if {!$tied} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "clock gates opened by scan_en: $opened"
+
 write_db $build/5_scan.odb

@@ -1,0 +1,28 @@
+# release 1.4: the 640 MS/s grade again, with clock gates inferred by synthesis, in the grade's outline, pins,
+# memories, grid and scan architecture
+include flow/grade640.mk
+
+# synthesis
+# Registers with a hold condition get the kit's scan gate, 8 to 64 bits behind each. Not gated: the lane clock
+# domains (the FIFO entries already have a wrapper gate each, the write counts load in every lane cycle), every
+# synchronizer and reset stage, and the passing bus, which has no hold condition. Registers behind a wrapper gate
+# get none either.
+CLOCK_GATING = 1
+CLOCK_GATING_SDC = constraints/tiadc_cal.gating.sdc
+CLOCK_GATING_MIN_BITS = 8
+CLOCK_GATING_MAX_BITS = 64
+CLOCK_GATING_EXCEPT = g_lane* *_sync.* *reset.stage* *u_core_alive.* u_bus.*
+SYNTH_SDC += $(CLOCK_GATING_SDC)
+
+SETTINGS += CLOCK_GATING CLOCK_GATING_SDC CLOCK_GATING_MIN_BITS CLOCK_GATING_MAX_BITS CLOCK_GATING_EXCEPT
+EARLY_CONFIG = signoff/tiadc_cal_640_lp.toml
+
+# the final layout is the release's own lane trim of the routed one, with fill
+FINAL_GDS = $(BUILD)/tiadc_cal_640_lp.gds
+TRIM_CONFIG = signoff/tiadc_cal_640_lp.toml
+TRIM_ROUND1_EDITS = eco/grade640_lp_trim_round1.edits
+SIGNOFF_CONFIG = signoff/tiadc_cal_640_lp.toml
+SIGNOFF_OUT = build/signoff/tiadc_cal_640_lp
+
+# the utilization band holds for this netlist, so a miss fails the check
+FLOORPLAN_LISTED =
