@@ -37,12 +37,12 @@ EARLY_CONFIG ?= signoff/tiadc_cal.toml
 
 export THREADS PLATFORM_DIR $(SETTINGS)
 
-PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-align
+PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-layout-lp ci-align
 .PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one grade640-gds clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
   grade640-rtl classes-533 release13-gds grade640lp grade640lp-gds
 
-# both grades to their filled GDS: release 1.0, release 1.1, release 1.3 and the 640 MS/s grade
-all: gds release13-gds grade640-gds
+# every release to its filled GDS: 1.0 and 1.1, 1.3, the 640 MS/s grade as release 1.2 and as release 1.4
+all: gds release13-gds grade640-gds grade640lp-gds
 
 synth: $(BUILD)/synth.v
 
@@ -90,14 +90,17 @@ release13-gds: gds grade640-rtl
 SIGNOFF_CONFIG ?= signoff/tiadc_cal_eco.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 
-# Releases 1.0 and 1.1 rebuilt with their own checks, then the whole sign-off of release 1.3, the delivered
-# block, with the aligner testbench on its final netlist and on release 1.1's, and of the grade, one at a time.
+# Every release rebuilt, releases 1.0 and 1.1 with their own checks, then the whole sign-off of the two current
+# ones, one at a time: release 1.3, the delivered block, with the aligner testbench on its final netlist and on
+# release 1.1's, and release 1.4, the grade, with the same testbench on its final netlist at the grade's period.
+# Release 1.2's record stands for it, so its layout is rebuilt but not signed off again.
 signoff:
 	$(MAKE) gds checks
-	$(MAKE) release13-gds
+	$(MAKE) release13-gds grade640-gds grade640lp-gds
 	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) signoff-one equiv
 	$(MAKE) align-gate align-gate-release-1.1
-	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) signoff-one SIGNOFF_FLAGS=
+	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) signoff-one equiv SIGNOFF_FLAGS=
+	$(MAKE) align-gate ALIGN_NETLIST=$(GRADE_LP_BUILD)/14_trim.v ALIGN_GATE_PERIOD=6.25 BUILD=$(GRADE_LP_BUILD)
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
 # that run, and the lane report on the same; SIGNOFF_FLAGS=--record writes the run's figures for the record check
@@ -109,13 +112,14 @@ signoff-one: gds
 	$(MAKE) lane-report PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) fill-effect
 
-# what every landing must pass: the sign-off's source checks of both grades and of release 1.3, the aligner's sweep
-# on the patched RTL and its listed miss on release 1.1's, and for each grade the flow through placement with its gates,
-# equivalence of the placed netlist with the RTL and the early sign-off on the placed design
-# The four groups write to no common folder, so they run side by side.
+# what every landing must pass: the sign-off's source checks of both grades and of releases 1.3 and 1.4, the
+# aligner's sweep on the patched RTL and its listed miss on release 1.1's, and for each grade and release 1.4 the flow
+# through placement with its gates, equivalence of the placed netlist with the RTL and the early sign-off on the
+# placed design
+# The five groups write to no common folder, so they run side by side.
 ci:
 	$(MAKE) grade640-rtl
-	$(MAKE) -j 4 ci-source-533 ci-source-640 ci-layout ci-align
+	$(MAKE) -j 5 ci-source-533 ci-source-640 ci-layout ci-layout-lp ci-align
 
 ci-source-533:
 	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -132,8 +136,12 @@ ci-layout:
 	$(MAKE) reset-xcheck
 	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) ci-flow equiv early
 
+ci-layout-lp:
+	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) ci-flow equiv early
+
 ci-align:
 	$(MAKE) align align-release-1.1
+	signoff run signoff/tiadc_cal_640_lp.toml --only lock,design,bench -j $(THREADS)
 
 # own checks
 checks: reset-xcheck scan-sim $(FLOORPLAN_CHECKED)
@@ -141,7 +149,7 @@ checks: reset-xcheck scan-sim $(FLOORPLAN_CHECKED)
 reset-xcheck: $(BUILD)/synth.v $(BUILD)/$(CHECK_STAGE).v
 	scripts/reset_xcheck.py --work $(BUILD)/reset_xcheck_rtl $(RESET_XCHECK_RTL)
 	scripts/reset_xcheck.py --netlist $(BUILD)/synth.v --work $(BUILD)/reset_xcheck_synth
-	scripts/reset_xcheck.py --netlist $(BUILD)/$(CHECK_STAGE).v --work $(BUILD)/reset_xcheck_placed
+	scripts/reset_xcheck.py --netlist $(BUILD)/$(CHECK_STAGE).v --work $(BUILD)/reset_xcheck_$(CHECK_STAGE)
 
 SCAN_RECORD ?= $(BUILD)/scan_chains.txt
 

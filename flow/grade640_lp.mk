@@ -26,3 +26,7 @@ SIGNOFF_OUT = build/signoff/tiadc_cal_640_lp
 
 # the utilization band holds for this netlist, so a miss fails the check
 FLOORPLAN_LISTED =
+
+# The reset X check and the scan shift simulation run on the final netlist, whose gate latches must be known after
+# reset and open in shift behind the clock trees and hold buffers.
+CHECK_STAGE = 14_trim

@@ -54,7 +54,7 @@ def read_netlist(path):
         if assign:
             aliases[clean(assign.group(1))] = clean(assign.group(2))
             continue
-        instance = re.match(r"(\w+)\s+(\\\S+\s|\w+)\s*\((.*)\)$", statement, re.S)
+        instance = re.match(r"(\w+)\s+(\\\S+\s|[\w$]+)\s*\((.*)\)$", statement, re.S)
         if instance and instance.group(1) not in ("module", "input", "output", "wire", "inout", "reg"):
             instances[clean(instance.group(2))] = (instance.group(1), connections(instance.group(3)))
     return instances, aliases
