@@ -38,11 +38,13 @@ $(eval $(call backend_step,10_groute,$(BUILD)/9_cts.odb,flow/route.tcl,ROUTE_STE
 $(eval $(call backend_step,11_route,$(BUILD)/10_groute.odb,flow/route.tcl,ROUTE_STEP=detail))
 $(eval $(call backend_step,12_fill,$(BUILD)/11_route.odb,flow/fill.tcl))
 $(eval $(call backend_step,13_eco,$(BUILD)/12_fill.odb,flow/eco.tcl))
+$(eval $(call backend_step,13_size,$(BUILD)/13_eco.odb,flow/size_down.tcl))
 
 $(BUILD)/9_cts.def $(BUILD)/9_cts.v: $(BUILD)/9_cts.odb
 $(BUILD)/11_route.def $(BUILD)/11_route.v $(BUILD)/11_route.spef: $(BUILD)/11_route.odb
 $(BUILD)/12_fill.def $(BUILD)/12_fill.v: $(BUILD)/12_fill.odb
 $(BUILD)/13_eco.def $(BUILD)/13_eco.v $(BUILD)/13_eco.spef: $(BUILD)/13_eco.odb
+$(BUILD)/13_size.def $(BUILD)/13_size.v $(BUILD)/13_size.spef: $(BUILD)/13_size.odb
 
 # A DEF, netlist or SPEF has no recipe of its own, so make keeps its old time after the step runs
 # again. Rules that read them therefore depend on the database too.

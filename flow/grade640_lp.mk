@@ -17,6 +17,11 @@ SYNTH_SDC += $(CLOCK_GATING_SDC)
 SETTINGS += CLOCK_GATING CLOCK_GATING_SDC CLOCK_GATING_MIN_BITS CLOCK_GATING_MAX_BITS CLOCK_GATING_EXCEPT
 EARLY_CONFIG = signoff/tiadc_cal_640_lp.toml
 
+# cells sized down on the routed layout before the lane trim and the fill, where every corner keeps this much setup
+SIZE_SETUP_MARGIN = 0.15
+TRIM_START = 13_size
+SETTINGS += SIZE_SETUP_MARGIN
+
 # the final layout is the release's own lane trim of the routed one, with fill
 FINAL_GDS = $(BUILD)/tiadc_cal_640_lp.gds
 TRIM_CONFIG = signoff/tiadc_cal_640_lp.toml

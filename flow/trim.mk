@@ -6,6 +6,7 @@ TRIM_COMMON := $(LAYOUT_COMMON) flow/trim.tcl flow/place_changed.tcl
 TRIM_SPEF_slow := slow_1p08V_125C.spef
 TRIM_SPEF_fast := fast_1p32V_m40C.spef
 TRIM_FINAL := 14_trim
+TRIM_START ?= 13_eco
 
 # each option is judged on the worse of the kit's library release and the sign-off's
 TRIM_LIBRARIES := kit signoff
@@ -20,11 +21,11 @@ endif
 # rounds
 # Round 1 applies the committed edits, and each later round the choice made on the sign-off's parasitics of the
 # round before. The third round's layout is the delivered one.
-$(BUILD)/14_trim1.stamp: $(BUILD)/13_eco.odb FORCE
-	$(call stamp,$(TRIM_COMMON) $(TRIM_ROUND1_EDITS) $(BUILD)/13_eco.odb)
+$(BUILD)/14_trim1.stamp: $(BUILD)/$(TRIM_START).odb FORCE
+	$(call stamp,$(TRIM_COMMON) $(TRIM_ROUND1_EDITS) $(BUILD)/$(TRIM_START).odb)
 
 $(BUILD)/14_trim1.odb: $(BUILD)/14_trim1.stamp
-	$(call run_layout,flow/trim.tcl,$(BUILD)/14_trim1.log,TRIM_FROM=13_eco.odb TRIM_STAGE=14_trim1 TRIM_EDITS=$(TRIM_ROUND1_EDITS))
+	$(call run_layout,flow/trim.tcl,$(BUILD)/14_trim1.log,TRIM_FROM=$(TRIM_START).odb TRIM_STAGE=14_trim1 TRIM_EDITS=$(TRIM_ROUND1_EDITS))
 
 # the sign-off's parasitics and slack of a round, and the size options at each corner
 define trim_measure
