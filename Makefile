@@ -39,7 +39,7 @@ export THREADS PLATFORM_DIR $(SETTINGS)
 
 PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-layout-lp ci-align
 .PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one grade640-gds clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
-  grade640-rtl classes-533 release13-gds grade640lp grade640lp-gds
+  grade640-rtl classes-533 release13-gds grade640lp grade640lp-gds gate-checks power-breakdown gate-duty
 
 # every release to its filled GDS: 1.0 and 1.1, 1.3, the 640 MS/s grade as release 1.2 and as release 1.4
 all: gds release13-gds grade640-gds grade640lp-gds
@@ -111,6 +111,7 @@ signoff-one: gds
 	$(MAKE) views-check PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) lane-report PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) fill-effect
+	$(if $(SIGNOFF_EXTRA),$(MAKE) $(SIGNOFF_EXTRA) PARASITICS_DIR=$(SIGNOFF_OUT))
 
 # what every landing must pass: the sign-off's source checks of both grades and of releases 1.3 and 1.4, the
 # aligner's sweep on the patched RTL and its listed miss on release 1.1's, and for each grade and release 1.4 the flow
@@ -297,3 +298,24 @@ lane-report: $(BUILD)/$(FINAL).def $(PARASITICS_RUN)
 	    scripts/lane_report.tcl > $(BUILD)/lane_report_$$libraries.log 2>&1 || failed=1; \
 	  sed -n '/^libraries:/p;/^lane /,$$p' $(BUILD)/lane_report_$$libraries.log; \
 	done; exit $$failed
+
+# clock-gating checks of every gate, inferred and wrapper, on the final layout and the sign-off's parasitics, one mode
+# and corner a session
+GATE_CHECK_SCENES := func_slow func_fast shift_slow shift_fast
+
+gate-checks: $(BUILD)/$(FINAL).odb $(PARASITICS_RUN)
+	$(foreach scene,$(GATE_CHECK_SCENES),$(call run_layout,scripts/gate_checks.tcl,$(BUILD)/gate_checks_$(scene).log,\
+	  MODE=$(call scene_mode,$(scene)) CORNER=$(call scene_corner,$(scene)) TRIM_DB=$(BUILD)/$(FINAL).odb \
+	  TRIM_SPEF=$(PARASITICS_DIR)/parasitics/$(SIGNOFF_CORNER_$(call scene_corner,$(scene))).spef);)
+	@grep -h -E '^(inferred|wrapper|PASS)' $(foreach scene,$(GATE_CHECK_SCENES),$(BUILD)/gate_checks_$(scene).log)
+
+# power of the final layout by unit, clock and cause from the sign-off's per-instance power, and the enable duty of
+# every clock gate on the workload at the grade's period, on the synthesized netlist
+power-breakdown: $(BUILD)/$(FINAL).v $(BUILD)/synth.v
+	scripts/power_breakdown.py $(PARASITICS_DIR)/power --final $(BUILD)/$(FINAL).v --synth $(BUILD)/synth.v \
+	  > $(BUILD)/power_breakdown.rpt.new
+	mv $(BUILD)/power_breakdown.rpt.new $(BUILD)/power_breakdown.rpt
+
+gate-duty: $(BUILD)/synth.v
+	scripts/gate_duty.py $(BUILD)/synth.v --period $(PERIOD_NS) --work $(BUILD)/gate_duty > $(BUILD)/gate_duty.rpt.new
+	mv $(BUILD)/gate_duty.rpt.new $(BUILD)/gate_duty.rpt

@@ -32,6 +32,10 @@ SIGNOFF_OUT = build/signoff/tiadc_cal_640_lp
 # the utilization band holds for this netlist, so a miss fails the check
 FLOORPLAN_LISTED =
 
+# after the whole sign-off: the clock-gating checks of every gate, the power by unit, clock and cause, and the
+# gates' enable duty on the workload
+SIGNOFF_EXTRA = gate-checks power-breakdown gate-duty
+
 # The reset X check and the scan shift simulation run on the final netlist, whose gate latches must be known after
 # reset and open in shift behind the clock trees and hold buffers.
 CHECK_STAGE = 14_trim
