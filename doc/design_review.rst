@@ -6,8 +6,8 @@ review and cases 1 to 6 from a second one. M1 to M3 were found by the reference 
 design as built, S1 to S7 are the mutants that survived the testbench before the checks added for them, H1 to H6
 come from reading the hand-off of release 1.0 against what chip integration takes, G1 to G3 from the review of the
 640 MS/s grade's plan and G4 to G6 from its closure, D1 from comparing this table with its earlier versions, A1 to A8
-from a review of the interface's alignment rules and the aligner before the grade's fix, and E1 to E5 from the
-functional ECO of release 1.3. Each row names the
+from a review of the interface's alignment rules and the aligner before the grade's fix, E1 to E5 from the
+functional ECO of release 1.3, and P1 to P4 from the review of release 1.4's plan. Each row names the
 test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
 taps and at 7.5 ns unless the row gives the period. Layout figures name the run that gave them.
@@ -662,3 +662,40 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - Run R12: the sign-off's DRC with the density rules passes on the redrawn fill; ``make fill-effect`` gives func
        setup +0.188 ns at slow and hold +0.109 ns at fast with the fill as grounded metal, and no lane figure moves
        by more than 1 ps
+   * - P1
+     - The floorplan check reads the detailed placement, before the clock trees, the hold repair and the sizing, so
+       of release 1.4's measures only the gating can move the utilization row. 0.542 to 0.540 needs about
+       4,300 um2 less at placement, and a group of 8 gated registers saves about 114 um2.
+     - serious
+     - The net area of the gating is derived from release 1.2's netlist before layout: the gates replace
+       24,324 um2 of hold multiplexers and add 5,706 um2, 18,648 um2 less.
+     - Floorplan check on the first gated placement, runs R13a and R13b: 0.533, inside the band, with no listed
+       row; ``floorplan-640-utilization`` narrowed to release 1.2
+   * - P2
+     - The sign-off times the layout without its fill. Sizing a path at +0.30 ns down to a few picoseconds passes
+       it, and the fill's cost (0.049 ns in release 1.2, 0.14 ns in release 1.1) then leaves the fill bound negative.
+     - serious
+     - The sizing step gives only slack above 0.15 ns at every corner to power, and the fill bound and the lane
+       report are measured again after it.
+     - Run R13b: 784 cells resized (716 down), 0.19 mW saved; the fill bound reads func setup +0.102 ns at slow
+       (-0.112 ns from the fill) and hold +0.105 ns at fast, and no lane figure moves by more than 1 ps
+   * - P3
+     - A gate's clock pin leads its registers' by the tree under it: one buffer level for 9 to 64 bits (about
+       0.6 ns at slow), two for more. A 408-bit coefficient group on one enable, whose enable cone is as deep as the
+       correlator and LMS data cone, misses its clock-gating check by about 0.75 ns.
+     - minor
+     - Enable sets of 8 to 64 bits; synthesis splits each set to at most 8 registers a gate, the kit's fanout
+       limit, so the tree under a gate is a single buffer.
+     - Run R13b, ``make gate-checks`` on the sign-off's parasitics: inferred gates setup +0.532 ns at slow, hold
+       +0.245 ns at fast, in both modes, none left out or split for its check; the same script fails at a margin of
+       1.0 ns
+   * - P4
+     - Every lane FIFO entry already has its own wrapper gate, and the write counts and synchronizers load in every
+       lane cycle, so the plan's lane FIFO clause has nothing to gate, and an inferred gate there would drive or sit
+       behind a wrapper gate.
+     - minor
+     - No register of a lane clock domain gets an inferred gate (``CLOCK_GATING_EXCEPT``), and no register behind a
+       wrapper gate either. The 416 FIFO entries count as gated already.
+     - Gate list of run R13: 185 inferred gates, all on core_clk registers of ``u_lms``, ``u_equalizer``,
+       ``u_correct``, ``u_ring``, ``u_dither`` and ``u_capture``; ``scripts/gate_duty.py`` fails if a gate sits
+       behind another

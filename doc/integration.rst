@@ -603,15 +603,16 @@ hold registers as they are, as in functional mode.
 The 640 MS/s grade
 ------------------
 
-Release 1.2 is the block for a 640 MS/s converter. Its pins, outline, supply, scan and register map are release
-1.1's, and the chip top connects it the same way. These items differ:
+Release 1.4 is the block for a 640 MS/s converter. It replaces release 1.2, which it equals in pins, outline, supply,
+scan, register map and function, so the chip top connects it the same way; its clock gates save 8.9 mW on the
+workload. These items differ from release 1.1:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - 640 MS/s grade
+     - 640 MS/s grade (release 1.4)
    * - ``core_clk``, ``lane0_clk`` to ``lane3_clk``
      - 6.25 ns; ``ring_clk`` and the test clock as in release 1.1
    * - ``bus_in``, ``bus_out``
@@ -623,19 +624,51 @@ Release 1.2 is the block for a 640 MS/s converter. Its pins, outline, supply, sc
        capture a word takes 4 to 5 cycles to edge 1 in every lane phase, and lanes two or more cycles apart never
        start. A search that fails on a backlog can add up to a frame to the 84 cycles before ``sample_valid``.
    * - core_clk inside the block
-     - 1.643 ns insertion and 0.419 ns skew at the slow corner, memory clock pins included (run R11, sign-off's
-       parasitics and libraries); each memory's clock pin arrives up to 0.36 ns before its registers'
+     - 1.602 ns insertion and 0.430 ns skew at the slow corner, memory clock pins included (run R13b, sign-off's
+       parasitics and libraries); 230 clock gates, 185 of them inferred by synthesis, each opened by ``scan_en``
    * - Lane capture
-     - every lane inside 0.6 to 1.2 ns at both corners on both library releases (fast 0.618 ns, slow 1.180 ns at the
+     - every lane inside 0.6 to 1.2 ns at both corners on both library releases (fast 0.607 ns, slow 1.186 ns at the
        ends, kit's release)
    * - Static IR drop
      - 0.118% (1.41 mV) on the workload at 6.25 ns, fed over all TopMetal1 pins
    * - Power
-     - 82.0 mW on the workload, 15.7 mW of it in the memories
+     - 73.0 mW on the workload, 15.7 mW of it in the memories
    * - Views
-     - ``build/640/views``, written and checked as release 1.1's; the typical corner's constraints read 38 ps less
+     - ``build/640lp/views``, written and checked as release 1.1's; the typical corner's constraints read 67 ps less
        setup than the sign-off on the sample stream's output budget (listed as ``views-sdc-func-typ``), which errs
        on the safe side
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is built again from the same patched RTL in the same floorplan, with 185 clock gates that synthesis
+infers on registers which hold their value, and cells sized down on the routed layout where setup keeps 0.15 ns. What
+is seen at the ports does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change from release 1.2 (run R13b)
+   * - Netlist
+     - a new implementation: 32,228 cells after synthesis against 34,868, 39,144 placed against 41,989, the same
+       5,393 registers under the same names in 8 chains, 19 lock-up latches against 20
+   * - GDS, SPEF
+     - a new layout in the same outline, with the fill drawn by the same script
+   * - LEF
+     - the same outline, pins, pin shapes, directions and obstructions; the antenna figures of 174 pins differ, from
+       the routing inside
+   * - Liberty
+     - the arcs of the new layout, each within 2.7 ps of the block timed under the delivered constraints
+   * - Constraints
+     - the same source constraints; the delivered views follow the sign-off's figures of R13b
+   * - Timing
+     - func setup at slow +0.215 ns inside the block against +0.222 ns, hold at fast +0.103 ns against +0.099 ns
+   * - Power
+     - 73.0 mW on the workload against 82.0 mW
+   * - Scan
+     - the inferred gates are opened by ``scan_en`` as the wrappers' gates are, so shift is unchanged
 
 Changes from release 1.1
 ------------------------
@@ -728,7 +761,9 @@ Hand-off views
 --------------
 
 ``make release13-gds`` and then ``make RELEASE=1.3 BUILD=build/eco_align views`` write the views of the delivered
-layout, release 1.3, into ``build/eco_align/views``, and ``make views`` those of release 1.1 into ``build/views``. ``make views-check`` checks each of them against the layout that it came from. Constraints,
+layout, release 1.3, into ``build/eco_align/views``, and ``make views`` those of release 1.1 into ``build/views``.
+``make grade640lp-gds`` and then ``make GRADE=640lp BUILD=build/640lp views`` write those of the 640 MS/s grade,
+release 1.4, into ``build/640lp/views``. ``make views-check`` checks each of them against the layout that it came from. Constraints,
 parasitics and timing models come in one file for each corner: ``slow`` is 1.08 V and 125 C with the maximum RC,
 ``typ`` is 1.20 V and 25 C with the nominal RC, and ``fast`` is 1.32 V and -40 C with the minimum RC. Every timing
 view is written from the sign-off's own extraction of the final layout and with the cell and memory libraries that the

@@ -1159,7 +1159,8 @@ architecture. Its RTL is release 1.1's with one patch, ``eco/aligner_start.patch
 rule of the interface document (design review, W12 and A1 to A4). ``make grade640-rtl`` applies it to a copy in
 ``build/640/rtl``, which the grade's design file ``design_640.json`` names, and ``rtl/`` stays release 1.1's. The
 sign-off configuration is ``signoff/tiadc_cal_640.toml`` (name ``tiadc_cal_640``). ``make grade640-gds`` builds the
-grade in ``build/640`` to its filled GDS, and ``make signoff`` signs it off after the 533 MS/s grade. Both grades read
+grade in ``build/640`` to its filled GDS as release 1.2, whose record (R11) stands; release 1.4 (below) is the same
+grade with inferred clock gates, and ``make signoff`` signs it off after the 533 MS/s block. Both grades read
 the same constraint files, in which the period, the passing bus's budget and the crossing bound are variables that
 each configuration's ``func`` mode and each grade's build set.
 
@@ -1270,7 +1271,7 @@ an endpoint class of its placement or routing:
      - none beyond the flow's repair after the clock tree
      - the 26 x 14 multiplier meets 6.25 ns after repair
 
-The figures of the grade's runs are in the README's table for release 1.2. The testbench runs at either period with
+The figures of the grade's runs are in the README's table for release 1.4, and release 1.2's in its record, R11. The testbench runs at either period with
 every check in the same units as this document and the interface document.
 
 Release 1.3
@@ -1298,6 +1299,137 @@ only they are resized. Their nets are routed in a session in which every other w
 0.5 um from the lane nets on those nets' layers, so no kept cell or wire moves and the capture branches keep their
 delays. An ECO that changes metal only would need spare cells, which release 1.1 does not have, and its GDS carries
 Activ and poly fill, so the change is made on all layers and the fill is drawn again by the same script.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 640 MS/s grade implemented again from the same patched RTL copy, in release 1.2's outline with
+the same pins, memories, macro places, power grid and 8 scan chains, with clock gates inferred by synthesis on the
+registers that hold their value. The sign-off configuration is ``signoff/tiadc_cal_640_lp.toml`` (name
+``tiadc_cal_640_lp``), whose locked limits are the grade's with a goal of at most 73.7 mW on the workload, 10% below
+release 1.2. ``make grade640lp-gds`` builds it in ``build/640lp`` (``flow/grade640_lp.mk``). The RTL does not change,
+so every port, register and cycle of the interface document holds as in release 1.2.
+
+Clock gating
+~~~~~~~~~~~~
+
+In release 1.2 every register outside the wrappers' gates is clocked in every cycle, and a register that holds its
+value does so through a multiplexer on its data pin. Synthesis now turns the enable of such a register into a clock
+gate where at least 8 register bits share it. The gate is the kit's ``sg13g2_slgcp_1``, as in the wrapper, and each
+gate holds at most 8 registers, the fanout limit of the kit's clock nets, so that the clock tree step puts a single
+buffer under it and its clock pin leads the registers' by the delay of the gate and that buffer. The 185 inferred
+gates hold 1,319 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Unit
+     - Gates
+     - Registers
+     - Registers held
+   * - ``u_lms``
+     - 125
+     - 905
+     - tap, gain and offset states, energies, margins, the error and product holds, the broadcast word
+   * - ``u_equalizer``
+     - 34
+     - 252
+     - active and shadow taps
+   * - ``u_correct``
+     - 16
+     - 96
+     - shadow offsets and gains
+   * - ``u_ring``
+     - 6
+     - 48
+     - read data, alignment and update counts
+   * - ``u_dither``
+     - 2
+     - 9
+     - count of replica words written
+   * - ``u_capture``
+     - 2
+     - 9
+     - word count of a block
+
+These registers get no inferred gate: every register of the lane clock domains (the FIFO entries already have a
+wrapper gate each, and the write counts load in every lane cycle while streaming), every synchronizer and reset
+stage, the passing bus stages, which have no hold condition, and every register behind a wrapper's gate, so that no
+gate ever drives another. Synthesis also leaves 263 register bits whose enable is shared by fewer than 8 bits, and 61
+whose enable arrives too late for a gate, on their multiplexers. No inferred gate is open in more than 70% of the
+workload's cycles (the highest is 0.655, the capture word count), so none is left out for its duty.
+
+Every register's clear passes the test-mode reset bypass, and synthesis infers a gate only where that clear is timed.
+The synthesis of release 1.4 therefore reads ``constraints/tiadc_cal.gating.sdc`` after the functional constraints,
+which times the reset ports and ``test_mode`` as inputs of their own clocks in place of the crossing bound. Layout and
+sign-off read the functional and shift constraints as they are.
+
+Synthesis ties an inferred gate's test enable low. The scan replacement after the floorplan connects it to
+``scan_en``, as the wrappers' gates have it from the RTL, so ``scan_en`` opens every gate and every register shifts in
+the shift mode. The clock tree step places every gate at the centroid of its registers, as it does the wrappers'
+gates, and the bus column's blockage keeps them out of it. The enable is timed to the gate's clock pin, which leads
+the registers' by the gate's delay, and the clock-gating checks are the setup and hold of that pin in both modes at
+both corners (``make gate-checks``).
+
+Gating changes when a register loads, never what it loads. The equivalence checker proves the synthesized and the
+placed netlists equal to the patched RTL with the gates taken as enables, with the synthesis's hints, and the
+testbench, the reset X check, the scan shift simulation and the aligner testbench run on the final netlist.
+
+Power
+~~~~~
+
+The sign-off measures power on the workload run of the testbench at 6.25 ns, on the final netlist with its
+extracted parasitics at the typical corner, with every pin annotated from that run (clock pins and the gated clock
+nets included). Release 1.2 spends 81.96 mW and release 1.4 73.03 mW (run R13b):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group (mW)
+     - Release 1.2
+     - Release 1.4
+     - Change
+   * - Clock trees and clock gates
+     - 14.69
+     - 13.44
+     - -1.25
+   * - Registers and latches
+     - 38.00
+     - 30.56
+     - -7.44
+   * - Logic
+     - 13.53
+     - 13.29
+     - -0.24
+   * - Memories
+     - 15.74
+     - 15.74
+     - 0
+   * - Total
+     - 81.96
+     - 73.03
+     - -8.93
+
+The saving follows from the registers that the gates keep shut. A register clocked in every cycle costs 5.9 uW on
+average in release 1.2, nearly all of it on its clock pin, and a core_clk leaf buffer 1.8 uW per register that it
+drives. The 1,319 gated registers are shut in all but 10 of their bits on average over the workload, because they
+change only at an update, a commit or a register access. Against this, each of the 185 gates costs about 2.5 uW
+while shut. The derivation before layout gave 7.7 mW from the registers and 2.0 mW from the leaf buffers, less 0.5 mW
+for the gates, and the layout gave 8.7 mW. Sizing cells down on the routed layout, where every corner keeps 0.15 ns of
+setup, gave another 0.19 mW. By unit the gates take ``u_lms`` from 9.66 to 3.33 mW, ``u_equalizer`` from 13.83 to
+12.16 mW and ``u_correct`` from 2.74 to 2.08 mW.
+
+The memories and the correlator are left as they are. The capture banks and the sums memory are already clocked only
+when accessed, and the replica memory is written and read in every cycle, so holding their enables low between
+accesses would save nothing. Isolating the operands of the correlator's first-pass sums, which are used in a third of
+the cycles, would save at most 0.9 mW, and needs an RTL change. Hold buffers, scan order and the buffering of the
+timing-driven placement were weighed too, and none of them promised 0.3 mW (run R13).
+
+The gated netlist also places at a utilization of 0.533 in the frozen outline, inside the floorplan band of 0.50 to
+0.54, against release 1.2's 0.542: the hold multiplexers that the gates replace are 24,324 um2 of logic, and the gates
+take 5,706 um2.
 
 Test
 ----

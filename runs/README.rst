@@ -325,9 +325,47 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - not run
      - not run
      - not run
+   * - R13a
+     - b875939
+     - release 1.4, the grade with inferred clock gates, at 8 threads without the sizing step; whole sign-off: 28
+       passed, FAIL electrical (slew at the replica memory's write enables, 0.710 against 0.595 ns) and record;
+       73.22 mW
+     - 3
+     - 32,228
+     - 39,134
+     - +0.216 / 0 (sign-off)
+     - +0.098
+     - 9 edges over adjusted capacity, all with free tracks
+     - 0 (sign-off DRC with density), LVS clean
+     - 2,153,417
+   * - R13a2
+     - b875939
+     - R13a's flow keeping none of the timing-driven placement's rough-pass buffers: 37,546 cells at the legal
+       placement against 37,542, not taken
+     - 3
+     - 32,228
+     - 37,546
+     - +0.127 / 0 (placed)
+     - not repaired
+     - not routed
+     - not routed
+     - 2,153,417
+   * - R13b
+     - d1071c7, signed off at 0d81e4c
+     - release 1.4 at the make default of 4 threads, with the sizing step; whole sign-off with its own checks,
+       views, lane reports, fill bound and clock-gating checks: SIGNOFF PASS, 29 passed, 73.03 mW
+     - 3
+     - 32,228
+     - 39,144
+     - +0.215 / 0 (sign-off)
+     - +0.103
+     - 9 edges over adjusted capacity, all with free tracks
+     - 0 (sign-off DRC with density), LVS clean
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst`` and ``r12-release-1-3.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst`` and ``r13-release-1-4.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working
 tree named. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, those of release 1.1 (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's, and those of the
-640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502, and those of release 1.3
-(``tiadc_cal_eco_align``), recorded by R12's release run.
+640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502, those of release 1.3
+(``tiadc_cal_eco_align``), recorded by R12's release run, and those of release 1.4 (``tiadc_cal_640_lp``), recorded by
+R13b and committed in 6c1237a.
