@@ -3,7 +3,8 @@
 include flow/grade640.mk
 
 # synthesis
-# Registers with a hold condition get the kit's scan gate, 8 to 64 bits behind each. Not gated: the lane clock
+# Registers with a hold condition get the kit's scan gate where 8 to 64 bits share an enable, and synthesis splits a
+# set to at most 8 registers a gate, the fanout limit of the kit's clock nets. Not gated: the lane clock
 # domains (the FIFO entries already have a wrapper gate each, the write counts load in every lane cycle), every
 # synchronizer and reset stage, and the passing bus, which has no hold condition. Registers behind a wrapper gate
 # get none either.

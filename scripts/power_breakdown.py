@@ -94,7 +94,7 @@ def nets_of(value):
     return nets
 
 
-# Names such as clockgate$_5 carry a dollar sign without an escape, which the scan chain reader skips.
+# Unlike the scan chain reader, this one fails on a statement that it cannot parse.
 def read_netlist(path):
     text = Path(path).read_text()
     text = re.sub(r"//[^\n]*", "", text)
