@@ -43,4 +43,46 @@ if {$failed} {
   puts "FAIL a clock-gating check under $margin ns in $mode at $corner"
   exit 1
 }
+
+# places: out of the bus column, and each inferred gate's distance from the centroid of its registers, through the
+# buffers under it
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bus_left [[odb::dbDoubleProperty_find $block bus_left] getValue]
+set bus_right [[odb::dbDoubleProperty_find $block bus_right] getValue]
+set distances {}
+foreach gate $gates {
+  set inst [$block findInst [get_full_name $gate]]
+  set box [$inst getBBox]
+  if {[$box xMin] / double($dbu) < $bus_right && [$box xMax] / double($dbu) > $bus_left} {
+    puts "FAIL [$inst getName] lies in the bus column"
+    exit 1
+  }
+  if {![string match clockgate* [$inst getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } else {
+        lassign [$load getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  lappend distances [expr {hypot($x - $sum_x / $count, $y - $sum_y / $count) / $dbu}]
+}
+set distances [lsort -real $distances]
+puts [format "inferred gates from the centroid of their registers: median %.1f um, largest %.1f um; none in the bus column" \
+  [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
 puts "PASS"
