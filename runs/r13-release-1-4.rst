@@ -543,7 +543,10 @@ The clock-gating checks (``make gate-checks``, on the same parasitics, one mode 
 inferred gates have setup +0.532 ns and hold +0.686 ns at slow and setup +3.887 ns and hold +0.245 ns at fast in the
 functional mode, and the same hold in the shift mode; the 45 wrapper gates +1.953 and +0.884 ns at slow, +0.335 ns of
 hold at fast. No enable path needed a gate to be left out or split. The script failed as it must with a margin of
-1.0 ns on R13a's layout (``FAIL a clock-gating check under 1.0 ns in func at slow``).
+1.0 ns on R13a's layout (``FAIL a clock-gating check under 1.0 ns in func at slow``). It also finds every gate out of
+the bus column and each inferred gate 5.6 um from the centroid of its registers at the median and 19.4 um at most,
+on the final layout after the clock tree step placed them and the legalization moved them; with one gate moved into
+the column it failed on that gate.
 
 Lane capture on the sign-off's parasitics (insertion in ns at fast and slow, skew at slow in ps), with the kit's
 libraries and with the sign-off's. The lane trim's measured round 2 sized lane 0's leaves down (16/8/8), since it sat
