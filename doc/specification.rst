@@ -1271,8 +1271,8 @@ an endpoint class of its placement or routing:
      - none beyond the flow's repair after the clock tree
      - the 26 x 14 multiplier meets 6.25 ns after repair
 
-The figures of the grade's runs are in the README's table for release 1.4, and release 1.2's in its record, R11. The testbench runs at either period with
-every check in the same units as this document and the interface document.
+The figures of the grade's runs are in the README's table for release 1.4, and release 1.2's in its record, R11.
+The testbench runs at either period with every check in the same units as this document and the interface document.
 
 Release 1.3
 -----------
@@ -1369,7 +1369,7 @@ Synthesis ties an inferred gate's test enable low. The scan replacement after th
 ``scan_en``, as the wrappers' gates have it from the RTL, so ``scan_en`` opens every gate and every register shifts in
 the shift mode. The clock tree step places every gate at the centroid of its registers, as it does the wrappers'
 gates, and the bus column's blockage keeps them out of it. The enable is timed to the gate's clock pin, which leads
-the registers' by the gate's delay, and the clock-gating checks are the setup and hold of that pin in both modes at
+the registers' by the delay of the gate and its buffer, and the clock-gating checks are the setup and hold of that pin in both modes at
 both corners (``make gate-checks``).
 
 Gating changes when a register loads, never what it loads. The equivalence checker proves the synthesized and the
@@ -1424,8 +1424,8 @@ setup, gave another 0.19 mW. By unit the gates take ``u_lms`` from 9.66 to 3.33 
 The memories and the correlator are left as they are. The capture banks and the sums memory are already clocked only
 when accessed, and the replica memory is written and read in every cycle, so holding their enables low between
 accesses would save nothing. Isolating the operands of the correlator's first-pass sums, which are used in a third of
-the cycles, would save at most 0.9 mW, and needs an RTL change. Hold buffers, scan order and the buffering of the
-timing-driven placement were weighed too, and none of them promised 0.3 mW (run R13).
+the cycles, would save at most 0.9 mW, and needs an RTL change. Fewer hold buffers and another scan order promised under
+0.3 mW each, and keeping none of the buffers of the timing-driven placement's rough passes saved no cell (run R13).
 
 The gated netlist also places at a utilization of 0.533 in the frozen outline, inside the floorplan band of 0.50 to
 0.54, against release 1.2's 0.542: the hold multiplexers that the gates replace are 24,324 um2 of logic, and the gates

@@ -12,9 +12,10 @@ The delivered block is release 1.3: release 1.1's final layout (release 1.0 with
 and the kit's fill) with the aligner's start fixed by a functional ECO. A second grade serves a 640 MS/s converter:
 the core and lane clocks run at 6.25 ns, and the same outline, floorplan, memories, pins, grid and scan architecture
 are implemented again under their own sign-off configuration, first as release 1.2 and now as release 1.4, whose
-synthesis infers clock gates on the registers that hold their value and saves 8.9 mW on the workload. Both carry the same aligner patch
-(`eco/aligner_start.patch`), which make applies to a copy of the RTL in `build/640/rtl`; `rtl/` stays release 1.1's.
-RTL freeze is declared in the specification. Open items stand in `signoff/pending` and in the design review.
+synthesis infers clock gates on the registers that hold their value and saves 8.9 mW on the workload. The delivered
+block and the grade carry the same aligner patch (`eco/aligner_start.patch`), which make applies to a copy of the RTL
+in `build/640/rtl`; `rtl/` stays release 1.1's. RTL freeze is declared in the specification. Open items stand in
+`signoff/pending` and in the design review.
 
 ![Routed layout of release 1.3, run R12: the four capture memories in the corners, the sums memory east of the bus column, the replica memory in the north-west, the bus column down the middle, lane pins on the west edge and the sample stream on the east](runs/img/r12_routed.png)
 
