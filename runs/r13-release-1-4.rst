@@ -26,14 +26,14 @@ Runs
        setup +0.127 ns at placement with no failing endpoint. Whole sign-off: 28 passed, FAIL electrical and record
        (below), 73.22 mW.
    * - R13a2
-     - b875939
+     - b875939, with a trial option not committed
      - A trial at placement that keeps none of the buffers of the timing-driven placement's rough passes: 3,592
        setup repair buffers at the legal placement against 4,293, but 37,546 cells against 37,542, since the repair
        on the legal placement put the rest back. Not taken.
    * - R13b
      - d1071c7
      - The release's flow at the make default of 4 threads, with the sizing step. The layout up to the last repair
-       equals R13a's in every timing figure. Power 73.271 mW before the sizing step and 73.078 mW after it, each by
+       gives R13a's figures in every timing report of the flow. Power 73.271 mW before the sizing step and 73.078 mW after it, each by
        the sign-off's power check alone on that stage's layout. Whole sign-off below.
 
 Where the power goes in release 1.2
