@@ -173,10 +173,12 @@ endef
 FORCE:
 
 # the grade's RTL copy, made again whenever release 1.1's RTL or a patch changes
+# The CI groups that run side by side all read the copy and check this stamp at once, so each check writes a file
+# of its own, and an unchanged stamp keeps its date.
 $(GRADE_RTL_DIR).stamp: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RTL_SOURCES) $(GRADE_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(RTL_SOURCES) $(GRADE_PATCHES) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(GRADE_RTL_DIR)/patched: $(GRADE_RTL_DIR).stamp
 	rm -rf $(@D) && mkdir -p $(@D)
