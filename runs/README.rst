@@ -362,6 +362,19 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 9 edges over adjusted capacity, all with free tracks
      - 0 (sign-off DRC with density), LVS clean
      - 2,153,417
+   * - R13c
+     - 0d81e4c (6c1237a, 3df77ae from release 1.4's sign-off on)
+     - release run from a clean clone, ``make signoff``: releases 1.0 to 1.4 rebuilt byte for byte as recorded, GDS
+       equal; SIGNOFF PASS for release 1.3 (32 passed) and release 1.4 (30 passed, every figure equal to R13b's),
+       with their own checks, views, lane reports and fill bounds; ``--release`` of release 1.4: SIGNOFF PASS, 30 passed
+     - 3
+     - 32,228
+     - 39,144
+     - +0.215 / 0 (sign-off)
+     - +0.103
+     - 9 edges over adjusted capacity, all with free tracks
+     - 0 (sign-off DRC with density), LVS clean
+     - 2,153,417
 
 Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst`` and ``r13-release-1-4.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working

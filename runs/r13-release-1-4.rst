@@ -604,6 +604,39 @@ check (0.533, 19 lock-up latches), and the aligner testbench on the final netlis
 output delay with a reference pin as in release 1.2). Against release 1.2's views the LEF has the same outline, pins,
 pin shapes, directions and obstructions; the antenna figures of 174 pins differ, from the routing inside.
 
+Release run (R13c)
+------------------
+
+A clean clone of 0d81e4c with an empty build folder and an empty home ran ``make signoff`` at the make default of 4
+threads. Before release 1.4's sign-off started, the clone took 6c1237a, which adds R13b's figures to
+``runs/signoff.csv`` for the record check, and 3df77ae, whose clock-gating check also places the gates; nothing that
+builds a layout changed between them.
+
+- Every release was rebuilt byte for byte as recorded: release 1.1's ``synth.v``, ``13_eco.def``, ``14_trim.def`` and
+  ``14_trim.v`` equal those of R12i's clone (equal to R09's), release 1.3's ``synth.v``, ``15_align.def`` and
+  ``15_align.v`` those of R12i (equal to R12's), release 1.2's ``synth.v``, ``8_detail.def``, ``14_trim.def`` and
+  ``14_trim.v`` those of R12h (equal to R11's), and release 1.4's ``synth.v``, ``8_detail.def``, ``13_size.def``,
+  ``14_trim.def`` and ``14_trim.v`` R13b's. The filled GDS of each of the four is equal to the earlier one in
+  ``strmcmp``, which does tell release 1.2's from release 1.4's.
+- ``SIGNOFF PASS tiadc_cal_eco_align: 32 passed``, with its own checks, views, lane reports, fill bound, equivalence
+  and the aligner testbench on its final netlist (passes) and on release 1.1's (fails, listed).
+- ``SIGNOFF PASS tiadc_cal_640_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the record check
+  among the passes, with every figure of the report equal to R13b's, followed by the own checks, views, lane reports,
+  fill bound, clock-gating checks, power breakdown, gate duty and the aligner testbench on the final netlist at
+  6.25 ns.
+- ``signoff run signoff/tiadc_cal_640_lp.toml --release`` on the same build (35 min)::
+
+     PASS  mutants      2 of 2 items passed, 2115 s
+     PASS  record       19 of 19 items passed, 0 s
+     SIGNOFF PASS tiadc_cal_640_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The figures were recorded once, by R13b (6c1237a); the release run's record check compared all 19 of them and
+  its figures are equal, so ``--record`` would write the same file and was not run again.
+- CI (``.ci/run``, a clean clone with an empty home) failed once at 2392732: release 1.4's placement group and the
+  aligner group checked the grade's RTL stamp at once and one removed the other's temporary file (``mv: cannot stat
+  build/640/rtl.stamp.new``). The stamp is now checked race-free (facc3f1), and CI passed at facc3f1 in 14 min 21 s
+  with the release run's ``--release`` beside it.
+
 What failed or went unchecked
 -----------------------------
 

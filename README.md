@@ -23,7 +23,7 @@ in `build/640/rtl`; `rtl/` stays release 1.1's. RTL freeze is declared in the sp
 
 | Release | Commit | Run | Verdict | Known faults |
 |---|---|---|---|---|
-| 1.4, 640 MS/s grade, clock-gated | 6c1237a | R13b, R13c | SIGNOFF PASS, 29 checks (R13b) | none |
+| 1.4, 640 MS/s grade, clock-gated | 6c1237a (layout of d1071c7) | R13b, R13c | SIGNOFF PASS, 29 checks (R13b); rebuilt from a clean clone, SIGNOFF PASS and `--release` PASS, 30 checks, every figure equal (R13c) | none |
 | 1.3, 533 MS/s, delivered | 8d690b7 (layout of f7dbb05) | R12, R12i | `--release`: SIGNOFF PASS, 32 checks (R12); rebuilt byte for byte, SIGNOFF PASS and `--release` PASS again at 3126d6a (R12i) | none |
 | 1.2, 640 MS/s grade | 84c4502 | R11, R12h | SIGNOFF PASS, and `--release` PASS (R11); rebuilt and SIGNOFF PASS again at ca33422 (R12h) | none |
 | 1.1, 533 MS/s | 2fd70f3 | R09, R12i | SIGNOFF PASS, and `--release` PASS (R09); rebuilt and SIGNOFF PASS again at daafd9d (R12i) | the aligner starts a cycle late in some lane phases (fixed in 1.3) |
@@ -62,7 +62,8 @@ Figures are from run R12, the release run from a clean clone: the whole sign-off
 ## Targets and results of release 1.4, the 640 MS/s grade
 
 Figures are from run R13b, the whole sign-off of `tiadc_cal_640_lp` on release 1.4's final layout (flow of commit
-d1071c7, signed off at 0d81e4c), at 6.25 ns. Release 1.2's figures are in its record, R11.
+d1071c7, signed off at 0d81e4c), at 6.25 ns. The release run R13c rebuilt it from a clean clone with every figure
+equal, and `signoff run --release` gave SIGNOFF PASS. Release 1.2's figures are in its record, R11.
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -120,7 +121,7 @@ mutants checks of both grades, the lock and design checks of release 1.1's confi
 bench checks of release 1.3's; the aligner testbench on the patched RTL, its listed miss on release 1.1's, and the
 lock, design and bench checks of release 1.4's configuration; the flow through placement of both grades with its
 gates, equivalence and the early sign-off; and the same for release 1.4, with its inferred clock gates. The test
-took 15 min 22 s on a clean clone of 177a5b1 with a sign-off running beside it.
+took 14 min 21 s on a clean clone of facc3f1 with an empty home and a sign-off running beside it.
 
 `make` builds releases 1.0 and 1.1 (`build/`), release 1.3 (`build/eco_align`), the grade as release 1.2
 (`build/640`) and as release 1.4 (`build/640lp`) to their filled GDS. `make signoff` rebuilds all of it, runs release
