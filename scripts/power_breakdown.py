@@ -94,29 +94,6 @@ def nets_of(value):
     return nets
 
 
-# Unlike the scan chain reader, this one fails on a statement that it cannot parse.
-def read_netlist(path):
-    text = Path(path).read_text()
-    text = re.sub(r"//[^\n]*", "", text)
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    instances = {}
-    aliases = {}
-    for statement in scan_chains.split_statements(text):
-        statement = re.sub(r"^\s*endmodule\b", "", statement).strip()
-        if not statement or re.match(r"(module|input|output|inout|wire|reg|supply[01]|tri)\b", statement):
-            continue
-        assign = re.match(r"assign\s+(\\\S+\s|[\w$\[\]\.]+)\s*=\s*(\\\S+\s|[^;]+)$", statement + " ", re.S)
-        if assign:
-            aliases[scan_chains.clean(assign.group(1))] = scan_chains.clean(assign.group(2))
-            continue
-        instance = re.match(r"([\w$]+)\s+(\\\S+\s|[\w$]+)\s*\((.*)\)$", statement, re.S)
-        if not instance:
-            simulation.fail(f"unparsed statement in {path}: {statement[:80]}")
-        pins = scan_chains.connections(instance.group(3))
-        instances[scan_chains.clean(instance.group(2))] = (instance.group(1), pins)
-    return instances, aliases
-
-
 def unit_of(name):
     head = name.split(".", 1)[0]
     return head if head in UNITS else None
@@ -129,7 +106,7 @@ class Design:
             simulation.fail(f"missing netlist {path}")
         self.path = path
         self.cells = cells
-        self.instances, aliases = read_netlist(path)
+        self.instances, aliases = scan_chains.read_netlist(path)
         if not self.instances:
             simulation.fail(f"no instances read from {path}")
 

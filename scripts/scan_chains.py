@@ -42,6 +42,7 @@ def read_cells():
 
 
 # netlist
+# Every statement is either read or fails the check, so that no cell of the netlist goes unseen.
 def read_netlist(path):
     text = Path(path).read_text()
     text = re.sub(r"//[^\n]*", "", text)
@@ -49,14 +50,17 @@ def read_netlist(path):
     instances = {}
     aliases = {}
     for statement in split_statements(text):
-        statement = statement.strip()
-        assign = re.match(r"assign\s+(\\\S+\s|[\w\[\]\.]+)\s*=\s*(\\\S+\s|[^;]+)$", statement + " ", re.S)
+        statement = re.sub(r"^\s*endmodule\b", "", statement).strip()
+        if not statement or re.match(r"(module|input|output|inout|wire|reg|supply[01]|tri)\b", statement):
+            continue
+        assign = re.match(r"assign\s+(\\\S+\s|[\w$\[\]\.]+)\s*=\s*(\\\S+\s|[^;]+)$", statement + " ", re.S)
         if assign:
             aliases[clean(assign.group(1))] = clean(assign.group(2))
             continue
-        instance = re.match(r"(\w+)\s+(\\\S+\s|[\w$]+)\s*\((.*)\)$", statement, re.S)
-        if instance and instance.group(1) not in ("module", "input", "output", "wire", "inout", "reg"):
-            instances[clean(instance.group(2))] = (instance.group(1), connections(instance.group(3)))
+        instance = re.match(r"([\w$]+)\s+(\\\S+\s|[\w$]+)\s*\((.*)\)$", statement, re.S)
+        if not instance:
+            simulation.fail(f"unparsed statement in {path}: {statement[:80]}")
+        instances[clean(instance.group(2))] = (instance.group(1), connections(instance.group(3)))
     return instances, aliases
 
 
