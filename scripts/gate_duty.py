@@ -69,23 +69,20 @@ behind = {}
 memories = Counter()
 for gate in gates:
     registers = []
-    pending = [net for pin, net in design.outputs[gate] if pin == "GCLK"]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for load, pin in design.loads.get(net, []):
-            if design.is_macro(load):
-                memories[gate] += 1
-            elif design.is_register(load):
-                if pin in power_breakdown.CLOCK_PINS:
-                    registers.append(load)
-            elif design.is_gate(load):
-                simulation.fail(f"clock gate {load} sits behind {gate}")
-            else:
-                pending.extend(net for _, net in design.outputs[load])
+
+    def follow(load, pin):
+        if design.is_macro(load):
+            memories[gate] += 1
+        elif design.is_register(load):
+            if pin in power_breakdown.CLOCK_PINS:
+                registers.append(load)
+        elif design.is_gate(load):
+            simulation.fail(f"clock gate {load} sits behind {gate}")
+        else:
+            return True
+        return False
+
+    design.walk([net for pin, net in design.outputs[gate] if pin == "GCLK"], follow)
     behind[gate] = registers
 
 recorded = defaultdict(list)

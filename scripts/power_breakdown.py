@@ -170,23 +170,32 @@ class Design:
         for clock in CLOCKS:
             if clock not in self.loads:
                 simulation.fail(f"clock port {clock} drives nothing in {self.path}")
-            pending = [clock]
-            seen = set()
-            while pending:
-                net = pending.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
-                for name, pin in self.loads.get(net, []):
-                    if self.is_sink(name):
-                        if pin in CLOCK_PINS:
-                            self.sink_clocks[name].add(clock)
-                        continue
-                    if self.is_gate(name):
-                        if pin != "CLK":
-                            continue
-                        self.gate_clocks[name].add(clock)
-                    self.clock_cells[name].add(clock)
+
+            def follow(name, pin):
+                if self.is_sink(name):
+                    if pin in CLOCK_PINS:
+                        self.sink_clocks[name].add(clock)
+                    return False
+                if self.is_gate(name):
+                    if pin != "CLK":
+                        return False
+                    self.gate_clocks[name].add(clock)
+                self.clock_cells[name].add(clock)
+                return True
+
+            self.walk([clock], follow)
+
+    # forward from these nets to every load, and on through each load for which follow(load, pin) is true
+    def walk(self, nets, follow):
+        pending = list(nets)
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.loads.get(net, []):
+                if follow(name, pin):
                     pending.extend(net for _, net in self.outputs[name])
 
     def group(self, name):
