@@ -291,10 +291,11 @@ Synthesis, equivalence and placement
 Synthesis infers a gate only where the registers' clear is timed, and every clear passes the test-mode reset bypass.
 With the functional constraints alone it inferred no gate at all. Single units synthesized alone with every input
 timed got their gates, and a small design with the same test-mode reset bypass got none until its reset and
-``test_mode`` inputs were timed and the crossing bound on the reset was taken off. The synthesis of release 1.4 therefore reads ``constraints/tiadc_cal.gating.sdc``, which times
-the reset ports and ``test_mode`` as inputs of their clocks in place of the crossing bound. The equivalence checker
-proves the synthesized netlist (19 s) and the placed, scan-stitched one (27 s) equal to the patched RTL with the gates
-as enables, exit 0 both. The scan replacement connects the 185 tied test enables to ``scan_en``.
+``test_mode`` inputs were timed and the crossing bound on the reset was taken off. The synthesis of release 1.4
+therefore reads ``constraints/tiadc_cal.gating.sdc``, which times the reset ports and ``test_mode`` as inputs of their
+clocks in place of the crossing bound. The equivalence checker proves the synthesized netlist (19 s) and the placed,
+scan-stitched one (27 s) equal to the patched RTL with the gates as enables, exit 0 both. The scan replacement
+connects the 185 tied test enables to ``scan_en``.
 
 At placement every class meets, against release 1.2's correlator and LMS class at -0.407 ns (37 endpoints):
 
