@@ -1369,8 +1369,8 @@ Synthesis ties an inferred gate's test enable low. The scan replacement after th
 ``scan_en``, as the wrappers' gates have it from the RTL, so ``scan_en`` opens every gate and every register shifts in
 the shift mode. The clock tree step places every gate at the centroid of its registers, as it does the wrappers'
 gates, and the bus column's blockage keeps them out of it. The enable is timed to the gate's clock pin, which leads
-the registers' by the delay of the gate and its buffer, and the clock-gating checks are the setup and hold of that pin in both modes at
-both corners (``make gate-checks``).
+the registers' by the delay of the gate and its buffer, and the clock-gating checks are the setup and hold of that pin
+in both modes at both corners (``make gate-checks``).
 
 Gating changes when a register loads, never what it loads. The equivalence checker proves the synthesized and the
 placed netlists equal to the patched RTL with the gates taken as enables, with the synthesis's hints, and the

@@ -33,8 +33,8 @@ Runs
    * - R13b
      - d1071c7
      - The release's flow at the make default of 4 threads, with the sizing step. The layout up to the last repair
-       gives R13a's figures in every timing report of the flow. Power 73.271 mW before the sizing step and 73.078 mW after it, each by
-       the sign-off's power check alone on that stage's layout. Whole sign-off below.
+       gives R13a's figures in every timing report of the flow. Power 73.271 mW before the sizing step and 73.078 mW
+       after it, each by the sign-off's power check alone on that stage's layout. Whole sign-off below.
    * - R13c
      - 0d81e4c, then 6c1237a and 3df77ae
      - The release run from a clean clone (below): every release rebuilt as recorded, SIGNOFF PASS for releases
