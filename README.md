@@ -121,7 +121,7 @@ mutants checks of both grades, the lock and design checks of release 1.1's confi
 bench checks of release 1.3's; the aligner testbench on the patched RTL, its listed miss on release 1.1's, and the
 lock, design and bench checks of release 1.4's configuration; the flow through placement of both grades with its
 gates, equivalence and the early sign-off; and the same for release 1.4, with its inferred clock gates. The test
-took 14 min 21 s on a clean clone of facc3f1 with an empty home and a sign-off running beside it.
+took 10 min 12 s on a clean clone of 49623e2 with an empty home (14 min 21 s at facc3f1 with a sign-off beside it).
 
 `make` builds releases 1.0 and 1.1 (`build/`), release 1.3 (`build/eco_align`), the grade as release 1.2
 (`build/640`) and as release 1.4 (`build/640lp`) to their filled GDS. `make signoff` rebuilds all of it, runs release
