@@ -61,7 +61,7 @@ $(BUILD)/patch.txt: $(BUILD)/changed_registers.txt $(RELEASE_1_1_BUILD)/synth.v 
 
 # the patch on release 1.1's final layout: cells in and out and placed, the changed nets routed alone with every other
 # wire held, their wires spliced into the placed layout, and fill again
-ECO_COMMON = $(LAYOUT_COMMON) flow/eco_align.tcl flow/place_changed.tcl flow/eco_load.tcl flow/eco_route.tcl \
+ECO_COMMON = $(LAYOUT_COMMON) flow/eco_align.tcl flow/held_wires.tcl flow/place_changed.tcl flow/eco_load.tcl flow/eco_route.tcl \
   flow/eco_splice.py flow/eco_finish.tcl flow/supplies.tcl
 
 $(BUILD)/$(ECO_STAGE).stamp: $(BUILD)/patch.txt $(RELEASE_1_1_BUILD)/$(RELEASE_1_1_FINAL).odb FORCE
