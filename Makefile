@@ -20,6 +20,11 @@ ifeq ($(RELEASE),1.3)
 include flow/eco_align.mk
 endif
 
+# release 1.5, release 1.3's final layout with spare cells, in a build folder of its own
+ifeq ($(RELEASE),1.5)
+include flow/spares.mk
+endif
+
 include tools/tools.mk
 
 # the 640 MS/s grade's own settings, in a build folder of its own (make grade640), and release 1.4's (make grade640lp)
@@ -39,10 +44,10 @@ export THREADS PLATFORM_DIR $(SETTINGS)
 
 PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-layout-lp ci-align
 .PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one grade640-gds clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
-  grade640-rtl classes-533 release13-gds grade640lp grade640lp-gds gate-checks power-breakdown gate-duty
+  grade640-rtl classes-533 release13-gds release15-gds grade640lp grade640lp-gds gate-checks power-breakdown gate-duty
 
-# every release to its filled GDS: 1.0 and 1.1, 1.3, the 640 MS/s grade as release 1.2 and as release 1.4
-all: gds release13-gds grade640-gds grade640lp-gds
+# every release to its filled GDS: 1.0 and 1.1, 1.3, 1.5, the 640 MS/s grade as release 1.2 and as release 1.4
+all: gds release13-gds release15-gds grade640-gds grade640lp-gds
 
 synth: $(BUILD)/synth.v
 
@@ -85,20 +90,27 @@ RELEASE13_BUILD ?= $(BUILD)/eco_align
 release13-gds: gds grade640-rtl
 	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) gds
 
-# the configuration signed off by signoff-one: release 1.1 (the lane trim of release 1.0, with fill), release 1.3 or
-# the grade
+# release 1.5 from release 1.3's final layout, to its filled GDS
+RELEASE15_BUILD ?= $(BUILD)/spares
+
+release15-gds: release13-gds
+	$(MAKE) RELEASE=1.5 BUILD=$(RELEASE15_BUILD) gds
+
+# the configuration signed off by signoff-one: release 1.1 (the lane trim of release 1.0, with fill), release 1.3,
+# release 1.5 or the grade
 SIGNOFF_CONFIG ?= signoff/tiadc_cal_eco.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 
 # Every release rebuilt, releases 1.0 and 1.1 with their own checks, then the whole sign-off of the two current
-# ones, one at a time: release 1.3, the delivered block, with the aligner testbench on its final netlist and on
+# ones, one at a time: release 1.5, the delivered block, with the aligner testbench on its final netlist and on
 # release 1.1's, and release 1.4, the grade, with the same testbench on its final netlist at the grade's period.
-# Release 1.2's record stands for it, so its layout is rebuilt but not signed off again.
+# The records of releases 1.2 and 1.3 stand for them, so their layouts are rebuilt but not signed off again.
 signoff:
 	$(MAKE) gds checks
-	$(MAKE) release13-gds grade640-gds grade640lp-gds
-	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) signoff-one equiv
-	$(MAKE) align-gate align-gate-release-1.1
+	$(MAKE) release13-gds release15-gds grade640-gds grade640lp-gds
+	$(MAKE) RELEASE=1.5 BUILD=$(RELEASE15_BUILD) signoff-one equiv
+	$(MAKE) align-gate ALIGN_NETLIST=$(RELEASE15_BUILD)/16_spares.v
+	$(MAKE) align-gate-release-1.1
 	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) signoff-one equiv SIGNOFF_FLAGS=
 	$(MAKE) align-gate ALIGN_NETLIST=$(GRADE_LP_BUILD)/14_trim.v ALIGN_GATE_PERIOD=6.25 BUILD=$(GRADE_LP_BUILD)
 
@@ -113,7 +125,7 @@ signoff-one: gds
 	$(MAKE) fill-effect
 	$(if $(SIGNOFF_EXTRA),$(MAKE) $(SIGNOFF_EXTRA) PARASITICS_DIR=$(SIGNOFF_OUT))
 
-# what every landing must pass: the sign-off's source checks of both grades and of releases 1.3 and 1.4, the
+# what every landing must pass: the sign-off's source checks of both grades and of releases 1.3, 1.4 and 1.5, the
 # aligner's sweep on the patched RTL and its listed miss on release 1.1's, and for each grade and release 1.4 the flow
 # through placement with its gates, equivalence of the placed netlist with the RTL and the early sign-off on the
 # placed design
@@ -143,6 +155,7 @@ ci-layout-lp:
 ci-align:
 	$(MAKE) align align-release-1.1
 	signoff run signoff/tiadc_cal_640_lp.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/tiadc_cal_spares.toml --only lock,design,bench -j $(THREADS)
 
 # own checks
 checks: reset-xcheck scan-sim $(FLOORPLAN_CHECKED)

@@ -1,4 +1,6 @@
-set eco_def placed
+# the session's layout and the file of its routed nets, release 1.3's unless the caller names others
+set eco_def [expr {[info exists ::env(ECO_DEF)] ? $::env(ECO_DEF) : "placed"}]
+set routed_def [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "routed"}]
 source flow/eco_load.tcl
 set block [ord::get_db_block]
 
@@ -82,6 +84,45 @@ dict for {name shapes} $lane_shapes {
 }
 puts "eco: $obstructions keep-out boxes around [dict size $lane_shapes] lane nets"
 
+# one pass of several
+# With ECO_ROUTE_NETS naming a file, only the nets that it lists are routed here, and every other net without a wire
+# waits as an empty special net. With ECO_GUARD_PINS, every signal pin of the cells that it names, but those on the
+# nets routed here, is covered on Metal2 by the shapes of a guard net that only this session holds, so that no new
+# wire passes over it. The router crosses plain obstructions there.
+set waiting {}
+if {[info exists ::env(ECO_ROUTE_NETS)]} {
+  set wanted {}
+  foreach name [split [string trim [read [set file [open $::env(ECO_ROUTE_NETS)]]]] "\n"] { dict set wanted $name 1 }
+  close $file
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $wanted [$net getName]]} continue
+    $net setSpecial
+    lappend waiting $net
+  }
+  puts "eco: [dict size $wanted] nets to route, [llength $waiting] left for a later pass"
+}
+if {[info exists ::env(ECO_GUARD_PINS)]} {
+  set guard [odb::dbNet_create $block eco_pin_guard]
+  $guard setSpecial
+  set guard_wire [odb::dbSWire_create $guard ROUTED]
+  set guarded 0
+  foreach inst [$block getInsts] {
+    if {![string match $::env(ECO_GUARD_PINS) [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {!([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} continue
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        if {[$layer getName] ne "Metal1"} continue
+        odb::dbSBox_create $guard_wire [$tech findLayer Metal2] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr guarded
+    }
+  }
+  lappend held $guard
+  puts "eco: $guarded pins guarded"
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
@@ -93,4 +134,4 @@ detailed_route -output_drc $build/$stage.drc.rpt -bottom_routing_layer $::env(MI
 foreach net $held {
   foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
 }
-write_def $build/$stage.routed.def
+write_def $build/$stage.$routed_def.def

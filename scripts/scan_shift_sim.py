@@ -37,19 +37,29 @@ if sorted(recorded) != list(range(CHAINS)):
 problems = []
 lengths = []
 inversions = []
+chained = set()
 for chain in range(CHAINS):
     flops, inverted, broken = scan_chains.trace(instances, aliases, cells, chain)
     if flops is None:
         problems.append(f"chain {chain} broken in the netlist: {broken}")
         lengths.append(len(recorded[chain]))
     else:
+        chained.update(flops)
         if flops != recorded[chain]:
             problems.append(f"chain {chain}: netlist has {len(flops)} flops, record {len(recorded[chain])}, "
                             f"or another order")
         lengths.append(len(flops))
     inversions.append(int(inverted))
     print(f"chain {chain}: {lengths[-1]} flops" + (", inverting" if inverted else ""))
-scan_flops = sum(1 for cell, pins in instances.values() if cells.get(cell, {}).get("flop") and "SCD" in pins)
+
+# spare flops stay out of the chains, and every other scan flop is in one
+scan_names = [name for name, (cell, pins) in instances.items() if cells.get(cell, {}).get("flop") and "SCD" in pins]
+spares = [name for name in scan_names if name.startswith("spare_")]
+if spares:
+    print(f"{len(spares)} spare scan flops, outside the chains")
+for name in sorted(chained.intersection(spares)):
+    problems.append(f"spare flop {name} is in a chain")
+scan_flops = len(scan_names) - len(spares)
 if scan_flops != sum(len(names) for names in recorded.values()):
     problems.append(f"{scan_flops} scan flops in the netlist, {sum(map(len, recorded.values()))} in the chains")
 
