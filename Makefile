@@ -101,13 +101,18 @@ release15-gds: release13-gds
 SIGNOFF_CONFIG ?= signoff/tiadc_cal_eco.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 
-# Every release rebuilt, releases 1.0 and 1.1 with their own checks, then the whole sign-off of the two current
-# ones, one at a time: release 1.5, the delivered block, with the aligner testbench on its final netlist and on
-# release 1.1's, and release 1.4, the grade, with the same testbench on its final netlist at the grade's period.
+# Every release rebuilt, releases 1.0 and 1.1 with their own checks first and the three layouts that follow from them
+# side by side, each with its own log, then the whole sign-off of the two current ones, one at a time: release 1.5,
+# the delivered block, with the aligner testbench on its final netlist and on release 1.1's, and release 1.4, the
+# grade, with the same testbench on its final netlist at the grade's period.
 # The records of releases 1.2 and 1.3 stand for them, so their layouts are rebuilt but not signed off again.
 signoff:
-	$(MAKE) gds checks
-	$(MAKE) release13-gds release15-gds grade640-gds grade640lp-gds
+	$(MAKE) gds checks grade640-rtl
+	$(MAKE) release15-gds > $(BUILD)/release15-gds.log 2>&1 & spares=$$!; \
+	$(MAKE) grade640-gds > $(BUILD)/grade640-gds.log 2>&1 & grade=$$!; \
+	$(MAKE) grade640lp-gds > $(BUILD)/grade640lp-gds.log 2>&1 & grade_lp=$$!; \
+	failed=0; for job in $$spares $$grade $$grade_lp; do wait $$job || failed=1; done; \
+	tail -3 $(BUILD)/release15-gds.log $(BUILD)/grade640-gds.log $(BUILD)/grade640lp-gds.log; exit $$failed
 	$(MAKE) RELEASE=1.5 BUILD=$(RELEASE15_BUILD) signoff-one equiv
 	$(MAKE) align-gate ALIGN_NETLIST=$(RELEASE15_BUILD)/16_spares.v
 	$(MAKE) align-gate-release-1.1
@@ -116,8 +121,11 @@ signoff:
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
 # that run, and the lane report on the same; SIGNOFF_FLAGS=--record writes the run's figures for the record check
+# The sign-off may run wider than the layout steps, which repeat exactly only at a fixed thread count.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff-one: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) views PARASITICS_DIR=$(SIGNOFF_OUT)
 	$(MAKE) views-check PARASITICS_DIR=$(SIGNOFF_OUT)

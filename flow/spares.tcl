@@ -395,7 +395,7 @@ close $out
 set out [open $build/$stage.clock_nets w]
 puts $out [join [lsort -unique [dict values $clock_leaf]] \n]
 close $out
-puts "spares: [llength $rerouted] nets to route, [llength [lsort -unique [dict values $clock_leaf]]] of them clock leaves"
+puts "spares: [llength $rerouted] nets to route, [llength [lsort -unique [dict values $clock_leaf]]] of them clock nets"
 
 puts "spares: [llength $added] cells added in [llength $clusters] clusters, $fill_removed fill cells taken out"
 
