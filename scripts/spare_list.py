@@ -67,18 +67,26 @@ def main():
         for name, kind, master, drive, x, y, cluster in sorted(spares, key=lambda s: (s[6], s[0])):
             out.write(f'{name},{KINDS[kind]},{master},{drive},{x:.2f},{y:.2f},{cluster}\n')
 
+    # the bus stages are pipeline registers alone, with no logic that a fix would change, so the report gives the
+    # farthest register both with and without them
     lines = []
     for kind, label in KINDS.items():
         places = [(x, y) for _, k, _, _, x, y, _ in spares if k == kind]
-        farthest = None
+        farthest = {}
         for name, x, y in registers:
             distance = min(abs(x - sx) + abs(y - sy) for sx, sy in places)
-            if farthest is None or distance > farthest[0]:
-                farthest = (distance, name)
-        lines.append(f'{label:22s} {len(places):4d} {farthest[0]:10.1f}  {farthest[1]}')
+            for group in ('all', 'logic'):
+                if group == 'logic' and name.startswith('u_bus.'):
+                    continue
+                if group not in farthest or distance > farthest[group][0]:
+                    farthest[group] = (distance, name)
+        lines.append(f'{label:22s} {len(places):4d} {farthest["all"][0]:7.1f}  {farthest["all"][1]:44s}'
+                     f' {farthest["logic"][0]:7.1f}  {farthest["logic"][1]}')
     with open(args.report, 'w') as out:
         out.write(f'{len(spares)} spares, {len(ties)} tie cells, {len(registers)} registers\n')
-        out.write('kind                  count  farthest register, um (Manhattan, cell origins)\n')
+        out.write('farthest register from a spare of each kind, um (Manhattan, cell origins), with and without the bus '
+                  'stages\n')
+        out.write(f'{"kind":22s} count {"all":>7s}  {"register":44s} {"no bus":>7s}  register\n')
         out.write('\n'.join(lines) + '\n')
 
 
