@@ -49,6 +49,13 @@ $(RELEASE_1_1_BUILD)/8_detail.floorplan.checked: FORCE
 # sign-off's equivalence of the final netlist with it stands for the rest
 EQUIV_NETLIST := $(BUILD)/synth.v
 
+# The sign-off and the own checks read the synthesized netlist of this build folder, which must be release 1.3's.
+gds: $(BUILD)/synth.checked
+
+$(BUILD)/synth.checked: $(BUILD)/synth.v $(RELEASE_1_3_BUILD)/synth.v
+	cmp $^
+	touch $@
+
 # the spares on release 1.3's final layout: placed with every other cell locked, the clock nets of the spare flops
 # routed first with every spare pin guarded, then the tie nets, each pass alone with every other wire held and spliced
 # into the layout, and fill again
