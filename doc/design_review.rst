@@ -7,7 +7,8 @@ design as built, S1 to S7 are the mutants that survived the testbench before the
 come from reading the hand-off of release 1.0 against what chip integration takes, G1 to G3 from the review of the
 640 MS/s grade's plan and G4 to G6 from its closure, D1 from comparing this table with its earlier versions, A1 to A8
 from a review of the interface's alignment rules and the aligner before the grade's fix, E1 to E5 from the
-functional ECO of release 1.3, and P1 to P4 from the review of release 1.4's plan. Each row names the
+functional ECO of release 1.3, P1 to P4 from the review of release 1.4's plan, and T1 to T3 from the review of
+release 1.5's spare cells. Each row names the
 test or run that covers it, marked "passes" only where it ran and passed. Unit testbenches ran at the stated
 ``TAPS``. Runs of the top-level testbench (``tb/tiadc_cal_tb.sv``) are named by their ``test`` plusarg and ran at 3
 taps and at 7.5 ns unless the row gives the period. Layout figures name the run that gave them.
@@ -699,3 +700,39 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
      - Gate list of run R13: 185 inferred gates, all on core_clk registers of ``u_lms``, ``u_equalizer``,
        ``u_correct``, ``u_ring``, ``u_dither`` and ``u_capture``; ``scripts/gate_duty.py`` fails if a gate sits
        behind another
+   * - T1
+     - A spare flop with its clock pin tied is a register that no clock reaches, which the sign-off's constrained
+       check reports in both modes at every corner, about 20 of them, so the delivered block could no longer pass.
+       The timer is right about such a design.
+     - serious
+     - Each spare flop's clock goes on the last level of the core_clk tree, on a net that no clock gate drives and
+       that has room under the fanout limit of 8: a leaf, or where no leaf has room, a net that drives leaf buffers
+       alone. The flop sits by the net's driver, its data and scan inputs are tied low and its reset high. The new
+       sinks are excepted in the ``[frozen]`` table with their reason, and core_clk's skew and insertion are measured
+       again.
+     - Run R14d: the sign-off's constrained, clocks and slack checks of ``tiadc_cal_spares`` pass in both modes at
+       every corner; lane report on the sign-off's parasitics: core_clk skew 0.276 ns and insertion 1.602 ns at slow
+       (R12: 0.259 and 1.586 ns), 0.278 and 1.618 ns on the kit's libraries. Run R14b, which hung the flops on the
+       nearest nets that the tree names leaves, high in the tree, failed the lane report at 0.966 ns of skew
+   * - T2
+     - The floorplan check reads release 1.1's placement, which has no spares. The bus column is the emptiest region
+       of the core, so a legalizer finds free sites there first, and a spare there or with a pin under a held
+       Metal2 wire would pass every listed check.
+     - minor
+     - ``scripts/check_spares.tcl`` runs on release 1.5's final layout for every ``spare_*`` instance: the bus
+       column, the memory pin strips and the lane capture bands, and every spare pin against the Metal1 and Metal2
+       shapes of other nets, held and new, special nets included. The spares are placed by a search of free sites
+       that keeps out of those places and away from held wires.
+     - ``make release15-gds``: passes, 980 cells, 2,060 pins, 500 tie nets, 19 clock nets (R14c, R14d). The
+       sign-off's fault ``spare_in_bus_column``, a spare flop moved into the bus column, makes it fail on "overlaps
+       the bus column" (R14d)
+   * - T3
+     - A tie cell that drives about 20 inputs is routed as a tree from pin to pin. A metal-only change that cuts one
+       NAND2 off the tree leaves the spares beyond it floating, and a tie wire over a spare's output pin blocks its use.
+     - minor
+     - Every spare has a tie cell of its own, abutting it, on a net that reaches only that spare's inputs, and no
+       tie wire or new wire lies over another spare's pin. Tie cells of up to 8 loads with a stub for each input were
+       tried first: the router joins a net's pins through each other's vias, so the stubs could not be had.
+     - The pin query and the stub check of ``scripts/check_spares.tcl``: pass on release 1.5 (R14c, R14d); on the
+       layout with shared tie cells they found 101 spares with a pin under tie wire that other spares still needed and
+       6 under another tie net (R14a). ``doc/spares.csv`` lists each spare

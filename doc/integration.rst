@@ -525,7 +525,8 @@ Scan shift
 
 The block has 8 scan chains. Chain k runs from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
 Chain 3 holds 675 flops and the others 674 each, 5,393 in all, the trigger bus stages included. A chain that changes
-clock tree passes a lock-up latch there. Each ``scan_out[k]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0.
+clock tree passes a lock-up latch there. The 20 spare flops of release 1.5 are in no chain: their scan enable and scan
+input are tied low. Each ``scan_out[k]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0.
 
 During shift every clock pin is driven from one test clock of 20 MHz (50 ns), and every input and output has a budget
 of 10 ns against it, counted from the mean clock arrival at the registers. An input may change up to 10 ns after a
@@ -600,6 +601,77 @@ after the six resets.
 A core reset alone therefore also clears the write side of every lane, and a ring reset alone leaves the request and
 hold registers as they are, as in functional mode.
 
+Spare cells
+-----------
+
+Release 1.5 carries spare cells, so that a later fix of a few tens of gates changes only the metal and via layers.
+There are 20 clusters, each of 23 logic spares and one scan flop with reset, 480 spares in all, and every spare has a
+tie cell of its own. The kinds, the count and the places are derived in the specification (Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Kind
+     - Spares
+     - Cells
+   * - Inverter
+     - 80
+     - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+   * - NAND2, NOR2
+     - 80 each
+     - ``sg13g2_nand2_1``, ``sg13g2_nand2_2``, ``sg13g2_nor2_1``, ``sg13g2_nor2_2``
+   * - AOI21, OAI21
+     - 60 each
+     - ``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+   * - AOI22, XNOR2, MUX2
+     - 20 each
+     - ``sg13g2_a22oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
+   * - Buffer
+     - 40
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+   * - Scan flop with reset
+     - 20
+     - ``sg13g2_sdfrbpq_1``
+   * - Tie cells
+     - 500
+     - one ``sg13g2_tielo`` for each spare, and one ``sg13g2_tiehi`` for each flop's reset
+
+``doc/spares.csv`` lists every spare with its kind, cell, drive, place and cluster. ``scripts/spare_list.py`` writes
+it from the final layout, and the sign-off checks that the committed list equals the one just built. A spare is named
+``spare_CC_CELL_N`` (cluster ``CC``), its tie cell ``spare_CC_tielo_K`` on net ``spare_CC_low_K``, and a cluster's
+flop ``spare_CC_flop`` with its tie cells ``spare_CC_tielo_23`` and ``spare_CC_tiehi_0``.
+
+Every spare input is tied, every spare output is open, and no spare pin lies under a Metal1 or Metal2 shape of
+another net, so every pin can be reached from Metal2. Each spare's tie net reaches only that spare's inputs, so a
+change that takes a spare cuts that spare's tie net alone, and leaves the tie cell behind it as a constant that it may
+use. A spare may also keep one input tied: an AOI21 with ``B1`` left low is a NAND2, and a NOR2 with one input left
+low is an inverter. A spare flop's clock pin is on a core_clk net of the last tree level, so it is clocked up to a leaf
+buffer earlier than the registers around it. Its ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B`` high,
+so after the first clock edge it holds 0.
+
+The farthest register from a spare of each logic kind is 372 to 445 um away, the trigger bus stages aside, which are
+510 to 538 um from one. The farthest register from a spare flop is 688 um away (run R14d).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+From release 1.5 on, the base layers are frozen: Activ, GatPoly, the wells and implants, Cont, and the Activ and
+GatPoly fill. A later change may alter Metal1 to Metal5, TopMetal1, Via1 to Via4 and TopVia1, with their fill. TopMetal2
+and TopVia2 stay the chip's. A change is made and checked as follows:
+
+1. Start from release 1.5's final routed layout (``build/spares/16_spares``), every cell locked.
+2. For each spare that the fix takes, remove its tie net, or the part of it that the fix frees, and connect its pins
+   to the fix's nets. No cell is added, removed, moved or resized.
+3. Route only the nets whose pins changed, with every other wire held, as releases 1.3 and 1.5 do
+   (``flow/eco_route.tcl``).
+4. Draw the fill of Metal1 to TopMetal1 again, and keep the Activ and GatPoly fill of release 1.5. The fill script
+   (``flow/fill_gds.py``) redraws every layer today, so this step needs it to take the base fill from release 1.5's
+   GDS.
+5. Sign off with a configuration whose ``[frozen]`` table starts from release 1.5's final DEF and keeps
+   ``base_layers`` (the same cells in the same places, the fill too), ports, pins, pin order and outline, with goals
+   of no cell added, removed, resized or moved, and on the nets routed again.
+
 The 640 MS/s grade
 ------------------
 
@@ -670,6 +742,44 @@ is seen at the ports does not change.
    * - Scan
      - the inferred gates are opened by ``scan_en`` as the wrappers' gates are, so shift is unchanged
 
+Changes from release 1.3
+------------------------
+
+Release 1.5 replaces release 1.3 as the delivered block. It is release 1.3's final layout with the spare cells, and
+changes no function, pin or constraint, so the chip top connects it exactly as release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change from release 1.3 (run R14d)
+   * - Netlist
+     - 980 cells added, the 480 spares and their 500 tie cells, named ``spare_*``; none removed, resized or moved;
+       519 nets routed again: the 500 tie nets and 19 core_clk nets that each gained a spare flop. The 20 spare
+       flops are new core_clk sinks and in no scan chain
+   * - GDS
+     - the spares, their wires, and the fill drawn again by the same script with the same keep-outs
+   * - SPEF
+     - the new nets, the 19 clock nets and their neighbours; every lane figure within 1 ps of release 1.3's
+   * - Liberty
+     - ``dither_code`` and ``bus_out`` arcs within 2.6 ps at their smallest load (one table entry of ``bus_out[102]``
+       at fast, at a large load, by 29 ps); the sample stream's clock-to-output up to 34 ps later at slow, 20 ps at
+       typ and 12 ps at fast (``sample_valid``; 84 ps at one large-load entry of ``sample_data[22]``), because two of
+       the clock nets that took a spare flop (``clknet_7_46__f_core_clk``, ``clknet_7_64__f_core_clk``), routed
+       again, clock the output stage's leaves later; core_clk's longest clock tree path up to 25 ps longer and its
+       shortest up to 16 ps shorter, from the same nets and from the spare flops, which are clocked a leaf buffer
+       early
+   * - LEF, pins, pin order, outline, supply pins
+     - unchanged: the LEF is byte for byte release 1.3's
+   * - Constraints
+     - the same source constraints; the delivered constraint views follow the sign-off's figures of R14d
+   * - Timing
+     - func setup at slow +0.435 ns inside the block, against +0.428 ns, hold at fast +0.093 ns in shift as before;
+       core_clk skew 0.276 ns against 0.259 ns
+   * - Power
+     - 68.90 mW on the workload against 68.74 mW, 0.16 mW of it the spare flops' clocks and the spares' leakage
+
 Changes from release 1.1
 ------------------------
 
@@ -705,8 +815,9 @@ connects release 1.3 exactly as release 1.1.
 Open items
 ----------
 
-The delivered layout is release 1.3: release 1.0 with the lane trim and the fill (run R09) and the aligner's fix as a
-functional ECO (run R12). The items below stay open, each as a row of the design review.
+The delivered layout is release 1.5: release 1.0 with the lane trim and the fill (run R09), the aligner's fix as a
+functional ECO (run R12) and the spare cells (run R14d). The items below stay open, each as a row of the design
+review. The 640 MS/s grade (release 1.4) has no spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -760,8 +871,9 @@ alignment to the next.
 Hand-off views
 --------------
 
-``make release13-gds`` and then ``make RELEASE=1.3 BUILD=build/eco_align views`` write the views of the delivered
-layout, release 1.3, into ``build/eco_align/views``, and ``make views`` those of release 1.1 into ``build/views``.
+``make release15-gds`` and then ``make RELEASE=1.5 BUILD=build/spares views`` write the views of the delivered
+layout, release 1.5, into ``build/spares/views``; ``make RELEASE=1.3 BUILD=build/eco_align views`` writes release
+1.3's into ``build/eco_align/views``, and ``make views`` those of release 1.1 into ``build/views``.
 ``make grade640lp-gds`` and then ``make GRADE=640lp BUILD=build/640lp views`` write those of the 640 MS/s grade,
 release 1.4, into ``build/640lp/views``. ``make views-check`` checks each of them against the layout that it came from. Constraints,
 parasitics and timing models come in one file for each corner: ``slow`` is 1.08 V and 125 C with the maximum RC,

@@ -1431,6 +1431,132 @@ The gated netlist also places at a utilization of 0.533 in the frozen outline, i
 0.54, against release 1.2's 0.542: the hold multiplexers that the gates replace are 24,324 um2 of logic, and the gates
 take 5,706 um2.
 
+Release 1.5
+-----------
+
+Release 1.5 is the delivered 533 MS/s block. It is release 1.3's final layout with spare cells added by a scripted
+ECO, so that a later fix of a few tens of gates changes only the metal and via layers. It changes no function: the RTL,
+the aligner patch and the testbench are release 1.3's, and so are every pin, the outline, the clock trees and every
+start cell's place. The sign-off configuration is ``signoff/tiadc_cal_spares.toml`` (name ``tiadc_cal_spares``), and
+``make release15-gds`` builds the release in ``build/spares`` (``flow/spares.mk``) from release 1.3's final routed
+layout.
+
+Spare set
+~~~~~~~~~
+
+The kinds follow the fixes that the block has needed or may need. Release 1.3's fix came out as 141 cells, most of
+them NAND2, NOR2, OAI21, AOI21 and inverters, with a few XNOR2, AOI22 and AND4, and about a fifth of them at twice the
+smallest drive after the layout's sizing. A metal-only fix has only what the spares offer, so the wider gates of such a
+patch (NAND3, NAND4, NOR3, AOI221, OR2) are built from two-input gates and the AOI and OAI cells. The open review row
+W7 is typical of a small fix: a guarded tap select in ``u_lms``, which takes ``read_index - 8`` only where
+``read_index`` is 8 or more. Its gate list is a NOR2 of ``read_index[5]`` and ``read_index[4]``, an inverter of
+``read_index[3]`` and a NAND2 of the two, which is high where the index is 8 or more, then a NAND2 and an inverter on
+each of the five select bits, 6 NAND2, 1 NOR2 and 6 inverters in all. Since every spare has its own tie net (see
+below), a spare can also keep part of its ties: an AOI21 with ``B1`` left tied low is a NAND2, and a NOR2 with one
+input left tied low is an inverter. W7's fix therefore fits in one cluster.
+
+A cluster holds 24 spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Kind
+     - Cells
+     - Use
+   * - Inverter
+     - 3 ``sg13g2_inv_1``, 1 ``sg13g2_inv_2``
+     - polarity, and with a NAND2 an AND
+   * - NAND2
+     - 3 ``sg13g2_nand2_1``, 1 ``sg13g2_nand2_2``
+     - decodes and enables
+   * - NOR2
+     - 3 ``sg13g2_nor2_1``, 1 ``sg13g2_nor2_2``
+     - decodes and clears
+   * - AOI21
+     - 2 ``sg13g2_a21oi_1``, 1 ``sg13g2_a21oi_2``
+     - hold and load terms of a register
+   * - OAI21
+     - 3 ``sg13g2_o21ai_1``
+     - the same with the other polarity
+   * - AOI22
+     - 1 ``sg13g2_a22oi_1``
+     - a two-way select
+   * - XNOR2
+     - 1 ``sg13g2_xnor2_1``
+     - compares and count bits
+   * - MUX2
+     - 1 ``sg13g2_mux2_1``
+     - a select with its own decode
+   * - Buffer
+     - 1 ``sg13g2_buf_2``, 1 ``sg13g2_buf_8``
+     - a long new wire or a new fanout
+   * - Scan flop with reset
+     - 1 ``sg13g2_sdfrbpq_1``
+     - a new state bit
+   * - Tie cells
+     - 24 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``
+     - one for each spare, two for the flop
+
+Six of the 23 logic spares are at twice the smallest drive or more, the two buffers included. The block has 20
+clusters, 460 logic spares and 20 flops, 3.3 times release 1.3's fix, so that a fix of that size in one region draws
+on the two or three clusters around it. The spares take 5,770 um2 and their tie cells 3,629 um2, 9,399 um2 in all,
+1.36% of the 689,053 um2 of standard cells of release 1.3 (R12). The tie cells take more than a third of that, because
+every spare has its own.
+
+Places
+~~~~~~
+
+A metal-only change takes a register's net to a spare and back. At the slow corner a two-input gate of the smallest
+drive adds 7.5 ps for each fF that it drives, 1.3 ps for each um of signal wire (0.173 fF/um), and the wire's own RC
+(2.07 ohm/um) adds 0.18 ps for each um2 of length squared over two. The control paths where fixes are likely have more
+than 1.3 ns of setup slack at the slow corner on R12's sign-off parasitics (``u_lms`` 1.33 ns, ``u_correlator`` 1.89 ns,
+``u_ring`` 2.24 ns, ``u_output`` 3.99 ns), so a change may spend 1.2 ns on the detour. That is 824 um of wire, 412 um
+each way, which is the farthest point of a tile of 425 by 400 um from its centre. Each half of the core, west and east
+of the bus column, is therefore cut into tiles of at most 425 um (``SPARE_PITCH``), two columns and three rows, and a
+cluster sits at the centre of the cells of each tile that holds at least 200. The aligner and the FIFOs' read side
+have only 0.43 ns, so a fix there must use the spares nearest to it.
+
+The clusters are also denser where the design's changes have fallen and its control logic lies. One more cluster sits
+at the centre of the control registers of each unit in each half that holds at least 8 of them: the aligner with the
+FIFOs' read counts and pointer synchronizers (west), the LMS sequencer and its write and read control (west and east),
+the correlator's pass, tag and read control (east), the ring slave (west and east) and the output stage (west and
+east). The 12 tiles and 8 units give the 20 clusters.
+
+Each spare, with its tie cell abutting it, takes the free sites nearest its cluster's centre, the widest first, where
+none of its pins lies under a held Metal1 or Metal2 wire or via of another net. No spare goes into the bus column, a
+memory's 10 um pin strip or a lane capture band. Every start cell is locked, and the fill under a spare is drawn again.
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+Every spare input is tied low, and every spare output is left open. Each spare has a tie cell of its own abutting it,
+on a net that reaches only that spare's inputs, so that a later change frees one spare by cutting its own tie net and
+leaves every other spare tied. A tie cell shared by several spares could not do that: the router joins the pins of
+one net through each other's vias, and a first layout with shared tie cells of up to 8 loads left 101 spares with a
+pin under tie wire that other spares on the net still needed, and 6 under another tie net of their cluster (run
+R14a). No tie wire and no new wire lies over another spare's pin.
+
+A spare flop's clock pin cannot be tied, because the sign-off reports a register that no clock reaches. Its data,
+scan input and scan enable are tied low and its reset is tied high, and its clock goes on the last level of the
+core_clk tree, on a net that no clock gate drives and that has room under the kit's fanout limit of 8. Of release
+1.3's leaves, the nets that drive registers alone, 416 drive 8 registers each, and only 22 have room, 21 of them in
+the east half. A net that drives leaf buffers alone serves as well, and 79 of those have room. A
+spare flop there is clocked a leaf buffer earlier than the registers around it, about 0.15 ns at the slow corner,
+which core_clk's skew of 0.6 ns can take. Each cluster takes the nearest such net with room, and its flop is placed by
+the net's driver with its two tie cells, which keeps the net's new wire short. The 20 spare flops sit on 19 nets, 2 of
+them leaves, and none is in a scan chain. A first layout hung the flops on the nearest nets that the clock tree names
+leaves, which also drive clock gates and buffers high in the tree: the flops there were clocked up to 0.8 ns early, so
+core_clk's skew rose to 0.966 ns, and the rerouted nets moved the memory clock of the sums memory by 22 ps (run
+R14b).
+
+Only the 19 clock nets and the 500 tie nets are routed, each net as a whole, with every other wire held and new wires
+kept 0.5 um from the lane nets as in release 1.3. The clock nets go first, with every spare pin covered on Metal2 by
+a guard that only that pass holds, since the router crosses plain obstructions; the tie nets follow. No spare is then
+under another net's wire. ``scripts/check_spares.tcl`` checks the final layout: no spare in a keep-out, no pin of a
+spare under a Metal1 or Metal2 shape of another net, every tie net reaching one spare with nothing of it over another
+spare's pin, every output open, every flop clock on a core_clk net reached through buffers alone with at most 8 loads.
+
 Test
 ----
 
