@@ -138,7 +138,7 @@ relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chi
 
 The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.585 ns at the
 slow corner with 0.259 ns of skew (run R09, on the sign-off's parasitics and libraries; 1.586 and 0.259 ns in
-release 1.3, run R12), so the chip balances its own registers on
+release 1.3, run R12; 1.602 and 0.276 ns in release 1.5, run R14d), so the chip balances its own registers on
 ``bus_in``, ``bus_out``, ``dither_code`` and ``sample_data`` against the block pin plus that insertion.
 
 Lane data window
@@ -151,9 +151,9 @@ the end of a capture branch designed for 0.6 to 1.2 ns of insertion from the clo
 pin-to-flop data delays of a lane are held within 0.3 ns of each other. The lane timing report (below) gives these
 figures for every lane and corner.
 
-In run R09, on the sign-off's parasitics, and within 1 ps of it in release 1.3 (run R12), the setup slack to the
-window is 1.410 ns or more and the hold slack
-0.246 ns or more at both corners with either library release, and the data spread is 0.009 ns or less. Every lane's
+In run R09, on the sign-off's parasitics, and within 1 ps of it in releases 1.3 and 1.5 (runs R12 and R14d), the
+setup slack to the window is 1.410 ns or more and the hold slack 0.246 ns or more at both corners with either library
+release, and the data spread is 0.009 ns or less. Every lane's
 capture insertion lies inside 0.6 to 1.2 ns at both corners, 15 ps or more from each end with the kit's libraries,
 after the trim of the capture branches described in the specification.
 
@@ -995,7 +995,7 @@ signoff``. Each corner's capacitance factor is written into the values under ``*
 accept only 1, 10 or 100 there. Resistance is nominal in all three, as in the sign-off's timing. The fill is not in
 them (see Metal density and fill).
 
-The netlist keeps its fill cells (73,843 in release 1.3, run R12), so that it matches the GDS for layout-versus-schematic at the chip. They
+The netlist keeps its fill cells (73,543 in release 1.5, run R14d), so that it matches the GDS for layout-versus-schematic at the chip. They
 have no signal pins and each has a Liberty cell, so timing reads them without effect. Supply connections are not
 written.
 
