@@ -778,7 +778,8 @@ changes no function, pin or constraint, so the chip top connects it exactly as r
      - func setup at slow +0.435 ns inside the block, against +0.428 ns, hold at fast +0.093 ns in shift as before;
        core_clk skew 0.276 ns against 0.259 ns
    * - Power
-     - 68.90 mW on the workload against 68.74 mW, 0.16 mW of it the spare flops' clocks and the spares' leakage
+     - 68.90 mW on the workload against 68.74 mW: 0.114 mW in the 20 spare flops, which are clocked in every cycle,
+       and the rest in the clock nets that took them
 
 Changes from release 1.1
 ------------------------

@@ -1508,11 +1508,12 @@ Places
 ~~~~~~
 
 A metal-only change takes a register's net to a spare and back. At the slow corner a two-input gate of the smallest
-drive adds 7.5 ps for each fF that it drives, 1.3 ps for each um of signal wire (0.173 fF/um), and the wire's own RC
-(2.07 ohm/um) adds 0.18 ps for each um2 of length squared over two. The control paths where fixes are likely have more
-than 1.3 ns of setup slack at the slow corner on R12's sign-off parasitics (``u_lms`` 1.33 ns, ``u_correlator`` 1.89 ns,
-``u_ring`` 2.24 ns, ``u_output`` 3.99 ns), so a change may spend 1.2 ns on the detour. That is 824 um of wire, 412 um
-each way, which is the farthest point of a tile of 425 by 400 um from its centre. Each half of the core, west and east
+drive adds 7.5 ps for each fF that it drives, 1.3 ps for each um of signal wire (0.173 fF/um), and over 824 um the
+wire's own resistance (2.07 ohm/um) adds another 0.12 ns. The control registers where fixes are likely have more than
+1.3 ns of setup slack at the slow corner (``u_lms`` 1.33 ns, ``u_correlator`` 1.89 ns, ``u_ring`` 2.24 ns,
+``u_output`` 3.99 ns, ``scripts/class_slack.tcl`` on the sign-off's parasitics of release 1.3 in run R13c, whose
+layout is R12's), so a change may spend 1.2 ns on the detour. That is 824 um of wire, 412 um each way, which is the
+farthest point of a tile of 425 by 400 um from its centre. Each half of the core, west and east
 of the bus column, is therefore cut into tiles of at most 425 um (``SPARE_PITCH``), two columns and three rows, and a
 cluster sits at the centre of the cells of each tile that holds at least 200. The aligner and the FIFOs' read side
 have only 0.43 ns, so a fix there must use the spares nearest to it.
@@ -1541,12 +1542,12 @@ A spare flop's clock pin cannot be tied, because the sign-off reports a register
 scan input and scan enable are tied low and its reset is tied high, and its clock goes on the last level of the
 core_clk tree, on a net that no clock gate drives and that has room under the kit's fanout limit of 8. Of release
 1.3's leaves, the nets that drive registers alone, 416 drive 8 registers each, and only 22 have room, 21 of them in
-the east half. A net that drives leaf buffers alone serves as well, and 79 of those have room. A
-spare flop there is clocked a leaf buffer earlier than the registers around it, about 0.15 ns at the slow corner,
-which core_clk's skew of 0.6 ns can take. Each cluster takes the nearest such net with room, and its flop is placed by
+the east half. A net that drives leaf buffers alone serves as well, and 79 of those have room. A spare flop there is
+clocked a leaf buffer earlier than the registers around it, 0.13 to 0.18 ns at the slow corner, which core_clk's skew
+of 0.6 ns can take. Each cluster takes the nearest such net with room, and its flop is placed by
 the net's driver with its two tie cells, which keeps the net's new wire short. The 20 spare flops sit on 19 nets, 2 of
 them leaves, and none is in a scan chain. A first layout hung the flops on the nearest nets that the clock tree names
-leaves, which also drive clock gates and buffers high in the tree: the flops there were clocked up to 0.8 ns early, so
+leaves, which also drive clock gates and buffers high in the tree: the flops there were clocked up to 0.7 ns early, so
 core_clk's skew rose to 0.966 ns, and the rerouted nets moved the memory clock of the sums memory by 22 ps (run
 R14b).
 
