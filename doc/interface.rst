@@ -192,11 +192,11 @@ In the start cycle the held frame words are selected, and at the next edge (edge
 ``rx_valid`` high. The first word with ``sample_valid`` high after an alignment is therefore word 0 of a frame. The
 ALIGNS register counts every start. With all four sources streaming, ``sample_valid`` is high again within 84 core
 cycles (one 64-word frame plus 20) after the last lane or core reset is released at its pin, after the realign write
-reaches the core domain, or after an error, and up to one frame later where a search fails on a backlog (below).
-Lanes whose capture edges for the same word lie within one core cycle of each other always pass the start rule, and
-lanes two or more cycles apart never do. Between one and two cycles the outcome depends on where the core edges fall.
-This start rule holds in release 1.3, the delivered 533 MS/s block, and in the 640 MS/s grade. Release 1.1 starts a
-cycle late in some lane phases, a fault that release 1.3 fixes (integration notes, "Known fault of release 1.1").
+reaches the core domain, or after an error, and up to one frame later where a search fails on a backlog (below). Lanes
+whose capture edges for the same word lie within one core cycle of each other always pass the start rule, and lanes
+two or more cycles apart never do. Between one and two cycles the outcome depends on where the core edges fall. This
+start rule holds in releases 1.3 and 1.5, the delivered 533 MS/s block, and in the 640 MS/s grade. Release 1.1 starts
+a cycle late in some lane phases, a fault that release 1.3 fixes (integration notes, "Known fault of release 1.1").
 
 While streaming, every lane word is written and one word of every lane is read in every core cycle whatever the
 levels. A word selected in the cycle before edge *e* is registered at edge *e* with ``rx_valid`` high unless one of

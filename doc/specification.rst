@@ -1277,10 +1277,10 @@ The testbench runs at either period with every check in the same units as this d
 Release 1.3
 -----------
 
-Release 1.3 is the delivered 533 MS/s block with the aligner's start of the interface document. It is release 1.1's
-final layout (the lane trim and fill of release 1.0) with a functional ECO, and not a new implementation, so that
-every lane branch, the clock trees and every pin stay as trimmed and signed off. The patch is the grade's
-(``eco/aligner_start.patch``), on the same RTL copy in ``build/640/rtl``, which the design file
+Release 1.3 is the 533 MS/s block with the aligner's start of the interface document, delivered until release 1.5. It
+is release 1.1's final layout (the lane trim and fill of release 1.0) with a functional ECO, and not a new
+implementation, so that every lane branch, the clock trees and every pin stay as trimmed and signed off. The patch is
+the grade's (``eco/aligner_start.patch``), on the same RTL copy in ``build/640/rtl``, which the design file
 ``design_eco_align.json`` names at 7.5 ns. The sign-off configuration is ``signoff/tiadc_cal_eco_align.toml`` (name
 ``tiadc_cal_eco_align``), and ``make release13-gds`` builds the release in ``build/eco_align``
 (``flow/eco_align.mk``).
