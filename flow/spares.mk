@@ -10,16 +10,15 @@ SPARE_PITCH ?= 425
 SPARE_TILE_CELLS ?= 200
 SPARE_UNIT_REGISTERS ?= 8
 
-# the cells of a cluster, master and count, and its flop, whose clock goes on a core clock leaf
+# the cells of a cluster, master and count, and its flop, whose clock goes on the last level of the core clock tree
 SPARE_CLUSTER ?= sg13g2_inv_1:3 sg13g2_inv_2:1 sg13g2_nand2_1:3 sg13g2_nand2_2:1 sg13g2_nor2_1:3 sg13g2_nor2_2:1 \
   sg13g2_a21oi_1:2 sg13g2_a21oi_2:1 sg13g2_o21ai_1:3 sg13g2_a22oi_1:1 sg13g2_xnor2_1:1 sg13g2_mux2_1:1 \
   sg13g2_buf_2:1 sg13g2_buf_8:1
 SPARE_FLOP ?= sg13g2_sdfrbpq_1
 
-# fill taken out this far around each cluster for legalization, rounds against held wires, and the loads of a tie
-# cell or a clock leaf
+# the half width (um) of the first search for a spare's free place, and the fanout limit of a clock net that takes a
+# spare flop
 SPARE_WINDOW ?= 40
-SPARE_PLACE_ROUNDS ?= 20
 SPARE_MAX_FANOUT ?= 8
 
 # new wires kept off the lane nets as in release 1.3
@@ -27,8 +26,8 @@ ECO_LANE_KEEPOUT ?= 0.5
 ECO_LANE_KEEPOUT_LAYERS ?= Metal2 Metal3 Metal4
 ECO_LANE_KEEPOUT_ADJACENT ?= 0
 
-SETTINGS += SPARE_PITCH SPARE_TILE_CELLS SPARE_UNIT_REGISTERS SPARE_CLUSTER SPARE_FLOP SPARE_WINDOW SPARE_PLACE_ROUNDS \
-  SPARE_MAX_FANOUT ECO_LANE_KEEPOUT ECO_LANE_KEEPOUT_LAYERS ECO_LANE_KEEPOUT_ADJACENT
+SETTINGS += SPARE_PITCH SPARE_TILE_CELLS SPARE_UNIT_REGISTERS SPARE_CLUSTER SPARE_FLOP SPARE_WINDOW SPARE_MAX_FANOUT \
+  ECO_LANE_KEEPOUT ECO_LANE_KEEPOUT_LAYERS ECO_LANE_KEEPOUT_ADJACENT
 
 RTL := $(GRADE_RTL)
 FINAL := $(SPARES_STAGE)
@@ -59,8 +58,8 @@ $(BUILD)/synth.checked: $(BUILD)/synth.v $(RELEASE_1_3_BUILD)/synth.v
 # the spares on release 1.3's final layout: placed with every other cell locked, the clock nets of the spare flops
 # routed first with every spare pin guarded, then the tie nets, each pass alone with every other wire held and spliced
 # into the layout, and fill again
-SPARES_COMMON = $(LAYOUT_COMMON) flow/spares.tcl flow/held_wires.tcl flow/place_changed.tcl flow/eco_load.tcl \
-  flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/supplies.tcl
+SPARES_COMMON = $(LAYOUT_COMMON) flow/spares.tcl flow/held_wires.tcl flow/eco_load.tcl flow/eco_route.tcl \
+  flow/eco_splice.py flow/eco_finish.tcl flow/supplies.tcl
 
 $(BUILD)/$(SPARES_STAGE).stamp: $(RELEASE_1_3_BUILD)/$(RELEASE_1_3_FINAL).odb FORCE
 	$(call stamp,$(SPARES_COMMON) $(RELEASE_1_3_BUILD)/$(RELEASE_1_3_FINAL).odb)
@@ -79,8 +78,7 @@ $(BUILD)/$(SPARES_STAGE).odb: $(BUILD)/$(SPARES_STAGE).stamp
 	grep -vxF -f $(BUILD)/$(SPARES_STAGE).clock_nets $(BUILD)/$(SPARES_STAGE).rerouted > $(BUILD)/$(SPARES_STAGE).tie_nets
 	flow/eco_splice.py $(BUILD)/$(SPARES_STAGE).clocked.def $(BUILD)/$(SPARES_STAGE).routed.def \
 	  $(BUILD)/$(SPARES_STAGE).tie_nets $(BUILD)/$(SPARES_STAGE).spliced.def
-	$(call run_layout,flow/eco_finish.tcl,$(BUILD)/$(SPARES_STAGE).log,ECO_STAGE=$(SPARES_STAGE) \
-	  ECO_OPEN_PINS='spare_*')
+	$(call run_layout,flow/eco_finish.tcl,$(BUILD)/$(SPARES_STAGE).log,ECO_STAGE=$(SPARES_STAGE))
 
 $(BUILD)/$(SPARES_STAGE).def $(BUILD)/$(SPARES_STAGE).v: $(BUILD)/$(SPARES_STAGE).odb
 
