@@ -296,7 +296,7 @@ foreach net [$block getNets] {
 puts "spares: [dict get $levels leaf] core_clk leaves and [dict get $levels above] nets above them under the fanout limit,\
   room for [tcl::mathop::+ {*}[dict values $room]] loads"
 
-# the nearest pairs of cluster and leaf first, each leaf taking flops while it has room
+# the nearest pairs of cluster and clock net first, each net taking flops while it has room
 set pairs {}
 set index 0
 foreach anchor $anchors {
@@ -316,7 +316,7 @@ foreach pair [lsort -real -index 0 $pairs] {
 }
 
 # the clusters, each spare with its tie cell taking the place nearest the anchor that is left, the widest first, and the
-# flop with its two tie cells by its leaf
+# flop with its two tie cells by the driver of its clock net
 set added {}
 set clusters {}
 set number 0
@@ -381,7 +381,7 @@ foreach inst [$block getInsts] {
 # supplies
 global_connect
 
-# the new nets and the clock leaves that gained a sink are routed later, with every other wire held
+# the new nets and the clock nets that gained a sink are routed later, with every other wire held
 set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
