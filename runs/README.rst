@@ -375,10 +375,72 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 9 edges over adjusted capacity, all with free tracks
      - 0 (sign-off DRC with density), LVS clean
      - 2,153,417
+   * - R14a
+     - e73fb96's parent, trial not committed
+     - release 1.5 with tie cells shared by up to 8 spare inputs, to the spare check: 101 spares under tie wire that
+       others still need, 6 under another tie net, so every spare got its own tie cell
+     - 3
+     - 34,066
+     - 42,089
+     - not timed
+     - not timed
+     - not recorded
+     - not checked
+     - 2,153,417
+   * - R14b
+     - trials not committed
+     - own tie cells, spare flops on nets that the tree names leaves, to an early sign-off and the lane report:
+       func hold at slow -16 ps (flops at their nets' sinks), core_clk skew 0.966 ns (flops by the nets' drivers)
+     - 3
+     - 34,066
+     - 42,409
+     - +0.421 / 0 (sign-off)
+     - +0.090
+     - not recorded
+     - not checked
+     - 2,153,417
+   * - R14c
+     - e73fb96
+     - spare flops on the last tree level, clock nets routed first with the spare pins guarded: spare check passes,
+       early sign-off (timing, frozen, layout, equivalence) passes
+     - 3
+     - 34,066
+     - 42,409
+     - +0.435 / 0 (sign-off)
+     - +0.093
+     - 0 after both passes of the ECO route
+     - not checked
+     - 2,153,417
+   * - R14d
+     - e73fb96 (the make of 5a9aa0a)
+     - release 1.5, whole sign-off of the working build with ``--record`` and its own checks, views, lane reports
+       and fill bound: SIGNOFF PASS, 32 passed
+     - 3
+     - 34,066
+     - 42,409
+     - +0.435 / 0 (sign-off)
+     - +0.093
+     - 0 after both passes of the ECO route
+     - 0 (sign-off DRC with density), LVS clean
+     - 2,153,417
+   * - R14e
+     - 2e0199f
+     - release run from a clean clone, ``make signoff``: releases 1.0 to 1.5 rebuilt byte for byte as recorded, GDS
+       equal; SIGNOFF PASS for release 1.5 (32 passed, recorded, every figure equal to R14d's) and release 1.4 (30
+       passed, every figure equal to R13b's), with their own checks, views, lane reports and fill bounds;
+       ``--release`` of release 1.5: SIGNOFF PASS, 33 passed
+     - 3
+     - 34,066
+     - 42,409
+     - +0.435 / 0 (sign-off)
+     - +0.093
+     - 0 after both passes of the ECO route
+     - 0 (sign-off DRC with density), LVS clean
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst`` and ``r13-release-1-4.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst``, ``r13-release-1-4.rst`` and ``r14-release-1-5.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working
 tree named. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, those of release 1.1 (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's, and those of the
 640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502, those of release 1.3
-(``tiadc_cal_eco_align``), recorded by R12's release run, and those of release 1.4 (``tiadc_cal_640_lp``), recorded by
-R13b and committed in 6c1237a.
+(``tiadc_cal_eco_align``), recorded by R12's release run, those of release 1.4 (``tiadc_cal_640_lp``), recorded by
+R13b and committed in 6c1237a, and those of release 1.5 (``tiadc_cal_spares``), recorded by R14e's release run.
