@@ -68,8 +68,8 @@ proc patch_net {reference} {
 }
 
 # the start: every cell's place, to find what moved at the end
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+source flow/place_changed.tcl
+set before [cell_places]
 set touched {}
 
 # new cells
@@ -245,7 +245,6 @@ source flow/held_wires.tcl
 # Fill around the new cells is taken out and drawn again at the end. Every other cell is locked, so that only
 # the new cells move in legalization. A new cell under a held wire gets a blockage over its place and is legalized
 # again, until none is left.
-source flow/place_changed.tcl
 set fill_removed [remove_fill_near $added [expr {int($::env(ECO_WINDOW) * $dbu)}]]
 set locked [lock_others $added]
 proc legalize_new {} {
@@ -317,15 +316,7 @@ foreach inst $added {
 puts "eco: $fill_removed fill cells taken out, largest move of a new cell [format %.1f $displacement] um"
 
 # kept cells must not have moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation] && ![[$inst getMaster] isFiller]} {
-    puts "eco: moved $name"
-    incr moved
-  }
-}
-if {$moved} { error "$moved kept cells moved" }
+check_unmoved $before eco
 
 global_connect
 write_db $build/$stage.placed.odb

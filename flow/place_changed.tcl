@@ -33,3 +33,23 @@ proc lock_others {changed} {
   }
   return $locked
 }
+
+# every cell's place, to find at the end what moved
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [$inst getLocation] }
+  return $places
+}
+
+# fails if a cell of the start but fill has left its place; the log's lines begin with prefix
+proc check_unmoved {before prefix} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation] && ![[$inst getMaster] isFiller]} {
+      puts "$prefix: moved $name"
+      incr moved
+    }
+  }
+  if {$moved} { error "$moved kept cells moved" }
+}

@@ -58,8 +58,8 @@ $(BUILD)/synth.checked: $(BUILD)/synth.v $(RELEASE_1_3_BUILD)/synth.v
 # the spares on release 1.3's final layout: placed with every other cell locked, the clock nets of the spare flops
 # routed first with every spare pin guarded, then the tie nets, each pass alone with every other wire held and spliced
 # into the layout, and fill again
-SPARES_COMMON = $(LAYOUT_COMMON) flow/spares.tcl flow/held_wires.tcl flow/eco_load.tcl flow/eco_route.tcl \
-  flow/eco_splice.py flow/eco_finish.tcl flow/supplies.tcl
+SPARES_COMMON = $(LAYOUT_COMMON) flow/spares.tcl flow/held_wires.tcl flow/place_changed.tcl flow/eco_load.tcl \
+  flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/supplies.tcl
 
 $(BUILD)/$(SPARES_STAGE).stamp: $(RELEASE_1_3_BUILD)/$(RELEASE_1_3_FINAL).odb FORCE
 	$(call stamp,$(SPARES_COMMON) $(RELEASE_1_3_BUILD)/$(RELEASE_1_3_FINAL).odb)

@@ -6,8 +6,8 @@ proc um {value} { expr {double($value) / $::dbu} }
 proc plain {name} { string map {\\ {}} $name }
 
 # the start: every cell's place, to find what moved at the end
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+source flow/place_changed.tcl
+set before [cell_places]
 
 set core [$block getCoreArea]
 
@@ -400,15 +400,7 @@ puts "spares: [llength $rerouted] nets to route, [llength [lsort -unique [dict v
 puts "spares: [llength $added] cells added in [llength $clusters] clusters, $fill_removed fill cells taken out"
 
 # kept cells must not have moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation] && ![[$inst getMaster] isFiller]} {
-    puts "spares: moved $name"
-    incr moved
-  }
-}
-if {$moved} { error "$moved kept cells moved" }
+check_unmoved $before spares
 
 write_db $build/$stage.placed.odb
 write_def $build/$stage.placed.def
