@@ -267,16 +267,7 @@ set blockages {}
 # The lane capture wires run in bands beside the lane pins. New cells stay out of them, so that new wires cross
 # them only to reach kept cells there.
 if {$::env(ECO_LANE_BANDS)} {
-  foreach net [$block getNets] {
-    if {![regexp {^lane\d_capture_wire} [$net getName]] || [$net getWire] eq "NULL"} continue
-    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-      set x0 [expr {min($x0, [$shape xMin])}]; set y0 [expr {min($y0, [$shape yMin])}]
-      set x1 [expr {max($x1, [$shape xMax])}]; set y1 [expr {max($y1, [$shape yMax])}]
-    }
-    lappend blockages [odb::dbBlockage_create $block [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]]
-  }
+  foreach band [lane_bands] { lappend blockages [odb::dbBlockage_create $block {*}$band] }
 }
 legalize_new
 

@@ -53,3 +53,21 @@ proc check_unmoved {before prefix} {
   }
   if {$moved} { error "$moved kept cells moved" }
 }
+
+# the band of each lane's capture wire, the bounding box of its shapes, in database units
+proc lane_bands {} {
+  set bands {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^lane\d_capture_wire} [$net getName]] || [$net getWire] eq "NULL"} continue
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      set x0 [expr {min($x0, [$shape xMin])}]; set y0 [expr {min($y0, [$shape yMin])}]
+      set x1 [expr {max($x1, [$shape xMax])}]; set y1 [expr {max($y1, [$shape yMax])}]
+    }
+    lappend bands [list [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]]
+  }
+  return $bands
+}

@@ -111,18 +111,7 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]]
   }
 }
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
-foreach net [$block getNets] {
-  if {![regexp {^lane\d_capture_wire} [$net getName]] || [$net getWire] eq "NULL"} continue
-  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    set x0 [expr {min($x0, [$shape xMin])}]; set y0 [expr {min($y0, [$shape yMin])}]
-    set x1 [expr {max($x1, [$shape xMax])}]; set y1 [expr {max($y1, [$shape yMax])}]
-  }
-  lappend keepouts [list [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]]
-}
+lappend keepouts {*}[lane_bands]
 
 # rows and their used sites
 # A site is used by any cell but fill, and by a keep-out. Fill under a spare is taken out and drawn again at the end.
