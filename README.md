@@ -136,8 +136,8 @@ mutants checks of both grades, the lock and design checks of release 1.1's confi
 bench checks of release 1.3's; the aligner testbench on the patched RTL, its listed miss on release 1.1's, and the
 lock, design and bench checks of the configurations of releases 1.4 and 1.5; the flow through placement of both
 grades with its gates, equivalence and the early sign-off; and the same for release 1.4, with its inferred clock
-gates. The test took 15 min 1 s on a clean clone of b5c2333 with an empty home, beside a sign-off with 8 jobs
-(10 min 12 s at 49623e2 alone).
+gates. The test took 13 min 49 s on a clean clone of efde5b9 with an empty home (15 min 1 s at b5c2333 beside a
+sign-off with 8 jobs).
 
 `make` builds releases 1.0 and 1.1 (`build/`), release 1.3 (`build/eco_align`), release 1.5 (`build/spares`), the
 grade as release 1.2 (`build/640`) and as release 1.4 (`build/640lp`) to their filled GDS. `make signoff` rebuilds all
