@@ -423,6 +423,18 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 0 after both passes of the ECO route
      - 0 (sign-off DRC with density), LVS clean
      - 2,153,417
+   * - R14e0
+     - 5a9aa0a
+     - first release run from a clean clone, stopped at the sign-off's size and equivalence checks: nothing had made
+       ``build/spares/synth.v``; release 1.5's GDS target now synthesizes it and compares it with release 1.3's
+     - 3
+     - 34,066
+     - 42,409
+     - not timed
+     - not timed
+     - 0 after both passes of the ECO route
+     - not checked
+     - 2,153,417
    * - R14e
      - 2e0199f
      - release run from a clean clone, ``make signoff``: releases 1.0 to 1.5 rebuilt byte for byte as recorded, GDS

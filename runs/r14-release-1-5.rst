@@ -44,10 +44,13 @@ Runs
      - e73fb96 (the make of 5a9aa0a)
      - Whole sign-off of the working build with ``--record``, with its own checks, views, lane reports and fill
        bound (below).
+   * - R14e0
+     - 5a9aa0a
+     - The first release run from a clean clone stopped at the sign-off's size and equivalence checks, since nothing
+       had made ``build/spares/synth.v`` (below).
    * - R14e
      - 2e0199f
-     - The release run from a clean clone (below). A first one at 5a9aa0a stopped at the sign-off's size and
-       equivalence checks (below).
+     - The release run from a clean clone (below).
 
 Spare set
 ---------
