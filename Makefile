@@ -5,33 +5,21 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 RTL := $(RTL_SOURCES)
 
-# the 640 MS/s grade's RTL: a copy of release 1.1's with the grade's patches applied, which its design file names
-GRADE_RTL_DIR := build/640/rtl
-GRADE_PATCHES := eco/aligner_start.patch
-GRADE_RTL := $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_SOURCES))
 FUNC_SDC := constraints/tiadc_cal.func.sdc
 SHIFT_SDC := constraints/tiadc_cal.shift.sdc
 
 include flow/settings.mk
 
-# release 1.3, the aligner's fix as a functional ECO of release 1.1, in a build folder of its own
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.3)
-include flow/eco_align.mk
-endif
-
-# release 1.5, release 1.3's final layout with spare cells, in a build folder of its own
-ifeq ($(RELEASE),1.5)
+# release 1.6: the routed layout of build/ with spare cells, in a build folder of its own
+RELEASE ?=
+ifeq ($(RELEASE),1.6)
 include flow/spares.mk
 endif
 
 include tools/tools.mk
 
-# the 640 MS/s grade's own settings, in a build folder of its own (make grade640), and release 1.4's (make grade640lp)
+# the 640 MS/s grade, release 1.7, in a build folder of its own
 GRADE ?= 533
-ifeq ($(GRADE),640)
-include flow/grade640.mk
-endif
 ifeq ($(GRADE),640lp)
 include flow/grade640_lp.mk
 endif
@@ -43,11 +31,11 @@ EARLY_CONFIG ?= signoff/tiadc_cal.toml
 export THREADS PLATFORM_DIR $(SETTINGS)
 
 PHONY_CI := ci-source-533 ci-source-640 ci-layout ci-layout-lp ci-align
-.PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one grade640-gds clean FORCE checks reset-xcheck scan-sim lane-report grade640 \
-  grade640-rtl classes-533 release13-gds release15-gds grade640lp grade640lp-gds gate-checks power-breakdown gate-duty
+.PHONY: all synth place ci ci-flow $(PHONY_CI) early picture signoff signoff-one clean FORCE checks reset-xcheck scan-sim \
+  lane-report classes-533 release16-gds grade640lp grade640lp-gds gate-checks power-breakdown gate-duty
 
-# every release to its filled GDS: 1.0 and 1.1, 1.3, 1.5, the 640 MS/s grade as release 1.2 and as release 1.4
-all: gds release13-gds release15-gds grade640-gds grade640lp-gds
+# both grades to their filled GDS: release 1.6 at 533 MS/s and release 1.7 at 640 MS/s
+all: release16-gds grade640lp-gds
 
 synth: $(BUILD)/synth.v
 
@@ -59,64 +47,36 @@ ci-flow: $(BUILD)/7_global.odb $(BUILD)/7_global.func.checked $(BUILD)/7_global.
 early: $(BUILD)/7_global.def
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/7_global.def --out $(BUILD)/signoff/$(basename $(notdir $(EARLY_CONFIG))).early
 
-# the 640 MS/s grade through detailed placement, with its endpoint classes, the estimates on them and the early
-# sign-off
-GRADE_BUILD ?= $(BUILD)/640
-GRADE_REPORTS = $(foreach variant,classes repaired.classes memory_clock.classes kit_libraries.classes,\
-  $(GRADE_BUILD)/8_detail.$(variant).rpt)
-
-grade640:
-	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) place $(GRADE_REPORTS) early
-
-grade640-rtl: $(GRADE_RTL)
-
-# release 1.4, the grade with inferred clock gates, through detailed placement with its endpoint classes and the
-# early sign-off, and to its filled GDS
+# release 1.7, the 640 MS/s grade with inferred clock gates, through detailed placement with its endpoint classes and
+# the early sign-off, and to its filled GDS
 GRADE_LP_BUILD ?= $(BUILD)/640lp
 
-grade640lp: grade640-rtl
+grade640lp:
 	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) place $(GRADE_LP_BUILD)/8_detail.classes.rpt early
 
-grade640lp-gds: grade640-rtl
+grade640lp-gds:
 	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) gds $(GRADE_LP_BUILD)/9_cts.classes.rpt
 
-# the grade's layout to its filled GDS, with its class report after the clock tree
-grade640-gds:
-	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) gds $(GRADE_BUILD)/9_cts.classes.rpt
+# release 1.6 from the routed layout of build/, to its filled GDS
+RELEASE16_BUILD ?= $(BUILD)/spares
 
-# release 1.3 from release 1.1's final layout, to its filled GDS
-RELEASE13_BUILD ?= $(BUILD)/eco_align
+release16-gds: gds
+	$(MAKE) RELEASE=1.6 BUILD=$(RELEASE16_BUILD) gds
 
-release13-gds: gds grade640-rtl
-	$(MAKE) RELEASE=1.3 BUILD=$(RELEASE13_BUILD) gds
-
-# release 1.5 from release 1.3's final layout, to its filled GDS
-RELEASE15_BUILD ?= $(BUILD)/spares
-
-release15-gds: release13-gds
-	$(MAKE) RELEASE=1.5 BUILD=$(RELEASE15_BUILD) gds
-
-# the configuration signed off by signoff-one: release 1.1 (the lane trim of release 1.0, with fill), release 1.3,
-# release 1.5 or the grade
+# the configuration signed off by signoff-one: the trimmed layout of build/, release 1.6 or release 1.7
 SIGNOFF_CONFIG ?= signoff/tiadc_cal_eco.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 
-# Every release rebuilt, releases 1.0 and 1.1 with their own checks first and the three layouts that follow from them
-# side by side, each with its own log, then the whole sign-off of the two current ones, one at a time: release 1.5,
-# the delivered block, with the aligner testbench on its final netlist and on release 1.1's, and release 1.4, the
-# grade, with the same testbench on its final netlist at the grade's period.
-# The records of releases 1.2 and 1.3 stand for them, so their layouts are rebuilt but not signed off again.
+# Both releases built side by side, each with its own log, then the whole sign-off of each, one at a time: release
+# 1.6 with the aligner testbench on its final netlist, and release 1.7 with the same testbench at its period.
 signoff:
-	$(MAKE) gds checks grade640-rtl
-	$(MAKE) release15-gds > $(BUILD)/release15-gds.log 2>&1 & spares=$$!; \
-	$(MAKE) grade640-gds > $(BUILD)/grade640-gds.log 2>&1 & grade=$$!; \
+	$(MAKE) release16-gds > $(BUILD)/release16-gds.log 2>&1 & spares=$$!; \
 	$(MAKE) grade640lp-gds > $(BUILD)/grade640lp-gds.log 2>&1 & grade_lp=$$!; \
-	failed=0; for job in $$spares $$grade $$grade_lp; do wait $$job || failed=1; done; \
-	tail -3 $(BUILD)/release15-gds.log $(BUILD)/grade640-gds.log $(BUILD)/grade640lp-gds.log; exit $$failed
-	$(MAKE) RELEASE=1.5 BUILD=$(RELEASE15_BUILD) signoff-one equiv
-	$(MAKE) align-gate ALIGN_NETLIST=$(RELEASE15_BUILD)/16_spares.v
-	$(MAKE) align-gate-release-1.1
-	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) signoff-one equiv SIGNOFF_FLAGS=
+	failed=0; for job in $$spares $$grade_lp; do wait $$job || failed=1; done; \
+	tail -3 $(BUILD)/release16-gds.log $(BUILD)/grade640lp-gds.log; exit $$failed
+	$(MAKE) RELEASE=1.6 BUILD=$(RELEASE16_BUILD) signoff-one equiv
+	$(MAKE) align-gate ALIGN_NETLIST=$(RELEASE16_BUILD)/16_spares.v
+	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) signoff-one equiv
 	$(MAKE) align-gate ALIGN_NETLIST=$(GRADE_LP_BUILD)/14_trim.v ALIGN_GATE_PERIOD=6.25 BUILD=$(GRADE_LP_BUILD)
 
 # the whole sign-off on the final layout, then the own checks, the views and their checks on the parasitics of
@@ -133,37 +93,33 @@ signoff-one: gds
 	$(MAKE) fill-effect
 	$(if $(SIGNOFF_EXTRA),$(MAKE) $(SIGNOFF_EXTRA) PARASITICS_DIR=$(SIGNOFF_OUT))
 
-# what every landing must pass: the sign-off's source checks of both grades and of releases 1.3, 1.4 and 1.5, the
-# aligner's sweep on the patched RTL and its listed miss on release 1.1's, and for each grade and release 1.4 the flow
-# through placement with its gates, equivalence of the placed netlist with the RTL and the early sign-off on the
-# placed design
+# what every landing must pass: the sign-off's source checks of both grades and of releases 1.6 and 1.7, the aligner's
+# sweep and the unit testbenches with their skewed runs, and for each grade the flow through placement with its
+# gates, equivalence of the placed netlist with the RTL and the early sign-off on the placed design
 # The five groups write to no common folder, so they run side by side.
 ci:
-	$(MAKE) grade640-rtl
 	$(MAKE) -j 5 ci-source-533 ci-source-640 ci-layout ci-layout-lp ci-align
 
 ci-source-533:
 	signoff run signoff/tiadc_cal.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS)
-	signoff run signoff/tiadc_cal_eco_align.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/tiadc_cal_spares.toml --only lock,design,bench -j $(THREADS)
 
 ci-source-640:
-	signoff run signoff/tiadc_cal_640.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/tiadc_cal_640_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) reset-xcheck
-	$(MAKE) GRADE=640 BUILD=$(GRADE_BUILD) ci-flow equiv early
 
 ci-layout-lp:
 	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) ci-flow equiv early
 
 ci-align:
-	$(MAKE) align align-release-1.1
-	signoff run signoff/tiadc_cal_640_lp.toml --only lock,design,bench -j $(THREADS)
-	signoff run signoff/tiadc_cal_spares.toml --only lock,design,bench -j $(THREADS)
+	$(MAKE) align align-skewed
+	$(MAKE) units
 
 # own checks
 checks: reset-xcheck scan-sim $(FLOORPLAN_CHECKED)
@@ -192,22 +148,6 @@ define stamp
 endef
 
 FORCE:
-
-# the grade's RTL copy, made again whenever release 1.1's RTL or a patch changes
-# The CI groups that run side by side all read the copy and check this stamp at once, so each check writes a file
-# of its own, and an unchanged stamp keeps its date.
-$(GRADE_RTL_DIR).stamp: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(RTL_SOURCES) $(GRADE_PATCHES) > $@.$$$$; \
-	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
-
-$(GRADE_RTL_DIR)/patched: $(GRADE_RTL_DIR).stamp
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(RTL_SOURCES) $(@D)
-	for patch in $(GRADE_PATCHES); do patch --quiet --directory=$(@D) --strip=2 --input=$(abspath $$patch) || exit 1; done
-	touch $@
-
-$(GRADE_RTL): $(GRADE_RTL_DIR)/patched
 
 # synthesis
 $(BUILD)/synth.stamp: $(RTL) FORCE
@@ -293,7 +233,7 @@ include flow/backend.mk
 include flow/trim.mk
 include flow/fill.mk
 
-# unit testbenches, and the aligner's sweep on the grade's RTL and on release 1.1's
+# unit testbenches, the aligner's sweep and the own benches
 include tb/unit/units.mk
 include tb/align/align.mk
 include tests/reset/reset_pulse.mk
@@ -303,7 +243,7 @@ include tests/reset/reset_pulse.mk
 LANE_SPEF = SPEF_SLOW=$(PARASITICS_DIR)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(PARASITICS_DIR)/parasitics/typ_1p20V_25C.spef \
   SPEF_FAST=$(PARASITICS_DIR)/parasitics/fast_1p32V_m40C.spef
 
-# endpoint classes of release 1.1 at 7.5 ns on the sign-off's libraries, as placed and as signed off, against which
+# endpoint classes of the 533 MS/s layout at 7.5 ns on the sign-off's libraries, as placed and as signed off, against which
 # the 640 MS/s grade's placement is read
 classes-533: $(BUILD)/8_detail.signoff_libraries.classes.rpt $(BUILD)/$(FINAL).routed.classes.rpt
 

@@ -1,4 +1,4 @@
-# the session's layout and the file of its routed nets, release 1.3's unless the caller names others
+# the session's layout and the file of its routed nets, the placed and routed ones unless the caller names others
 set eco_def [expr {[info exists ::env(ECO_DEF)] ? $::env(ECO_DEF) : "placed"}]
 set routed_def [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "routed"}]
 source flow/eco_load.tcl

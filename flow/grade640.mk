@@ -26,16 +26,12 @@ MEMORY_CLOCK_ADVANCE_NS ?= 0.3
 SETTINGS += PERIOD_NS BUS_NS CROSSING_NS FLOW_LIBRARIES READ_REGISTERS_AT_PINS RESET_TREE_MIN MEMORY_CLOCK_EARLY_MAX_NS
 EARLY_CONFIG = signoff/tiadc_cal_640.toml
 
-# synthesis and every check of the grade read the patched copy of the RTL
-RTL := $(GRADE_RTL)
-
 # the grade's final layout is its own lane trim of the routed one, with fill, signed off under its own name
 FINAL_GDS = $(BUILD)/tiadc_cal_640.gds
 TRIM_CONFIG = signoff/tiadc_cal_640.toml
 TRIM_ROUND1_EDITS = eco/grade640_trim_round1.edits
 SIGNOFF_CONFIG = signoff/tiadc_cal_640.toml
 SIGNOFF_OUT = build/signoff/tiadc_cal_640
-RESET_XCHECK_RTL = --rtl-dir $(GRADE_RTL_DIR)
 
 # the outline is release 1.1's, and the grade's larger netlist may miss its utilization band as a listed row
 FLOORPLAN_LISTED = FLOORPLAN_PENDING_KEY=floorplan-640-utilization

@@ -1,4 +1,4 @@
-# release 1.4: the 640 MS/s grade again, with clock gates inferred by synthesis, in the grade's outline, pins,
+# release 1.7: the 640 MS/s grade, with clock gates inferred by synthesis, in the grade's outline, pins,
 # memories, grid and scan architecture
 include flow/grade640.mk
 

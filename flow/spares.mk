@@ -1,7 +1,7 @@
-# release 1.5: release 1.3's final layout with spare cells, so that a later fix changes only the metal layers
-RELEASE_1_1_BUILD := build
-RELEASE_1_3_BUILD := build/eco_align
-RELEASE_1_3_FINAL := 15_align
+# release 1.6: the routed and trimmed layout of build/ with spare cells, so that a later fix changes only the metal
+# layers
+ROUTED_BUILD := build
+ROUTED_FINAL := 14_trim
 SPARES_STAGE := 16_spares
 
 # clusters on a grid of this pitch (um) in each half of the core, a tile holding at least this many cells, and one
@@ -21,7 +21,7 @@ SPARE_FLOP ?= sg13g2_sdfrbpq_1
 SPARE_WINDOW ?= 40
 SPARE_MAX_FANOUT ?= 8
 
-# new wires kept off the lane nets as in release 1.3
+# new wires kept off the lane nets
 ECO_LANE_KEEPOUT ?= 0.5
 ECO_LANE_KEEPOUT_LAYERS ?= Metal2 Metal3 Metal4
 ECO_LANE_KEEPOUT_ADJACENT ?= 0
@@ -29,43 +29,42 @@ ECO_LANE_KEEPOUT_ADJACENT ?= 0
 SETTINGS += SPARE_PITCH SPARE_TILE_CELLS SPARE_UNIT_REGISTERS SPARE_CLUSTER SPARE_FLOP SPARE_WINDOW SPARE_MAX_FANOUT \
   ECO_LANE_KEEPOUT ECO_LANE_KEEPOUT_LAYERS ECO_LANE_KEEPOUT_ADJACENT
 
-RTL := $(GRADE_RTL)
 FINAL := $(SPARES_STAGE)
 FINAL_GDS = $(BUILD)/tiadc_cal_spares.gds
 SIGNOFF_CONFIG = signoff/tiadc_cal_spares.toml
 SIGNOFF_OUT = build/signoff/tiadc_cal_spares
-RESET_XCHECK_RTL = --rtl-dir $(GRADE_RTL_DIR)
 CHECK_STAGE := $(SPARES_STAGE)
 
-# release 1.1's floorplan, pins and scan chains stand, with their placement check and chain record
-FLOORPLAN_CHECKED := $(RELEASE_1_1_BUILD)/8_detail.floorplan.checked $(BUILD)/$(SPARES_STAGE).spares.checked
-SCAN_RECORD := $(RELEASE_1_1_BUILD)/scan_chains.txt
+# the routed layout's floorplan, pins and scan chains stand, with their placement check and chain record
+FLOORPLAN_CHECKED := $(ROUTED_BUILD)/8_detail.floorplan.checked $(BUILD)/$(SPARES_STAGE).spares.checked
+SCAN_RECORD := $(ROUTED_BUILD)/scan_chains.txt
 
-$(RELEASE_1_1_BUILD)/8_detail.floorplan.checked: FORCE
-	$(MAKE) RELEASE=1.1 BUILD=$(RELEASE_1_1_BUILD) $@
+$(ROUTED_BUILD)/8_detail.floorplan.checked: FORCE
+	$(MAKE) RELEASE= BUILD=$(ROUTED_BUILD) $@
 
-# as in release 1.3, the equivalence checker proves the synthesized netlist equal to the patched RTL, and the
-# sign-off's equivalence of the final netlist with it stands for the rest
+# the equivalence checker proves the synthesized netlist equal to the RTL, and the sign-off's equivalence of the
+# final netlist with it stands for the rest
 EQUIV_NETLIST := $(BUILD)/synth.v
 
-# The sign-off and the own checks read the synthesized netlist of this build folder, which must be release 1.3's.
+# The sign-off and the own checks read the synthesized netlist of this build folder, which must be the routed
+# layout's.
 gds: $(BUILD)/synth.checked
 
-$(BUILD)/synth.checked: $(BUILD)/synth.v $(RELEASE_1_3_BUILD)/synth.v
+$(BUILD)/synth.checked: $(BUILD)/synth.v $(ROUTED_BUILD)/synth.v
 	cmp $^
 	touch $@
 
-# the spares on release 1.3's final layout: placed with every other cell locked, the clock nets of the spare flops
+# the spares on the routed layout: placed with every other cell locked, the clock nets of the spare flops
 # routed first with every spare pin guarded, then the tie nets, each pass alone with every other wire held and spliced
 # into the layout, and fill again
 SPARES_COMMON = $(LAYOUT_COMMON) flow/spares.tcl flow/held_wires.tcl flow/place_changed.tcl flow/eco_load.tcl \
   flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/supplies.tcl
 
-$(BUILD)/$(SPARES_STAGE).stamp: $(RELEASE_1_3_BUILD)/$(RELEASE_1_3_FINAL).odb FORCE
-	$(call stamp,$(SPARES_COMMON) $(RELEASE_1_3_BUILD)/$(RELEASE_1_3_FINAL).odb)
+$(BUILD)/$(SPARES_STAGE).stamp: $(ROUTED_BUILD)/$(ROUTED_FINAL).odb FORCE
+	$(call stamp,$(SPARES_COMMON) $(ROUTED_BUILD)/$(ROUTED_FINAL).odb)
 
 $(BUILD)/$(SPARES_STAGE).odb: $(BUILD)/$(SPARES_STAGE).stamp
-	$(call run_layout,flow/spares.tcl,$(BUILD)/$(SPARES_STAGE).place.log,SPARES_FROM=../eco_align/$(RELEASE_1_3_FINAL).odb \
+	$(call run_layout,flow/spares.tcl,$(BUILD)/$(SPARES_STAGE).place.log,SPARES_FROM=../$(ROUTED_FINAL).odb \
 	  SPARES_STAGE=$(SPARES_STAGE))
 	grep -E '^spares: [0-9]+ (cells|nets)' $(BUILD)/$(SPARES_STAGE).place.log
 	$(call run_layout,flow/eco_route.tcl,$(BUILD)/$(SPARES_STAGE).clocks.log,ECO_STAGE=$(SPARES_STAGE) \

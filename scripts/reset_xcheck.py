@@ -10,7 +10,7 @@ import simulation
 
 parser = argparse.ArgumentParser(description="four-state reset check of the RTL or a netlist")
 parser.add_argument("--netlist", help="gate-level netlist in place of the RTL")
-parser.add_argument("--rtl-dir", help="folder that holds the RTL files of design.json (a patched copy)")
+parser.add_argument("--rtl-dir", help="folder that holds the RTL files of design.json (a copy elsewhere)")
 parser.add_argument("--work", default="build/reset_xcheck", help="folder for the file list and the log")
 parser.add_argument("plusargs", nargs="*", help="testbench plusargs, such as +no_reset=ring")
 args = parser.parse_args()

@@ -62,7 +62,7 @@ def main():
         sys.exit('spare_list: no spares or no registers in the layout')
 
     with open(args.list, 'w') as out:
-        out.write('# written by scripts/spare_list.py from the final layout of release 1.5\n')
+        out.write('# written by scripts/spare_list.py from the final layout of release 1.6\n')
         out.write('instance,kind,master,drive,x_um,y_um,cluster\n')
         for name, kind, master, drive, x, y, cluster in sorted(spares, key=lambda s: (s[6], s[0])):
             out.write(f'{name},{KINDS[kind]},{master},{drive},{x:.2f},{y:.2f},{cluster}\n')

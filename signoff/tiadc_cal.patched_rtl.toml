@@ -1,4 +1,4 @@
-# benches of the configurations on the patched RTL copy: release 1.3 and the 640 MS/s grade
+# benches of the delivered configurations, releases 1.6 and 1.7
 
 # survivor S7 of the design review: core reset pulses shorter than a core cycle in functional mode, which a lane
 # writer's reset synchronizer stuck out of reset turns into a late return of sample_valid; ports only, so it counts

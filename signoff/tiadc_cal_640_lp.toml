@@ -3,7 +3,7 @@ include = ["signoff/tiadc_cal_640_lp.limits.toml", "signoff/tiadc_cal.design.tom
 name = "tiadc_cal_640_lp"
 design = "design_640.json"
 
-# release 1.4: the grade with clock gates inferred by synthesis, built in a folder of its own to its lane trim of
+# release 1.7: the grade with clock gates inferred by synthesis, built in a folder of its own to its lane trim of
 # the routed layout and its filled GDS
 [vars]
 layout = "14_trim"

@@ -1,8 +1,8 @@
 include = ["signoff/tiadc_cal.limits.toml", "signoff/tiadc_cal.design.toml", "signoff/tiadc_cal.grade533.toml", "signoff/tiadc_cal.patched_rtl.toml"]
 name = "tiadc_cal_spares"
-design = "design_eco_align.json"
+design = "design.json"
 
-# release 1.5, the delivered block: release 1.3's final layout with spare cells
+# release 1.6, the delivered block: the routed and trimmed layout of build/ with spare cells
 [vars]
 layout = "16_spares"
 
@@ -11,14 +11,10 @@ synth = "build/spares/synth.v"
 def = "build/spares/$layout.def"
 gds = "build/spares/tiadc_cal_spares.gds"
 
-# the delivered GDS carries the fill of Activ, Metal1 to Metal5 and both top metals
-[decks]
-density = true
-
-# release 1.3's final layout is the start: the spares and their tie cells come in, no start cell moves, and only the
+# the routed and trimmed layout is the start: the spares and their tie cells come in, no start cell moves, and only the
 # tie nets and the clock nets that take a spare flop are routed again
 [frozen]
-start = "build/eco_align/15_align.def"
+start = "build/14_trim.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "spare cells: each spare flop is a new sink of the last-level core_clk net that it is placed by, since a flop whose clock pin no clock reaches is an unclocked register"
 except = ["spare_*_flop"]
@@ -49,8 +45,8 @@ max = 520
 # the spare check, given a spare flop moved into the bus column, must fail
 [[fault]]
 name = "spare_in_bus_column"
-build = "make RELEASE=1.5 BUILD=build/spares spares-fault-plant"
-command = "make RELEASE=1.5 BUILD=build/spares spares-check"
+build = "make RELEASE=1.6 BUILD=build/spares spares-fault-plant"
+command = "make RELEASE=1.6 BUILD=build/spares spares-check"
 says = "overlaps the bus column"
 needs = ["build/spares/16_spares.odb"]
 

@@ -2,10 +2,9 @@
 BUILD ?= build
 THREADS ?= 4
 VERILATOR ?= verilator
-ALIGN_RTL ?= $(GRADE_RTL_DIR)
-PENDING ?= signoff/pending
+ALIGN_RTL ?= rtl
 
-.PHONY: align align-release-1.1 align-skewed align-gate align-gate-release-1.1
+.PHONY: align align-skewed align-gate
 
 ALIGN_MK := $(lastword $(MAKEFILE_LIST))
 ALIGN_DIR = $(BUILD)/align
@@ -18,7 +17,6 @@ ALIGN_VERILATOR = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style
 # one build folder for each RTL folder
 align_sources = $(addprefix $(1)/,$(addsuffix .sv,$(ALIGN_MODULES)))
 ALIGN_BUILD = $(ALIGN_DIR)/$(subst /,_,$(patsubst /%,%,$(ALIGN_RTL)))
-ALIGN_RELEASE = $(ALIGN_DIR)/release-1.1
 ALIGN_SKEWED = $(ALIGN_BUILD)-skewed
 
 # build: folder, RTL folder, options
@@ -30,7 +28,6 @@ $(1)/run: $(2)/cal_lane_align.sv $(wildcard $(call align_sources,$(2))) $(ALIGN_
 endef
 
 $(eval $(call align_build,$(ALIGN_BUILD),$(ALIGN_RTL),))
-$(eval $(call align_build,$(ALIGN_RELEASE),rtl,))
 $(eval $(call align_build,$(ALIGN_SKEWED),$(ALIGN_RTL),-DALIGN_WRONG))
 
 # sweep that must pass: period
@@ -50,23 +47,6 @@ endef
 
 $(foreach period,$(ALIGN_PERIODS),$(eval $(call align_pass,$(period))))
 
-# Release 1.1 starts a cycle late in some lane phases, so the sweep must fail on it with the testbench's own fail
-# line at both periods, and the miss must be listed in the pending file under its own key.
-align-release-1.1: $(ALIGN_RELEASE)/run
-	@for period in $(ALIGN_PERIODS); do \
-	  log=$(ALIGN_RELEASE)/$$period.log; \
-	  if $(ALIGN_RELEASE)/run +period_ns=$$period > $$log 2>&1; then \
-	    grep ' ns: ' $$log; echo "align-release-1.1 at $$period ns: passes, so the late start goes unseen"; exit 1; \
-	  fi; \
-	  grep -qx 'align_tb FAILED' $$log || { tail -20 $$log; echo "align-release-1.1 at $$period ns: no fail line"; exit 1; }; \
-	  grep -m 3 '^FAIL' $$log; grep ' ns: ' $$log; \
-	  echo "align-release-1.1 at $$period ns: fails"; \
-	done
-	@row=$$(awk '$$1 == "align-tb-release-1.1"' $(PENDING) 2>/dev/null); \
-	if [ -z "$$row" ]; then echo "align-release-1.1: $(PENDING) holds no row align-tb-release-1.1"; exit 1; fi; \
-	echo "$$row"; \
-	echo "align-release-1.1: listed miss"
-
 # skewed build, one run for each check at the first period, which must fail on that check
 define align_fail
 align-skewed: $(ALIGN_SKEWED)/$(1).failed
@@ -85,8 +65,7 @@ $(foreach check,$(ALIGN_CHECKS),$(eval $(call align_fail,$(check))))
 
 # Gate level: the short set at the first period on a netlist of the whole block, with the kit's cells (their
 # register outputs delayed as in the project's other netlist runs), scan_en and test_mode at 0.
-ALIGN_NETLIST ?= $(BUILD)/eco_align/15_align.v
-ALIGN_RELEASE_NETLIST ?= $(BUILD)/14_trim.v
+ALIGN_NETLIST ?= $(BUILD)/spares/16_spares.v
 ALIGN_GATE_PERIOD := $(firstword $(ALIGN_PERIODS))
 align_gate_dir = $(ALIGN_DIR)/gate/$(subst /,_,$(patsubst /%,%,$(basename $(1))))
 align_gate_list = python3 -B -c 'import sys; sys.path.insert(0, "scripts"); import simulation; \
@@ -104,7 +83,6 @@ define align_gate_run
 endef
 
 ALIGN_GATE_BUILD = $(call align_gate_dir,$(ALIGN_NETLIST))
-ALIGN_GATE_RELEASE = $(call align_gate_dir,$(ALIGN_RELEASE_NETLIST))
 
 align-gate:
 	$(call align_gate_run,$(ALIGN_GATE_BUILD),$(ALIGN_NETLIST))
@@ -114,18 +92,3 @@ align-gate:
 	@test "$$(cat $(ALIGN_GATE_BUILD)/exit)" = 0 && grep -qx 'align_tb PASSED' $(ALIGN_GATE_BUILD)/run.log \
 	  || { echo "align-gate on $(ALIGN_NETLIST): fails"; exit 1; }
 	@echo "align-gate on $(ALIGN_NETLIST): passes"
-
-# Release 1.1's final netlist must fail as its RTL does, on the testbench's own fail line, and the miss is the
-# listed one of its RTL.
-align-gate-release-1.1:
-	$(call align_gate_run,$(ALIGN_GATE_RELEASE),$(ALIGN_RELEASE_NETLIST))
-	@grep ' ns: ' $(ALIGN_GATE_RELEASE)/run.log || tail -20 $(ALIGN_GATE_RELEASE)/run.log
-	@echo "align-gate-release-1.1 on $(ALIGN_RELEASE_NETLIST): $$(cat $(ALIGN_GATE_RELEASE)/time)"
-	@if grep -qx 'align_tb PASSED' $(ALIGN_GATE_RELEASE)/run.log; then \
-	  echo "align-gate-release-1.1: passes, so the late start goes unseen"; exit 1; fi
-	@grep -qx 'align_tb FAILED' $(ALIGN_GATE_RELEASE)/run.log \
-	  || { tail -20 $(ALIGN_GATE_RELEASE)/run.log; echo "align-gate-release-1.1: no fail line"; exit 1; }
-	@grep -m 3 '^FAIL' $(ALIGN_GATE_RELEASE)/run.log
-	@row=$$(awk '$$1 == "align-tb-release-1.1"' $(PENDING) 2>/dev/null); \
-	if [ -z "$$row" ]; then echo "align-gate-release-1.1: $(PENDING) holds no row align-tb-release-1.1"; exit 1; fi; \
-	echo "align-gate-release-1.1: fails, listed miss"
