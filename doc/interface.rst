@@ -7,7 +7,7 @@ returning samples, equalizes phases 1 to 3 against phase 0 and returns four corr
 stream that never stalls. Calibration runs in the background and is controlled over a byte-wide register ring. A
 144-bit bus of the chip passes through the block in two register stages.
 
-The number of equalizer taps per corrected phase is the parameter ``TAPS`` (default 4, legal 3 to 6). The centre tap
+The number of equalizer taps per corrected phase is the parameter ``TAPS`` (default 3, legal 3 to 6). The centre tap
 index is ``C = (TAPS - 1) >> 1``. Numbers are two's complement unless stated otherwise.
 
 Cycles
@@ -192,11 +192,12 @@ In the start cycle the held frame words are selected, and at the next edge (edge
 ``rx_valid`` high. The first word with ``sample_valid`` high after an alignment is therefore word 0 of a frame. The
 ALIGNS register counts every start. With all four sources streaming, ``sample_valid`` is high again within 84 core
 cycles (one 64-word frame plus 20) after the last lane or core reset is released at its pin, after the realign write
-reaches the core domain, or after an error, and up to one frame later where a search fails on a backlog (below). Lanes
-whose capture edges for the same word lie within one core cycle of each other always pass the start rule, and lanes
-two or more cycles apart never do. Between one and two cycles the outcome depends on where the core edges fall. This
-start rule holds in releases 1.3 and 1.5, the delivered 533 MS/s block, and in the 640 MS/s grade. Release 1.1 starts
-a cycle late in some lane phases, a fault that release 1.3 fixes (integration notes, "Known fault of release 1.1").
+reaches the core domain, or after an error, and one frame (64 cycles) later for each search that fails on a backlog
+(below). Lanes whose capture edges for the same word lie within one core cycle of each other always pass the start
+rule, and lanes two or more cycles apart never do. Between one and two cycles the outcome depends on where the core
+edges fall. This start rule holds in releases 1.3 and 1.5, the delivered 533 MS/s block, and in the 640 MS/s grade.
+Release 1.1 starts a cycle late in some lane phases, a fault that release 1.3 fixes (integration notes, "Known fault
+of release 1.1").
 
 While streaming, every lane word is written and one word of every lane is read in every core cycle whatever the
 levels. A word selected in the cycle before edge *e* is registered at edge *e* with ``rx_valid`` high unless one of
@@ -225,7 +226,7 @@ these holds in that cycle:
 
 Every one of them restarts alignment at the flush, and the word concerned is never marked valid. No error bit is set in
 a cycle in which a realign or a lane reset is seen, although an error in the cycle before may still set its bit at
-the same edge. Every lane starts at real occupancy 3 or 4, and the least filled at 3, so each has more than two
+the same edge. Every lane starts at real occupancy 3 or 4, and the least filled at 3, so each has at least two
 words of drift in each direction before an error. From a start, the latency from the lane edge that captures a word
 to edge 1 is q + 1 to q + 2 core cycles in a lane that starts at real occupancy q, so 4 to 5 cycles in the least
 filled lane, and it then moves only with the drift of the lane clock. These figures hold with the lane clock at the
@@ -264,7 +265,7 @@ steps of the dither DAC.
      - 23'h0F0F0F
 
 The seeds are loaded during core reset. During reset and in cycle 0 ``dither_code`` shows their low bits (8'hC7), and
-in cycle *k* it shows the registers after 2\ *k* steps from the seeds. The code changes in every cycle from cycle 1 on.
+in cycle *k* it shows the registers after 2\ *k* steps from the seeds.
 
 The correction subtracts a replica of this code. Let D be the register ``DELAY`` and t_p the trim of phase p. While
 the replica is ready, the level subtracted from phase p of the word held at edge 1 in cycle *c* is the level of the
@@ -479,7 +480,8 @@ ignored (the write response is still sent). Bits not listed read as 0.
 
 ``STATUS`` bits 9:0 are set by events and cleared by writing 1 to them. A write of 0 leaves a bit unchanged. Bit 9 is
 set when a block is dropped during capture and when a finished block is discarded because its tag differs from the
-epoch.
+epoch of period cycle 15. A finished block whose tag equals that epoch is still left unused, without bit 9, when an
+epoch event counts in period cycle 15 or 16.
 
 ``CTRL.update_en`` enables coefficient updates from analysed blocks and ``track_en`` enables trim tracking. The first
 block analysed in each epoch acquires the trims when ``track_en`` is 1, and makes no coefficient update either way.
@@ -494,7 +496,9 @@ core domain. A coefficient read returns the broadcast conversion of the internal
 can differ from the value in use between an update or a write and its commit.
 
 The calibration epoch changes at every completed alignment, every write of ``DELAY`` or ``TRIM`` and every trim change
-made by the loop. The epoch is not readable.
+made by the loop. An alignment counts in the cycle in which its first word is held at edge 1, a ``DELAY`` write in
+the cycle in which it takes effect, a ``TRIM`` write in the cycle before its trims act and a trim change of the loop
+in the decision cycle (period cycle 35). The new epoch holds from the next cycle. The epoch is not readable.
 
 Resets
 ------
@@ -519,15 +523,18 @@ logic acts first at the first rising edge after the pin rises, and each effect i
        for this node waits in the service register until the core domain is out of reset and is then executed. A
        request whose core access was under way when the reset came is dropped without a response.
    * - ``laneN_rst_n``
-     - Clears the write count of FIFO N, so no word of that lane is written. The word selected at the first core edge
-       after the pin falls is not marked valid, so ``sample_valid`` falls within 8 core cycles and every word before
-       it is intact. ``STATUS`` bit 5 + N is set 2 to 3 core cycles after the fall. Alignment stays in the flush until
-       all four lanes are out of reset. Registers, coefficients and the dither are not affected.
+     - Clears the write count of FIFO N, so no word of that lane is written. Of the words held at edge 1, the one in
+       the second cycle after the pin falls is never marked valid, the one in the first may not be either, and every
+       earlier word is intact, so ``sample_valid`` falls within 9 core cycles. ``STATUS`` bit 5 + N is set 2 to 3
+       core cycles after the fall. Alignment stays in the flush until all four lanes are out of reset. Registers,
+       coefficients and the dither are not affected.
    * - ``ring_rst_n``
      - Clears the receiver, the service register, the output and the ring side of the crossing. ``ring_out_valid``
-       is 0 and incoming bytes are ignored. A packet that was being received or sent is lost, so a partly sent packet
-       ends short and is dropped by the next node. A request that had already crossed to the core domain completes
-       with its address and data, but its response is not sent. Core-side registers keep their values.
+       is 0 and incoming bytes are ignored. Bytes sampled in the first two ring cycles after the pin rises, before the
+       logic acts, are ignored as well, and the rest of their run is judged by its own length. A packet that was
+       being received or sent is lost, so a partly sent packet ends short and is dropped by the next node. A request
+       that had already crossed to the core domain completes with its address and data, but its response is not
+       sent. Core-side registers keep their values.
 
 The passing bus has no reset, so ``bus_out`` follows ``bus_in`` two cycles later in every state of the resets.
 

@@ -491,8 +491,9 @@ being analysed.
 
 A block is armed in period cycle 224 when ``cap_valid``, ``replica_ready`` and ``CTRL.capture_en`` are high and
 ``bc_commit`` is low. The epoch of that cycle becomes the block's tag. The block is dropped when in any cycle from 225
-to 751 ``cap_valid`` is low, the epoch differs from the tag or ``bc_commit`` is high. Every drop raises
-``capture_dropped`` in the next cycle and ``block_discarded`` (``STATUS`` bit 9) one cycle after that.
+to 751 ``cap_valid`` is low, the epoch differs from the tag or ``bc_commit`` is high. A commit in cycle 224 with the
+other three conditions met is a drop as well. Every drop raises ``capture_dropped`` in the next cycle and
+``block_discarded`` (``STATUS`` bit 9) one cycle after that.
 
 Arming 16 cycles ahead of the first word is a guard. At cycle 240 the words between the correction (edge 2) and the
 transport register (edge 7) were corrected up to six cycles earlier, and their windows reach one word further, so an
@@ -563,14 +564,15 @@ A neighbour wins only when it is strictly larger than R0 and than the other neig
    * - Tracking, ``track_en`` = 0
      - No move, and the counts are cleared.
 
-Trims saturate at -2 and +2, which covers the two words of permitted FIFO drift plus one cycle of alignment
-uncertainty. A move beyond the limit is no change. It does not start an epoch or stop the update, and a tracking
-count that reaches 4 is cleared. Any trim change starts a new epoch, so the next processed block acquires again and no
-coefficient of the current block is updated. The coefficients are updated when the block is not an acquisition block,
-no trim changed, no neighbour won while ``track_en`` is 1, and ``update_en`` is 1, all sampled in the decision cycle.
-Without the rule on winning neighbours, a lane that drifts by a cycle leaves its phase's replica a cycle off for the
-four blocks that tracking needs, and the updates from those blocks pulled that phase's gain from 1,043 to 42 and its
-centre tap from 4,019 to 7,303 in the top-level testbench (run ``test=track``) before the trim moved.
+Trims saturate at -2 and +2, which covers the two words of permitted FIFO drift plus one cycle of alignment uncertainty.
+A move beyond the limit is no change and starts no epoch, and a tracking count that reaches 4 is cleared. The win still
+blocks the update while ``track_en`` is 1, so a loop held at a limit makes no update. Any trim change starts a new
+epoch, so the next processed block acquires again and no coefficient of the current block is updated. The coefficients
+are updated when the block is not an acquisition block, no trim changed, no neighbour won while ``track_en`` is 1, and
+``update_en`` is 1, all sampled in the decision cycle. Without the rule on winning neighbours, a lane that drifts by a
+cycle leaves its phase's replica a cycle off for the four blocks that tracking needs, and the updates from those blocks
+pulled that phase's gain from 1,043 to 42 and its centre tap from 4,019 to 7,303 in the top-level testbench (run
+``test=track``) before the trim moved.
 
 Update law
 ~~~~~~~~~~
@@ -654,8 +656,9 @@ from ``fin_start`` (period cycle 16).
      - ``bc_commit`` (64, 76, 88 and 100 for 3 to 6 taps)
 
 The last sums read falls in cycle 9 x ``TAPS`` + 9 (63 at 6 taps), inside the window. An epoch event during the
-sequence stops it. Before cycle 19 nothing is decided and nothing is written. Later, the coefficients written before it
-keep their new state, the rest keep the old one, and the set is broadcast and committed at the normal time.
+sequence stops it. Up to and including cycle 19 nothing is decided and nothing is written. Later, the coefficients
+written before it keep their new state, the rest keep the old one, and the set is broadcast and committed at the
+normal time.
 
 A ring write of a coefficient loads the state with the written value shifted left by 12 (offset, gain) or 10 (tap),
 and a gain above 2047 loads the largest state, 2^23 - 1, which broadcasts as 2048. The write marks the coefficient for
