@@ -162,14 +162,27 @@ proc chain_order {band} {
   if {[dict exists $groups ring_clk]} {
     set ring [dict get $groups ring_clk]
     set cut [lindex [lsort -integer [lmap entry $ring { lindex $entry 1 }]] 0]
-    lappend order {*}[serpentine [lmap entry $core { expr {[lindex $entry 1] < $cut ? $entry : [continue]} }]]
+    set west [lmap entry $core { expr {[lindex $entry 1] < $cut ? $entry : [continue]} }]
+    set east [lmap entry $core { expr {[lindex $entry 1] >= $cut ? $entry : [continue]} }]
+
+    # with no core flop west of the ring, the ring follows the whole core instead of a lane
+    if {![llength $west] && [llength $order]} {
+      set west $east
+      set east {}
+    }
+    lappend order {*}[serpentine $west]
     lappend order {*}[serpentine $ring]
-    lappend order {*}[serpentine [lmap entry $core { expr {[lindex $entry 1] >= $cut ? $entry : [continue]} }]]
+    lappend order {*}[serpentine $east]
   } else {
     lappend order {*}[serpentine $core]
   }
   lappend order {*}$tail
   if {[llength $order] != [llength [concat {*}[lmap item $band { lindex $item 0 }]]]} { error "a flop on another clock tree" }
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {[string match lane* [tree_of $from]] && [tree_of $to] eq "ring_clk"} {
+      error "lane flop [$from getName] shifts into ring flop [$to getName]"
+    }
+  }
   return $order
 }
 
