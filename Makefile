@@ -237,6 +237,7 @@ include flow/fill.mk
 include tb/unit/units.mk
 include tb/align/align.mk
 include tests/reset/reset_pulse.mk
+include tests/ring/ring_node.mk
 
 # lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
 # and with the kit's release, both of which must pass

@@ -378,8 +378,12 @@ packet, and a packet of any other length is dropped.
      - data bits 7:0
 
 The node stores every packet before it sends it on. A complete packet is copied from the receive buffer to the service
-register at the first idle input cycle. One further packet can wait complete in the receive buffer while the service
-register is busy, and a packet that completes while both are taken is dropped. A request with hop 0 is executed here,
+register at the first idle input cycle in which the service register is free. One further packet can wait complete in
+the receive buffer while the service register is busy, and a packet that completes while both are taken is dropped.
+While a packet waits, a further packet is kept if its last byte arrives in the ring cycle after the one in which the
+last byte of the packet in the service register leaves, or later, and is dropped if it arrives earlier. After a ring
+reset that interrupted a core access, no packet is copied until that access's request and acknowledge have fallen. A
+request with hop 0 is executed here,
 and the node sends a response with hop 0 in its place: op 10 with the register value read, or op 11 with the data bytes
 of the request unchanged. The data of a read request is ignored. A request with another hop count is sent on with the
 hop count decreased by one, and a response is sent on unchanged. Packets leave on ``ring_out_data`` as four bytes on
@@ -520,8 +524,13 @@ logic acts first at the first rising edge after the pin rises, and each effect i
        acquisition becomes pending. The dither registers hold their seeds, so ``dither_code`` is 8'hC7.
        ``sample_valid`` and ``sample_data`` are 0. The write side of every lane FIFO is held in reset as well, so both
        counts restart together, and no lane-reset bit is set. The ring side keeps receiving and forwarding. A request
-       for this node waits in the service register until the core domain is out of reset and is then executed. A
-       request whose core access was under way when the reset came is dropped without a response.
+       for this node that reaches the service register from the fall of the pin until the second ``ring_clk`` edge
+       after the core domain leaves reset (at the second ``core_clk`` edge after the pin rises) is dropped without a
+       response, and the packets behind it are forwarded. With the output idle, such a request is dropped when its
+       last byte is sampled at the first rising ``ring_clk`` edge after the pin rises or earlier, and executed when
+       it is sampled at the third or later. At the second edge it is executed only when the second ``core_clk`` edge
+       after the rise comes before the first ``ring_clk`` edge after it. A request whose core access was under way
+       when the reset came is dropped without a response as well.
    * - ``laneN_rst_n``
      - Clears the write count of FIFO N, so no word of that lane is written. Of the words held at edge 1, the one in
        the second cycle after the pin falls is never marked valid, the one in the first may not be either, and every

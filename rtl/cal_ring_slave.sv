@@ -60,7 +60,8 @@ module cal_ring_slave #(
   );
 
   // packet receive
-  logic [31:0] rx_bytes;
+  logic [23:0] rx_shift;
+  logic [31:0] rx_buffer;
   logic [2:0]  rx_count;
   logic        rx_waiting;
   logic        rx_done;
@@ -89,28 +90,39 @@ module cal_ring_slave #(
   logic        start_transfer;
   logic        packet_is_request;
   logic        packet_here;
+  logic        buffer_here;
   logic        capture;
+  logic        load_hold;
 
   assign packet_is_request = ~packet[31];
   assign packet_here = packet_is_request & (packet[29:24] == 6'd0);
-  assign start_transfer = (state == IDLE) & packet_full & packet_here & ~request & ~ack_seen & core_alive_n;
-  assign capture = (state == IDLE) & ~packet_full & (rx_waiting | rx_done);
+  assign buffer_here = ~rx_buffer[31] & (rx_buffer[29:24] == 6'd0);
+
+  // the hold loads at capture, so no packet is taken while an earlier request is still returning
+  assign capture = (state == IDLE) & ~packet_full & (rx_waiting | rx_done) & ~request & ~ack_seen;
+  assign load_hold = capture & buffer_here & ~start_transfer;
 
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      rx_bytes <= '0;
+      rx_shift <= '0;
+      rx_buffer <= '0;
       rx_count <= '0;
       rx_waiting <= 1'b0;
     end else begin
       if (ring_in_valid) begin
-        if (!rx_waiting && rx_count < 3'd4)
-          rx_bytes <= {rx_bytes[23:0], ring_in_data};
+        rx_shift <= {rx_shift[15:0], ring_in_data};
         if (rx_count != 3'd5)
           rx_count <= rx_count + 3'd1;
       end else begin
         rx_count <= '0;
       end
-      // a second complete packet waits here while the first is served
+
+      // the fourth byte completes the packet in the buffer unless a packet still waits there after this edge,
+      // and the copy of a longer packet is ignored because it never sets rx_waiting
+      if (ring_in_valid && rx_count == 3'd3 && (!rx_waiting || capture))
+        rx_buffer <= {rx_shift, ring_in_data};
+
+      // a second complete packet waits in the buffer while the first is served
       if (capture)
         rx_waiting <= 1'b0;
       else if (rx_done)
@@ -123,15 +135,19 @@ module cal_ring_slave #(
       state <= IDLE;
       packet <= '0;
       packet_full <= 1'b0;
+      start_transfer <= 1'b0;
       send_count <= '0;
       ring_out_data <= '0;
       ring_out_valid <= 1'b0;
     end else begin
       ring_out_valid <= 1'b0;
+      // the request rises only from this flop, an edge after the hold loads, so a ring reset that reaches the other
+      // ring registers first can change the hold but never start an access
+      start_transfer <= load_hold & core_alive_n;
       case (state)
         IDLE: begin
           if (capture) begin
-            packet <= rx_bytes;
+            packet <= rx_buffer;
             packet_full <= 1'b1;
           end else if (packet_full && !packet_here) begin
             if (packet_is_request)
@@ -140,6 +156,9 @@ module cal_ring_slave #(
             send_count <= '0;
           end else if (start_transfer) begin
             state <= EXECUTE;
+          end else begin
+            // a request captured while the core is seen in reset is dropped without a response
+            packet_full <= 1'b0;
           end
         end
         EXECUTE: begin
@@ -176,13 +195,16 @@ module cal_ring_slave #(
       hold_write <= 1'b0;
       hold_addr <= '0;
       hold_data <= '0;
-    end else if (start_transfer) begin
-      request <= 1'b1;
-      hold_write <= packet[30];
-      hold_addr <= packet[23:16];
-      hold_data <= packet[15:0];
-    end else if (ack_seen) begin
-      request <= 1'b0;
+    end else begin
+      if (load_hold) begin
+        hold_write <= rx_buffer[30];
+        hold_addr <= rx_buffer[23:16];
+        hold_data <= rx_buffer[15:0];
+      end
+      if (start_transfer)
+        request <= 1'b1;
+      else if (ack_seen)
+        request <= 1'b0;
     end
   end
 

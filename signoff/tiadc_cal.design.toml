@@ -50,7 +50,7 @@ reason = "held from before the request or acknowledge is raised until the handsh
 scheme = "reset"
 from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n", "ring_rst_n", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "asserted at any time, released through a two-flop synchronizer in each receiving domain"
+reason = "asserted at any time and released through a two-flop synchronizer in each receiving domain; the ring node raises a core request only from its start_transfer register, which the ring reset clears and which is set one ring cycle after the hold it qualifies is loaded, so a ring reset that reaches the node's registers at different times cannot start a core access"
 
 [[crossing]]
 scheme = "other"
