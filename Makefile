@@ -118,7 +118,7 @@ ci-layout-lp:
 	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) ci-flow equiv early
 
 ci-align:
-	$(MAKE) align align-skewed
+	$(MAKE) align align-skewed wake
 	$(MAKE) units
 
 # own checks
@@ -238,6 +238,7 @@ include tb/unit/units.mk
 include tb/align/align.mk
 include tests/reset/reset_pulse.mk
 include tests/ring/ring_node.mk
+include tests/align/wake.mk
 
 # lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
 # and with the kit's release, both of which must pass

@@ -174,8 +174,9 @@ An alignment runs after core reset, after a lane reset, after every error, after
      - Both counts of all four FIFOs are held at zero and no word is written.
      - Every lane is out of reset and every writer has stopped (4 to 5 cycles without a lane reset).
    * - Wake
-     - All four writers start at entry 0. Each lane is searched as below from the cycle in which its level is first
-       at least 1.
+     - All four writers start at entry 0. A lane's level is taken only after it has read 0 in the wake, so a count
+       left from before the flush is ignored, and each lane is searched as below from the first cycle after that in
+       which its level is at least 1.
      - Every writer reports that it runs (4 to 5 cycles).
    * - Search
      - Each lane is popped while its level is at least 1 and its oldest word has frame bit 0. A lane whose oldest word

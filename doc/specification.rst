@@ -398,11 +398,13 @@ FIFO is not flow-controlled while streaming. The read side keeps its own count a
 level (synchronized write count minus read count, modulo 16) to the aligner.
 
 ``cal_lane_align`` runs all four writers from one ``lane_run`` flop and steps through flush, wake, search and stream as
-the interface document describes. Its start level ``START_LEVEL`` is 2, which is a real occupancy of 3. In the
-patched RTL of release 1.3 and of the 640 MS/s grade the start comes in the cycle in which the last frame word reaches its head, with the least
-filled lane at ``START_LEVEL`` and no lane above ``START_LEVEL + 1``, each lane is searched from the wake on, and a
-search in which every lane is held above ``START_LEVEL`` fails. Release 1.1 starts from its registered ``held`` flags
-a cycle later, with a hold limit of ``START_LEVEL + 2``, and searches only after the wake. The writer of
+the interface document describes. Its start level ``START_LEVEL`` is 2, which is a real occupancy of 3. The start
+comes in the cycle in which the last frame word reaches its head, with the least filled lane at ``START_LEVEL`` and no
+lane above ``START_LEVEL + 1``, each lane is searched from the wake on, and a search in which every lane is held above
+``START_LEVEL`` fails. Release 1.1 started from its registered ``held`` flags a cycle later, with a hold limit of
+``START_LEVEL + 2``, and searched only after the wake. A lane's write count and its run flag cross into ``core_clk``
+in separate synchronizers with no bound on their order, so the aligner takes a lane's level only once it has read 0
+in the wake (``cleared``), and a count left from before the flush is never popped. The writer of
 a lane is reset by ``cal_reset_sync`` in the lane clock with ``laneN_rst_n`` AND ``core_rst_n`` as input, so a core
 reset restarts both counts together.
 

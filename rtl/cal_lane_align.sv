@@ -24,7 +24,9 @@ module cal_lane_align #(
   logic       searching;
   logic       streaming;
   logic [3:0] held;
+  logic [3:0] cleared;
   logic [3:0] frame;
+  logic [3:0] empty;
   logic [3:0] head_ready;
   logic [3:0] found;
   logic [3:0] skip;
@@ -45,7 +47,8 @@ module cal_lane_align #(
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       frame[n] = lane_head[13 * n + 12];
-      head_ready[n] = lane_level[4 * n +: 4] != 4'd0;
+      empty[n] = lane_level[4 * n +: 4] == 4'd0;
+      head_ready[n] = cleared[n] && !empty[n];
       found[n] = !held[n] && head_ready[n] && frame[n];
       skip[n] = !held[n] && head_ready[n] && !frame[n];
       filled[n] = lane_level[4 * n +: 4] >= START_LEVEL;
@@ -97,6 +100,19 @@ module cal_lane_align #(
     end else begin
       lane_run <= stream_ok;
       streaming <= stream_ok;
+    end
+  end
+
+  // cleared counts seen in the wake
+  // A lane's level is used only once it has read 0 since the flush ended. The count and the run flag cross in
+  // separate synchronizers, so the first wake cycles can still show the count from before the flush.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cleared <= '0;
+    end else if (restart || !lane_run) begin
+      cleared <= '0;
+    end else begin
+      cleared <= cleared | empty;
     end
   end
 
