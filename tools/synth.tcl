@@ -33,7 +33,7 @@ link_design
 set_dont_touch [get_cells -hierarchical *u_gate]
 read_sdc -read_dir /opt/signoff constraints/tiadc_cal.func.sdc
 
-# clock gates inferred on registers with a hold condition, release 1.4 only
+# clock gates inferred on registers with a hold condition, release 1.7 only
 # The enables behind the test-mode reset bypass count as timed only where the reset ports are timed, which the
 # gating constraints add for this synthesis alone.
 set clock_gating [expr {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING)}]
