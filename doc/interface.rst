@@ -484,9 +484,9 @@ ignored (the write response is still sent). Bits not listed read as 0.
      - 13:0 h_p[k] (signed, 4096 = 1.0), read sign-extended, p = 1 to 3, k = 0 to TAPS-1
 
 ``STATUS`` bits 9:0 are set by events and cleared by writing 1 to them. A write of 0 leaves a bit unchanged. Bit 9 is
-set when a block is dropped during capture and when a finished block is discarded because its tag differs from the
-epoch of period cycle 15. A finished block whose tag equals that epoch is still left unused, without bit 9, when an
-epoch event counts in period cycle 15 or 16.
+set when a block is dropped during capture and when a finished block is discarded because an epoch event has counted
+between the taking of its tag and period cycle 15, however many events there were. A finished block without such an
+event is still left unused, without bit 9, when an epoch event counts in period cycle 15 or 16.
 
 ``CTRL.update_en`` enables coefficient updates from analysed blocks and ``track_en`` enables trim tracking. The first
 block analysed in each epoch acquires the trims when ``track_en`` is 1, and makes no coefficient update either way.
@@ -567,7 +567,7 @@ Requests that meet
    * - ``TRIM`` write and a trim move by the loop
      - In the same cycle the written value wins and the epoch changes once.
    * - ``TRIM`` or ``DELAY`` write during acquisition or tracking
-     - The epoch changes. A block being captured is dropped, and a finished block with the old tag is discarded, both
+     - The epoch changes. A block being captured is dropped, and a finished block tagged in an earlier epoch is discarded, both
        setting ``STATUS`` bit 9. An update in progress that has not reached its trim decision decides and writes
        nothing. A later one keeps the coefficients already written and commits the set at the normal time. The next
        block of the new epoch acquires.

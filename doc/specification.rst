@@ -458,8 +458,8 @@ captured in period k is analysed in period k + 1 and applied in period k + 2. Th
    * - end of 13
      - After the last pass of a block the sums halves swap.
    * - 16
-     - ``fin_start`` with ``fin_tag``, and ``fin_ok`` when the tag equals the epoch of cycle 15. Otherwise
-       ``block_discarded``.
+     - ``fin_start`` with ``fin_tag``, and ``fin_ok`` when the epoch has equalled the tag in every cycle from the
+       block's arming to cycle 15. Otherwise ``block_discarded``.
    * - 16 to 79
      - LMS read window of the finished half (last read in cycle 9 x ``TAPS`` + 25).
    * - 35
@@ -534,7 +534,9 @@ Epochs and trims
 ~~~~~~~~~~~~~~~~
 
 A 4-bit epoch counter in the LMS increments in any cycle with a completed alignment, a write of ``DELAY``, a write of
-``TRIM`` or a trim change decided by the loop. Every increment makes acquisition pending and clears the tracking
+``TRIM`` or a trim change decided by the loop. The counter returns to a value after 16 increments, so the correlator
+keeps a stale flag beside every tag that it holds, the finished block's still in the capture banks included. A flag is
+set in the first cycle in which the epoch differs from its tag and passes on with the tag. Every increment makes acquisition pending and clears the tracking
 counts, and acquisition is also pending after core reset. A finished block is processed when ``fin_start`` comes with
 ``fin_ok``, its tag equals the epoch and no epoch event falls in the same cycle. Other blocks change nothing.
 
@@ -1658,10 +1660,11 @@ fails where a run fails or a skewed build passes.
        530 to 625 commits per run, DELAY writes and a core reset. ``EXPECT_EARLY_TAPS`` must fail.
      - passes at 3, 4 and 6 taps. The skewed build failed with 524 mismatches.
    * - ``tb/unit/calib_tb.sv``
-     - capture and correlator over 18 periods with drops, stale tags and commits in the guard cycles, every sum
-       against its definition, LMS reads at random cycles of the window. Two skewed builds must fail.
-     - passes at 3, 4 and 6 taps (8 blocks finished, 3 of them stale, 6 dropped, 176 sums words each).
-       The skewed builds failed.
+     - capture and correlator over 31 periods with drops, stale tags, bursts of 15, 16, 17, 32, 48 and 64 epoch
+       events between a block's capture and its finish, and commits in the guard cycles, every sum against its
+       definition, LMS reads at random cycles of the window. Two skewed builds must fail.
+     - passes at 3, 4 and 6 taps (17 blocks finished, 12 of them stale and 7 of those after a multiple of 16 events,
+       6 dropped, 374 sums words each). The skewed builds failed.
    * - ``tb/unit/lms_tb.sv``
      - 1,500 blocks per ``TAPS`` (3, 4 and 6) against a model of the formulas, random sums and steps, stale tags,
        epoch events, TRIM and coefficient writes inside and between blocks, read window and commit deadline.

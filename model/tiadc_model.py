@@ -403,7 +403,8 @@ class Control:
         self.discarded = 0
 
     def new_epoch(self):
-        self.epoch = (self.epoch + 1) & 0xF
+        # a count that never wraps: the RTL's epoch is 4 bits, but each tag it holds has a stale flag beside it
+        self.epoch += 1
         self.acquire_pending = True
         self.wins = [0] * 4
         self.direction = [0] * 4

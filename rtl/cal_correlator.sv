@@ -44,6 +44,20 @@ module cal_correlator #(
   logic        last_pair;
   logic [2:0]  pair_pass;
   logic [3:0]  pair_tag;
+  logic        pair_load;
+  logic        hold_load;
+  logic        fin_load;
+
+  logic        ready_stale;
+  logic        read_stale;
+  logic        pair_stale;
+  logic        hold_stale;
+  logic        fin_stale;
+  logic        ready_stale_now;
+  logic        read_stale_now;
+  logic        pair_stale_now;
+  logic        hold_stale_now;
+  logic        fin_stale_now;
 
   logic        pair_clock;
   logic        first_pass_clock;
@@ -275,6 +289,9 @@ module cal_correlator #(
   end
 
   // held sums
+  assign pair_load = accumulate && first_pair && (pair_pass == 3'd0);
+  assign hold_load = accumulate && last_pair;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_tag <= '0;
@@ -282,16 +299,42 @@ module cal_correlator #(
       hold_pass <= '0;
       hold_tag <= '0;
     end else begin
-      if (accumulate && first_pair && (pair_pass == 3'd0)) begin
+      if (pair_load) begin
         pair_tag <= read_tag;
       end
-      if (accumulate && last_pair) begin
+      if (hold_load) begin
         hold_valid <= 1'b1;
         hold_pass <= pair_pass;
         hold_tag <= pair_tag;
       end else if (pass_cycle == 8'd13) begin
         hold_valid <= 1'b0;
       end
+    end
+  end
+
+  // stale flags
+  // Each tag has a flag that is set in the first cycle in which the epoch differs from the tag and kept until the tag
+  // is replaced, because 16 epoch events bring the 4-bit epoch back to the tag. ready_stale covers the finished block
+  // still in the capture banks, from cycle 752 to the handover.
+  assign ready_stale_now = ready_stale || (epoch != block_tag);
+  assign read_stale_now = read_stale || (epoch != read_tag);
+  assign pair_stale_now = pair_stale || (epoch != pair_tag);
+  assign hold_stale_now = hold_stale || (epoch != hold_tag);
+  assign fin_stale_now = fin_stale || (epoch != fin_tag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_stale <= 1'b0;
+      read_stale <= 1'b0;
+      pair_stale <= 1'b0;
+      hold_stale <= 1'b0;
+      fin_stale <= 1'b0;
+    end else begin
+      ready_stale <= block_ready && ready_stale_now;
+      read_stale <= handover ? ready_stale_now : read_stale_now;
+      pair_stale <= pair_load ? read_stale_now : pair_stale_now;
+      hold_stale <= hold_load ? pair_stale_now : hold_stale_now;
+      fin_stale <= fin_load ? hold_stale_now : fin_stale_now;
     end
   end
 
@@ -345,6 +388,7 @@ module cal_correlator #(
 
   // half swap and finish
   assign fin_cycle = (pass_index == 3'd0) && (pass_cycle == 8'd15);
+  assign fin_load = hold_valid && (hold_pass == LAST_PASS) && (pass_cycle == 8'd13);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,7 +400,7 @@ module cal_correlator #(
       fin_tag <= '0;
       block_discarded <= 1'b0;
     end else begin
-      if (hold_valid && (hold_pass == LAST_PASS) && (pass_cycle == 8'd13)) begin
+      if (fin_load) begin
         read_half <= fill_half;
         fill_half <= ~fill_half;
         fin_tag <= hold_tag;
@@ -364,9 +408,9 @@ module cal_correlator #(
       end
 
       fin_start <= fin_cycle && fin_pending;
-      block_discarded <= capture_dropped || (fin_cycle && fin_pending && (fin_tag != epoch));
+      block_discarded <= capture_dropped || (fin_cycle && fin_pending && fin_stale_now);
       if (fin_cycle && fin_pending) begin
-        fin_ok <= (fin_tag == epoch);
+        fin_ok <= !fin_stale_now;
         fin_pending <= 1'b0;
       end
     end
