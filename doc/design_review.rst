@@ -234,7 +234,8 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
    * - W8
      - No metal density fill was drawn. The layout had filler cells only, and the density rules were not checked.
      - serious
-     - Fixed (H3). The delivered GDS carries the project's fill on Activ, Metal1 to Metal5 and both top metals.
+     - Fixed (H3). The delivered GDS carries the project's fill on Activ, Metal1 to Metal5 and TopMetal1 (and on
+       TopMetal2 until release 1.5).
      - DRC with the density rules in the sign-off of the delivered configuration, run R09
    * - W9
      - Nothing holds the transport register east of the bus column. In the first routed run 35 of its 48 sample bits,
@@ -430,9 +431,10 @@ taps and at 7.5 ns unless the row gives the period. Layout figures name the run 
        to the chip, which would put metal over signed-off wires, the capture branches included.
      - serious
      - Fixed. ``flow/fill_gds.py`` fills the streamed layout in its top cell, keeps 10 um clear of the lane capture
-       branches and data nets on their layers and two above and below, and leaves 12 TopMetal2 channels free for
-       the chip's straps. ``[decks] density = true`` in the delivered configuration. The fill's effect is bounded
-       by an extraction with the fill as grounded metal.
+       branches and data nets on their layers and two above and below, and draws nothing on TopMetal2, which belongs
+       to the chip and its fill (until release 1.5 it filled TopMetal2 outside 12 channels for the chip's straps).
+       ``flow/density_table.py`` judges every layer of the block. The fill's effect is bounded by an extraction with
+       the fill as grounded metal.
      - Density table and the sign-off's density rules, run R09: pass. Fill effect, run R09: every lane figure
        within 1 ps
    * - H4

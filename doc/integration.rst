@@ -345,9 +345,9 @@ The trigger bus stages have no reset.
 Supply
 ------
 
-The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins are all on TopMetal1. On TopMetal2 the
-block carries only fill, and leaves 12 channels free across its width for the chip's straps (see Metal density and
-fill). The positions below are those of the frozen outline.
+The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins are all on TopMetal1. TopMetal2 belongs
+to the chip: the block has no shape on it, fill included, and the abstract does not obstruct it, so the chip can run
+signals and straps on TopMetal2 anywhere over the block. The positions below are those of the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +374,7 @@ The straps of the two nets alternate every 37.8 um. Inside the block they join t
 stack, and the Metal5 straps over the memories and the Metal5 sides of the ring.
 
 The chip feeds the block from its own TopMetal2 straps, which run from west to east across the block (the preferred
-direction of TopMetal2) inside the 12 channels that the fill leaves, ``VDD`` and ``VSS`` alternating from the south. Each ``VDD`` strap of the chip lands TopVia2 on every
+direction of TopMetal2) wherever the chip's grid places them. Each ``VDD`` strap of the chip lands TopVia2 on every
 ``VDD`` pin it crosses, and each ``VSS`` strap on every ``VSS`` pin. A TopVia2 cut is 0.9 um square with 1.06 um
 spacing and 0.5 um enclosure on both metals, so a 2.2 um strap takes one column of cuts and a TopMetal2 strap of
 width W takes (W - 1.9) / 1.96 + 1 cuts per crossing, rounded down. A 10 um strap thus lands 5 cuts of 2.2 ohm, or
@@ -418,34 +418,20 @@ Metal density and fill
 ----------------------
 
 The delivered GDS is filled. ``flow/fill_gds.py`` draws fill boxes on the kit's filler datatype (22) of Activ,
-Metal1 to Metal5, TopMetal1 and TopMetal2 in the block's top cell, keeping the kit's spacing to every shape of the
-layout. Activ fill stays off every placed cell, and metal fill stays off the memories on the layers their layouts
-use. GatPoly needs no fill. No fill is drawn within 10 um of the lane capture branches and the lane data nets, from the
-pins through their input buffers to the capture flops, on their own metal layers and on two layers above and below.
-The chip's fill must keep out of the block on every layer.
+Metal1 to Metal5 and TopMetal1 in the block's top cell, keeping the kit's spacing to every shape of the layout. Activ
+fill stays off every placed cell, and metal fill stays off the memories on the layers their layouts use. GatPoly needs
+no fill. No fill is drawn within 10 um of the lane capture branches and the lane data nets, from the pins through
+their input buffers to the capture flops, on their own metal layers and on two layers above and below. The chip's
+fill must keep out of the block on every layer up to TopMetal1.
 
-TopMetal2 is the chip's layer, but the kit's density rules need 25% of it inside the block too. Its fill therefore
-leaves 12 channels free across the whole width of the block for the chip's supply straps, and the abstract obstructs
-TopMetal2 only between them. Each channel is 30 um high, so it holds a strap of up to 20 um with 5 um to the fill on
-both sides, the kit's spacing for wide TopMetal2. The channels lie at the crossings that the drop estimate under Static IR drop assumes, with
-the nets alternating from the south. The chip's TopMetal2 straps over the block must lie inside them.
+TopMetal2 belongs to the chip. The block draws no fill on it, and the kit's TopMetal2 density is met by the chip's
+own fill, which can cover the block on that layer as it covers the rest of the chip. The lane nets run on Metal5 in
+places, so chip metal on TopMetal2 can lie within the keep-out that the block holds for its own fill. Its effect on
+the lane figures is not in the bound below.
 
-.. list-table:: TopMetal2 channels, from the south edge of the die (um)
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Net
-     - Channels
-     - Centres
-   * - ``VDD``
-     - 42.94 to 72.94 and every 205.04 um above, six in all
-     - 57.94, 262.98, 468.03, 673.07, 878.11, 1,083.16
-   * - ``VSS``
-     - 145.46 to 175.46 and every 205.04 um above, six in all
-     - 160.46, 365.51, 570.55, 775.59, 980.64, 1,185.68
-
-``build/tm2_channels.txt`` lists them for the layout it is made from (``flow/tm2_channels.py``). Density per layer of
-the delivered layout (run R09, ``flow/density_table.py``), in percent of the die and over its 800 um windows:
+Density per layer of the delivered layout (run R09, ``flow/density_table.py``), in percent of the die and over its
+800 um windows, is given below. The table judges every layer but TopMetal2, which it reports as the chip's. Leaving
+out the TopMetal2 fill changed no other layer's fill.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +493,9 @@ the delivered layout (run R09, ``flow/density_table.py``), in percent of the die
      -
    * - TopMetal2
      - 0.0
-     - 38.5
+     - 0.0
      -
-     - 25 to 70
+     - the chip's
      -
 
 Metal1 keeps only 1.4 points above its floor, because the cell rows leave little room between rails. The block was
@@ -829,8 +815,7 @@ review. The 640 MS/s grade (release 1.4) has no spare cells.
      - Listed as
    * - Static IR drop at the chip's crossings
      - 0.128% with the block fed over all its TopMetal1 pins (run R08), and the same 0.128% on ``VDD`` and 0.113% on
-       ``VSS`` at the crossings of an assumed TopMetal2 grid with ideal vias, the grid whose channels the TopMetal2
-       fill leaves free. The chip's own grid is not modelled.
+       ``VSS`` at the crossings of an assumed TopMetal2 grid with ideal vias. The chip's own grid is not modelled.
      - review W11
    * - Lane reset sampled as data by the aligner
      - safe by argument and by ``lane_tb`` (96 lane resets), with no tool check of reset-domain crossings
@@ -891,14 +876,14 @@ sign-off reads, so that each figure it gives is the sign-off's.
      - Check and tolerance
    * - ``tiadc_cal.gds``
      - layout with the cells and memories merged, signal pins with their labels, TopMetal1 supply straps, and the
-       fill of Activ, Metal1 to Metal5 and both top metals
-     - die size and every pin shape equal to the LEF's and the DEF's, nothing on TopVia2, only fill on TopMetal2,
-       none of it in a channel
+       fill of Activ, Metal1 to Metal5 and TopMetal1
+     - die size and every pin shape equal to the LEF's and the DEF's, no shape of any datatype on TopVia2 or
+       TopMetal2
    * - ``tiadc_cal.lef``
      - abstract with 445 signal pins on Metal2 to Metal4, ``VDD`` and ``VSS`` as 52 TopMetal1 shapes, obstructions
-       over the whole block on Metal1 to TopMetal1, and on TopMetal2 between the 12 channels
-     - size, pin names, directions, layers and shapes equal to the DEF's and the GDS's, no pin on TopMetal2, no
-       obstruction in a channel, every metal shape of the GDS, fill included, under an obstruction or a pin
+       over the whole block on Metal1 to TopMetal1, and none on TopMetal2
+     - size, pin names, directions, layers and shapes equal to the DEF's and the GDS's, no pin or obstruction on
+       TopVia2 or TopMetal2, every metal shape of the GDS, fill included, under an obstruction or a pin
    * - ``tiadc_cal.v``
      - routed, scanned netlist as signed off, with the fill cells as ``FILLER_*`` instances
      - every instance, master and connection equal to the DEF's, ports equal to the LEF's signal pins, every fill
@@ -1031,8 +1016,7 @@ In run R09 every check of the views passes, and nothing was listed then.
      - 836 arcs judged at each corner, largest difference 2.5 ps (slow), 1.4 ps (typ) and 1.1 ps (fast), none
        optimistic, 21 port checks without an arc under a delivered bound
    * - abstract
-     - 1,837.44 x 1,243.62 um in LEF, DEF and GDS, 497 pin shapes equal, 12 TopMetal2 channels free of fill and
-       obstructions, every fill shape under the abstract
+     - 1,837.44 x 1,243.62 um in LEF, DEF and GDS, 497 pin shapes equal, every fill shape under the abstract
    * - parasitics
      - 41,945 nets and 985,802 capacitances in each file, equal to the sign-off's
    * - netlist

@@ -792,16 +792,16 @@ Routing and fill
 Signals are routed on Metal2 to Metal5. In the first routed run detailed routing and the ECO route ended with no
 violations, and the antenna check found no violation after the diodes inserted on the global routes. Filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) fill the rows, and no decap cells are placed. The delivered GDS carries the
-kit's fill on Activ, Metal1 to Metal5 and both top metals, drawn after the lane trim by ``flow/fill_gds.py``. No fill
-lies within 10 um of a lane's capture branch or data nets, on their layers and two above and below, and TopMetal2 fill
-leaves 12 channels of 30 um across the block for the chip's supply straps. The integration notes give the density of
-each layer and the channels.
+kit's fill on Activ, Metal1 to Metal5 and TopMetal1, drawn after the lane trim by ``flow/fill_gds.py``. No fill
+lies within 10 um of a lane's capture branch or data nets, on their layers and two above and below. TopMetal2 belongs
+to the chip, which meets its density with its own fill, so the block draws nothing on it and its abstract does not
+obstruct it. The integration notes give the density of each layer.
 
 Power
 -----
 
 The grid consists of Metal1 rails along the rows, TopMetal1 straps from north to south and a core ring on Metal5 and
-TopMetal1. On TopMetal2 the block carries only fill, outside the channels left for the chip's straps.
+TopMetal1. The block has no shape on TopMetal2, which belongs to the chip.
 
 .. list-table::
    :header-rows: 1

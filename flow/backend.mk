@@ -18,7 +18,6 @@ VIEW_CORNERS := slow typ fast
 VIEW_CHECKS := $(BUILD)/views_check
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal.$(corner).spef)
 VIEW_GDS ?= $(FINAL_GDS)
-TM2_CHANNELS := $(BUILD)/tm2_channels.txt
 
 views: $(VIEWS)/tiadc_cal.gds $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.v $(VIEW_SPEFS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tiadc_cal_$(corner).lib $(VIEWS)/tiadc_cal.func.$(corner).sdc \
@@ -71,11 +70,10 @@ $(VIEWS)/tiadc_cal_%.lib: $(BUILD)/$(FINAL).odb $(BUILD)/tiadc_cal.model.sdc $(V
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lib_$*.log,VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) VIEW=$* VIEW_STAGE=$(FINAL))
 	flow/view_lib.py $(VIEW_CHECKS)/written_$*.lib $(VIEW_CHECKS)/block_$*.ports $@
 
-# the abstract obstructs TopMetal2 only between the channels that the fill leaves for the chip's straps
-$(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl $(TM2_CHANNELS) flow/view_lef_channels.py
+# the abstract obstructs every layer that the block uses, Metal1 to TopMetal1, and leaves TopMetal2 to the chip
+$(VIEWS)/tiadc_cal.lef: $(BUILD)/$(FINAL).odb flow/views.tcl
 	@mkdir -p $(@D) $(VIEW_CHECKS)
 	$(call run_layout,flow/views.tcl,$(VIEW_CHECKS)/lef.log,VIEWS_DIR=$(VIEWS) VIEW=lef VIEW_STAGE=$(FINAL))
-	flow/view_lef_channels.py $@ $(TM2_CHANNELS)
 
 $(VIEWS)/tiadc_cal.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
@@ -161,9 +159,8 @@ views-check-netlist: $(VIEWS)/tiadc_cal.v $(VIEWS)/tiadc_cal.lef
 	  > $(VIEW_CHECKS)/netlist.log 2>&1 || { tail -20 $(VIEW_CHECKS)/netlist.log; exit 1; }
 	tail -2 $(VIEW_CHECKS)/netlist.log
 
-views-check-abstract: $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.gds $(TM2_CHANNELS)
+views-check-abstract: $(VIEWS)/tiadc_cal.lef $(VIEWS)/tiadc_cal.gds
 	$(PYTHON_EXE) scripts/check_view_abstract.py $(VIEWS)/tiadc_cal.lef $(BUILD)/$(FINAL).def $(VIEWS)/tiadc_cal.gds \
-	  --channels $(TM2_CHANNELS) \
 	  > $(VIEW_CHECKS)/abstract.log 2>&1 || { tail -20 $(VIEW_CHECKS)/abstract.log; exit 1; }
 	tail -5 $(VIEW_CHECKS)/abstract.log
 

@@ -23,6 +23,10 @@ layers = [
     ("TopMetal1", 126, "TM1_c", "TM1_d", None, None, None),
     ("TopMetal2", 134, "TM2_c", "TM2_d", None, None, None),
 ]
+
+# measured but not judged, because the chip's fill sets its density
+chip_layers = {"TopMetal2"}
+
 drawing, mask, filler, slit = 0, 20, 22, 24
 
 layout = None
@@ -137,10 +141,13 @@ def main():
             faults.append("global")
         if window and (new[1] < rules[window_low] or new[2] > rules[window_high]):
             faults.append("window")
-        misses += bool(faults)
+        if name in chip_layers:
+            verdict = "chip's layer, not judged"
+        else:
+            verdict = "FAIL " + ", ".join(faults) if faults else "pass"
+            misses += bool(faults)
         rows.append((name, percent(old[0]), percent(old[1]), percent(old[2]), percent(new[0]), percent(new[1]),
-                     percent(new[2]), span(low, high), span(window_low, window_high),
-                     "FAIL " + ", ".join(faults) if faults else "pass"))
+                     percent(new[2]), span(low, high), span(window_low, window_high), verdict))
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     print(f"density in % of the chip area; windows {rules['MFil_h_w']:.0f} um square, half a window apart")
     print(f"before: {options.before}")
@@ -149,9 +156,10 @@ def main():
         print("  ".join(cell.rjust(width) if column else cell.ljust(width)
                         for column, (cell, width) in enumerate(zip(row, widths))))
     if misses:
-        print(f"FAIL {misses} layers outside the kit's density limits after fill")
+        print(f"FAIL {misses} layers of the block outside the kit's density limits after fill")
         sys.exit(1)
-    print("PASS every layer within the kit's density limits after fill")
+    print(f"PASS every layer of the block within the kit's density limits after fill, {', '.join(sorted(chip_layers))} "
+          f"left to the chip")
 
 
 if __name__ == "__main__":

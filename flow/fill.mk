@@ -10,25 +10,17 @@ FILL_DENSITY = $(basename $(FILL_GDS_OUT)).density.rpt
 FILL_KEEPOUT ?= 10
 FILL_KEEPOUT_LAYERS ?= 2
 
-# TopMetal2 channels for the chip's supply straps
-# The kit's TopMetal2 density of 25% needs fill on that layer too, although the chip runs its straps on it across the
-# block, so the fill leaves one channel for each strap and the abstract obstructs TopMetal2 only between them.
-TM2_STRAPS ?= 6
-TM2_CHANNEL_WIDTH ?= 30
-
 .PHONY: fill
 fill: $(FILL_GDS_OUT) $(FILL_DENSITY)
 
-$(TM2_CHANNELS): $(FILL_DEF) flow/tm2_channels.py
-	flow/tm2_channels.py $(FILL_DEF) $@ --straps $(TM2_STRAPS) --width $(TM2_CHANNEL_WIDTH)
-
-$(FILL_GDS_OUT): $(FILL_GDS_IN) $(FILL_DEF) $(TM2_CHANNELS) flow/fill_gds.py
+# no fill on TopMetal2, which belongs to the chip
+$(FILL_GDS_OUT): $(FILL_GDS_IN) $(FILL_DEF) flow/fill_gds.py
 	$(PYTHON_EXE) flow/fill_gds.py $(FILL_GDS_IN) $(FILL_DEF) $@ --keepout $(FILL_KEEPOUT) \
-	  --keepout-layers $(FILL_KEEPOUT_LAYERS) --tm2-channels $(TM2_CHANNELS) --threads $(THREADS) \
+	  --keepout-layers $(FILL_KEEPOUT_LAYERS) --threads $(THREADS) \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
-	tail -13 $(basename $@).log
+	tail -10 $(basename $@).log
 
-# the table fails the target when a layer is outside the kit's limits after fill, and is kept beside it to read
+# the table fails the target when a block layer misses the kit's limits after fill, and is kept beside it to read
 $(FILL_DENSITY): $(FILL_GDS_OUT) flow/density_table.py
 	$(PYTHON_EXE) flow/density_table.py $(FILL_GDS_IN) $(FILL_GDS_OUT) --threads $(THREADS) > $@.new 2>&1 \
 	  || { cat $@.new; mv $@.new $(basename $@).failed.rpt; exit 1; }

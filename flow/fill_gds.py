@@ -34,7 +34,8 @@ class FillLayer:
 # upper metals get no more fill than they need. Activ and Metal1 cannot reach their targets and take the densest fill.
 # The tiles of Metal1 are 2.0 um high so that one row fits between the rails of a row of filler cells.
 # GatPoly has no fill. The cells keep it above the kit's floor of 15%, and the free places outside them go to Activ,
-# which is short of its own floor without fill.
+# which is short of its own floor without fill. TopMetal2 belongs to the chip, so the block draws no fill there and
+# leaves the layer's density to the chip's fill.
 layer_settings = [
     FillLayer("Activ", [(4.9, 4.9), (4.9, 2.0), (2.0, 2.0), (1.2, 1.2)], 0.45, 0.42, 0.45),
     FillLayer("Metal1", [(4.9, 4.9), (4.9, 2.0), (2.0, 2.0), (4.9, 1.2), (1.2, 1.2)], 0.45, 0.42, 0.45),
@@ -43,7 +44,6 @@ layer_settings = [
     FillLayer("Metal4", [(4.9, 4.9), (4.9, 2.0), (2.0, 2.0), (4.9, 1.2), (1.2, 1.2)], 0.45, 0.42, 0.42),
     FillLayer("Metal5", [(4.9, 4.9), (4.9, 2.0), (2.0, 2.0)], 0.45, 1.0, 0.42),
     FillLayer("TopMetal1", [(9.8, 9.8), (9.8, 5.5), (5.5, 5.5)], 3.0, 3.0, 0.35),
-    FillLayer("TopMetal2", [(9.8, 9.8), (9.8, 5.5), (5.5, 5.5)], 3.0, 3.0, 0.35),
 ]
 
 
@@ -369,7 +369,6 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--keepout", type=float, default=10.0, help="margin around the lane nets and cells, um")
     parser.add_argument("--keepout-layers", type=int, default=2, help="metal layers above and below the lane nets kept clear")
-    parser.add_argument("--tm2-channels", required=True, help="TopMetal2 channels kept free for the chip's straps")
     parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
     started = time.time()
@@ -425,23 +424,6 @@ def main():
     keepouts["Metal2"] += cells
     print(f"lanes {', '.join(map(str, lanes))}: {len(lane_nets)} nets and {len(lane_cells)} cells kept {options.keepout} um "
           f"clear of fill on their layers and {options.keepout_layers} above and below")
-
-    # TopMetal2 channels, left free for the chip's supply straps
-    channels = []
-    with open(options.tm2_channels) as listing:
-        for line in listing:
-            fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if len(fields) != 3 or fields[0] not in ("VDD", "VSS"):
-                fail(f"unreadable channel line in {options.tm2_channels}: {line.rstrip()}")
-            channels.append((micron(float(fields[1])), micron(float(fields[2]))))
-    if not channels:
-        fail(f"no channels in {options.tm2_channels}")
-    left, right = die.bbox().left, die.bbox().right
-    keepouts["TopMetal2"] = keepouts.get("TopMetal2", pya.Region()) + pya.Region(
-        [pya.Box(left, low, right, high) for low, high in channels])
-    print(f"{len(channels)} TopMetal2 channels kept free of fill")
 
     with tempfile.TemporaryDirectory() as folder:
         work = folder

@@ -6,8 +6,7 @@ import sys
 import klayout.db as db
 
 GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
-CHIP_LAYERS = {"TopVia2": 133}
-CHANNEL_LAYER = ("TopMetal2", 134)
+CHIP_LAYERS = {"TopVia2": 133, "TopMetal2": 134}
 DRAWING, FILLER = 0, 22
 PIN, LABEL = 2, 25
 
@@ -129,7 +128,6 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("def_file")
     parser.add_argument("gds")
-    parser.add_argument("--channels", required=True, help="TopMetal2 channels left free for the chip's straps")
     parser.add_argument("--top", default="tiadc_cal")
     options = parser.parse_args()
 
@@ -179,50 +177,30 @@ def main():
           f"{sum(len(pin['rects']) for pin in lef_pins.values())} shapes on {', '.join(layers)}")
 
     # the chip's layers
-    # TopVia2 stays free. TopMetal2 carries only fill, under the abstract's obstructions, and every channel for the
-    # chip's straps stays free of both over the whole width of the block.
+    # TopVia2 and TopMetal2 belong to the chip: no pin or obstruction in the LEF, and no shape of any datatype,
+    # fill included, in the GDS
+    counts = {"LEF obstructions": 0, "LEF pin shapes": 0, "GDS shapes": 0}
     for name, number in CHIP_LAYERS.items():
-        if name in macro["obstructions"]:
-            failures.append(f"LEF obstruction on {name}")
-        if any(rect[0] == name for pin in lef_pins.values() for rect in pin["rects"]):
-            failures.append(f"LEF pin on {name}")
+        obstructions = macro["obstructions"].get(name, [])
+        if obstructions:
+            counts["LEF obstructions"] += len(obstructions)
+            failures.append(f"{len(obstructions)} LEF obstructions on {name}, first at {obstructions[0]}")
+        pin_shapes = [rect for pin in lef_pins.values() for rect in pin["rects"] if rect[0] == name]
+        if pin_shapes:
+            counts["LEF pin shapes"] += len(pin_shapes)
+            failures.append(f"{len(pin_shapes)} LEF pin shapes on {name}, first at {pin_shapes[0][1:]}")
         for datatype in range(256):
             index = layout.find_layer(number, datatype)
             if index is not None and not cell.bbox(index).empty():
-                failures.append(f"GDS shapes on {name} ({number}/{datatype})")
-    name, number = CHANNEL_LAYER
-    if any(rect[0] == name for pin in lef_pins.values() for rect in pin["rects"]):
-        failures.append(f"LEF pin on {name}")
-    for datatype in range(256):
-        index = layout.find_layer(number, datatype)
-        if datatype != FILLER and index is not None and not cell.bbox(index).empty():
-            failures.append(f"GDS shapes on {name} ({number}/{datatype}) other than fill")
-    channels = []
-    for line in open(options.channels):
-        fields = line.split()
-        if fields and not fields[0].startswith("#"):
-            if len(fields) != 3:
-                failures.append(f"unreadable channel line: {line.rstrip()}")
-                continue
-            channels.append(db.DBox(die[0], float(fields[1]), die[2], float(fields[2])).to_itype(layout.dbu))
-    if not channels:
-        failures.append(f"no channels in {options.channels}")
-    free = db.Region(channels)
-    obstructed = db.Region([db.DBox(*rect).to_itype(layout.dbu) for rect in macro["obstructions"].get(name, [])])
-    if not (obstructed & free).is_empty():
-        failures.append(f"{name} obstruction in a channel, first at {(obstructed & free).bbox().to_dtype(layout.dbu)}")
-    index = layout.find_layer(number, FILLER)
-    if index is not None and not cell.bbox(index).empty():
-        drawn = db.Region(cell.begin_shapes_rec(index))
-        if not (drawn & free).is_empty():
-            failures.append(f"{name} fill in a channel, first at {(drawn & free).bbox().to_dtype(layout.dbu)}")
-        if not (drawn - obstructed).is_empty():
-            failures.append(f"{name} fill outside the obstructions, first at {(drawn - obstructed).bbox().to_dtype(layout.dbu)}")
-    print(f"{name}: {len(channels)} channels free, {len(macro['obstructions'].get(name, []))} obstructions between them")
+                shapes = db.Region(cell.begin_shapes_rec(index))
+                counts["GDS shapes"] += shapes.count()
+                failures.append(f"{shapes.count()} GDS shapes on {name} ({number}/{datatype}) within "
+                                f"{shapes.bbox().to_dtype(layout.dbu)}")
+    print(f"{' and '.join(CHIP_LAYERS)}: {', '.join(f'{count} {what}' for what, count in counts.items())}")
 
     # every metal of the layout, drawn or fill, under an obstruction or a pin of the abstract
     for name, number in GDS_LAYERS.items():
-        if name in CHIP_LAYERS or name == CHANNEL_LAYER[0]:
+        if name in CHIP_LAYERS:
             continue
         cover = db.Region()
         for rect in macro["obstructions"].get(name, []):

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from pathlib import Path
-
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from tm2_channels import strap_rows, supply_pins  # noqa: E402
 
 parser = argparse.ArgumentParser(description="sign-off configuration that feeds the supply pins at assumed TopMetal2 crossings")
 parser.add_argument("def_file", help="final DEF of the block")
@@ -18,14 +16,48 @@ def fail(message):
     sys.exit(1)
 
 
+def supply_pins(def_path):
+    """The TopMetal1 shapes of the VDD and VSS pins, as placed, in um."""
+    path = Path(def_path)
+    if not path.is_file():
+        fail(f"missing {path}")
+    text = path.read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not pins:
+        fail(f"no UNITS or PINS section in {path}")
+    scale = float(units.group(1))
+    shapes = {}
+    for net in ("VDD", "VSS"):
+        pin = re.search(rf"^\s*- {net} \+ NET {net} .*?;", pins.group(1), re.M | re.S)
+        if not pin:
+            fail(f"no {net} pin")
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", pin.group(0))
+        if not place:
+            fail(f"{net} pin is not placed unrotated")
+        x0, y0 = (int(value) for value in place.groups())
+        rects = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", pin.group(0))
+        shapes[net] = [[(x0 + int(a)) / scale, (y0 + int(b)) / scale, (x0 + int(c)) / scale, (y0 + int(d)) / scale]
+                       for layer, a, b, c, d in rects if layer == "TopMetal1"]
+        if not shapes[net]:
+            fail(f"{net} has no TopMetal1 shape")
+    return shapes
+
+
 if args.straps < 1:
     fail("at least one strap per net")
 
-# supply pins on TopMetal1, and the chip's straps at the rows whose channels the TopMetal2 fill leaves free
-# Each strap feeds every pin of its net that it crosses.
-die, shapes = supply_pins(args.def_file)
-pitch, strap_list = strap_rows(shapes, args.straps)
-rows = {net: [centre for strap, centre in strap_list if strap == net] for net in ("VDD", "VSS")}
+# The chip's grid is not known, so its straps are assumed to run west to east at an even pitch over the height
+# that the pins of both nets span, the nets alternating from the south with VDD first. Each strap feeds every pin
+# of its net that it crosses.
+shapes = supply_pins(args.def_file)
+bottom = max(min(shape[1] for shape in shapes[net]) for net in shapes)
+top = min(max(shape[3] for shape in shapes[net]) for net in shapes)
+pitch = (top - bottom) / (2 * args.straps)
+rows = {"VDD": [], "VSS": []}
+for index in range(2 * args.straps):
+    rows["VDD" if index % 2 == 0 else "VSS"].append(round(bottom + (index + 0.5) * pitch, 2))
+
 points = {}
 for net, shape_list in shapes.items():
     points[net] = []

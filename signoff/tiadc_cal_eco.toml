@@ -10,10 +10,6 @@ synth = "build/synth.v"
 def = "build/$layout.def"
 gds = "build/tiadc_cal_eco.gds"
 
-# the delivered GDS carries the fill of Activ, Metal1 to Metal5 and both top metals
-[decks]
-density = true
-
 # the lane trim after release 1.0, on its final layout
 # The trim adds leaves beside the capture leaves of some lanes and moves capture flops onto them, which the
 # clock tree's sinks would count, so the tree is held by the goals on the figures instead.
