@@ -590,9 +590,10 @@ hold registers as they are, as in functional mode.
 Spare cells
 -----------
 
-Release 1.5 carries spare cells, so that a later fix of a few tens of gates changes only the metal and via layers.
-There are 20 clusters, each of 23 logic spares and one scan flop with reset, 480 spares in all, and every spare has a
-tie cell of its own. The kinds, the count and the places are derived in the specification (Release 1.5).
+Release 1.6 carries spare cells, so that a later fix of a few tens of gates changes only the metal and via layers.
+There are 19 clusters, each of 23 logic spares and one scan flop with reset, 456 spares in all, and every spare has a
+tie cell of its own. The kinds, the count and the places are derived in the specification (Release 1.5, and Releases
+1.6 and 1.7 for this layout's clusters).
 
 .. list-table::
    :header-rows: 1
@@ -602,25 +603,25 @@ tie cell of its own. The kinds, the count and the places are derived in the spec
      - Spares
      - Cells
    * - Inverter
-     - 80
+     - 76
      - ``sg13g2_inv_1``, ``sg13g2_inv_2``
    * - NAND2, NOR2
-     - 80 each
+     - 76 each
      - ``sg13g2_nand2_1``, ``sg13g2_nand2_2``, ``sg13g2_nor2_1``, ``sg13g2_nor2_2``
    * - AOI21, OAI21
-     - 60 each
+     - 57 each
      - ``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
    * - AOI22, XNOR2, MUX2
-     - 20 each
+     - 19 each
      - ``sg13g2_a22oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
    * - Buffer
-     - 40
+     - 38
      - ``sg13g2_buf_2``, ``sg13g2_buf_8``
    * - Scan flop with reset
-     - 20
+     - 19
      - ``sg13g2_sdfrbpq_1``
    * - Tie cells
-     - 500
+     - 475
      - one ``sg13g2_tielo`` for each spare, and one ``sg13g2_tiehi`` for each flop's reset
 
 ``doc/spares.csv`` lists every spare with its kind, cell, drive, place and cluster. ``scripts/spare_list.py`` writes
@@ -636,25 +637,25 @@ low is an inverter. A spare flop's clock pin is on a core_clk net of the last tr
 buffer earlier than the registers around it. Its ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B`` high,
 so after the first clock edge it holds 0.
 
-The farthest register from a spare of each logic kind is 372 to 445 um away, the trigger bus stages aside, which are
-510 to 538 um from one. The farthest register from a spare flop is 688 um away (run R14d).
+The farthest register from a spare of each logic kind is 373 to 422 um away, the trigger bus stages aside, which are
+510 to 534 um from one. The farthest register from a spare flop is 553 um away (run R15, ``build/spares/spares_reach.rpt``).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.5 on, the base layers are frozen: Activ, GatPoly, the wells and implants, Cont, and the Activ and
+From release 1.6 on, the base layers are frozen: Activ, GatPoly, the wells and implants, Cont, and the Activ and
 GatPoly fill. A later change may alter Metal1 to Metal5, TopMetal1, Via1 to Via4 and TopVia1, with their fill. TopMetal2
 and TopVia2 stay the chip's. A change is made and checked as follows:
 
-1. Start from release 1.5's final routed layout (``build/spares/16_spares``), every cell locked.
+1. Start from release 1.6's final routed layout (``build/spares/16_spares``), every cell locked.
 2. For each spare that the fix takes, remove its tie net, or the part of it that the fix frees, and connect its pins
    to the fix's nets. No cell is added, removed, moved or resized.
-3. Route only the nets whose pins changed, with every other wire held, as releases 1.3 and 1.5 do
+3. Route only the nets whose pins changed, with every other wire held, as the spare step does
    (``flow/eco_route.tcl``).
-4. Draw the fill of Metal1 to TopMetal1 again, and keep the Activ and GatPoly fill of release 1.5. The fill script
-   (``flow/fill_gds.py``) redraws every layer today, so this step needs it to take the base fill from release 1.5's
+4. Draw the fill of Metal1 to TopMetal1 again, and keep the Activ and GatPoly fill of release 1.6. The fill script
+   (``flow/fill_gds.py``) redraws every layer today, so this step needs it to take the base fill from release 1.6's
    GDS.
-5. Sign off with a configuration whose ``[frozen]`` table starts from release 1.5's final DEF and keeps
+5. Sign off with a configuration whose ``[frozen]`` table starts from release 1.6's final DEF and keeps
    ``base_layers`` (the same cells in the same places, the fill too), ports, pins, pin order and outline, with goals
    of no cell added, removed, resized or moved, and on the nets routed again.
 

@@ -196,9 +196,9 @@ cycles (one 64-word frame plus 20) after the last lane or core reset is released
 reaches the core domain, or after an error, and one frame (64 cycles) later for each search that fails on a backlog
 (below). Lanes whose capture edges for the same word lie within one core cycle of each other always pass the start
 rule, and lanes two or more cycles apart never do. Between one and two cycles the outcome depends on where the core
-edges fall. This start rule holds in releases 1.3 and 1.5, the delivered 533 MS/s block, and in the 640 MS/s grade.
-Release 1.1 starts a cycle late in some lane phases, a fault that release 1.3 fixes (integration notes, "Known fault
-of release 1.1").
+edges fall. This start rule holds in every release from 1.2 on, releases 1.6 (the delivered 533 MS/s block) and 1.7
+(the 640 MS/s grade) included. Release 1.1 starts a cycle late in some lane phases, a fault that release 1.3 fixes
+(integration notes, "Known fault of release 1.1").
 
 While streaming, every lane word is written and one word of every lane is read in every core cycle whatever the
 levels. A word selected in the cycle before edge *e* is registered at edge *e* with ``rx_valid`` high unless one of

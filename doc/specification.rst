@@ -1162,12 +1162,12 @@ The 640 MS/s grade
 ------------------
 
 A second grade serves a converter of 640 MS/s with the same outline, floorplan, memories, pins, power grid and scan
-architecture. Its RTL is release 1.1's with one patch, ``eco/aligner_start.patch``, which gives the aligner the start
-rule of the interface document (design review, W12 and A1 to A4). ``make grade640-rtl`` applies it to a copy in
-``build/640/rtl``, which the grade's design file ``design_640.json`` names, and ``rtl/`` stays release 1.1's. The
-sign-off configuration is ``signoff/tiadc_cal_640.toml`` (name ``tiadc_cal_640``). ``make grade640-gds`` builds the
-grade in ``build/640`` to its filled GDS as release 1.2, whose record (R11) stands; release 1.4 (below) is the same
-grade with inferred clock gates, and ``make signoff`` signs it off after the 533 MS/s block. Both grades read
+architecture. Releases 1.2 and 1.4 read release 1.1's RTL with one patch, ``eco/aligner_start.patch``, which gives
+the aligner the start rule of the interface document (design review, W12 and A1 to A4), applied to a copy in
+``build/640/rtl``. Release 1.2's configuration is ``signoff/tiadc_cal_640.toml`` (name ``tiadc_cal_640``), and
+``make grade640-gds`` built it in ``build/640`` until commit b727b02; its record (R11) stands. Release 1.4 (below) is
+the same grade with inferred clock gates, and release 1.7 the same again on the repaired RTL in ``rtl/``, which
+``design_640.json`` now names. ``make signoff`` signs release 1.7 off after the 533 MS/s block. Both grades read
 the same constraint files, in which the period, the passing bus's budget and the crossing bound are variables that
 each configuration's ``func`` mode and each grade's build set.
 
@@ -1289,8 +1289,8 @@ is release 1.1's final layout (the lane trim and fill of release 1.0) with a fun
 implementation, so that every lane branch, the clock trees and every pin stay as trimmed and signed off. The patch is
 the grade's (``eco/aligner_start.patch``), on the same RTL copy in ``build/640/rtl``, which the design file
 ``design_eco_align.json`` names at 7.5 ns. The sign-off configuration is ``signoff/tiadc_cal_eco_align.toml`` (name
-``tiadc_cal_eco_align``), and ``make release13-gds`` builds the release in ``build/eco_align``
-(``flow/eco_align.mk``).
+``tiadc_cal_eco_align``), and ``make release13-gds`` built the release in ``build/eco_align`` (``flow/eco_align.mk``)
+until commit b727b02. Its scripts stay in the tree, outside the build.
 
 The patched RTL is synthesized with release 1.1's settings, and the equivalence checker compares the new netlist with
 release 1.1's register by register. The registers whose next state differs are the four lanes' FIFO read counts and
@@ -1314,8 +1314,10 @@ Release 1.4 is the 640 MS/s grade implemented again from the same patched RTL co
 the same pins, memories, macro places, power grid and 8 scan chains, with clock gates inferred by synthesis on the
 registers that hold their value. The sign-off configuration is ``signoff/tiadc_cal_640_lp.toml`` (name
 ``tiadc_cal_640_lp``), whose locked limits are the grade's with a goal of at most 73.7 mW on the workload, 10% below
-release 1.2. ``make grade640lp-gds`` builds it in ``build/640lp`` (``flow/grade640_lp.mk``). The RTL does not change,
-so every port, register and cycle of the interface document holds as in release 1.2.
+release 1.2. ``make grade640lp-gds`` built it in ``build/640lp`` (``flow/grade640_lp.mk``) until commit b727b02, and
+the same target, folder and configuration now build release 1.7. The RTL does not change from release 1.2, so every
+port, register and cycle of the interface document holds as there. The figures of this section and the next two are
+release 1.4's.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1444,9 +1446,10 @@ Release 1.5
 Release 1.5 is the delivered 533 MS/s block. It is release 1.3's final layout with spare cells added by a scripted
 ECO, so that a later fix of a few tens of gates changes only the metal and via layers. It changes no function: the RTL,
 the aligner patch and the testbench are release 1.3's, and so are every pin, the outline, the clock trees and every
-start cell's place. The sign-off configuration is ``signoff/tiadc_cal_spares.toml`` (name ``tiadc_cal_spares``), and
-``make release15-gds`` builds the release in ``build/spares`` (``flow/spares.mk``) from release 1.3's final routed
-layout.
+start cell's place. ``make release15-gds`` built the release in ``build/spares`` (``flow/spares.mk``) from release
+1.3's final routed layout until commit b727b02. Release 1.6 (below) carries the same spare set, placed by the same
+step on its own layout, under the same configuration, ``signoff/tiadc_cal_spares.toml`` (name ``tiadc_cal_spares``).
+The figures of this section are release 1.5's.
 
 Spare set
 ~~~~~~~~~
@@ -1564,6 +1567,59 @@ a guard that only that pass holds, since the router crosses plain obstructions; 
 under another net's wire. ``scripts/check_spares.tcl`` checks the final layout: no spare in a keep-out, no pin of a
 spare under a Metal1 or Metal2 shape of another net, every tie net reaching one spare with nothing of it over another
 spare's pin, every output open, every flop clock on a core_clk net reached through buffers alone with at most 8 loads.
+
+Releases 1.6 and 1.7
+--------------------
+
+Release 1.6 is the delivered 533 MS/s block and release 1.7 the 640 MS/s grade. Both are laid out again from
+synthesis on the RTL in ``rtl/``, in the frozen outline with the floorplan, memories and their places, pins, power grid
+and scan architecture of the releases before them, by the same scripts. The RTL holds the aligner's start rule that
+releases 1.3 to 1.5 carried as a patch, and five faults of the earlier releases are mended in it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 34 22
+
+   * - Fault
+     - Module
+     - Repair
+     - Test
+   * - A packet arriving while another waited in the receive buffer was mixed with it, and the mixture executed
+     - ``cal_ring_slave``
+     - the first three bytes shift into ``rx_shift``, and the buffer ``rx_buffer`` is loaded only from it with the
+       fourth
+     - ``tests/ring/ring_node_tb.sv``
+   * - A request for this node taken during a core reset blocked the service register, and later packets were lost
+     - ``cal_ring_slave``
+     - the start is decided at the copy into the service register, and a request copied while the core is seen in
+       reset is dropped
+     - ``ring_tb``, ``test=resets``, ``ring_node_tb``
+   * - A ring reset reaching the node's registers at different times could start a core access
+     - ``cal_ring_slave``
+     - ``start_transfer`` is a register cleared by the ring reset, set where the hold is loaded, and the only source
+       of the request
+     - ``ring_node_tb``
+   * - A finished block 16 epoch events old was taken as current
+     - ``cal_correlator``
+     - a stale flag beside every tag the correlator holds (Epochs and trims)
+     - ``calib_tb``
+   * - In the first wake cycle the aligner read a FIFO level from before the flush, and the stream could stay off
+     - ``cal_lane_align``
+     - a lane's level is taken only once it has read 0 in the wake (Lane receivers and aligner)
+     - ``tests/align/wake_tb.sv``
+
+The repairs add 34 registers (25 in the ring node, 5 in the correlator, 4 in the aligner). Neither release has a shape
+on TopMetal2 (Routing and fill). Release 1.6's configuration leaves out the kit's density rules. Release 1.7's locked
+limits turn them on, and TopMetal2's minimum then fails at 0%, a row of ``signoff/pending``.
+
+Release 1.6 carries release 1.5's spare set, placed by the same step (``flow/spares.tcl``) on its own routed and
+trimmed layout, which is the start of its ``[frozen]`` table. The step's rules give 19 clusters on this layout, the
+12 grid tiles and 7 units, since the ring node has fewer than 8 control registers in the east half: 437 logic spares,
+19 flops on 17 core_clk nets and 475 tie cells, 931 cells of 8,929 um2. Each lane trim starts from edits committed
+from the lane report of its own routed layout. Release 1.7's (``eco/grade640_lp_trim_round1.edits``) adds a clone leaf
+to lanes 0, 1 and 3, which sat under the window's low end at the fast corner, because a resize can only move a lane
+earlier. A clone must hang near the end of the capture wire: beside the leaf on the wire's far side, its input was
+joined to a turn of the wire 0.3 ns ahead of the other leaves at fast.
 
 Test
 ----
@@ -1784,4 +1840,5 @@ RTL freeze
 RTL freeze is declared. From this point the RTL, ``TAPS`` = 3 and the outline (core 1,797.12 x 1,198.26 um, die
 1,837.44 x 1,243.62 um, die area 2,285,077 um2) are fixed. A change of the RTL needs a reason from a report, a review or
 a failing test, and it is made for that reason alone. The ``test=track`` miss and the read of ``u_lms.tap_state`` past
-its end are open at freeze (design review W6 and W7).
+its end are open at freeze (design review W6 and W7). Releases 1.6 and 1.7 change it for five faults, each shown by a test
+that failed before the change (Releases 1.6 and 1.7).
