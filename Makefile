@@ -242,6 +242,7 @@ include tb/align/align.mk
 include tests/reset/reset_pulse.mk
 include tests/ring/ring_node.mk
 include tests/align/wake.mk
+include tests/align/flush.mk
 
 # lane and core clock figures on the final layout and the sign-off's parasitics, with the sign-off's libraries
 # and with the kit's release, both of which must pass
