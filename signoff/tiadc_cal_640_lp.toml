@@ -1,4 +1,4 @@
-include = ["signoff/tiadc_cal_640_lp.limits.toml", "signoff/tiadc_cal.design.toml", "signoff/tiadc_cal.grade640.toml",
+include = ["signoff/tiadc_cal_640_lp.limits.toml", "signoff/tiadc_cal.grade640_resets.toml", "signoff/tiadc_cal.design.toml", "signoff/tiadc_cal.grade640.toml",
   "signoff/tiadc_cal.patched_rtl.toml"]
 name = "tiadc_cal_640_lp"
 design = "design_640.json"
