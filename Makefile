@@ -232,7 +232,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # clock trees, routing, GDS and views
 include flow/backend.mk
 
-# lane trim after release 1.0, and fill of the delivered layout
+# lane trim of the routed layout, and fill of the delivered layout
 include flow/trim.mk
 include flow/fill.mk
 

@@ -1,4 +1,4 @@
-# synthesis of release 1.4 only, read after the functional constraints
+# synthesis of the clock-gated 640 MS/s grade (releases 1.4 and 1.7) only, read after the functional constraints
 # Every register's clear passes the test-mode reset bypass, and synthesis infers a clock gate only where that
 # clear is timed. The reset ports and test_mode are therefore timed here as inputs of their own clocks, in place
 # of the crossing bound. Layout and sign-off keep the functional constraints as they are.

@@ -50,7 +50,8 @@ $(BUILD)/13_size.def $(BUILD)/13_size.v $(BUILD)/13_size.spef: $(BUILD)/13_size.
 $(BUILD)/9_cts.png: $(BUILD)/9_cts.odb
 $(BUILD)/$(FINAL).png: $(BUILD)/$(FINAL).odb
 
-# stream out, with the cells' layouts merged in: release 1.0's layout, and the trimmed one that the fill starts from
+# stream out, with the cells' layouts merged in: the routed layout before the trim, and the trimmed one that the fill
+# starts from
 $(BUILD)/tiadc_cal.gds: $(BUILD)/$(RELEASE_1_0).odb $(BUILD)/$(RELEASE_1_0).def flow/stream_gds.py
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design_def=$(BUILD)/$(RELEASE_1_0).def -rd out_gds=$@ > $(BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/gds.log; exit 1; }

@@ -1,4 +1,4 @@
-# lane trim on the release 1.0 layout
+# lane trim on the routed layout
 TRIM := $(BUILD)/trim
 TRIM_CONFIG ?= signoff/tiadc_cal_eco.toml
 TRIM_ROUND1_EDITS ?= eco/trim_round1.edits

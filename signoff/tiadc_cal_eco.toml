@@ -10,7 +10,7 @@ synth = "build/synth.v"
 def = "build/$layout.def"
 gds = "build/tiadc_cal_eco.gds"
 
-# the lane trim after release 1.0, on its final layout
+# the lane trim of the routed layout
 # The trim adds leaves beside the capture leaves of some lanes and moves capture flops onto them, which the
 # clock tree's sinks would count, so the tree is held by the goals on the figures instead.
 [frozen]
