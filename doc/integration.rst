@@ -138,7 +138,8 @@ relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chi
 
 The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.585 ns at the
 slow corner with 0.259 ns of skew (run R09, on the sign-off's parasitics and libraries; 1.586 and 0.259 ns in
-release 1.3, run R12; 1.602 and 0.276 ns in release 1.5, run R14d), so the chip balances its own registers on
+release 1.3, run R12; 1.602 and 0.276 ns in release 1.5, run R14d; 1.571 and 0.296 ns in release 1.6, run R15g), so the
+chip balances its own registers on
 ``bus_in``, ``bus_out``, ``dither_code`` and ``sample_data`` against the block pin plus that insertion.
 
 Lane data window
@@ -151,11 +152,10 @@ the end of a capture branch designed for 0.6 to 1.2 ns of insertion from the clo
 pin-to-flop data delays of a lane are held within 0.3 ns of each other. The lane timing report (below) gives these
 figures for every lane and corner.
 
-In run R09, on the sign-off's parasitics, and within 1 ps of it in releases 1.3 and 1.5 (runs R12 and R14d), the
-setup slack to the window is 1.410 ns or more and the hold slack 0.246 ns or more at both corners with either library
-release, and the data spread is 0.009 ns or less. Every lane's
-capture insertion lies inside 0.6 to 1.2 ns at both corners, 15 ps or more from each end with the kit's libraries,
-after the trim of the capture branches described in the specification.
+In release 1.6 (run R15g), on the sign-off's parasitics, the setup slack to the window is 1.422 ns or more and the
+hold slack 0.272 ns or more at both corners with either library release, and the data spread is 0.006 ns or less.
+Every lane's capture insertion lies inside 0.6 to 1.2 ns at both corners, 37 ps or more from each end with the kit's
+libraries, after the trim of the capture branches described in the specification.
 
 Passing bus
 ~~~~~~~~~~~
@@ -510,8 +510,9 @@ Scan shift
 ~~~~~~~~~~
 
 The block has 8 scan chains. Chain k runs from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
-Chain 3 holds 675 flops and the others 674 each, 5,393 in all, the trigger bus stages included. A chain that changes
-clock tree passes a lock-up latch there. The 20 spare flops of release 1.5 are in no chain: their scan enable and scan
+In release 1.6 chains 1, 3 and 6 hold 679 flops and the others 678 each, 5,427 in all, the trigger bus stages
+included. A chain that changes clock tree passes a lock-up latch there. The 19 spare flops of release 1.6 are in no
+chain: their scan enable and scan
 input are tied low. Each ``scan_out[k]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0.
 
 During shift every clock pin is driven from one test clock of 20 MHz (50 ns), and every input and output has a budget
@@ -662,40 +663,34 @@ and TopVia2 stay the chip's. A change is made and checked as follows:
 The 640 MS/s grade
 ------------------
 
-Release 1.4 is the block for a 640 MS/s converter. It replaces release 1.2, which it equals in pins, outline, supply,
-scan, register map and function, so the chip top connects it the same way; its clock gates save 8.9 mW on the
-workload. These items differ from release 1.1:
+Release 1.7 is the block for a 640 MS/s converter. It replaces release 1.4 (which replaced release 1.2) with the same
+pins, outline, supply, scan and register map, and the function of release 1.6; its clock gates are inferred by
+synthesis as in release 1.4. These items differ from the 533 MS/s block:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - 640 MS/s grade (release 1.4)
+     - 640 MS/s grade (release 1.7)
    * - ``core_clk``, ``lane0_clk`` to ``lane3_clk``
-     - 6.25 ns; ``ring_clk`` and the test clock as in release 1.1
+     - 6.25 ns; ``ring_clk`` and the test clock as in the 533 MS/s block
    * - ``bus_in``, ``bus_out``
-     - 3.125 ns input and output delay; every other budget as in release 1.1
+     - 3.125 ns input and output delay; every other budget as in the 533 MS/s block
    * - Crossings
      - bounded by ``set_max_delay`` of 6.25 ns
-   * - Aligner
-     - the start rule of the interface document: every lane starts at real occupancy 3 or 4, so the last lane to
-       capture a word takes 4 to 5 cycles to edge 1 in every lane phase, and lanes two or more cycles apart never
-       start. A search that fails on a backlog can add up to a frame to the 84 cycles before ``sample_valid``.
    * - core_clk inside the block
-     - 1.602 ns insertion and 0.430 ns skew at the slow corner, memory clock pins included (run R13b, sign-off's
-       parasitics and libraries); 230 clock gates, 185 of them inferred by synthesis, each opened by ``scan_en``
+     - 1.661 ns insertion and 0.452 ns skew at the slow corner, memory clock pins included (run R15h, sign-off's
+       parasitics and libraries); 235 clock gates, 190 of them inferred by synthesis, each opened by ``scan_en``
    * - Lane capture
-     - every lane inside 0.6 to 1.2 ns at both corners on both library releases (fast 0.607 ns, slow 1.186 ns at the
+     - every lane inside 0.6 to 1.2 ns at both corners on both library releases (fast 0.619 ns, slow 1.176 ns at the
        ends, kit's release)
    * - Static IR drop
-     - 0.118% (1.41 mV) on the workload at 6.25 ns, fed over all TopMetal1 pins
+     - 0.110% (1.32 mV, ``VSS``) on the workload at 6.25 ns, fed over all TopMetal1 pins
    * - Power
-     - 73.0 mW on the workload, 15.7 mW of it in the memories
+     - 75.4 mW on the workload, 15.7 mW of it in the memories, over the grade's goal of 73.7 mW (a listed miss)
    * - Views
-     - ``build/640lp/views``, written and checked as release 1.1's; the typical corner's constraints read 67 ps less
-       setup than the sign-off on the sample stream's output budget (listed as ``views-sdc-func-typ``), which errs
-       on the safe side
+     - ``build/640lp/views``, written and checked as release 1.6's; every view within its tolerance (run R15h)
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -728,6 +723,48 @@ is seen at the ports does not change.
      - 73.0 mW on the workload against 82.0 mW
    * - Scan
      - the inferred gates are opened by ``scan_en`` as the wrappers' gates are, so shift is unchanged
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 replaces release 1.5 as the delivered block, and release 1.7 replaces release 1.4 as the 640 MS/s grade.
+Both are new layouts of the RTL with five faults mended, in the same outline with the same pins, pin order, supply
+pins, memories and their places, scan ports and register map, placed by the same scripts. The chip top connects them
+as it connected releases 1.5 and 1.4, and may now use TopMetal2 over the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Seen at the ports and in the views
+   * - Ring packets at full rate
+     - a packet arriving while another waits in the receive buffer is kept or dropped by the rule of the interface
+       (Packets); release 1.5 could merge the two and execute the mixture
+   * - Request for this node during a core reset
+     - dropped without a response, and the packets behind it are forwarded (interface, Resets); in release 1.5 the
+       ring stopped forwarding until the core left reset and later packets were lost
+   * - Ring reset while a request for the next node passes
+     - no core access starts; in release 1.5 a ring reset reaching the node's registers at different times could
+       execute the passing write here
+   * - Epoch
+     - a finished block with an epoch event since its tag is discarded with ``STATUS`` bit 9 however many events
+       there were; in release 1.5, 16 events made it current again
+   * - Aligner wake
+     - a lane's level is taken only once it has read 0 in the wake, so ``sample_valid`` returns within the bound at
+       every lane phase and crossing delay; in release 1.5 the stream could stay off after a realign
+   * - TopMetal2
+     - no shape of the block and no obstruction in the LEF; the chip's fill meets the layer's density over the block
+   * - Netlist, GDS, SPEF, Liberty, constraints
+     - new implementations: release 1.6 has 34,130 cells after synthesis and 42,350 placed with its spares, 5,427
+       registers in 8 chains and 19 spare flops outside them (run R15g)
+   * - LEF
+     - the same outline, pins, pin shapes and directions; the obstructions end at TopMetal1
+   * - Timing of release 1.6
+     - func setup at slow +0.907 ns inside the block (release 1.5: +0.435 ns), hold at fast +0.109 ns; core_clk
+       1.571 ns insertion and 0.296 ns skew at slow
+   * - Power of release 1.6
+     - 68.37 mW on the workload (release 1.5: 68.90 mW)
 
 Changes from release 1.3
 ------------------------
@@ -803,9 +840,9 @@ connects release 1.3 exactly as release 1.1.
 Open items
 ----------
 
-The delivered layout is release 1.5: release 1.0 with the lane trim and the fill (run R09), the aligner's fix as a
-functional ECO (run R12) and the spare cells (run R14d). The items below stay open, each as a row of the design
-review. The 640 MS/s grade (release 1.4) has no spare cells.
+The delivered layout is release 1.6: a new layout of the repaired RTL with the lane trim, the fill and the spare
+cells (run R15g). The items below stay open, each as a row of the design review. The 640 MS/s grade (release 1.7)
+has no spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -858,11 +895,10 @@ alignment to the next.
 Hand-off views
 --------------
 
-``make release15-gds`` and then ``make RELEASE=1.5 BUILD=build/spares views`` write the views of the delivered
-layout, release 1.5, into ``build/spares/views``; ``make RELEASE=1.3 BUILD=build/eco_align views`` writes release
-1.3's into ``build/eco_align/views``, and ``make views`` those of release 1.1 into ``build/views``.
-``make grade640lp-gds`` and then ``make GRADE=640lp BUILD=build/640lp views`` write those of the 640 MS/s grade,
-release 1.4, into ``build/640lp/views``. ``make views-check`` checks each of them against the layout that it came from. Constraints,
+``make release16-gds`` and then ``make RELEASE=1.6 BUILD=build/spares views`` write the views of the delivered
+layout, release 1.6, into ``build/spares/views``. ``make grade640lp-gds`` and then ``make GRADE=640lp
+BUILD=build/640lp views`` write those of the 640 MS/s grade, release 1.7, into ``build/640lp/views``. The views of
+releases 1.1 to 1.5 are made at commit b727b02. ``make views-check`` checks each of them against the layout that it came from. Constraints,
 parasitics and timing models come in one file for each corner: ``slow`` is 1.08 V and 125 C with the maximum RC,
 ``typ`` is 1.20 V and 25 C with the nominal RC, and ``fast`` is 1.32 V and -40 C with the minimum RC. Every timing
 view is written from the sign-off's own extraction of the final layout and with the cell and memory libraries that the
@@ -982,7 +1018,7 @@ signoff``. Each corner's capacitance factor is written into the values under ``*
 accept only 1, 10 or 100 there. Resistance is nominal in all three, as in the sign-off's timing. The fill is not in
 them (see Metal density and fill).
 
-The netlist keeps its fill cells (73,543 in release 1.5, run R14d), so that it matches the GDS for layout-versus-schematic at the chip. They
+The netlist keeps its fill cells (74,183 in release 1.6, run R15g), so that it matches the GDS for layout-versus-schematic at the chip. They
 have no signal pins and each has a Liberty cell, so timing reads them without effect. Supply connections are not
 written.
 
