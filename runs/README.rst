@@ -450,9 +450,84 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - 0 (sign-off DRC with density), LVS clean
      - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst``, ``r13-release-1-4.rst`` and ``r14-release-1-5.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
+   * - R15a
+     - 3686b4b (build of 5042196)
+     - first layout of the RTL with the aligner's start rule written in, to the 533 MS/s trim's first sign-off slack:
+       FAIL on one lane-to-ring scan path; the grade to its filled GDS as release 1.4
+     - 3
+     - not recorded
+     - not recorded
+     - -0.446 / -0.446 (sign-off, the scan path; +0.58 on core_clk)
+     - +0.108
+     - not recorded
+     - not checked
+     - 2,153,417
+   * - R15b
+     - af4ae31
+     - both grades on the repaired RTL: the 533 MS/s run trimmed and with its spares (spare check passes); the
+       grade's lanes 0, 1 and 3 under the window at fast
+     - 3
+     - 34,130
+     - 42,350
+     - +0.909 / 0 (sign-off, trim round 1)
+     - +0.109
+     - 5 tracks on 5 edges at global route, none short
+     - 0 (router)
+     - 2,153,417
+   * - R15c to R15e
+     - trials of the grade's first trim round, then ca8cc57
+     - clones on the grade's lanes: resizing a clone, or placing it on the capture wire's far side, joined it 0.3 ns
+       early (scan hold -0.075 ns); a clone beside leaf 1 passes
+     - 3
+     - 32,297
+     - 39,610
+     - +0.208 / 0 (sign-off, 6.25 ns)
+     - +0.084 (R15e)
+     - 7 tracks on 6 edges at global route, none short
+     - 0 (router)
+     - 2,153,417
+   * - R15f
+     - 27d26f5 (trim edits of ca8cc57)
+     - first whole sign-offs: release 1.6 SIGNOFF PASS, 32 passed, its own checks stopped at the floorplan check
+       (utilization 0.5402); release 1.7 failed crossings (lane 0's raw reset), stopped
+     - 3
+     - 34,130
+     - 42,350
+     - +0.907 / 0 (sign-off)
+     - +0.109
+     - as R15b
+     - 0 (sign-off DRC, density rules left out), LVS clean
+     - 2,153,417
+   * - R15g
+     - 9f47bec
+     - releases 1.6 and 1.7, whole sign-off of the working build with ``--record`` and their own checks, views, lane
+       reports and fill bounds: release 1.6 SIGNOFF PASS, 32 passed; release 1.7 SIGNOFF FAIL, goals (power 75.42 mW against 73.7 mW) and DRC (TM2.c, listed)
+     - 3
+     - 34,130 / 32,297
+     - 42,350 / 39,610
+     - +0.907 / 0; +0.208 / 0 (sign-off)
+     - +0.109; +0.084
+     - as R15b and R15e
+     - 0 (release 1.6, density rules left out); TM2.c alone (release 1.7, density rules on); LVS clean
+     - 2,153,417
+   * - R15h
+     - cab0b6e
+     - release 1.7's whole sign-off again, with ``--record``, once the power miss was listed, with its own checks,
+       views, lane reports, fill bound, clock-gating checks, power breakdown and gate duty: SIGNOFF OPEN, 27 passed,
+       open DRC (TM2.c) and goals (power), every figure as R15g's
+     - 3
+     - 32,297
+     - 39,610
+     - +0.208 / 0 (sign-off)
+     - +0.084
+     - as R15e
+     - TM2.c alone (density rules on), LVS clean
+     - 2,153,417
+
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst``, ``r13-release-1-4.rst``, ``r14-release-1-5.rst`` and ``r15-releases-1-6-1-7.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working
 tree named. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, those of release 1.1 (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's, and those of the
 640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502, those of release 1.3
 (``tiadc_cal_eco_align``), recorded by R12's release run, those of release 1.4 (``tiadc_cal_640_lp``), recorded by
-R13b and committed in 6c1237a, and those of release 1.5 (``tiadc_cal_spares``), recorded by R14e's release run.
+R13b and committed in 6c1237a, and those of release 1.5 (``tiadc_cal_spares``), recorded by R14e's release run. R15g
+recorded release 1.6's figures under ``tiadc_cal_spares`` and release 1.7's under ``tiadc_cal_640_lp`` in their place.
