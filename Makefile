@@ -73,10 +73,11 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/tiadc_cal-eco
 # Both releases built side by side, each with its own log, then the whole sign-off of each, one at a time: release
 # 1.6 with the aligner testbench on its final netlist, and release 1.7 with the same testbench at its period.
 signoff:
+	@mkdir -p $(BUILD)
 	$(MAKE) release16-gds > $(BUILD)/release16-gds.log 2>&1 & spares=$$!; \
 	$(MAKE) grade640lp-gds > $(BUILD)/grade640lp-gds.log 2>&1 & grade_lp=$$!; \
 	failed=0; for job in $$spares $$grade_lp; do wait $$job || failed=1; done; \
-	tail -3 $(BUILD)/release16-gds.log $(BUILD)/grade640lp-gds.log; exit $$failed
+	tail -n 3 $(BUILD)/release16-gds.log $(BUILD)/grade640lp-gds.log; exit $$failed
 	$(MAKE) RELEASE=1.6 BUILD=$(RELEASE16_BUILD) signoff-one equiv
 	$(MAKE) align-gate ALIGN_NETLIST=$(RELEASE16_BUILD)/16_spares.v
 	$(MAKE) GRADE=640lp BUILD=$(GRADE_LP_BUILD) signoff-one equiv
