@@ -523,6 +523,30 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - as R15e
      - TM2.c alone (density rules on), LVS clean
      - 2,153,417
+   * - R15i0
+     - 62e6062
+     - first release run from a clean clone, stopped at once: the layout logs' folder did not exist yet
+     - 3
+     - not run
+     - not run
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - 2,153,417
+   * - R15i
+     - b7d12e4
+     - release run from a clean clone, ``make signoff``: both releases rebuilt byte for byte, GDS equal; release 1.6
+       SIGNOFF PASS, 33 passed (record compared), release 1.7 SIGNOFF OPEN, 28 passed (record compared), every figure
+       equal to R15g's and R15h's, with their own checks, views, lane reports and fill bounds; ``--release`` of release 1.6: SIGNOFF PASS, 33 passed
+     - 3
+     - 34,130 / 32,297
+     - 42,350 / 39,610
+     - +0.907 / 0; +0.208 / 0 (sign-off)
+     - +0.109; +0.084
+     - as R15b and R15e
+     - 0 (release 1.6); TM2.c alone (release 1.7); LVS clean
+     - 2,153,417
 
 Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst``, ``r13-release-1-4.rst``, ``r14-release-1-5.rst`` and ``r15-releases-1-6-1-7.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working

@@ -66,6 +66,13 @@ Runs
    * - R15h
      - cab0b6e
      - Release 1.7's whole sign-off again once the power miss was listed, with its own checks (below).
+   * - R15i0
+     - 62e6062
+     - The first release run from a clean clone stopped at once: ``make signoff`` wrote its layout logs into a build
+       folder that nothing had made yet (b7d12e4).
+   * - R15i
+     - b7d12e4
+     - The release run from a clean clone (below).
 
 Repairs and their tests
 -----------------------
@@ -307,6 +314,28 @@ CI
 ``.ci/run`` from a clean clone with an empty home passed at 9f47bec in 8 min 0 s, beside R15g's sign-off, and at
 62e6062 in 6 min 34 s.
 
+Release run
+-----------
+
+A clean clone of b7d12e4 with an empty build folder and an empty HOME ran ``make signoff SIGNOFF_JOBS=8`` (layout steps
+at 4 threads) in 62 min 34 s, exit status 0. The synthesized netlists, ``14_trim.def`` and ``14_trim.v`` of both grades,
+``16_spares.def``, ``16_spares.v`` and the spare list came out byte for byte as the working build's, and both filled GDS
+compare equal in ``strmcmp``. Each whole sign-off compared its figures with the committed record::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS tiadc_cal_spares: 33 passed; not applicable: levels
+
+  SIGNOFF OPEN tiadc_cal_640_lp (not signed off): 28 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of both equals R15g's and R15h's but the RTL simulation's time. The own checks, views, view checks, lane
+reports (PASS), fill bounds, clock-gating checks, both equivalence checks (``EQUIVALENT``) and the aligner testbench
+on both final netlists passed again.Nothing of ``tiadc_cal_spares`` is
+listed, so ``signoff run signoff/tiadc_cal_spares.toml --release`` ran next on the same build with 8 jobs (7 min 20 s;
+the kit's extra rules are left out at a release of over 10,000 cells, and the mutants count the own bench alone)::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS tiadc_cal_spares: 33 passed; not applicable: levels
+
 What failed or went unchecked
 -----------------------------
 
@@ -315,8 +344,7 @@ What failed or went unchecked
 - Release 1.6 places at a utilization of 0.5402, over the floorplan check's band, a pending row.
 - Release 1.7's lane 0 reset reaches the aligner through a gate, a crossing listed as scheme other and not verified by
   the sign-off.
-- No release run from a clean clone (``make signoff`` and ``signoff run --release``) was made for releases 1.6 and 1.7,
-  and neither was compared with a rebuild.
+- Release 1.7 was not run with ``--release``, since its verdict is open.
 - The trim has no check of where a clone leaf joins its capture wire (R15c, R15d).
 - The effect on the lane figures of chip metal on TopMetal2 over the lane nets' Metal5 stretches is not bounded.
 - A realign in the first two cycles of a wake costs a failed search (edge 1 80 to 131 cycles after it), seen while

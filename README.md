@@ -25,8 +25,8 @@ scripts stay in the tree, outside the build and CI. RTL freeze is declared in th
 
 | Release | Commit | Run | Verdict | Known faults |
 |---|---|---|---|---|
-| 1.6, 533 MS/s, delivered, with spare cells | 9f47bec | R15g | SIGNOFF PASS, 32 checks, figures recorded | none known |
-| 1.7, 640 MS/s grade, clock-gated | 9f47bec (sign-off at cab0b6e) | R15g, R15h | SIGNOFF OPEN, 27 checks passed, open: DRC (TM2.c, the locked density rules) and goals (power 75.42 mW against 73.7); figures recorded | the power goal missed |
+| 1.6, 533 MS/s, delivered, with spare cells | 9f47bec (release run at b7d12e4) | R15g, R15i | SIGNOFF PASS, 32 checks, figures recorded (R15g); rebuilt byte for byte from a clean clone, SIGNOFF PASS, 33 checks with the record compared, and `--release` PASS, 33 checks (R15i) | none known |
+| 1.7, 640 MS/s grade, clock-gated | 9f47bec (sign-off at cab0b6e, release run at b7d12e4) | R15g, R15h, R15i | SIGNOFF OPEN, 27 checks passed, open: DRC (TM2.c, the locked density rules) and goals (power 75.42 mW against 73.7); figures recorded (R15h); rebuilt byte for byte from a clean clone, SIGNOFF OPEN, 28 checks passed with the record compared, every figure equal (R15i) | the power goal missed |
 | 1.5, 533 MS/s, with spare cells | 2e0199f (layout of e73fb96) | R14d, R14e | SIGNOFF PASS, 32 checks (R14d); rebuilt from a clean clone, SIGNOFF PASS, 32 checks, and `--release` PASS, 33 checks, every figure equal (R14e) | the five RTL faults below and the TopMetal2 fill (fixed in 1.6) |
 | 1.4, 640 MS/s grade, clock-gated | 6c1237a (layout of d1071c7) | R13b, R13c, R14e | SIGNOFF PASS, 29 checks (R13b); rebuilt from a clean clone, SIGNOFF PASS and `--release` PASS, 30 checks, every figure equal (R13c); rebuilt byte for byte and SIGNOFF PASS, 30 checks, again at 2e0199f (R14e) | as release 1.5 (fixed in 1.7) |
 | 1.3, 533 MS/s | 8d690b7 (layout of f7dbb05) | R12, R12i | `--release`: SIGNOFF PASS, 32 checks (R12); rebuilt byte for byte, SIGNOFF PASS and `--release` PASS again at 3126d6a (R12i) | as release 1.5 |
@@ -45,7 +45,9 @@ whatever failed or went unchecked.
 ## Targets and results of release 1.6
 
 Figures are from run R15g, the whole sign-off of `tiadc_cal_spares` on release 1.6's final layout (commit 9f47bec)
-with its own checks, views, lane reports and fill bound, at 7.5 ns.
+with its own checks, views, lane reports and fill bound, at 7.5 ns. R15i, the release run from a clean clone of
+b7d12e4, rebuilt the same layout byte for byte, gave every figure again, and `signoff run --release` gave SIGNOFF
+PASS.
 
 | Target (specification) | Result | Run |
 |---|---|---|
