@@ -311,8 +311,8 @@ fill, from +0.207 ns; lanes within 5 ps), the clock-gating checks, the equivalen
 CI
 --
 
-``.ci/run`` from a clean clone with an empty home passed at 9f47bec in 8 min 0 s, beside R15g's sign-off, and at
-62e6062 in 6 min 34 s.
+``.ci/run`` from a clean clone with an empty home passed at 9f47bec in 8 min 0 s, beside R15g's sign-off, at
+62e6062 in 6 min 34 s and at 62becd1 in 6 min 20 s.
 
 Release run
 -----------

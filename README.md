@@ -154,8 +154,8 @@ It runs five groups side by side: the sign-off's lock, design, bench, coverage a
 RTL, and the lock, design and bench checks of release 1.6's configuration; the aligner testbench at both periods with
 its skewed runs, the wake testbench, and the unit testbenches with the ring node, flush and core reset pulse benches
 and their skewed runs; and for each grade the flow through placement with its gates, the equivalence of the placed
-netlist with the RTL and the early sign-off, with the reset X check of the 533 MS/s placement. The test took 6 min 34 s on a clean
-clone of 62e6062 with an empty home (8 min 0 s at 9f47bec, beside a whole sign-off with 8 jobs).
+netlist with the RTL and the early sign-off, with the reset X check of the 533 MS/s placement. The test took 6 min 20 s on a clean
+clone of 62becd1 with an empty home (8 min 0 s at 9f47bec, beside a whole sign-off with 8 jobs).
 
 `make` builds release 1.6 (`build/` to the trimmed layout, then `build/spares`) and release 1.7 (`build/640lp`) to
 their filled GDS. `make signoff` builds both side by side and runs the whole sign-off of release 1.6
