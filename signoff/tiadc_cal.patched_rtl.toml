@@ -6,6 +6,7 @@
 [[extra_bench]]
 top = "core_reset_pulse_tb"
 files = ["tests/reset/core_reset_pulse_tb.sv"]
+inc = ["tests"]
 timescale = "1ns/1ps"
 plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]
 
@@ -15,5 +16,6 @@ plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]
 [[extra_bench]]
 top = "flush_tb"
 files = ["tests/align/flush_tb.sv"]
+inc = ["tests"]
 timescale = "1ns/1ps"
 plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]
