@@ -6,7 +6,6 @@
 [[extra_bench]]
 top = "core_reset_pulse_tb"
 files = ["tests/reset/core_reset_pulse_tb.sv"]
-inc = ["tests"]
 timescale = "1ns/1ps"
 plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]
 
@@ -16,6 +15,5 @@ plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]
 [[extra_bench]]
 top = "flush_tb"
 files = ["tests/align/flush_tb.sv"]
-inc = ["tests"]
 timescale = "1ns/1ps"
 plusargs = ["+phases=0", "+phases=1", "+phases=2", "+phases=3"]

@@ -6,9 +6,9 @@ FLUSH_RUNS := $(foreach period,7.5 6.25,$(foreach phases,0 1 2 3,$(period)_$(pha
 
 # build: name, options
 define flush_build
-$(UNIT_DIR)/$(1)/run: $(FLUSH_RTL) $(FLUSH_TB) tests/port_harness.svh tb/sim_models.f tb/models/sg13g2_slgcp_1.sv
+$(UNIT_DIR)/$(1)/run: $(FLUSH_RTL) $(FLUSH_TB) tb/sim_models.f tb/models/sg13g2_slgcp_1.sv
 	@mkdir -p $(UNIT_DIR)
-	$(UNIT_VERILATOR) --Mdir $(UNIT_DIR)/$(1) -o run -f tb/sim_models.f -Itests $(FLUSH_RTL) $(FLUSH_TB) \
+	$(UNIT_VERILATOR) --Mdir $(UNIT_DIR)/$(1) -o run -f tb/sim_models.f $(FLUSH_RTL) $(FLUSH_TB) \
 	  --top-module flush_tb $(2) > $(UNIT_DIR)/$(1).build.log 2>&1 \
 	  || { tail -20 $(UNIT_DIR)/$(1).build.log; exit 1; }
 endef

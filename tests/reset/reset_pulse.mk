@@ -5,9 +5,9 @@ RESET_PULSE_RUNS := $(foreach period,7.5 6.25,$(foreach phases,0 1 2 3,$(period)
 
 # build: name, options
 define reset_pulse_build
-$(UNIT_DIR)/$(1)/run: $(RTL_SOURCES) $(RESET_PULSE_TB) tests/port_harness.svh tb/sim_models.f tb/models/sg13g2_slgcp_1.sv
+$(UNIT_DIR)/$(1)/run: $(RTL_SOURCES) $(RESET_PULSE_TB) tb/sim_models.f tb/models/sg13g2_slgcp_1.sv
 	@mkdir -p $(UNIT_DIR)
-	$(UNIT_VERILATOR) --Mdir $(UNIT_DIR)/$(1) -o run -f tb/sim_models.f -Itests $(RTL_SOURCES) $(RESET_PULSE_TB) \
+	$(UNIT_VERILATOR) --Mdir $(UNIT_DIR)/$(1) -o run -f tb/sim_models.f $(RTL_SOURCES) $(RESET_PULSE_TB) \
 	  --top-module core_reset_pulse_tb $(2) > $(UNIT_DIR)/$(1).build.log 2>&1 \
 	  || { tail -20 $(UNIT_DIR)/$(1).build.log; exit 1; }
 endef
