@@ -197,14 +197,15 @@ The ring ports are sampled and driven on the rising edge of ``ring_clk`` (25 MHz
 node's ``ring_in`` with the models of both nodes, within one ``ring_clk`` period.
 
 A request for this node crosses into ``core_clk`` by a four-phase handshake. The ring side loads the write flag,
-address and data into hold registers as it raises ``request``. The core side sees ``request`` through a two-flop
-synchronizer, makes the access, and raises ``acknowledge`` with the read value held beside it. ``acknowledge`` returns
-through a two-flop synchronizer, the ring side then drops ``request`` and sends the response, and the core side drops
-``acknowledge`` once it sees ``request`` low. The held values are still for at least two cycles of the receiving
-clock before the synchronized level can use them, and they stay until the other side answers, so the paths that carry
-them are bounded to one core period of delay and have no hold check (see Timing exceptions). ``core_clk`` must run for an access to complete. The response to a request for this node leaves 7 to 10
-ring cycles after the request's last byte, as the interface document gives in section Packets, and a forwarded
-packet does not cross.
+address and data into hold registers when the request enters the service register, and raises ``request`` one ring
+cycle later. The core side sees ``request`` through a two-flop synchronizer, makes the access, and raises
+``acknowledge`` with the read value held beside it. ``acknowledge`` returns through a two-flop synchronizer, the ring
+side then drops ``request`` and sends the response, and the core side drops ``acknowledge`` once it sees ``request``
+low. The held values are still for at least two cycles of the receiving clock before the synchronized level can use
+them, and they stay until the other side answers, so the paths that carry them are bounded to one core period of delay
+and have no hold check (see Timing exceptions). ``core_clk`` must run for an access to complete. The response to a
+request for this node leaves 7 to 10 ring cycles after the request's last byte, as the interface document gives in
+section Packets, and a forwarded packet does not cross.
 
 Timing exceptions
 -----------------

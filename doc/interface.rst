@@ -378,16 +378,16 @@ packet, and a packet of any other length is dropped.
      - 7:0
      - data bits 7:0
 
-The node stores every packet before it sends it on. A complete packet is copied from the receive buffer to the service
-register at the first idle input cycle in which the service register is free. One further packet can wait complete in
-the receive buffer while the service register is busy, and a packet that completes while both are taken is dropped.
-While a packet waits, a further packet is kept if its last byte arrives in the ring cycle after the one in which the
-last byte of the packet in the service register leaves, or later, and is dropped if it arrives earlier. After a ring
-reset that interrupted a core access, no packet is copied until that access's request and acknowledge have fallen. A
-request with hop 0 is executed here,
-and the node sends a response with hop 0 in its place: op 10 with the register value read, or op 11 with the data bytes
-of the request unchanged. The data of a read request is ignored. A request with another hop count is sent on with the
-hop count decreased by one, and a response is sent on unchanged. Packets leave on ``ring_out_data`` as four bytes on
+The node stores every packet before it sends it on. A packet that completes while the service register is free is
+copied to it in the idle cycle after its last byte, and a packet waiting in the receive buffer in the first cycle in
+which the service register is free. One further packet can wait complete in the receive buffer while the service
+register is busy, and a packet that completes while both are taken is dropped. While a packet waits, a further packet
+is kept if its last byte arrives in the ring cycle after the one in which the last byte of the packet in the service
+register leaves, or later, and is dropped if it arrives earlier. After a ring reset that interrupted a core access, no
+packet is copied until that access's request and acknowledge have fallen. A request with hop 0 is executed here, and
+the node sends a response with hop 0 in its place: op 10 with the register value read, or op 11 with the data bytes of
+the request unchanged. The data of a read request is ignored. A request with another hop count is sent on with the hop
+count decreased by one, and a response is sent on unchanged. Packets leave on ``ring_out_data`` as four bytes on
 consecutive cycles with ``ring_out_valid`` high, with at least one idle cycle after each, in the order received.
 
 A write response leaves only after the register has been written in the core domain, so a later read returns the new
