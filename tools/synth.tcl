@@ -43,7 +43,8 @@ if {$clock_gating} {
     -not_behind_gates -except $::env(CLOCK_GATING_EXCEPT)
 }
 
-synthesize -stages $out_dir/stages
+# effort by grade: high builds at medium too and keeps the smaller netlist at the clock
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/synth_cells.rpt
 write_register_record $out_dir/registers.txt

@@ -4,10 +4,11 @@ SIMULATOR := poppy
 EQUIV := eqcheck
 PICTURE := openroad
 
-# clock tree: the capture wire's least length and the bound on tree skew use the layout tool's own options, and so
-# does building a clock pin's set latency as skew (the memory clock pins of the 640 MS/s grade)
+# clock tree: the capture wire's least length, the bound on tree skew and the slew aim at the register clock pins use
+# the layout tool's own options, and so does building a clock pin's set latency as skew (the memory clock pins of the
+# 640 MS/s grade)
 CAPTURE_WIRE_HOOK := tools/capture_wire.tcl
-CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 CTS_LATENCY_ARGS := -latency_as_skew
 export CAPTURE_WIRE_HOOK CTS_TOOL_ARGS CTS_LATENCY_ARGS
 
