@@ -27,8 +27,7 @@ endif
 CHECK_STAGE ?= 8_detail
 FLOORPLAN_CHECKED ?= $(BUILD)/8_detail.floorplan.checked
 
-# the repaired RTL places just over the utilization band in the outline frozen at RTL freeze, a listed row
-FLOORPLAN_LISTED ?= FLOORPLAN_PENDING_KEY=floorplan-533-utilization
+FLOORPLAN_LISTED ?=
 EARLY_CONFIG ?= signoff/tiadc_cal.toml
 
 export THREADS PLATFORM_DIR $(SETTINGS)

@@ -3,6 +3,9 @@
 include flow/grade640.mk
 
 # synthesis
+# the grade's netlist places within the utilization band at medium effort
+SYNTH_EFFORT = medium
+
 # Registers with a hold condition get the kit's scan gate where 8 to 64 bits share an enable, and synthesis splits a
 # set to at most 8 registers a gate, the fanout limit of the kit's clock nets. Not gated: the lane clock
 # domains (the FIFO entries already have a wrapper gate each, the write counts load in every lane cycle), every

@@ -1,3 +1,8 @@
+# synthesis
+# The 533 MS/s netlist is built at high effort, which keeps the smaller of two netlists that meet the clock, so that
+# it places within the utilization band in the outline frozen at RTL freeze.
+SYNTH_EFFORT = high
+
 # floorplan
 # the core frozen with the RTL: 3:2, sized for 52% utilization at freeze
 CORE_WIDTH = 1797.12
@@ -32,6 +37,9 @@ CAPTURE_LAYERS = Metal3-Metal4
 CAPTURE_SPREAD = 250
 CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW = 0.3
+# the leaves' slew aim at the slow corner, which leaves the sign-off's 150 ps at the typical corner a margin; the
+# libraries' own pace of 84 ps took most leaves to sg13g2_buf_8 and 2 mW more clock power (run R16)
+CTS_MAX_SLEW = 0.12
 CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.1
@@ -49,8 +57,8 @@ EXTRACT_CAP_SCALE = 1.12 0.88
 # last repair on extracted wires
 ECO_HOLD_MARGIN = 0.05
 
-SETTINGS = CORE_WIDTH CORE_HEIGHT CORE_MARGIN_SITES CORE_MARGIN_ROWS MACRO_CHANNEL BUS_COLUMN_WIDTH \
+SETTINGS = SYNTH_EFFORT CORE_WIDTH CORE_HEIGHT CORE_MARGIN_SITES CORE_MARGIN_ROWS MACRO_CHANNEL BUS_COLUMN_WIDTH \
   BUS_STAGE_HEIGHT MACRO_HALO_X MACRO_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS CAPTURE_CELLS CAPTURE_WIRE \
-  CAPTURE_LAYERS CAPTURE_SPREAD CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN \
+  CAPTURE_LAYERS CAPTURE_SPREAD CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN \
   ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ANTENNA_MARGIN EXTRACT_RULES EXTRACT_CAP_SCALE \
   ECO_HOLD_MARGIN
