@@ -19,6 +19,19 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 remove_fillers
 global_route -start_incremental
+
+# the first site beside a memory's side edge
+# A memory's NWell reaches its side edges in places and a cell's NWell 0.29 um past its side, so a cell on the first
+# site of a row beside a side edge, 2.08 um off, leaves 1.79 um of PWell against NW.b1's 1.8 um. A blockage 2.5 um
+# wide covers that site on both sides of every memory, and legalization moves the cells on it.
+set side_clearance [expr {round(2.5 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $side_clearance}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $side_clearance}] [$box yMax]
+}
+
 repair_timing -setup -setup_margin 0.0
 
 # lane data into the capture flops

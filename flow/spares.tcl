@@ -99,7 +99,7 @@ set flop_master [[ord::get_db] findMaster $::env(SPARE_FLOP)]
 set low_master [[ord::get_db] findMaster sg13g2_tielo]
 set high_master [[ord::get_db] findMaster sg13g2_tiehi]
 
-# keep-outs: the bus column, each memory's pin strip and the lane capture bands
+# keep-outs: the bus column, each memory's pin strip, the lane capture bands and the placement blockages
 set keepouts [list [list [expr {int($bus_left * $dbu)}] [$core yMin] [expr {int($bus_right * $dbu)}] [$core yMax]]]
 set strip [expr {int(10.0 * $dbu)}]
 foreach inst [$block getInsts] {
@@ -112,6 +112,11 @@ foreach inst [$block getInsts] {
   }
 }
 lappend keepouts {*}[lane_bands]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} continue
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
 # rows and their used sites
 # A site is used by any cell but fill, and by a keep-out. Fill under a spare is taken out and drawn again at the end.
