@@ -21,6 +21,9 @@ SYNTH_SDC += $(CLOCK_GATING_SDC)
 SETTINGS += CLOCK_GATING CLOCK_GATING_SDC CLOCK_GATING_MIN_BITS CLOCK_GATING_MAX_BITS CLOCK_GATING_EXCEPT
 EARLY_CONFIG = signoff/tiadc_cal_640_lp.toml
 
+# the grade's own capture wires, lane 0 first, set from the lane reports of its routed layout (run R16)
+CAPTURE_WIRE = 3340 3550 2670 2640
+
 # cells sized down on the routed layout before the lane trim and the fill, where every corner keeps this much setup
 SIZE_SETUP_MARGIN = 0.15
 TRIM_START = 13_size
