@@ -1609,17 +1609,16 @@ releases 1.3 to 1.5 carried as a patch, and five faults of the earlier releases 
      - ``tests/align/wake_tb.sv``
 
 The repairs add 34 registers (25 in the ring node, 5 in the correlator, 4 in the aligner). Neither release has a shape
-on TopMetal2 (Routing and fill). Release 1.6's configuration leaves out the kit's density rules. Release 1.7's locked
-limits turn them on, and TopMetal2's minimum then fails at 0%, a row of ``signoff/pending``.
+on TopMetal2 (Routing and fill). Neither release's sign-off runs the kit's density rules, whose TopMetal2 minimum the chip
+meets; the density of every layer that the block fills is the fill step's own check.
 
 Release 1.6 carries release 1.5's spare set, placed by the same step (``flow/spares.tcl``) on its own routed and
-trimmed layout, which is the start of its ``[frozen]`` table. The step's rules give 19 clusters on this layout, the
-12 grid tiles and 7 units, since the ring node has fewer than 8 control registers in the east half: 437 logic spares,
-19 flops on 17 core_clk nets and 475 tie cells, 931 cells of 8,929 um2. Each lane trim starts from edits committed
-from the lane report of its own routed layout. Release 1.7's (``eco/grade640_lp_trim_round1.edits``) adds a clone leaf
-to lanes 0, 1 and 3, which sat under the window's low end at the fast corner, because a resize can only move a lane
-earlier. A clone must hang near the end of the capture wire: beside the leaf on the wire's far side, its input was
-joined to a turn of the wire 0.3 ns ahead of the other leaves at fast.
+trimmed layout, which is the start of its ``[frozen]`` table. The step's rules gave 19 clusters on R15's layout, the 12 grid tiles and 7
+units, since the ring node has fewer than 8 control registers in the east half (run R15g). Each lane trim starts from
+edits committed from the lane report of its own routed layout. Release 1.7's capture wires are set from the lane reports
+of its own routed layout (run R16), every lane then lies inside the window untrimmed, and its committed first round
+(``eco/grade640_lp_trim_round1.edits``) has no edit. A clone leaf must hang near the end of the capture wire: beside the
+leaf on the wire's far side, its input was joined to a turn of the wire 0.3 ns ahead of the other leaves at fast.
 
 Test
 ----

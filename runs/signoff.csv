@@ -88,16 +88,16 @@ tiadc_cal_spares,bench_bus_latency_cycles,2
 tiadc_cal_spares,bench_cycles,40394
 tiadc_cal_spares,bench_cycles_per_block,768
 tiadc_cal_spares,bench_samples_per_cycle,4
-tiadc_cal_spares,cell_area_um2,698090
+tiadc_cal_spares,cell_area_um2,692208
 tiadc_cal_spares,core_area_um2,2.15342e+06
 tiadc_cal_spares,die_area_um2,2.28508e+06
-tiadc_cal_spares,excepted_endpoints,724
+tiadc_cal_spares,excepted_endpoints,728
 tiadc_cal_spares,exceptions,15
-tiadc_cal_spares,hold_slack_ns,0.108679
+tiadc_cal_spares,hold_slack_ns,0.090703
 tiadc_cal_spares,max_delays_ns,7.5
 tiadc_cal_spares,period_ns,7.5
-tiadc_cal_spares,power_mw,68.366
-tiadc_cal_spares,setup_slack_ns,0.907055
-tiadc_cal_spares,synth_cells,34130
-tiadc_cal_spares,timed_endpoints,26963
-tiadc_cal_spares,wire_length_um,2.35297e+06
+tiadc_cal_spares,power_mw,67.6184
+tiadc_cal_spares,setup_slack_ns,0.972405
+tiadc_cal_spares,synth_cells,33707
+tiadc_cal_spares,timed_endpoints,26972
+tiadc_cal_spares,wire_length_um,2.42628e+06
