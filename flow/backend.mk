@@ -116,10 +116,10 @@ $(VIEWS)/tiadc_cal.%.spef: $(VIEW_CHECKS)/parasitics.stamp $(BUILD)/$(FINAL).def
 
 # constraints of each mode and corner, with every budget as a number
 define view_sdc
-$(VIEWS)/tiadc_cal.$(1).%.sdc: $(BUILD)/$(FINAL).odb constraints/tiadc_cal.$(1).sdc $(VIEWS)/tiadc_cal.%.spef flow/view_sdc.tcl \
-  scripts/port_timing.tcl
+$(VIEWS)/tiadc_cal.$(1).%.sdc: $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def constraints/tiadc_cal.$(1).sdc \
+  $(VIEWS)/tiadc_cal.%.spef flow/view_sdc.tcl scripts/port_timing.tcl
 	@mkdir -p $(VIEW_CHECKS)
-	$$(call run_layout,flow/view_sdc.tcl,$(VIEW_CHECKS)/sdc_$(1)_$$*.log,VIEWS_DIR=$(VIEWS) MODE=$(1) CORNER=$$* VIEW_STAGE=$(FINAL))
+	$$(call run_sdc_timing,flow/view_sdc.tcl,$(VIEW_CHECKS)/sdc_$(1)_$$*.log,VIEWS_DIR=$(VIEWS) MODE=$(1) CORNER=$$* VIEW_STAGE=$(FINAL))
 endef
 $(eval $(call view_sdc,func))
 $(eval $(call view_sdc,shift))
@@ -171,8 +171,8 @@ VIEW_SDC_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) SIGNOFF_REPORT=$(PARA
 views-check-sdc: views
 	@failed=0; for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEW_CHECKS)/check_sdc_$${mode}_$$corner.log; \
-	  $(call run_layout,scripts/check_view_sdc.tcl,$$log.reference,$(VIEW_SDC_RUN) MODE=$$mode CORNER=$$corner SDC_SOURCE=constraints); \
-	  ( $(call run_layout,scripts/check_view_sdc.tcl,$$log,$(VIEW_SDC_RUN) MODE=$$mode CORNER=$$corner SDC_SOURCE=view) \
+	  $(call run_sdc_timing,scripts/check_view_sdc.tcl,$$log.reference,$(VIEW_SDC_RUN) MODE=$$mode CORNER=$$corner SDC_SOURCE=constraints); \
+	  ( $(call run_sdc_timing,scripts/check_view_sdc.tcl,$$log,$(VIEW_SDC_RUN) MODE=$$mode CORNER=$$corner SDC_SOURCE=view) \
 	    > /dev/null ) || failed=1; \
 	  if sed -n '/^views loaded from here/,$$p' $$log | grep -n WARNING; then echo "FAIL warnings in $$log"; failed=1; fi; \
 	  sed -n '/^mode /,$$p' $$log; \

@@ -11,7 +11,11 @@ proc fail {message} {
 }
 
 # routed block at one corner, on the delivered parasitics of that corner
-read_db $build/$::env(VIEW_STAGE).odb
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(PLATFORM_DIR)
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+source flow/lef.tcl
+read_def $build/$::env(VIEW_STAGE).def
 set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $names $corner] cells memories
 source flow/libraries.tcl
@@ -21,7 +25,8 @@ read_spef $views/tiadc_cal.$corner.spef
 # recording
 # Every constraint command of the source is run as usual and recorded with its arguments, unless a procedure
 # of the sign-off helper gave it. Object lists are written back as the query that made them, so the delivered
-# file keeps the source's patterns.
+# file keeps the source's patterns. A wrapper calls through eval, since OpenSTA reads each calling frame's command
+# as a list to name the constraint's line.
 set sdc_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
   set_clock_groups set_propagated_clock set_case_analysis set_driving_cell set_input_transition set_load
   set_timing_derate set_input_delay set_output_delay set_max_delay set_min_delay set_false_path
@@ -34,7 +39,7 @@ set recording 0
 foreach command $query_commands {
   rename $command ::original_$command
   proc $command {args} [string map [list COMMAND $command] {
-    set result [::original_COMMAND {*}$args]
+    set result [eval [linsert $args 0 ::original_COMMAND]]
     if {$::recording && [info level] == 1 && $result ne "" && ![dict exists $::queries $result]} {
       dict set ::queries $result "\[COMMAND[expr {[llength $args] ? " [join [lmap arg $args { list $arg }]]" : ""}]\]"
     }
@@ -44,7 +49,7 @@ foreach command $query_commands {
 foreach command $sdc_commands {
   rename $command ::original_$command
   proc $command {args} [string map [list COMMAND $command] {
-    set result [::original_COMMAND {*}$args]
+    set result [eval [linsert $args 0 ::original_COMMAND]]
     if {$::recording && [info level] == 1} { lappend ::recorded [list command COMMAND $args] }
     return $result
   }]
@@ -75,6 +80,9 @@ close $in
 set recording 0
 if {[string trim $text] ne ""} { fail "incomplete command at the end of $source_sdc" }
 set_propagated_clock [all_clocks]
+# arrivals searched once, late and early, before the reference pins' are read
+sta::worst_slack -max
+sta::worst_slack -min
 
 # reference pins
 # A budget that counts from a register's clock arrival is written as a plain number against the clock: an input
@@ -88,11 +96,19 @@ proc pin_arrival {pin min_max} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+# OpenROAD's path end gives no reconvergence credit, so it is read from the report of the same path
 proc capture_arrival {port clock min_max fallback} {
   foreach end [find_timing_paths -to $port -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
     set end_clock [get_property $end endpoint_clock]
     if {$end_clock ne "NULL" && $end_clock ne "" && [get_name $end_clock] eq $clock} {
-      return [sta::time_sta_ui [expr {[$end target_clk_delay] + [$end check_crpr]}]]
+      # the report's search frees this path end, so its latency is read first
+      set latency [sta::time_sta_ui [$end target_clk_delay]]
+      with_output_to_variable report [list report_checks -to $port -path_delay $min_max -group_path_count 1 \
+        -endpoint_path_count 1 -format full -digits 6]
+      if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $report -> credit]} {
+        fail "no clock reconvergence line in the report of the path to [get_full_name $port]"
+      }
+      return [expr {$latency + $credit}]
     }
   }
   return $fallback
