@@ -54,19 +54,19 @@ tiadc_cal_640_lp,bench_bus_latency_cycles,2
 tiadc_cal_640_lp,bench_cycles,41305
 tiadc_cal_640_lp,bench_cycles_per_block,768
 tiadc_cal_640_lp,bench_samples_per_cycle,4
-tiadc_cal_640_lp,cell_area_um2,684403
+tiadc_cal_640_lp,cell_area_um2,681026
 tiadc_cal_640_lp,core_area_um2,2.15342e+06
 tiadc_cal_640_lp,die_area_um2,2.28508e+06
 tiadc_cal_640_lp,excepted_endpoints,790
 tiadc_cal_640_lp,exceptions,15
-tiadc_cal_640_lp,hold_slack_ns,0.083889
+tiadc_cal_640_lp,hold_slack_ns,0.093202
 tiadc_cal_640_lp,max_delays_ns,6.25
 tiadc_cal_640_lp,period_ns,6.25
-tiadc_cal_640_lp,power_mw,75.4175
-tiadc_cal_640_lp,setup_slack_ns,0.207641
+tiadc_cal_640_lp,power_mw,72.7023
+tiadc_cal_640_lp,setup_slack_ns,0.288554
 tiadc_cal_640_lp,synth_cells,32297
 tiadc_cal_640_lp,timed_endpoints,27338
-tiadc_cal_640_lp,wire_length_um,2.34879e+06
+tiadc_cal_640_lp,wire_length_um,2.34655e+06
 tiadc_cal_eco_align,bench_bus_latency_cycles,2
 tiadc_cal_eco_align,bench_cycles,40394
 tiadc_cal_eco_align,bench_cycles_per_block,768
