@@ -52,7 +52,7 @@ $(FILL_EFFECT)/%.slack: $(FILL_EFFECT)/%.spef scripts/fill_effect.tcl $(FUNC_SDC
 	@rm -f $@.new
 	@for mode in func shift; do for corner in slow fast; do \
 	  log=$(FILL_EFFECT)/$*.$$mode.$$corner.log; \
-	  $(call run_layout,scripts/fill_effect.tcl,$$log,$(FILL_EFFECT_RUN) STEP=timing MODE=$$mode CORNER=$$corner \
+	  $(call run_sdc_timing,scripts/fill_effect.tcl,$$log,$(FILL_EFFECT_RUN) STEP=timing MODE=$$mode CORNER=$$corner \
 	    SPEF=$(FILL_EFFECT)/$*.$$corner.spef); \
 	  grep '^slack ' $$log >> $@.new; \
 	done; done

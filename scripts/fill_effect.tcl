@@ -11,7 +11,8 @@ proc fail {message} {
 
 if {![file exists $::env(DESIGN)]} { fail "missing $::env(DESIGN)" }
 
-# timing of one mode at one corner, one corner a session as the sign-off times them
+# timing of one mode at one corner, one corner a session as the sign-off times them, in the tool that gives the
+# constraints the sign-off's reference registers
 if {$step eq "timing"} {
   set mode $::env(MODE)
   if {![file exists $::env(SPEF)]} { fail "missing $::env(SPEF)" }
