@@ -592,12 +592,69 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - none
      - 0, LVS clean
      - 2,153,417
+   * - R17a
+     - 459ad49
+     - both grades to their filled GDS from an empty build folder; release 1.7's whole sign-off with ``--record``:
+       SIGNOFF FAIL on its pending power row alone, 72.70 mW against the goal of 73.7 mW
+     - 3
+     - 33,713 / 32,303
+     - not counted
+     - +0.972 / 0; +0.288 / 0 (trim parasitics)
+     - +0.103; +0.093
+     - none
+     - 0, LVS clean (release 1.7)
+     - 2,153,417
+   * - R17b
+     - b9555dc
+     - release 1.7's whole sign-off with ``--record`` and its own checks: SIGNOFF PASS, 29 passed
+     - 3
+     - 32,297 (sign-off)
+     - 39,443
+     - +0.289 / 0 (sign-off)
+     - +0.093
+     - none
+     - 0, LVS clean
+     - 2,153,417
+   * - R17c
+     - 36d0ed0
+     - release 1.6's view check of the constraints in OpenROAD on a partial run's parasitics: every mode and corner
+       within 0.1 ps of the sign-off
+     - 3
+     - 33,707 (sign-off)
+     - not counted
+     - +0.972 / 0 (sign-off)
+     - +0.091
+     - none
+     - not checked
+     - 2,153,417
+   * - R17d
+     - 94259e8
+     - release 1.6's whole sign-off with ``--release`` and its own checks: SIGNOFF PASS, 33 passed, record compared
+     - 3
+     - 33,707 (sign-off)
+     - 42,253
+     - +0.972 / 0 (sign-off)
+     - +0.091
+     - none
+     - 0, LVS clean
+     - 2,153,417
+   * - R17e
+     - 94259e8
+     - release 1.7's whole sign-off with ``--release``: SIGNOFF PASS, 30 passed, record compared
+     - 3
+     - 32,297 (sign-off)
+     - 39,443
+     - +0.289 / 0 (sign-off)
+     - +0.093
+     - none
+     - 0, LVS clean
+     - 2,153,417
 
-Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst``, ``r13-release-1-4.rst``, ``r14-release-1-5.rst``, ``r15-releases-1-6-1-7.rst`` and ``r16-power-and-utilization.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
+Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst``, ``r13-release-1-4.rst``, ``r14-release-1-5.rst``, ``r15-releases-1-6-1-7.rst``, ``r16-power-and-utilization.rst`` and ``r17-release-runs.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working
 tree named. ``signoff.csv`` holds the figures of release 1.0's layout (``tiadc_cal``), recorded at commit ed2f6a9 and compared by R08's record check, those of release 1.1 (``tiadc_cal-eco``), recorded at commit 1831557 and compared by R09's, and those of the
 640 MS/s grade (``tiadc_cal_640``), recorded on R11e's layout and committed in 84c4502, those of release 1.3
 (``tiadc_cal_eco_align``), recorded by R12's release run, those of release 1.4 (``tiadc_cal_640_lp``), recorded by
 R13b and committed in 6c1237a, and those of release 1.5 (``tiadc_cal_spares``), recorded by R14e's release run. R15g
 recorded release 1.6's figures under ``tiadc_cal_spares`` and release 1.7's under ``tiadc_cal_640_lp`` in their place,
-and R16d release 1.6's again.
+R16d release 1.6's again, and R17b release 1.7's again.
