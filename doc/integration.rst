@@ -138,7 +138,7 @@ relates the phases of ``core_clk``, the lane clocks and ``ring_clk``, so the chi
 
 The insertion of ``core_clk`` inside the block is part of every ``core_clk`` arc of the model. It is 1.585 ns at the
 slow corner with 0.259 ns of skew (run R09, on the sign-off's parasitics and libraries; 1.586 and 0.259 ns in
-release 1.3, run R12; 1.602 and 0.276 ns in release 1.5, run R14d; 1.571 and 0.296 ns in release 1.6, run R15g), so the
+release 1.3, run R12; 1.602 and 0.276 ns in release 1.5, run R14d; 1.715 and 0.354 ns in release 1.6, run R17d), so the
 chip balances its own registers on
 ``bus_in``, ``bus_out``, ``dither_code`` and ``sample_data`` against the block pin plus that insertion.
 
@@ -152,10 +152,11 @@ the end of a capture branch designed for 0.6 to 1.2 ns of insertion from the clo
 pin-to-flop data delays of a lane are held within 0.3 ns of each other. The lane timing report (below) gives these
 figures for every lane and corner.
 
-In release 1.6 (run R15g), on the sign-off's parasitics, the setup slack to the window is 1.422 ns or more and the
-hold slack 0.272 ns or more at both corners with either library release, and the data spread is 0.006 ns or less.
-Every lane's capture insertion lies inside 0.6 to 1.2 ns at both corners, 37 ps or more from each end with the kit's
-libraries, after the trim of the capture branches described in the specification.
+In release 1.6 (run R17d), on the sign-off's parasitics, the setup slack to the window is 1.390 ns or more and the
+hold slack 0.260 ns or more at both corners with either library release, and the data spread is 0.006 ns or less.
+Every lane's capture insertion lies inside 0.6 to 1.2 ns at both corners after the trim of the capture branches
+described in the specification: 74 ps or more from each end with the sign-off's libraries, and with the kit's 6 ps
+from the lower end in lane 1 at fast and 28 ps or more elsewhere.
 
 Passing bus
 ~~~~~~~~~~~
@@ -512,7 +513,7 @@ Scan shift
 
 The block has 8 scan chains. Chain k runs from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
 In release 1.6 chains 1, 3 and 6 hold 679 flops and the others 678 each, 5,427 in all, the trigger bus stages
-included. A chain that changes clock tree passes a lock-up latch there. The 19 spare flops of release 1.6 are in no
+included. A chain that changes clock tree passes a lock-up latch there. The 20 spare flops of release 1.6 are in no
 chain: their scan enable and scan
 input are tied low. Each ``scan_out[k]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0.
 
@@ -593,7 +594,7 @@ Spare cells
 -----------
 
 Release 1.6 carries spare cells, so that a later fix of a few tens of gates changes only the metal and via layers.
-There are 19 clusters, each of 23 logic spares and one scan flop with reset, 456 spares in all, and every spare has a
+There are 20 clusters, each of 23 logic spares and one scan flop with reset, 480 spares in all, and every spare has a
 tie cell of its own. The kinds, the count and the places are derived in the specification (Release 1.5, and Releases
 1.6 and 1.7 for this layout's clusters).
 
@@ -639,8 +640,9 @@ low is an inverter. A spare flop's clock pin is on a core_clk net of the last tr
 buffer earlier than the registers around it. Its ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B`` high,
 so after the first clock edge it holds 0.
 
-The farthest register from a spare of each logic kind is 373 to 422 um away, the trigger bus stages aside, which are
-510 to 534 um from one. The farthest register from a spare flop is 553 um away (run R15, ``build/spares/spares_reach.rpt``).
+The farthest register from a spare of each logic kind is 331 to 387 um away, the trigger bus stages aside, which are
+484 to 523 um from one. The farthest register from a spare flop is 442 um away, 565 um for the bus stages (run R17d,
+``build/spares/spares_reach.rpt``).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -681,17 +683,17 @@ synthesis as in release 1.4. These items differ from the 533 MS/s block:
    * - Crossings
      - bounded by ``set_max_delay`` of 6.25 ns
    * - core_clk inside the block
-     - 1.661 ns insertion and 0.452 ns skew at the slow corner, memory clock pins included (run R15h, sign-off's
+     - 1.681 ns insertion and 0.459 ns skew at the slow corner, memory clock pins included (run R17b, sign-off's
        parasitics and libraries); 235 clock gates, 190 of them inferred by synthesis, each opened by ``scan_en``
    * - Lane capture
-     - every lane inside 0.6 to 1.2 ns at both corners on both library releases (fast 0.619 ns, slow 1.176 ns at the
+     - every lane inside 0.6 to 1.2 ns at both corners on both library releases (fast 0.640 ns, slow 1.181 ns at the
        ends, kit's release)
    * - Static IR drop
-     - 0.110% (1.32 mV, ``VSS``) on the workload at 6.25 ns, fed over all TopMetal1 pins
+     - 0.111% (1.33 mV, ``VSS``) on the workload at 6.25 ns, fed over all TopMetal1 pins
    * - Power
-     - 75.4 mW on the workload, 15.7 mW of it in the memories, over the grade's goal of 73.7 mW (a listed miss)
+     - 72.7 mW on the workload, 15.7 mW of it in the memories, within the grade's goal of 73.7 mW (run R17b)
    * - Views
-     - ``build/640lp/views``, written and checked as release 1.6's; every view within its tolerance (run R15h)
+     - ``build/640lp/views``, written and checked as release 1.6's; every view within its tolerance (run R17b)
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,15 +759,15 @@ as it connected releases 1.5 and 1.4, and may now use TopMetal2 over the block.
    * - TopMetal2
      - no shape of the block and no obstruction in the LEF; the chip's fill meets the layer's density over the block
    * - Netlist, GDS, SPEF, Liberty, constraints
-     - new implementations: release 1.6 has 34,130 cells after synthesis and 42,350 placed with its spares, 5,427
-       registers in 8 chains and 19 spare flops outside them (run R15g)
+     - new implementations: release 1.6 has 33,707 cells after synthesis and 42,253 placed with its spares, 5,427
+       registers in 8 chains and 20 spare flops outside them (run R17d)
    * - LEF
      - the same outline, pins, pin shapes and directions; the obstructions end at TopMetal1
    * - Timing of release 1.6
-     - func setup at slow +0.907 ns inside the block (release 1.5: +0.435 ns), hold at fast +0.109 ns; core_clk
-       1.571 ns insertion and 0.296 ns skew at slow
+     - func setup at slow +0.972 ns inside the block (release 1.5: +0.435 ns), hold at fast +0.103 ns in func and
+       +0.091 ns in shift; core_clk 1.715 ns insertion and 0.354 ns skew at slow (run R17d)
    * - Power of release 1.6
-     - 68.37 mW on the workload (release 1.5: 68.90 mW)
+     - 67.62 mW on the workload (release 1.5: 68.90 mW, run R17d)
 
 Changes from release 1.3
 ------------------------
@@ -842,7 +844,7 @@ Open items
 ----------
 
 The delivered layout is release 1.6: a new layout of the repaired RTL with the lane trim, the fill and the spare
-cells (run R15g). The items below stay open, each as a row of the design review. The 640 MS/s grade (release 1.7)
+cells (runs R16c and R17d). The items below stay open, each as a row of the design review. The 640 MS/s grade (release 1.7)
 has no spare cells.
 
 .. list-table::
@@ -1019,7 +1021,7 @@ signoff``. Each corner's capacitance factor is written into the values under ``*
 accept only 1, 10 or 100 there. Resistance is nominal in all three, as in the sign-off's timing. The fill is not in
 them (see Metal density and fill).
 
-The netlist keeps its fill cells (74,183 in release 1.6, run R15g), so that it matches the GDS for layout-versus-schematic at the chip. They
+The netlist keeps its fill cells (73,891 in release 1.6, run R17d), so that it matches the GDS for layout-versus-schematic at the chip. They
 have no signal pins and each has a Liberty cell, so timing reads them without effect. Supply connections are not
 written.
 

@@ -1613,11 +1613,12 @@ on TopMetal2 (Routing and fill). Neither release's sign-off runs the kit's densi
 meets; the density of every layer that the block fills is the fill step's own check.
 
 Release 1.6 carries release 1.5's spare set, placed by the same step (``flow/spares.tcl``) on its own routed and
-trimmed layout, which is the start of its ``[frozen]`` table. The step's rules gave 19 clusters on R15's layout, the 12 grid tiles and 7
-units, since the ring node has fewer than 8 control registers in the east half (run R15g). Each lane trim starts from
-edits committed from the lane report of its own routed layout. Release 1.7's capture wires are set from the lane reports
-of its own routed layout (run R16), every lane then lies inside the window untrimmed, and its committed first round
-(``eco/grade640_lp_trim_round1.edits``) has no edit. A clone leaf must hang near the end of the capture wire: beside the
+trimmed layout, which is the start of its ``[frozen]`` table. The step's rules gave 20 clusters on R16's layout, the 12
+grid tiles and 8 units: the aligner and the ring node in the west half, and the LMS, the correlator and the output stage
+in both halves, since the aligner and the ring node have fewer than 8 control registers in the east half (run R17d).
+Each lane trim starts from edits committed from the lane report of its own routed layout. Release 1.7's capture wires
+are set from the lane reports of its own routed layout (run R16), every lane then lies inside the window untrimmed,
+and its committed first round (``eco/grade640_lp_trim_round1.edits``) has no edit. A clone leaf must hang near the end of the capture wire: beside the
 leaf on the wire's far side, its input was joined to a turn of the wire 0.3 ns ahead of the other leaves at fast.
 
 Test
