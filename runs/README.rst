@@ -649,6 +649,19 @@ are ideal and hold is not repaired, so placement-stage hold figures only show wh
      - none
      - 0, LVS clean
      - 2,153,417
+   * - R17f
+     - f48ef23
+     - release run from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``: both releases rebuilt byte for byte
+       (DEF, netlists; GDS equal in strmcmp), release 1.6 SIGNOFF PASS, 32 passed (lock N/A there), release 1.7
+       SIGNOFF PASS, 30 passed, records compared; 56 min
+     - 3
+     - 33,707 / 32,297 (sign-off)
+     - 42,253 / 39,443
+     - +0.972 / 0; +0.289 / 0 (sign-off)
+     - +0.091; +0.093
+     - none
+     - 0, LVS clean
+     - 2,153,417
 
 Records: ``r01-trial-placement.rst``, ``r02-taps3-placement.rst``, ``r03-first-routed.rst``, ``r04-first-signoff.rst``, ``r05-signoff-open.rst``, ``r06-signoff-law-fix.rst``, ``r07-capture-elements.rst``, ``r08-release.rst``, ``r09-release-1-1.rst``, ``r10-grade-640-qualification.rst``, ``r11-release-1-2.rst``, ``r12-release-1-3.rst``, ``r13-release-1-4.rst``, ``r14-release-1-5.rst``, ``r15-releases-1-6-1-7.rst``, ``r16-power-and-utilization.rst`` and ``r17-release-runs.rst``, and the checks of the hand-off views in ``views-checks.rst``. R03's timing is on the flow's first extraction, R04's to R09's on the sign-off's, R10's on the grade's placement with ideal clocks and the sign-off's libraries, and R11's and R12's as each row says, R12's on the sign-off's extraction of each try. In R12a to R12f the DRC column
 holds what decided the try. R11a to R11f ran in one build folder, each from synthesis on, at the commit or working

@@ -44,6 +44,15 @@ Runs
      - 94259e8
      - Release 1.7's whole sign-off with ``--release`` (``signoff run signoff/tiadc_cal_640_lp.toml --release``, in
        its own out folder): SIGNOFF PASS, 30 passed, record compared.
+   * - R17f
+     - f48ef23
+     - The release run from a clean clone with an empty build folder and an empty HOME: ``make signoff
+       SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` built both grades side by side and signed both off with their own
+       checks, views, lane reports, fill bounds, equivalence and the aligner testbench, in 56 min 14 s, ending without
+       an error. Release 1.6: SIGNOFF PASS, 32 passed, record compared; its lock check had nothing to compare in that
+       folder (N/A), where R17d's passed. Release 1.7: SIGNOFF PASS, 30 passed, record compared. The final DEF files
+       and netlists of both releases equal R17a's byte for byte, and the filled GDS files equal them in ``strmcmp``
+       (their bytes differ).
 
 Cause of the view check's miss
 ------------------------------
@@ -145,6 +154,11 @@ figure within 1 ps. The timing without fill equals the sign-off's at every mode 
 
 .. image:: img/r17_grade_routed.png
    :alt: Release 1.7's final layout of R17b, the 640 MS/s grade
+
+CI
+--
+
+``.ci/run`` from a clean clone of 0b28202 with an empty HOME passed in 381 s (6 min 21 s), beside R17f.
 
 What is still open
 ------------------

@@ -25,9 +25,9 @@ the list below and in the design review; `signoff/pending`, the sign-off's list 
 
 | Release | Commit | Run | Verdict | Known faults |
 |---|---|---|---|---|
-| 1.6, 533 MS/s, delivered, with spare cells | bff8c2c (release run at 94259e8) | R16c, R16d, R17d | SIGNOFF PASS, 32 checks, figures recorded (R16d); rebuilt from an empty build folder, `--release` PASS, 33 checks, every figure equal (R17d) | none known |
+| 1.6, 533 MS/s, delivered, with spare cells | bff8c2c (release runs at 94259e8 and f48ef23) | R16c, R16d, R17d, R17f | SIGNOFF PASS, 32 checks, figures recorded (R16d); rebuilt from an empty build folder, `--release` PASS, 33 checks, every figure equal (R17d); rebuilt byte for byte from a clean clone, `--release` PASS (R17f) | none known |
 | 1.6 as first laid out | 9f47bec (release run at b7d12e4) | R15g, R15i | SIGNOFF PASS, 32 checks (R15g); rebuilt from a clean clone, `--release` PASS, 33 checks (R15i) | utilization 0.5402, over the floorplan check's band |
-| 1.7, 640 MS/s grade, clock-gated | bff8c2c (sign-off at b9555dc, release run at 94259e8) | R16c, R17b, R17e | rebuilt from an empty build folder, SIGNOFF PASS, 29 checks, figures recorded (R17b); `--release` PASS, 30 checks (R17e) | none known |
+| 1.7, 640 MS/s grade, clock-gated | bff8c2c (sign-off at b9555dc, release runs at 94259e8 and f48ef23) | R16c, R17b, R17e, R17f | rebuilt from an empty build folder, SIGNOFF PASS, 29 checks, figures recorded (R17b); `--release` PASS, 30 checks (R17e); rebuilt byte for byte from a clean clone, `--release` PASS, 30 checks (R17f) | none known |
 | 1.7 as first laid out | 9f47bec (sign-off at cab0b6e, release run at b7d12e4) | R15g, R15h, R15i | SIGNOFF OPEN, 27 checks passed, open: DRC (TM2.c, the density rules that its locked limits then ran) and goals (power 75.42 mW against 73.7) (R15h, R15i) | the power goal missed |
 | 1.5, 533 MS/s, with spare cells | 2e0199f (layout of e73fb96) | R14d, R14e | SIGNOFF PASS, 32 checks (R14d); rebuilt from a clean clone, SIGNOFF PASS, 32 checks, and `--release` PASS, 33 checks, every figure equal (R14e) | the five RTL faults below and the TopMetal2 fill (fixed in 1.6) |
 | 1.4, 640 MS/s grade, clock-gated | 6c1237a (layout of d1071c7) | R13b, R13c, R14e | SIGNOFF PASS, 29 checks (R13b); rebuilt from a clean clone, SIGNOFF PASS and `--release` PASS, 30 checks, every figure equal (R13c); rebuilt byte for byte and SIGNOFF PASS, 30 checks, again at 2e0199f (R14e) | as release 1.5 (fixed in 1.7) |
@@ -164,14 +164,14 @@ It runs five groups side by side: the sign-off's lock, design, bench, coverage a
 RTL, and the lock, design and bench checks of release 1.6's configuration; the aligner testbench at both periods with
 its skewed runs, the wake testbench, and the unit testbenches with the ring node, flush and core reset pulse benches
 and their skewed runs; and for each grade the flow through placement with its gates, the equivalence of the placed
-netlist with the RTL and the early sign-off, with the reset X check of the 533 MS/s placement. The test took 7 min 37 s on a clean
-clone of bff8c2c with an empty home, beside a whole sign-off with 8 jobs.
+netlist with the RTL and the early sign-off, with the reset X check of the 533 MS/s placement. The test took 6 min 21 s on a clean
+clone of 0b28202 with an empty home, beside a whole sign-off with 8 jobs (R17).
 
 `make` builds release 1.6 (`build/` to the trimmed layout, then `build/spares`) and release 1.7 (`build/640lp`) to
 their filled GDS. `make signoff` builds both side by side and runs the whole sign-off of release 1.6
 (`tiadc_cal_spares`) and of release 1.7 (`tiadc_cal_640_lp`), each followed by its own checks, views, view checks,
 lane report and fill bound, and the aligner testbench on each final netlist (`make align-gate`, at 6.25 ns for
-release 1.7). Release 1.6's own checks include the spare check (`scripts/check_spares.tcl`) and the spare list
+release 1.7); from an empty build folder it took 56 min with `SIGNOFF_JOBS=8` (R17f). Release 1.6's own checks include the spare check (`scripts/check_spares.tcl`) and the spare list
 (`doc/spares.csv`). Release 1.7's whole sign-off is followed by the clock-gating checks (`make gate-checks`), the
 power by unit, clock and layout cause (`make power-breakdown`) and the gates' enable duty on the workload (`make
 gate-duty`). Single steps: `make release16-gds`, `make RELEASE=1.6 BUILD=build/spares views` and the like for release
