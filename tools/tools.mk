@@ -40,9 +40,9 @@ run_layout = BUILD_DIR=$(BUILD) $(3) $(LAYOUT) -exit -no_splash -threads $(THREA
 run_picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) $(3) $(PICTURE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
 
-# the constraints view and its check in OpenROAD, where the sign-off's SDC helper takes the same branch as in the
-# sign-off: read by laypnr, the helper counts the memories' clock pins among the tree's sinks, since laypnr marks no
-# memory instance as a macro, and may then count the port budgets from another register than the sign-off does
+# the constraints view, its check and the fill bound's timing in OpenROAD, where the sign-off's SDC helper takes the
+# same branch as in the sign-off: read by laypnr, the helper counts the memories' clock pins among the tree's sinks,
+# since laypnr marks no memory instance as a macro, and may then count the port budgets from another register
 run_sdc_timing = BUILD_DIR=$(BUILD) $(3) $(PICTURE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
 
