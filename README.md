@@ -189,7 +189,7 @@ committed files.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the committed first round of each grade's lane trim, and release 1.3's aligner patch (outside the build) |
+| `eco/` | the committed first round of each grade's lane trim; outside the build, release 1.3's aligner patch and the first round of release 1.7's first layout (it runs at 9f47bec) |
 | `tb/`, `tests/` | top-level and unit testbenches, the aligner testbench (`tb/align`), the ring node, wake and flush testbenches and own-check benches (`tests/`) |
 | `model/` | bit-exact reference model and the convergence run |
 | `doc/` | specification, interface, integration notes, design review, the spare list |
