@@ -64,8 +64,8 @@ sign-off reads it, it leaves out every instance of a macro master; in the layout
 and the fill bound's timing were run in the layout tool, where the memories' clock pins were sinks of the tree. In
 shift mode at fast the helper there picked ``u_correlator.u_sums.u_macro/A_CLK`` (0.576 ns) where the sign-off picks
 ``u_lms.epoch[0]$_DFFE_PP0P_/CLK`` (0.584 ns), and the reset removal path from ``core_rst_n`` read 0.0823 ns against
-the sign-off's 0.0907 ns. In every other mode and corner the two branches picked registers of the same arrival, which
-is why R15's views passed.
+the sign-off's 0.0907 ns. In every other mode and corner the view written in the layout tool agreed with the sign-off
+within 0.1 ps (R16d), as R15's views had at every corner.
 
 Mend: the view of the constraints, its check (17d1115, 36d0ed0) and the fill bound's timing (f48ef23) run in
 OpenROAD, reading the final DEF. The written file of release 1.6 now says ``test_clk budgets count from its mean
